@@ -1,0 +1,62 @@
+# ------------------------------------------------------------------
+# figures.py: workload figures of the reset defaults
+# ------------------------------------------------------------------
+
+import argparse
+import os
+import sys
+
+# One BLAS thread: the products are small and the machine is shared.
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+
+import numpy as np
+
+import base_matrix
+import decoder
+import encoder
+import vectors
+from channel import WORKLOAD
+from configuration import DEFAULT
+
+FIGURES_SEED = 100
+BATCH        = 500
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--codewords", type=int, default=10000)
+    arguments = parser.parse_args()
+
+    code = base_matrix.build()
+    code_encoder = encoder.Encoder(code)
+    columns = {"iterations": [], "rollbacks": [], "replays": [], "corrected": [], "cycles": []}
+    for start in range(0, arguments.codewords, BATCH):
+        indices = range(start, min(start + BATCH, arguments.codewords))
+        hard, reliable, _ = vectors.draw(code_encoder, FIGURES_SEED, indices, WORKLOAD)
+        outcome = decoder.decode(code, hard, reliable, DEFAULT)
+        columns["iterations"].append(outcome.iterations)
+        columns["rollbacks"].append(outcome.rollbacks)
+        columns["replays"].append(outcome.replays)
+        columns["corrected"].append(outcome.corrected)
+        columns["cycles"].append(outcome.cycles())
+    result = {name: np.concatenate(parts) for name, parts in columns.items()}
+
+    thresholds, weights, maximum = DEFAULT.register_values()
+    histogram = np.bincount(result["iterations"], minlength=DEFAULT.max_iterations + 1)
+    print("channel        error rate %.4f, unreliable if error %.2f, if correct %.2f"
+          % (WORKLOAD.error_rate, WORKLOAD.unreliable_if_error, WORKLOAD.unreliable_if_correct))
+    print("defaults       THRESHOLDS %08x WEIGHTS %08x MAX_ITERATIONS %08x"
+          % (thresholds, weights, maximum))
+    print("codewords      %d" % arguments.codewords)
+    print("mean_iterations          %.3f" % result["iterations"].mean())
+    print("rollbacks_per_codeword   %.4f" % result["rollbacks"].mean())
+    print("replays_per_codeword     %.4f" % result["replays"].mean())
+    print("failure_rate             %.4f" % (1.0 - result["corrected"].mean()))
+    print("mean_engine_cycles       %.1f" % result["cycles"].mean())
+    print("iteration histogram      %s" % " ".join(str(count) for count in histogram))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,190 @@
+===========================
+Centaurus-BFD Design Review
+===========================
+
+The table below holds every fault that the reviews of the plan found, each
+with its failing case, its severity, the fix or the reason for none, and the
+bench run or flow check that covers it. Rows 1 to 13 come from the review of
+the first plan and rows 14 to 17 from the review of the plan as fixed. The
+specification carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 36 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - After reset the root clock gate is closed and the wake, reset and
+       credit registers sit behind it, so the first codeword's beats land on
+       unclocked registers and the tag FIFO jams after eight dispatches.
+     - High
+     - Wake and reset drive the root gate's enable directly, and an engine is
+       busy while it holds any codeword.
+     - ``test=idle``
+   * - 2
+     - Credits in flight when an engine sends a status beat are spent on its
+       next finished codeword, which then leaves ahead of the head codeword
+       on another engine. Each hand-over also costs a full credit loop.
+     - High
+     - The engine reports each codeword's beat count (129 or 289), the return
+       unit grants exactly that many and turns to the next entry's engine as
+       soon as the last one is out, and no engine sends past a status beat.
+     - ``test=random``, ``test=workload``
+   * - 3
+     - Registers on both sides of every engine boundary make the ring take 9
+       to 11 ring cycles to engine 3, against a limit of five.
+     - High
+     - One register per node, no register in the top's ring wiring, and an
+       exit register before ``ring_out``, so a byte takes six ring cycles
+       end to end.
+     - ``test=ring``
+   * - 4
+     - With 8 tags, a failure at eight iterations leaves 1,852 cycles after
+       its first beat against a window of 1,152, so ingress stops for 700
+       cycles. Dispatch checks only channel slots, so 13 codewords can be
+       outstanding.
+     - High
+     - 16 tags with dispatch stopping when they are full, empty engines
+       chosen first, and MAX_ITERATIONS 6 by default.
+     - ``test=failures``
+   * - 5
+     - A replay restores the state exactly, so the next iteration with the
+       same threshold and weights rolls back again, until MAX_ITERATIONS,
+       wasting over 2,000 cycles on a codeword that must fail.
+     - Medium
+     - Fail at once when the next threshold equals the current one, and skip
+       the replay in the last iteration.
+     - ``test=failures``
+   * - 6
+     - Configuration taken at engine start reaches codeword 24 but not 25 to
+       27, depending on synchronizer timing. With the ring side in reset the
+       engines stop at their next codeword start.
+     - Medium
+     - Configuration lives in the top's core domain, is taken per codeword
+       at its first beat and sent with the load, and the status beat carries
+       the configuration generation.
+     - ``test=config``, ``test=reset``
+   * - 7
+     - The weight change of column c counts the speculative flips of columns
+       c - 2 to c - 4 before their undo lands, so a column that raises the
+       weight can commit, and every column without flips has a change of
+       exactly zero, which the expected ECO would undo.
+     - Medium
+     - The change is defined against the syndrome as read, the model follows
+       it and the exact recount bounds it. The ECO condition requires at
+       least one flipped bit.
+     - ``test=workload``, ``test=failures``
+   * - 8
+     - The status beat needs 65 bits or more.
+     - Medium
+     - A field table of exactly 64 bits, weights stored halved because they
+       are even, and saturating counts.
+     - ``test=config``
+   * - 9
+     - The macros cannot face the logic from the north and south edges. A
+       90 degree turn puts their M4 pins across the M4 tracks, and their pin
+       edges add up to 344 um against a 150 um outer edge.
+     - Medium
+     - R0, MX, MY and R180 only, vertical columns toward the outer edge with
+       at least 8 um of pin channel in front of each, and outer columns
+       reaching the logic over inner ones on M5 and M6.
+     - floorplan check
+   * - 10
+     - The occupancy table leaves out rollbacks. The margin of 108 cycles is
+       less than one 148-cycle replay, and one replay per codeword gives
+       6.65 GB/s.
+     - Medium
+     - A replay row and a stated limit of 0.73 replays per codeword, with
+       the workload reporting its rollbacks per codeword.
+     - ``test=workload``
+   * - 11
+     - The engine boundary has no hold budget. About 800 boundary bits face
+       30 ps of skew, 8 ps of uncertainty and OCV with only clock-to-output
+       between the registers.
+     - Medium
+     - Each side's data changes no earlier than 40 ps after its mean clock
+       at the pin, and each side fixes its own hold against that.
+     - flat timing
+   * - 12a
+     - The root clock gate has no test enable, so the engine trees do not run
+       in shift mode.
+     - Low
+     - ``test_mode`` is the root gate's test enable.
+     - scan shift simulation
+   * - 12b
+     - A port can accept a beat on the edge after its reset pin falls.
+     - Low
+     - Every port is closed from the first edge of its clock at which its
+       reset pin is low.
+     - ``test=reset``
+   * - 12c
+     - The first column after an idle gap arrives late unless the wake
+       travels ahead of it.
+     - Low
+     - The wake travels two stages ahead of the first column.
+     - ``test=idle``
+   * - 12d
+     - The hold buffers on the memory inputs, about 1,000 per engine, are
+       outside the cell estimate.
+     - Low
+     - They are counted after the clock tree, and the utilization target
+       includes them.
+     - floorplan check
+   * - 12e
+     - An engine outline off the row and track grid puts mirrored copies off
+       track.
+     - Low
+     - Outline and position are multiples of the row height and the M4 and
+       M6 pitches.
+     - floorplan check
+   * - 12f
+     - The beat order of a failed codeword is ambiguous.
+     - Low
+     - For each column in order, its hard bits and then its reliability
+       bits.
+     - ``test=failures``
+   * - 13
+     - The requirements expect 32 bits per cycle to keep pace just barely,
+       but the init pass makes 32 fall short (900 cycles against 576).
+     - Low
+     - None. BITS_PER_CYCLE stays at 64, which meets the rate, and the
+       specification states that at least 52 keep pace.
+     - ``test=workload``
+   * - 14
+     - At default settings codeword 0 fails after six iterations and five
+       replays while the others take two. Engine 0 then holds only codewords
+       0 and 4, so the block holds 14 codewords rather than 16 and ingress
+       loses at least 266 cycles.
+     - High
+     - A codeword fails at its second heavier iteration without replay, so
+       its egress ends by about cycle 1,690, and the stall bound is derived
+       from 14 codewords (2,016 cycles).
+     - ``test=failures``
+   * - 15
+     - A misplaced ``in_last`` can hang the return or misalign the traffic
+       behind it.
+     - High
+     - A codeword ends at ``in_last``. A short one is padded to 144 columns,
+       beats beyond 144 are discarded until ``in_last``, and either case
+       returns as failed with iteration count 0.
+     - ``test=framing``
+   * - 16
+     - The throughput window hides an engine shortfall. At 0.9 rollbacks per
+       codeword an engine needs 601 cycles per codeword, and the first stall
+       comes near the 77th codeword, outside the window.
+     - Medium
+     - The bench also averages the engine cycles per codeword over the
+       window (``engine_cycles_per_codeword``) and fails above 576.
+     - ``test=workload``
+   * - 17
+     - The ring accepts configuration writes while the core is in reset, and
+       they are lost without notice.
+     - Medium
+     - Every access gets a response byte, done or refused. Accesses are
+       refused while the core is in reset or an earlier write is pending,
+       and a refused write has no effect.
+     - ``test=ring``, ``test=reset``

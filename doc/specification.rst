@@ -1,0 +1,957 @@
+===========================
+Centaurus-BFD Specification
+===========================
+
+1 Design
+========
+
+Centaurus-BFD is the bit-flipping LDPC decoder of an automotive NVMe
+controller, built in ASAP7 for 1.0 GHz. It corrects most 1 KB codewords in
+one or two iterations and passes the codewords that it cannot correct to the
+min-sum decoder. Four identical engine partitions (``bfd_engine``) sit in
+mirrored pairs on either side of a north-south spine. The top level
+(``bfd_top``) holds dispatch, in-order return, the spine stations,
+statistics, configuration and the ring master. Its ports, beats, registers
+and reset behaviour are given in the Centaurus-BFD Interface.
+
+The main figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Core clock
+     - 1.0 GHz at SS, 0.63 V, 100 C
+   * - Ring clock
+     - 125 MHz, asynchronous to the core clock
+   * - Sustained rate
+     - One codeword per 144 cycles, 7.11 GB/s, at a mean of two iterations
+   * - Engines
+     - 4, each decoding one block column (64 bits) per cycle
+   * - Codewords held
+     - At most 16, four per engine
+   * - Memories
+     - 28 macros, seven per engine
+   * - Cells (estimate)
+     - 24,000 per engine and 11,000 at the top
+
+The sizing parameter is BITS_PER_CYCLE, the bits that one engine scores in a
+cycle, with a range of 32 to 64. It is 64, so that an engine takes one block
+column per cycle. Section 5.3 shows why no smaller value in the range keeps
+pace. If the first synthesis lands far from 24,000 cells per engine, the
+estimate is corrected and the parameter stays.
+
+2 Code
+======
+
+2.1 Structure
+-------------
+
+The code is quasi-cyclic with circulant size Z = 64 and a base matrix of 16
+block rows by 144 block columns. Every block column has exactly four nonzero
+circulants, each in a different block row, so a codeword has 9,216 bits.
+Bit j of block column c is codeword bit 64c + j. Columns 0 to 127 carry the
+8,192 data bits and columns 128 to 143 the parity bits. The circulant
+convention below holds in the model and the RTL alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Item
+     - Definition
+   * - Circulant of block (r, c)
+     - P^s with shift s = s(r, c) from 0 to 63. Row k of the block has its one
+       in column (k + s) mod 64.
+   * - Syndrome row
+     - S_r[k] is the XOR over the columns c of block row r of
+       x_c[(k + s(r, c)) mod 64]
+   * - Column view of row r
+     - u_r[j] = S_r[(j - s(r, c)) mod 64]
+   * - Flip mask f into row r
+     - S_r[k] is XORed with f[(k + s(r, c)) mod 64]
+   * - H table entry of a column
+     - Four (row, shift) pairs with distinct rows in ascending order, slot 0
+       holding the lowest row
+
+Because every column has even weight, the rows of H sum to zero and H has a
+rank of at most 1,023. The construction reaches rank 1,023 in the parity
+part, and the model's encoder fixes the one parity bit that is left free.
+Every syndrome weight W is even.
+
+2.2 Base matrix rules
+---------------------
+
+The model generates the base matrix once and writes it into the RTL as a
+constant table (``bfd_h_table``), marked as generated. The matrix meets three
+rules, and the model checks each one.
+
+1. No 4-cycles. For two block columns that share two block rows, the
+   differences of their shifts in those rows differ modulo 64.
+2. Block columns c and c + 1 share no block row, including the pair of
+   columns 143 and 0. Column c + 1 is read before the flips of column c land
+   in the syndrome (section 4), so this rule makes that read exact without a
+   bypass.
+3. Every block row holds 36 circulants, and the Tanner graph is connected.
+
+3 Decoding
+==========
+
+3.1 Configuration
+-----------------
+
+Each codeword is decoded with a snapshot of the configuration below, taken by
+dispatch when its first beat is accepted (Centaurus-BFD Interface, section
+5.6). The values live in the top's core domain and are written over the ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Field
+     - Bits
+     - Use
+   * - THRESHOLD[0] to THRESHOLD[7]
+     - 4 each
+     - Iteration i (from 1) uses THRESHOLD[min(i, 8) - 1], so the last entry
+       repeats
+   * - WEIGHT_RELIABLE
+     - 3
+     - Disagreement weight of a reliable bit
+   * - WEIGHT_UNRELIABLE
+     - 3
+     - Disagreement weight of an unreliable bit
+   * - MAX_ITERATIONS
+     - 4
+     - 1 to 15, default 6
+
+The model chooses the reset values of the thresholds and weights for a mean of
+two iterations on the workload and generates them into the RTL package. They
+are an open item (CONFIG_DEFAULTS, section 16) until the model has produced
+them.
+
+The engine receives the snapshot on ``load_config`` with the first beat of
+the codeword, in the layout below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [31:0]
+     - THRESHOLD[7] to THRESHOLD[0], THRESHOLD[0] in [3:0]
+   * - [34:32]
+     - WEIGHT_RELIABLE
+   * - [37:35]
+     - WEIGHT_UNRELIABLE
+   * - [41:38]
+     - MAX_ITERATIONS
+   * - [42]
+     - Configuration generation
+   * - [50:43]
+     - Sequence number
+
+3.2 Init pass
+-------------
+
+The syndrome is cleared. In one pass over the 144 columns the hard bits are
+written into the decision memory and XORed into the syndrome through the
+write path of section 4. The weight W0 is then counted exactly. A codeword
+with W0 = 0 is corrected with no iteration.
+
+3.3 Iteration
+-------------
+
+Iteration i (from 1) is one pass over the columns in order. Column c reads
+its four syndrome rows, rotated into column order, which gives u[j] (0 to 4
+unsatisfied checks, as read) for each of its 64 bits. Bit j scores
+
+  score[j] = u[j] + d[j],
+
+where d[j] is WEIGHT_RELIABLE or WEIGHT_UNRELIABLE, chosen by the bit's
+reliability bit, when the current decision differs from the channel hard bit,
+and 0 otherwise. Every bit whose score is greater than the iteration's
+threshold flips at once, into the syndrome. The weight change of the column
+is then
+
+  delta = 4 x (flipped bits) - 2 x (sum of u[j] over the flipped bits),
+
+from the syndrome as read. A column with delta > 0 is undone, and its flips
+are toggled out of the syndrome again. The committed flips of each column
+(zero when undone) go to the flip log and the decision memory.
+
+The syndrome as read already holds the speculative flips of columns c - 2 to
+c - 4, whose undo may not have landed. The weight change counts them, which
+is the defined behaviour. The model follows it, and the exact recount at the
+end of the iteration bounds its effect.
+
+3.4 Iteration end
+-----------------
+
+After the last commit the weight W is recounted exactly from the syndrome
+flops. W_start is W0 for iteration 1. The outcome is then chosen as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Recount
+     - Condition
+     - Outcome
+   * - W = 0
+     -
+     - Corrected
+   * - W > W_start
+     - This is the codeword's second heavier iteration, or i =
+       MAX_ITERATIONS, or the threshold of iteration i + 1 equals that of
+       iteration i
+     - Fails at once, without replay
+   * - W > W_start
+     - Otherwise
+     - The flip log is replayed, which restores the decisions and the
+       syndrome, and iteration i + 1 starts with W_start unchanged
+   * - 0 < W <= W_start
+     - i = MAX_ITERATIONS
+     - Fails
+   * - 0 < W <= W_start
+     - Otherwise
+     - Iteration i + 1 starts with W_start = W
+
+A heavier iteration counts as an iteration and as a rollback, whether it is
+replayed or not. A replay restores the state exactly, so a following
+iteration with an equal threshold and the same weights would end heavier
+again, which is why that case fails at once. From iteration 8 on the
+threshold repeats, so every heavier iteration from there fails at once. A
+heavier iteration at MAX_ITERATIONS is not replayed, because a failed
+codeword leaves with its channel bits. The second-heavier rule bounds the
+time of a failure (section 5.5), so a codeword has at most one replay and at
+most two rollbacks.
+
+3.5 Codeword statistics
+-----------------------
+
+The decoder reports, for each codeword, the fields of the status beat
+(Centaurus-BFD Interface, section 4.3). The model and the RTL count them
+alike and saturate them at the field widths.
+
+4 Engine pipeline
+=================
+
+The engine reads one column per cycle. The table below follows column c, read
+from the syndrome in cycle t.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Cycle
+     - Stage
+     - Work
+   * - t - 1
+     - A
+     - The H table gives the four block rows (one-hot) and shifts. The
+       channel read and the decision read are issued.
+   * - t
+     - R
+     - Four 16:1 row selects and four rotators give u. Channel and decision
+       data are registered.
+   * - t + 1
+     - S
+     - Score, threshold, flip mask and four inverse rotators. The flips are
+       XORed into the syndrome at the end of the cycle.
+   * - t + 2
+     - W1
+     - Weight change by exact 4-2 compressor trees of 256 inputs (flipped
+       bits with an unsatisfied check) and 64 inputs (flipped bits)
+   * - t + 3
+     - W2
+     - Sum of the trees and the commit or undo decision
+   * - t + 4
+     - C
+     - An undo is rotated by its own inverse rotators and XORed back.
+       Decision and log writes.
+
+A column's flips are therefore visible to the read at t + 2, and the commit
+or undo lands at t + 4, within the limit of six cycles. The read of column
+c + 1 at t + 1 cannot see them, which rule 2 of section 2.2 makes harmless.
+An undo and a later column's flips can reach one syndrome row in the same
+cycle, so every syndrome bit takes the XOR of both. The row selects are
+decoded in stage A so that no decode sits in the syndrome loop (flops,
+selects, rotators, score and write-back), which is the critical structure.
+
+In cycle t + 4 the decision memory is written for column c while column
+c + 5 is read, and the two columns differ in parity. The decoder never reads
+and writes one decision column in the same cycle.
+
+The init pass uses the same stages, with the hard bits as the flip mask and
+no undo. A replay reads the flip log instead of scoring and XORs each word
+into the syndrome and the decisions. The recount takes four rows (256 bits)
+per cycle through the 256-input tree. The sequencer's costs, which the
+occupancy figures of section 5 rest on, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Step
+     - Cycles
+     - Content
+   * - Init pass and count
+     - 156
+     - 144 columns and 12 for drain, recount and decision
+   * - Iteration and its end
+     - 156
+     - 144 columns and at most 12 for drain, recount and decision
+   * - Replay
+     - 148
+     - 144 log reads and 4 for drain
+
+5 Throughput and occupancy
+==========================
+
+5.1 Rate
+--------
+
+Ingress delivers one column per cycle, so a codeword arrives every 144
+cycles, which is 1,024 bytes per 144 ns or 7.11 GB/s. With four engines each
+engine must finish one codeword every 576 cycles on average.
+
+5.2 Engine work
+---------------
+
+The work per codeword at 64 bits per cycle is listed below. The load of the
+next codeword overlaps decoding through the channel ping-pong, and egress
+overlaps it through the decision ping-pong, so only decoding counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Work per codeword
+     - Cycles
+   * - Init pass and count
+     - 156
+   * - Two iterations
+     - 2 x 156 = 312
+   * - Total at a mean of two iterations
+     - 468, which is 81% of 576
+   * - Each replay
+     - 148
+
+The margin of 576 - 468 = 108 cycles covers 108 / 148 = 0.73 replays per
+codeword at most, so the workload reports its rollbacks per codeword.
+
+5.3 Bits per cycle
+------------------
+
+With B bits per cycle one pass takes 9,216 / B + 12 cycles, and three passes
+must fit into 576 cycles. That needs 9,216 / B <= 180, so B >= 52. At 32 bits
+per cycle the same work takes 3 x 300 = 900 cycles, and the engines would not
+keep pace. The init pass is the pass that makes 32 fall short. Within the
+range of 32 to 64 only 64 divides a column evenly and meets the rate with
+this pipeline.
+
+5.4 Egress
+----------
+
+A corrected codeword takes 129 egress beats, which is 90% of the egress
+bandwidth at full rate (129 of 144 cycles). A failed one takes 289 beats,
+160 more. Egress keeps pace while 129 + 160 f <= 144, that is for a failed
+fraction f of at most 9%.
+
+5.5 Slots, return order and a slow codeword
+-------------------------------------------
+
+Codewords return in order, so a codeword that decodes for long holds back
+those behind it. An engine holds at most four codewords (section 6), and the
+tag FIFO holds 16 entries, which is every codeword that the block can hold.
+Dispatch stops when it is full. Codeword k + 16 can then start 2,304 cycles
+after codeword k.
+
+A slow failure holds its channel slot until its egress ends, and the next
+codeword loaded into the same engine waits for the decoder in the other
+channel slot. That engine then holds two codewords, so the block holds 14 and
+codeword k + 14 can start 2,016 cycles after codeword k. A failure at
+MAX_ITERATIONS = M takes at most the cycles below, from its first beat to the
+end of its egress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Part
+     - Cycles
+   * - Load (144 beats and port latency)
+     - 149
+   * - Init pass and M iterations
+     - 156 + 156 M
+   * - One replay (the second-heavier rule allows no more)
+     - 148
+   * - Egress (289 beats and the credit loop)
+     - 301
+   * - Total
+     - 754 + 156 M
+
+At the default of M = 6 this is 1,690 cycles, 326 under 2,016, so no single
+codeword stalls ingress at default settings. The bound holds up to M = 8
+(2,002 cycles). From M = 9 on a single failure can stall ingress, by 142
+cycles at M = 9 and by 156 more for every further iteration. Without the
+second-heavier rule, six iterations with five replays take 2,282 cycles and
+stall ingress by at least 266.
+
+5.6 Bench figures
+-----------------
+
+The workload run (``test=workload``) offers a beat in every cycle and holds
+``out_ready`` high. Its window starts after the first 16 codewords and spans
+at least 48. It prints the figures below, and every codeword's beats are
+checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Figure
+     - Definition
+     - Limit
+   * - ``gbytes_per_s``
+     - 1,024 bytes times the codewords accepted at ingress in the window,
+       over the window's length at 1 ns a cycle
+     - at least 7.1
+   * - ``mean_iterations``
+     - Mean of the iteration fields over the window's codewords
+     - at least 2.0
+   * - ``rollbacks_per_codeword``
+     - Mean of the rollback fields over the window's codewords
+     - reported
+   * - ``engine_cycles_per_codeword``
+     - Mean over the window's codewords of 156 x (1 + iterations) + 148 x
+       replays, where the replays are the rollbacks, less one when the
+       codeword failed at a heavier iteration
+     - at most 576
+
+The throughput figure alone can hide an engine shortfall, because the block
+buffers it. At 0.9 rollbacks per codeword an engine needs 601 cycles per
+codeword, and the first stall comes near the 77th codeword, outside the
+window. The engine figure catches that case. The figures will come from the
+workload run, which has not been run yet.
+
+6 Memories
+==========
+
+Each engine holds seven memories behind wrappers, 28 in the design, as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 8 54
+
+   * - Memory
+     - Kit macro
+     - Count
+     - Use
+   * - Channel
+     - ``fakeram_256x128``
+     - 2
+     - One codeword each, word c holding column c (hard bits [63:0],
+       reliability bits [127:64]), ping-pong between load and decode
+   * - Decision
+     - ``fakeregfile_128x64`` (1R1W)
+     - 4
+     - Slot s uses regfile 2s for the even columns and 2s + 1 for the odd
+       ones, at address c >> 1, because 144 columns do not fit 128 words.
+       Ping-pong between decode and egress.
+   * - Flip log
+     - ``fakeram_256x64``
+     - 1
+     - Word c holds the committed flips of column c in the current iteration
+
+A codeword keeps its channel slot until its decode ends, or until its egress
+ends when it fails. It keeps its decision slot from the init pass until its
+egress ends. An engine accepts a load whenever a channel slot is free, and
+so holds at most four codewords. It is busy while it holds any codeword.
+
+The kit's regfile model has the wrong ports and its RAM model ORs writes, so
+the project writes its own models with the kit's module and pin names. In
+them a RAM write replaces the word, a RAM read returns its data on the edge
+after the read, and a same-address read and write of a regfile in one cycle
+returns X (the design never does it). The macros have typical-corner Liberty
+only, so every SRAM figure is an estimate and timing derates them by 10%.
+
+7 Engine
+========
+
+7.1 Units
+---------
+
+The engine consists of the decoder (``bfd_decoder``) and the engine shell.
+The decoder holds the syndrome array with its row clock gates, the row
+selects, the rotators, scoring, the weight trees, commit and undo, the
+recount and the sequencer of init pass, iterations and replay. The shell
+holds the port registers, the slot manager, the load writer, egress with its
+credits, the ring node with its status copies, the root clock gate and the
+memory wrappers. The shell returns codewords with a framing error itself,
+without starting the decoder.
+
+The decoder runs one codeword at a time from a one-cycle ``start`` with the
+codeword's configuration, issues memory reads and writes by column, and ends
+with a one-cycle ``done`` and its status. The shell maps the column to the
+slot's macros, and read data returns one cycle after the request.
+
+7.2 Ports
+---------
+
+The engine's ports are listed below. All of them are synchronous to ``clk``
+except the ring and scan ports, and the engine takes no parameter override at
+the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``ring_clk``
+     - in
+     - 1
+     - Clocks
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset from the top's pipeline, synchronous, active low. It also
+       opens the root clock gate.
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - Ring reset from the top's pipeline, synchronous to ``ring_clk``
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - Test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - Chains 0 to 14 on ``clk``, chain 15 on ``ring_clk``
+   * - ``load_wake``
+     - in
+     - 1
+     - Straight to the root gate enable, high from two cycles before the
+       first beat to the last beat
+   * - ``load_valid``, ``load_first``, ``load_last``
+     - in
+     - 1
+     - One column per beat, 144 beats, gaps allowed
+   * - ``load_data``
+     - in
+     - 128
+     - Column data as at ingress
+   * - ``load_config``
+     - in
+     - 51
+     - Snapshot of section 3.1, valid with ``load_first``
+   * - ``load_error``
+     - in
+     - 1
+     - Framing error, valid with ``load_last``
+   * - ``ret_credit``
+     - in
+     - 1
+     - One beat of credit
+   * - ``ret_valid``, ``ret_last``
+     - out
+     - 1
+     - A beat, visible after edge e + 4 for a credit sampled at edge e
+   * - ``ret_data``
+     - out
+     - 64
+     - Beat data as at egress
+   * - ``ret_done``, ``ret_failed``
+     - out
+     - 1
+     - Pulse at decode end, in load order. Failed means 289 beats, else 129.
+   * - ``ret_release``
+     - out
+     - 1
+     - Pulse when a channel slot frees
+   * - ``ring_in``, ``ring_in_valid``
+     - in
+     - 8, 1
+     - Ring bytes from the previous node
+   * - ``ring_out``, ``ring_out_valid``
+     - out
+     - 8, 1
+     - Ring bytes from the node register
+
+Every ``load_`` input and ``ret_credit`` is captured in a register next to its
+pin, behind the root gate, and every ``ret_`` output comes from a register.
+The top registers them again on its side. There are two exceptions. The ring
+passes through the top without registers, so every node adds exactly one
+ring cycle. ``load_wake`` and ``rst_n`` drive the root gate directly, because
+a register behind that gate cannot see them while the engine sleeps.
+
+8 Top level
+===========
+
+8.1 Units
+---------
+
+The top contains the units below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - Dispatch
+     - Ingress register, beat count and framing (Centaurus-BFD Interface,
+       section 3.3), choice of the next engine (an empty one first, then
+       round robin among those with a free channel slot), configuration
+       snapshot, wake request two stages ahead of the first column and tag
+       FIFO push. It stops when the tag FIFO is full.
+   * - Spine stations
+     - One pipeline register per bus at the south end and one at the middle
+       of the spine, gated while the bus is idle
+   * - Return
+     - Tag FIFO of 16 engine numbers in dispatch order, credits to the
+       engine at its head, return buffer and egress register
+   * - Statistics
+     - The counters of node 0, readable on the ring
+   * - Configuration
+     - Thresholds, weights and MAX_ITERATIONS in the core domain, written
+       from the ring by a four-phase handshake
+   * - Ring master
+     - Node 0 of the ring with the top's registers, and the exit register
+       before ``ring_out``
+   * - Reset
+     - Synchronizers for ``rst_n`` and ``ring_rst_n`` and the reset
+       pipelines to the engines
+
+Any top port reaches any engine within five cycles of its own clock, and any
+engine reaches any top port within five. The wake travels two stages ahead of
+the first column, so the first column after an idle gap meets an open root
+gate.
+
+8.2 Credits and in-order return
+-------------------------------
+
+Each engine reports its codewords' decode ends in load order, with the beat
+count of each (129, or 289 for a failure). The return unit grants exactly that
+many credits to the engine at the head of the tag FIFO, and starts granting
+to the next entry's engine as soon as the head's last credit is out. Egress
+therefore streams back to back, and no beat can run ahead of its turn or past
+a status beat. The return buffer holds at least as many beats as the credit
+loop of about 12 cycles can have in flight, so ``out_ready`` never has to stop
+an engine within a cycle. Order within an engine is first in, first out, so
+the oldest codeword can always finish and the return cannot deadlock.
+
+9 Clocks and clock gating
+=========================
+
+The core clock ``clk`` runs at 1.0 GHz and the ring clock ``ring_clk`` at
+125 MHz, asynchronous to each other. The crossings are listed below. Each is
+constrained by a ``set_max_delay`` of one ``clk`` period (1,000 ps) with no
+hold check and no clock groups, so that the data of a handshake settles
+before its request passes the receiving synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Crossing
+     - Direction
+     - Mechanism
+   * - Configuration write
+     - ring to core
+     - Four-phase handshake with the value held stable
+   * - Configuration copy for ring reads
+     - core to ring
+     - Refreshed by that handshake and after each reset
+   * - Core reset seen by the ring nodes
+     - core to ring
+     - Reset synchronizer
+   * - Node 0 statistics
+     - core to ring
+     - Copy refreshed continuously
+   * - Engine status counters
+     - core to ring
+     - Handshake at each codeword end, inside the engine
+
+Each engine's whole core tree sits behind one root clock gate inside the
+engine. Its enable is ``load_wake``, the busy flag or reset (``rst_n`` low),
+and its test enable is ``test_mode``. Busy means that the engine holds a
+codeword or a status copy handshake is pending. The syndrome flops have a
+gate per block row, 16 per engine, open only in the cycles that write that
+row. In the top the stations and statistics are gated, so at idle only the
+dispatch and return control, the reset pipeline and the ring domain are
+clocked. This serves the idle limit of section 13. The insertion delay that
+the gated engine tree adds lands on hold across the engine boundary, in both
+mirrored orientations, and the boundary budget of section 13 covers it.
+
+10 Resets
+=========
+
+Core registers use synchronous reset, because no ASAP7 scan flop has an
+asynchronous reset. Only the reset synchronizers use asynchronous assertion,
+and they stay out of the scan chains. The reset unit at the south end of the
+spine synchronizes each pin to its clock and sends the reset down pipelines
+of equal depth, so that every node of a domain leaves reset on the same edge.
+The engine's ``rst_n`` also opens its root gate, so the synchronous reset is
+clocked in a sleeping engine.
+
+A reset of one domain alone clears that domain, leaves the other running and
+closes its ports until the logic behind them is ready. The minimum lengths,
+the closing cycle, the effects of each reset alone and together, and the
+reopening are given in the Centaurus-BFD Interface, section 6.
+
+11 Modes and scan
+=================
+
+The design has two modes. The func mode holds ``test_mode`` and ``scan_en`` at
+0. The shift mode holds both at 1 and runs ``clk`` and ``ring_clk`` at
+100 MHz. The root gates and the row gates take ``test_mode`` as their test
+enable, so every tree runs in shift mode.
+
+Each chain holds flops of one clock domain, never crosses a partition boundary
+and holds at most 320 flops. There are 80 chains. Each engine owns 16 of
+them, 15 on ``clk`` and its chain 15 on ``ring_clk``, which gives room for
+4,800 core flops and 320 ring flops per engine. The top owns the other 16
+(chain map in the Centaurus-BFD Interface, section 8). Scan flops are swapped
+and stitched by an OpenDB script, because ``scan_replace`` fails on ASAP7.
+
+12 Floorplan
+============
+
+12.1 Placement of the partitions
+--------------------------------
+
+The die holds engine 0 in the south-west, engine 1 in the south-east, engine
+2 in the north-west and engine 3 in the north-east. Engines 0 and 2 stand in
+R0 with their pin edge east, and engines 1 and 3 in MY with their pin edge
+west, so both columns present the same pin order to the spine. Every engine
+pin is on the spine edge, on M4 and M6. Ingress, egress, the ring, the
+clocks, the resets and the test ports enter at the south end of the spine,
+beside the flash channel datapath.
+
+12.2 Engine
+-----------
+
+The engine's core is sized for 50% utilization, counting standard cells after
+scan insertion and macros over the core area at placement, with a height near
+1.5 times its width, so that the pin edge is the long side. The first
+estimate is derived below. It is to be replaced after the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Item
+     - Value
+   * - Macro area
+     - 2 x 1,404.5 + 702.2 + 4 x 280.9 = 4,635 um2 (16.72 x 84, 16.72 x 42
+       and 8.36 x 33.6 um outlines)
+   * - Cell area (estimate)
+     - 25,000 cells (24,000 and about 1,000 hold buffers) at a mean of
+       0.115 um2, about 2,870 um2
+   * - Core area at 50%
+     - (4,635 + 2,870) / 0.5, about 15,000 um2
+   * - Outline (estimate)
+     - About 100 um wide by 150 um high
+   * - Grid
+     - Height and vertical positions in steps of 8.64 um (row height
+       0.27 um, M4 pitch 0.048 um, M6 pitch 0.064 um). Width and horizontal
+       positions in steps of 0.432 um (site 0.054 um, M1 and M3 pitch
+       0.036 um, M5 pitch 0.048 um), and engine positions in the die in
+       steps of 1.728 um, which adds the top's M7 pitch of 0.064 um.
+
+The memories' pins lie on M4 along one long, vertical edge, so the macros are
+used only in R0, MX, MY and R180 and stand in vertical columns toward the
+outer edge. Their pin edges add up to 344 um against an outer edge of about
+150 um, so at least three columns are needed, for example a channel memory
+with the flip log, a channel memory with one regfile, and three regfiles.
+With a pin channel of at least 8 um in front of each, these take about 66 um
+of the width. That leaves a logic region of about 34 um by 150 um for about
+2,870 um2 of cells, a local density near 56%, so the first synthesis may
+widen the outline. Each column has its pin edge toward the spine. Pins of an
+outer column reach the logic on M5 and M6 over the inner one. The channel
+and decision memories sit nearest the scoring logic and the flip log
+farthest from it. The syndrome array and rotators fill the centre, and the
+port registers line the spine edge.
+
+12.3 Die
+--------
+
+The die estimate is derived below and is to be replaced after the first
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Item
+     - Value
+   * - Spine width
+     - Above the south station every bus runs north together: the shared
+       load bus (about 185 wires), four return buses (about 70 each) and the
+       wake and credit lines, about 475 wires. On the vertical M5 and M7
+       tracks (36 per um together) at half use this needs about 26 um, so
+       the spine is 30 um wide.
+   * - Die width
+     - 2 x 100 + 30 = 230 um
+   * - Die height
+     - 2 x 150 + 10 (channel between the engines of a column, the
+       specification's limit) + 10 (south strip for the ports) = 320 um
+   * - Top cells
+     - 11,000 cells at 0.115 um2 need about 2,500 um2 at 50%, well inside the
+       spine, whose width is set by its wiring
+
+12.4 Power grid
+---------------
+
+Partitions route signals up to M6 and the top up to M7. M8 and M9 carry only
+power. The engine's grid has M1 rails and M5 and M6 straps, with straps over
+the macros' M4 supply pins, and its supply pins on M6. The top's M7 straps
+join the M8 and M9 mesh to the engines' M6 pins.
+
+13 Budgets
+==========
+
+The budgets below are shared out between the levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Budget
+     - Value
+     - Derivation
+   * - Engine port timing
+     - 500 ps outside every pin, both directions
+     - Both sides register next to the pin, so the 1,000 ps cycle is split
+       evenly, leaving 470 ps inside each side after 30 ps of uncertainty
+   * - Engine port hold
+     - Data changes no earlier than 40 ps after its mean clock at the pin
+     - 30 ps of skew and 8 ps of hold uncertainty, rounded up. Each side
+       fixes its own hold against this.
+   * - Skew between top and engine registers
+     - 30 ps at every corner
+     - The gated engine tree's insertion delay lands on hold across the
+       boundary
+   * - Port to engine latency
+     - At most 5 cycles each way, in each clock's own cycles
+     - The specification's limit
+   * - Ingress input delay
+     - 400 ps
+     - 570 ps inside after uncertainty
+   * - Egress output delay
+     - 500 ps
+     - 470 ps inside, because the min-sum decoder is across the die
+   * - Ring input and output delay
+     - 4 ns of the 8 ns ring cycle
+     - The specification's limit
+   * - Static IR drop
+     - Engine 1.8%, top 1.2%
+     - The drops of the levels add up to the specification's 3% per rail,
+       and the top's M8 and M9 mesh is the stiffer one
+   * - SLVT share
+     - 25% of cells, per level and together
+     - Leakage at automotive temperature. LVT serves flops, clock buffers and
+       general logic, and SLVT is used only by repair on the syndrome loop
+       and the memory read paths.
+   * - Idle power
+     - 15% of full load, standard cells only
+     - Idle is engines empty with the top control clocked, full load is the
+       workload's activity
+   * - SRAM power (estimate)
+     - 23 mW per engine, 92 mW in all
+     - 2 x 5 + 3 + 4 x 2.5 mW, the specification's figures
+   * - Cells (estimate)
+     - 24,000 per engine and 11,000 at the top
+     - Counted at the first synthesis, before about 1,000 hold buffers per
+       engine on the memory inputs
+
+14 ECO provision
+================
+
+After sign-off one change is expected. From the third iteration on, a column
+with at least one flipped bit and a weight change of exactly zero is undone
+too. The engine carries spare cells next to the commit and undo logic and the
+flip log interface, and keeps the iteration count and both compared sums
+available there. The change is made on the routed engine with its outline,
+pins and macro placement unchanged, shown by a comparison of the two DEFs,
+and is then verified at the top in all four placements.
+
+15 Verification
+===============
+
+The Python model is bit-exact to the pipeline of section 4. It generates the
+base matrix, codewords, errors and expected beats and writes them to the
+test cases. The self-checking top-level bench reads them, and the engine is
+tested where it stands, by the top's bench. The bench's runs, selected by the
+``test`` plusarg, take between 12 and 40 seconds together and are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - Sustained full-rate traffic at a mean of two iterations, with the
+       figures of section 5.6 and the activity for power
+   * - ``test=failures``
+     - Failures, rollbacks, the fail-at-once cases and a worst-case failure
+       inside full-rate traffic
+   * - ``test=config``
+     - Configuration writes during traffic, checked by the generation field
+   * - ``test=ring``
+     - Every register, every response code, cut frames and the ring latency
+   * - ``test=random``
+     - Random ``in_valid`` and ``out_ready`` patterns, with codewords
+       finished out of order across engines
+   * - ``test=reset``
+     - Each reset alone and together at its minimum length, in mid-traffic,
+       from a random start state and in each cycle of a crossing, with an
+       access in the first cycle after each reset
+   * - ``test=framing``
+     - Short and long codewords
+   * - ``test=idle``
+     - Traffic from idle after reset and after idle gaps, and the latency
+       from ingress to the engines
+
+Beside the sign-off command, the project's own scripts cover a scan shift
+simulation through every chain, a four-state Icarus run with no unknown
+control output after reset, flat timing across both levels with extracted
+parasitics, and the floorplan check (utilization, aspect, channels, pin
+sides, macro orientation, chains and routing layers). No run has been made
+yet. Every figure of this specification that a run will measure is an
+estimate until then.
+
+16 Open items
+=============
+
+The items below are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Closed by
+   * - CONFIG_DEFAULTS
+     - The model's choice of the thresholds and weights, generated into the
+       RTL package and entered in section 3.1
+   * - Open values of the Centaurus-BFD Interface, section 9
+     - The RTL of the reset unit, the ring nodes, configuration and
+       statistics
+   * - Engine outline and die size
+     - The first synthesis and floorplan
+   * - Measured figures (throughput, iterations, engine cycles, timing,
+       power, IR drop, SLVT share)
+     - The workload run, sign-off and the project's own scripts

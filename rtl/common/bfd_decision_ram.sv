@@ -1,0 +1,28 @@
+// ------------------------------------------------------------------
+// bfd_decision_ram.sv: decision memory, 128 words of 64 bits, 1R1W
+// ------------------------------------------------------------------
+
+module bfd_decision_ram (
+  input  logic        clk,
+  input  logic        read,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  // Whole words only
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (read),
+    .raddr_in  (read_address),
+    .rdata_out (read_data),
+    .wen_in    (write),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule

@@ -8,12 +8,20 @@ RULE = "// " + "-" * 66
 
 
 def _table(name, width, values, digits):
-    lines = ["  localparam logic [%d:0] %s [%d][%d] = '{"
-             % (width - 1, name, BLOCK_COLUMNS, COLUMN_WEIGHT)]
-    for column, entries in enumerate(values):
+    field = COLUMN_WEIGHT * width
+    lines = [
+        "  // Slot s of column c sits at [%dc + %ds +: %d], so the list runs from"
+        % (field, width, width),
+        "  // column %d down and each entry from slot %d down. The table is one"
+        % (BLOCK_COLUMNS - 1, COLUMN_WEIGHT - 1),
+        "  // flat vector because Icarus reads no array parameters.",
+        "  localparam logic [%d:0] %s = {" % (BLOCK_COLUMNS * field - 1, name),
+    ]
+    for column in reversed(range(BLOCK_COLUMNS)):
+        entries = reversed(values[column])
         items = ", ".join("%d'd%*d" % (width, digits, value) for value in entries)
-        separator = "," if column < BLOCK_COLUMNS - 1 else ""
-        lines.append("    '{%s}%s" % (items, separator))
+        separator = "," if column > 0 else ""
+        lines.append("    {%s}%s" % (items, separator))
     lines.append("  };")
     return lines
 
@@ -69,10 +77,11 @@ def parse(text):
     import re
 
     def table(name):
-        start = text.index(name + " [")
-        body = text[text.index("'{", start) + 2:text.index("};", start)]
-        entries = re.findall(r"'\{([^}]*)\}", body)
-        return [[int(item.split("'d")[1]) for item in entry.split(",")] for entry in entries]
+        start = text.index(name + " = {")
+        body = text[start + len(name) + 4:text.index("};", start)]
+        entries = re.findall(r"\{([^}]*)\}", body)
+        columns = [[int(item.split("'d")[1]) for item in entry.split(",")] for entry in entries]
+        return [column[::-1] for column in columns[::-1]]
 
     def value(name):
         match = re.search(name + r"\s*=\s*\d+'([hd])([0-9A-Fa-f]+);", text)

@@ -10,11 +10,7 @@ module bfd_column_table (
 
   import bfd_code_pkg::*;
 
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      rows[slot]   = 4'(H_ROW[column][slot]);
-      shifts[slot] = 6'(H_SHIFT[column][slot]);
-    end
-  end
+  assign rows   = H_ROW[16 * int'(column) +: 16];
+  assign shifts = H_SHIFT[24 * int'(column) +: 24];
 
 endmodule

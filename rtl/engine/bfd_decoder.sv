@@ -129,7 +129,7 @@ module bfd_decoder
     slot_rows = '0;
     for (int column = 0; column < bfd_code_pkg::BLOCK_COLUMNS; column++) begin
       for (int slot = 0; slot < 4; slot++) begin
-        slot_rows[ROWS * slot + int'(bfd_code_pkg::H_ROW[column][slot])] = 1'b1;
+        slot_rows[ROWS * slot + int'(bfd_code_pkg::H_ROW[16 * column + 4 * slot +: 4])] = 1'b1;
       end
     end
     for (int slot = 0; slot < 4; slot++) begin

@@ -40,8 +40,11 @@ import sys
 design = json.load(open(sys.argv[1]))
 for name in design["files"]:
     print(name)
+# A hardened block's RTL is among the files already
+hardened = {name.rsplit("/", 1)[-1][:-3] for name in design["files"]}
 for macro in design["macros"]:
-    print("rtl/macros/%s.sv" % macro)
+    if macro not in hardened:
+        print("rtl/macros/%s.sv" % macro)
 EOF
 ) || fail "cannot read $DESIGN"
 

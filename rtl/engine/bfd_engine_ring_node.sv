@@ -142,8 +142,8 @@ module bfd_engine_ring_node (
       write_q <= ring_in[7];
     end
     if (ring_in_valid && position_q == ADDRESS_BYTE) begin
-      response_q <= refused ? RESPONSE_REFUSED
-                  : bad     ? RESPONSE_BAD
+      response_q <= bad     ? RESPONSE_BAD
+                  : refused ? RESPONSE_REFUSED
                   :           RESPONSE_DONE;
       read_q     <= refused || bad ? '0 : register_value;
     end

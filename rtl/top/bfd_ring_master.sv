@@ -54,6 +54,8 @@ module bfd_ring_master
   logic                             write_acknowledge_sync;
   logic                             snapshot_acknowledge_sync;
 
+  logic                             framing_q;
+  logic                             entry_valid;
   logic [2:0]                       index_q;
   logic                             taken_q;
   logic                             write_q;
@@ -169,7 +171,7 @@ module bfd_ring_master
   end
 
   assign response    = write_q ? write_response : read_response_q;
-  assign write_start = ring_in_valid & (index_q == LAST_INDEX) & taken_q & write_q
+  assign write_start = entry_valid & (index_q == LAST_INDEX) & taken_q & write_q
                      & (write_response == RESPONSE_DONE);
 
   // ----------------------------------------------------------------
@@ -192,6 +194,21 @@ module bfd_ring_master
     end
   end
 
+  // After a ring reset the node waits for a cycle without valid before
+  // it takes or passes a byte, so that the tail of a frame cut by the
+  // reset is never read as a command. The synchronizer output closes
+  // the entry at the first edge with the pin low, one edge ahead of the
+  // reset stage, so a write whose response byte lands there is dropped.
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      framing_q <= 1'b0;
+    end else if (!ring_in_valid) begin
+      framing_q <= 1'b1;
+    end
+  end
+
+  assign entry_valid = ring_in_valid & framing_q & hold_n;
+
   // A cycle without valid cuts the frame: the index starts over and
   // the write, which acts only on the last byte, never happens.
   always_ff @(posedge ring_clk) begin
@@ -199,7 +216,7 @@ module bfd_ring_master
       index_q <= '0;
       taken_q <= 1'b0;
       write_q <= 1'b0;
-    end else if (!ring_in_valid) begin
+    end else if (!entry_valid) begin
       index_q <= '0;
     end else begin
       index_q <= (index_q == LAST_INDEX) ? 3'd0 : index_q + 3'd1;
@@ -211,12 +228,12 @@ module bfd_ring_master
   end
 
   always_ff @(posedge ring_clk) begin
-    if (ring_in_valid && index_q == 3'd1) begin
+    if (entry_valid && index_q == 3'd1) begin
       address_q       <= ring_in;
       read_value_q    <= read_value;
       read_response_q <= read_response;
     end
-    if (ring_in_valid && index_q >= 3'd2 && index_q != LAST_INDEX) begin
+    if (entry_valid && index_q >= 3'd2 && index_q != LAST_INDEX) begin
       write_value_q[8*(index_q - 3'd2) +: 8] <= ring_in;
     end
   end
@@ -230,7 +247,7 @@ module bfd_ring_master
       node_out_valid_q <= 1'b0;
       ring_out_valid_q <= 1'b0;
     end else begin
-      node_out_valid_q <= ring_in_valid;
+      node_out_valid_q <= entry_valid;
       ring_out_valid_q <= chain_in_valid;
     end
   end

@@ -36,7 +36,8 @@ module bfd_top_reset (
   // registers until it has seen the release and reloaded its copies,
   // within ten ring_clk edges after R+5. With Q the first ring_clk edge
   // at which ring_rst_n is high, every ring node leaves reset at Q+2
-  // and a byte on ring_in is taken from Q+3 on.
+  // and node 0 samples ring_in from Q+3 on. It takes the first byte
+  // that follows a sampled cycle without valid.
   bfd_reset_sync u_core_sync (
     .clk         (clk),
     .async_rst_n (rst_n),

@@ -195,18 +195,20 @@ engine-abstract: $(ENGINE_VIEWS)
 $(E)/abstract/inputs.sha: $(E)/place/bfd_engine.odb FORCE
 	@$(STAMP) $@ $< constraints/bfd_engine_func.sdc flow/common/abstract.tcl
 
-# Each timing view is written in a session with one corner, from the
-# flow constraints without a driving cell, whose delay would otherwise
-# enter every arc of the model
+# A trial clock tree comes first, then each timing view in a session
+# with one corner, from the flow constraints without a driving cell,
+# whose delay would otherwise enter every arc of the model
 $(ENGINE_VIEWS) &: $(E)/abstract/inputs.sha
 	mkdir -p $(@D)
 	$(call derive_sdc,constraints/bfd_engine_func.sdc,$(E)/abstract/bfd_engine.sdc,set_driving_cell)
-	for corner in slow fast typ; do \
+	for step in tree slow fast typ; do \
 	    env BFD_ODB=$(E)/place/bfd_engine.odb BFD_SDC=$(E)/abstract/bfd_engine.sdc \
-	        BFD_CORNER=$$corner BFD_MACRO_LIBS='$(MACRO_LIBS)' BFD_OUT=$(@D) \
+	        BFD_DESIGN=bfd_engine BFD_CORNER=$$step BFD_MACRO_LIBS='$(MACRO_LIBS)' BFD_OUT=$(@D) \
+	        DONT_USE_CELLS='$(DONT_USE)' \
 	        $(OPENROAD) -no_init -threads $(ENGINE_CORES) -exit flow/common/abstract.tcl \
-	        > $(@D)/abstract_$$corner.log 2>&1 || { tail -20 $(@D)/abstract_$$corner.log; exit 1; }; \
+	        > $(@D)/abstract_$$step.log 2>&1 || { tail -20 $(@D)/abstract_$$step.log; exit 1; }; \
 	done
+	grep -h -A8 'pin("clk")' $(E)/abstract/bfd_engine_slow.lib | grep values
 
 # ------------------------------------------------------------------
 # Top: synthesis
@@ -289,7 +291,7 @@ ci-flow: $(E)/global_place/check_func.txt $(E)/global_place/check_shift.txt
 $(E)/global_place/check_%.txt: $(E)/global_place/bfd_engine.odb scripts/check_flow.tcl \
                                constraints/bfd_engine_%.sdc
 	env BFD_ODB=$< BFD_MACRO_LIBS='$(MACRO_LIBS)' BFD_SDC=constraints/bfd_engine_$*.sdc \
-	    BFD_PORTS_ONLY=$(if $(filter shift,$*),1,0) \
+	    BFD_FREE_TEST_MODE=$(if $(filter shift,$*),1,0) \
 	    $(OPENROAD) -no_init -threads $(ENGINE_CORES) -exit scripts/check_flow.tcl > $@.tmp \
 	    || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@

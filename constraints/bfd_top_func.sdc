@@ -76,8 +76,11 @@ set_output_delay {*}$ring_clock -min 0    [get_ports {ring_out[*] ring_out_valid
 # ------------------------------------------------------------------
 
 # Chain 16e+15 of engine e and chains 78 and 79 of the top shift on
-# the ring clock, every other chain on the core clock. In func mode the ports
-# keep the egress budget of their domain.
+# the ring clock, every other chain on the core clock. In func mode the
+# scan ports have no driver or receiver outside, so they keep a zero
+# delay: every path stays constrained, and the scan paths between the
+# north engines and the spine's south end get the whole cycle. Shift
+# mode holds them to the tester's budget.
 set ring_chains {15 31 47 63 78 79}
 set core_scan_in  {}
 set core_scan_out {}
@@ -92,14 +95,10 @@ set core_scan_outputs [get_ports $core_scan_out]
 set ring_scan_inputs  [get_ports {scan_in[15] scan_in[31] scan_in[47] scan_in[63] scan_in[78] scan_in[79]}]
 set ring_scan_outputs [get_ports {scan_out[15] scan_out[31] scan_out[47] scan_out[63] scan_out[78] scan_out[79]}]
 
-set_input_delay  {*}$core_clock -max 500  $core_scan_inputs
-set_input_delay  {*}$core_clock -min 0    $core_scan_inputs
-set_output_delay {*}$core_clock -max 500  $core_scan_outputs
-set_output_delay {*}$core_clock -min 0    $core_scan_outputs
-set_input_delay  {*}$ring_clock -max 4000 $ring_scan_inputs
-set_input_delay  {*}$ring_clock -min 0    $ring_scan_inputs
-set_output_delay {*}$ring_clock -max 4000 $ring_scan_outputs
-set_output_delay {*}$ring_clock -min 0    $ring_scan_outputs
+set_input_delay  {*}$core_clock 0 $core_scan_inputs
+set_output_delay {*}$core_clock 0 $core_scan_outputs
+set_input_delay  {*}$ring_clock 0 $ring_scan_inputs
+set_output_delay {*}$ring_clock 0 $ring_scan_outputs
 
 # ------------------------------------------------------------------
 # Asynchronous resets

@@ -218,6 +218,7 @@ if {$level eq "bfd_engine"} {
     }
 
     # Memories face the spine (east) with 8 um of channel in front
+    set faults $failures
     foreach inst $macros {
         set side [pin_side $inst]
         if {$side ne "east"} {
@@ -234,7 +235,9 @@ if {$level eq "bfd_engine"} {
             }
         }
     }
-    pass pin-edge "memory pins face the spine"
+    if {$failures == $faults} {
+        pass pin-edge "memory pins face the spine with 8 um channels in front"
+    }
 
     # Ports on the east edge, on M4 and M6
     set misplaced 0
@@ -303,7 +306,9 @@ if {$level eq "bfd_engine"} {
                 pass channel "engines $south and $north stand [microns $gap] um apart"
             }
         }
-        pass engines "four engines in their quarters"
+        if {!$failures} {
+            pass engines "four engines in their quarters"
+        }
 
         # Top ports at the south end of the spine
         set spine_west [[[dict get $engines 0] getBBox] xMax]
@@ -329,6 +334,33 @@ if {$level eq "bfd_engine"} {
 # ------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------
+
+# The driver of a net, looked up through the buffers that placement
+# repair put on it: a flop's output pin, or an input port by name
+proc scan_source {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return "[$inst getName]/[[$driver getMTerm] getName]"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
 
 # Chains in the list, each traced through the database from its scan
 # input port to its scan output port
@@ -367,7 +399,7 @@ dict for {clock indices} $expected {
         if {[llength $flops] != $length || $length > $limit || $length == 0} {
             fail chains "chain $index holds [llength $flops] flops, 1 to $limit allowed"
         }
-        set previous [[$block findBTerm $input] getNet]
+        set previous $input
         foreach name $flops {
             set inst [$block findInst $name]
             if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
@@ -377,15 +409,15 @@ dict for {clock indices} $expected {
             if {[string match *first_stage* $name]} {
                 fail chains "chain $index holds the synchronizer stage $name"
             }
-            if {[[$inst findITerm SI] getNet] ne $previous} {
+            if {[scan_source [[$inst findITerm SI] getNet]] ne $previous} {
                 fail chains "chain $index breaks before $name"
                 break
             }
-            set previous [[$inst findITerm QN] getNet]
+            set previous "$name/QN"
             lappend listed $name
         }
         set port [$block findBTerm $output]
-        if {$port eq "NULL" || [$port getNet] ne $previous} {
+        if {$port eq "NULL" || [scan_source [$port getNet]] ne $previous} {
             fail chains "chain $index does not end on $output"
         }
     }

@@ -70,6 +70,14 @@ if {[catch {read_sdc $sdc} message]} {
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
+# A clock gate whose test enable is held at 1 passes no edge in
+# OpenSTA, which would leave every register behind a gate unclocked in
+# shift mode. The check frees test_mode there, so that the gates pass
+# the clock as they do in silicon.
+if {[info exists ::env(BFD_FREE_TEST_MODE)] && $::env(BFD_FREE_TEST_MODE)} {
+    unset_case_analysis [get_ports test_mode]
+}
+
 # ------------------------------------------------------------------
 # Unconstrained endpoints
 # ------------------------------------------------------------------
@@ -80,22 +88,11 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set setup_report [sta::redirect_string_end]
 
-# A clock gate whose test enable is held at 1 passes no edge in
-# OpenSTA, so in shift mode the registers behind the gates read as
-# unconstrained. There only ports are held to having a constraint.
-set ports_only [expr {[info exists ::env(BFD_PORTS_ONLY)] && $::env(BFD_PORTS_ONLY)}]
-set skipped 0
 foreach line [split $setup_report \n] {
     set line [string trim $line]
-    if {$line eq ""} continue
-    if {$ports_only && ([string match */* $line] || [string match "Warning: There are*" $line])} {
-        incr skipped
-        continue
+    if {$line ne ""} {
+        fail "check_setup: $line"
     }
-    fail "check_setup: $line"
-}
-if {$skipped} {
-    puts "check_setup: $skipped lines on registers behind clock gates left to sign-off"
 }
 
 # ------------------------------------------------------------------

@@ -2,6 +2,7 @@
 # report_timing.tcl: placed timing of one level at the slow corner
 # ------------------------------------------------------------------
 
+set bfd_vt_share_only 1
 source [file join [file dirname [info script]] vt_share.tcl]
 
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -2,8 +2,9 @@
 # vt_share.tcl: SLVT share of the standard cells in a database
 # ------------------------------------------------------------------
 
-# Counts every standard cell but taps and fillers. Sourced, it defines
-# vt_share; run alone on BFD_ODB, it fails above BFD_SLVT_LIMIT.
+# Counts every standard cell but taps and fillers. Sourced after
+# setting bfd_vt_share_only, it only defines vt_share; run alone on
+# BFD_ODB, it fails above BFD_SLVT_LIMIT.
 proc vt_share {block} {
     set total 0
     set slvt  0
@@ -23,7 +24,7 @@ proc vt_share {block} {
     return [list $slvt $total [expr {100.0 * $slvt / $total}]]
 }
 
-if {[info exists ::env(BFD_ODB)] && [info script] eq $::argv0} {
+if {![info exists ::bfd_vt_share_only]} {
     read_db $::env(BFD_ODB)
     if {[info exists ::env(BFD_FAULT)] && $::env(BFD_FAULT) ne ""} {
         puts "planting fault from $::env(BFD_FAULT)"

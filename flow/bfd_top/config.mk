@@ -52,6 +52,9 @@ export POST_FLOORPLAN_TCL  = $(BFD_COMMON)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(BFD_FLOW)/macros.tcl
 export PDN_TCL             = $(BFD_FLOW)/pdn.tcl
 
+# Read before the final report's drop analysis
+export PRE_FINAL_REPORT_TCL = $(BFD_FLOW)/layer_rc.tcl
+
 export MACRO_ROWS_HALO_X = 1.728
 export MACRO_ROWS_HALO_Y = 1.08
 

@@ -190,7 +190,12 @@ module bfd_ring_master
         node_byte = {6'd0, response};
       end
     end else if (index_q >= 3'd2 && taken_q && !write_q) begin
-      node_byte = read_value_q[8*(index_q - 3'd2) +: 8];
+      case (index_q)
+        3'd2:    node_byte = read_value_q[7:0];
+        3'd3:    node_byte = read_value_q[15:8];
+        3'd4:    node_byte = read_value_q[23:16];
+        default: node_byte = read_value_q[31:24];
+      endcase
     end
   end
 
@@ -234,7 +239,7 @@ module bfd_ring_master
       read_response_q <= read_response;
     end
     if (entry_valid && index_q >= 3'd2 && index_q != LAST_INDEX) begin
-      write_value_q[8*(index_q - 3'd2) +: 8] <= ring_in;
+      write_value_q <= {ring_in, write_value_q[31:8]};
     end
   end
 

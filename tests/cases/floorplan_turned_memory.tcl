@@ -7,6 +7,7 @@
 # fault
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+        $inst setPlacementStatus PLACED
         $inst setOrient R90
     }
 }

@@ -354,12 +354,28 @@ SIGNOFF ?= signoff
 
 .PHONY: signoff-ci
 signoff-ci: $(E)/global_place/bfd_engine.odb $(T)/place/bfd_top.odb
-	$(SIGNOFF) run signoff/bfd_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/bfd_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/bfd_engine.toml --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/bfd_engine.toml --early $(E)/global_place/bfd_engine.odb
 	$(SIGNOFF) run signoff/bfd_top.toml --early $(T)/place/bfd_top.odb
 
 .PHONY: ci
-ci: ci-flow ci-flow-fault check-floorplan check-floorplan-fault vt-share vt-share-fault signoff-ci
+ci: model-check four-state ci-flow ci-flow-fault check-floorplan check-floorplan-fault \
+    vt-share vt-share-fault signoff-ci
+
+# ------------------------------------------------------------------
+# Model and reset checks
+# ------------------------------------------------------------------
+
+.PHONY: model model-check four-state
+model:
+	python3 model/generate.py
+
+model-check:
+	python3 model/selftest.py
+
+four-state:
+	scripts/four_state.sh
 
 # ------------------------------------------------------------------
 # Help

@@ -24,6 +24,26 @@ name = "shift"
 sdc  = ["constraints/bfd_top_shift.sdc"]
 
 # ------------------------------------------------------------------
+# Ports outside the locked interfaces, func mode
+# ------------------------------------------------------------------
+
+# Scan pins carry no traffic in func mode, so they get no outside budget
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+# Clocks, resets and the test mode pin, driven from the chip
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+# ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
 
@@ -42,9 +62,9 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 # Hardened engine partition, views written from its placed database
 [[macro]]
 name = "bfd_engine"
-lef  = "build/bfd_engine/views/bfd_engine.lef"
+lef  = "build/bfd_engine/abstract/bfd_engine.lef"
 gds  = "build/bfd_engine/final/bfd_engine.gds"
-lib  = { slow = "build/bfd_engine/views/bfd_engine_slow.lib", fast = "build/bfd_engine/views/bfd_engine_fast.lib" }
+lib  = { slow = "build/bfd_engine/abstract/bfd_engine_slow.lib", typical = "build/bfd_engine/abstract/bfd_engine_typ.lib", fast = "build/bfd_engine/abstract/bfd_engine_fast.lib" }
 
 # ------------------------------------------------------------------
 # Crossings

@@ -1,0 +1,193 @@
+==================
+Centaurus-BFD runs
+==================
+
+1 Run table
+===========
+
+The table lists every run of the flow that decided something. Timing is
+at the slow corner (SS, 0.63 V, 100 C) with the func constraints, scan
+flops, clock gates, 5% OCV and 30 ps of setup uncertainty, ideal clocks and
+placement parasitics. Hold needs a clock tree and was not measured. No run
+has reached global or detailed routing, so overflow and DRC counts do not
+exist yet. Every figure is an estimate, because the SRAM models are
+typical-only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Die area (um2)
+   * - engine-place-1
+     - bfd_engine
+     - detailed placement
+     - +63.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 19,409
+   * - engine-place-2
+     - bfd_engine
+     - detailed placement
+     - -768.7
+     - -638,000
+     - not run
+     - not run
+     - not run
+     - 19,409
+   * - engine-place-3
+     - bfd_engine
+     - detailed placement
+     - +76.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 19,409
+   * - top-place-1
+     - bfd_top
+     - detailed placement
+     - +53.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 100,792
+   * - top-place-2
+     - bfd_top
+     - detailed placement
+     - +63.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 100,792
+
+2 First synthesis and the bits per cycle
+========================================
+
+The first synthesis of each level (make engine-synth, make top-synth)
+gave the counts below. The engine exceeds the plan's estimate of 24,000
+cells by about a quarter, so the planned size is corrected to 30,000 and
+the locked ceiling of 48,000 holds. BITS_PER_CYCLE stays at 64. The
+throughput target needs at least 52 bits per cycle with this pipeline,
+and 64 is the only value in the range of 32 to 64 that divides a block
+column evenly and meets it, so a smaller engine is not available by that
+parameter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Without ABC buffers
+     - Flops
+     - Cell area (um2)
+   * - bfd_engine
+     - 34,059
+     - 30,028
+     - 3,888
+     - 4,440 (plus 4,538 of SRAM)
+   * - bfd_top
+     - 11,756
+     - not counted
+     - 3,833
+     - 1,762
+
+The largest parts of the engine are the syndrome array (about 7,900
+cells), the eight rotators (about 4,600) and the four row selects (about
+1,900), all of which scale with the 1,024 syndrome flops and the 64-bit
+column.
+
+3 engine-place-1 and engine-place-3
+===================================
+
+The engine outline of 112.32 x 172.8 um comes from the first synthesis:
+4,425 um2 of cells, 280 um2 of scan flop growth and 4,635 um2 of SRAM at
+50% give 18,680 um2. The height is rounded up so that both channel
+memories stack in one column and so that it is a multiple of 8.64 um,
+the row height and the M4 and M6 pitches. The placed utilization is
+49.8%. The worst paths of engine-place-3 are below, from
+build/bfd_engine/place/timing.rpt.
+
+::
+
+    slack_ps stages startpoint -> endpoint
+        76.5     14 u_slot_manager.decoding_q_reg/QN -> u_counters.iterations_q[30]_reg/D
+        76.7     15 u_slot_manager.decoding_q_reg/QN -> u_counters.rollbacks_q[31]_reg/D
+        81.6     16 u_slot_manager.finish_q[1]_reg/QN -> u_counters.codewords_q[30]_reg/D
+        85.4     19 u_decoder.score_level_unreliable[3]_reg/QN -> u_decoder.syndrome_array.check_row[6].value[40]_reg/D
+
+The syndrome loop (score, flip mask, inverse rotators, write-back) is the
+first decoder path, at +85 ps.
+
+4 engine-place-2
+================
+
+A placement of the engine with the RTL of the late afternoon missed by
+768.7 ps on 2,612 endpoints, and repair did not move it. Every failing
+path was the commit stage's undo into the syndrome flops, 22 to 26
+stages from u_decoder.commit_flip through the undo rotator and the row
+merge. The RTL differed from that of engine-place-1 only in how the base
+matrix package stores its table, and the following placement
+(engine-place-3) of the same decoder met timing at +76.5 ps. The cause
+was not established. The undo path is the place to look first if it
+comes back. A fix prepared for that case rotates the undo mask in W2 and
+registers the rotated rows, so that stage C only gates and XORs them.
+
+5 top-place-1 and top-place-2
+=============================
+
+The die of 271.296 x 371.52 um holds the four engines in R0 (west) and MY
+(east), a spine of 43.2 um and 8.64 um between the two engines of a
+column. The engine views are written from a trial clock tree of the
+placed engine (283 ps of insertion at the slow corner), so the top's
+boundary timing is an estimate until the engine's real tree is built.
+The first views, written before the tree, carried 6.2 ns of insertion and
+failed every engine pin. The top's scan ports in func mode carry a zero
+outside delay after top-place-1, where engine 2's scan_out[0] to the
+top's scan_out[32] missed by 49 ps against the shift budget in func mode.
+The worst paths of top-place-2:
+
+::
+
+    slack_ps stages startpoint -> endpoint
+        63.4      9 out_ready -> u_return.buffer_write_q[2]_reg/D
+        65.1      9 out_ready -> u_return.buffer_write_q[3]_reg/D
+        74.0      8 out_ready -> u_return.reserved_q[3]_reg/D
+
+6 Function
+==========
+
+signoff run --only lock,design,bench,mutants at bfd_top passes all eight
+bench runs (7.111 GB/s, 2.28 mean iterations, 511.9 engine cycles per
+codeword on the workload). The mutant bars pass with these survivors,
+which still need better tests:
+
+* u_return_south.status_q[0] stuck at 0 (bfd_return_station.sv)
+* u_return_middle.status_q[0] stuck at 0 (bfd_return_merge.sv)
+* the acknowledge term of the engine ring node's copy request inverted
+  (bfd_engine_ring_node.sv)
+* the decode-end condition of entry_failed stuck at 1 (bfd_slot_manager.sv)
+* bit 3 of the failed flag of return report queue 0 stuck at 1
+  (bfd_return.sv)
+
+The first mutant run found that Yosys read the ring master's variable
+part-select of the write value as its low byte alone, so a configuration
+write on the synthesized RTL kept only bits 7:0. The write value is now
+shifted in byte by byte.
+
+7 Not run
+=========
+
+Clock tree, hold at the fast corner, routing, GDS, hand-off views, power,
+idle power, IR drop, DRC, LVS, flat timing, scan shift simulation and a
+full signoff run at either level have not been run.

@@ -83,7 +83,7 @@ specification carries every fix.
      - Medium
      - A field table of exactly 64 bits, weights stored halved because they
        are even, and saturating counts.
-     - ``test=config``
+     - ``test=failures`` (saturation case)
    * - 9
      - The macros cannot face the logic from the north and south edges. A
        90 degree turn puts their M4 pins across the M4 tracks, and their pin
@@ -108,13 +108,13 @@ specification carries every fix.
      - Medium
      - Each side's data changes no earlier than 40 ps after its mean clock
        at the pin, and each side fixes its own hold against that.
-     - flat timing
+     - flat timing (not built yet)
    * - 12a
      - The root clock gate has no test enable, so the engine trees do not run
        in shift mode.
      - Low
      - ``test_mode`` is the root gate's test enable.
-     - scan shift simulation
+     - scan shift simulation (not built yet)
    * - 12b
      - A port can accept a beat on the edge after its reset pin falls.
      - Low

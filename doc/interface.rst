@@ -729,44 +729,54 @@ The reset synchronizers are not in any chain.
 9 Open values
 =============
 
-The values below are fixed by the RTL or by the model. Until they are entered
-here, the bench treats each one as a parameter.
+The values below are fixed by the RTL or by the model. A value not entered
+yet is still open, and the bench treats it as a parameter with the bound
+that it states.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 54 20
+   :widths: 22 44 16 18
 
    * - Name
      - Meaning
      - Fixed by
+     - Value
    * - CORE_OPEN
      - ``clk`` cycles after ``rst_n`` rises by which ``in_ready`` is first
        high
      - Reset unit and dispatch
+     - 6 (the first beat is taken at the seventh edge)
    * - RING_OPEN
      - ``ring_clk`` cycles after ``ring_rst_n`` rises from which node 0
        samples ``ring_in``
      - Reset unit and ring nodes
+     - 3
    * - RING_SEES_CORE_RESET
      - ``ring_clk`` cycles after ``rst_n`` falls from which accesses are
        refused
      - Ring nodes
+     - open, bench bound 4
    * - RING_SEES_CORE_READY
      - ``ring_clk`` cycles after ``rst_n`` rises from which accesses are no
        longer refused on account of the core reset
      - Ring nodes
+     - open, bench bound 6
    * - CONFIG_PENDING
      - ``ring_clk`` cycles from a configuration write's decision to the end
        of its handshake
      - Configuration unit
+     - open, bench bound 16
    * - STATISTICS_DELAY
      - ``ring_clk`` cycles within which a node 0 statistics read reflects
        the core's counter
      - Statistics unit
+     - open, bench bound 16
    * - CONFIG_DEFAULTS
      - Reset values of THRESHOLD[0] to THRESHOLD[7], WEIGHT_RELIABLE and
        WEIGHT_UNRELIABLE
      - Model
+     - THRESHOLD[0] to [7] = 3, 2, 2, 2, 2, 1, 1, 1, WEIGHT_RELIABLE 2, WEIGHT_UNRELIABLE 1
    * - TOP_RING_CHAINS
      - Number of the top's scan chains on ``ring_clk``
      - Scan insertion
+     - 2 (chains 78 and 79)

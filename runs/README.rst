@@ -168,7 +168,7 @@ The worst paths of top-place-2:
 ==========
 
 signoff run --only lock,design,bench,mutants at bfd_top passes all eight
-bench runs (7.111 GB/s, 2.28 mean iterations, 511.9 engine cycles per
+bench runs (7.111 GB/s, 2.28 mean iterations, 516.4 engine cycles per
 codeword on the workload). The mutant bars pass with these survivors,
 which still need better tests:
 

@@ -64,8 +64,9 @@ module bfd_tb;
 
   // Engine work per codeword at 64 bits per cycle, against the 576 cycles
   // that four engines have for each codeword at full ingress rate
-  localparam int PASS_CYCLES        = 156;
-  localparam int ROLLBACK_CYCLES    = 148;
+  localparam int INIT_CYCLES        = 156;
+  localparam int ITERATION_CYCLES   = 158;
+  localparam int REPLAY_CYCLES      = 144;
   localparam int ENGINE_BUDGET      = 576;
   localparam real MINIMUM_GBYTES    = 7.1;
   localparam int WINDOW_START       = 16;
@@ -1236,7 +1237,7 @@ module bfd_tb;
         replayed--;
       iterations    += status_log[index][4:1];
       rollbacks     += status_log[index][8:5];
-      engine_cycles += PASS_CYCLES + PASS_CYCLES * status_log[index][4:1] + ROLLBACK_CYCLES * replayed;
+      engine_cycles += INIT_CYCLES + ITERATION_CYCLES * status_log[index][4:1] + REPLAY_CYCLES * replayed;
     end
     iterations    /= window;
     rollbacks     /= window;
@@ -1274,7 +1275,7 @@ module bfd_tb;
     best_cost = -1;
     for (int index = 0; index < case_codewords[slot]; index++) begin
       status = expected_status(slot, configuration, index);
-      cost   = status[4:1] * PASS_CYCLES + status[8:5] * ROLLBACK_CYCLES;
+      cost   = status[4:1] * ITERATION_CYCLES + status[8:5] * REPLAY_CYCLES;
       if (!status[0] && cost > best_cost) begin
         best      = index;
         best_cost = cost;

@@ -26,7 +26,7 @@ models, so those figures are estimates.
 |---|---|---|---|
 | Sustained rate | 7.1 GB/s | 7.111 GB/s | bench test=workload |
 | Mean iterations of the workload | at least 2.0 | 2.28 | bench test=workload |
-| Engine cycles per codeword | at most 576 | 511.9 | bench test=workload |
+| Engine cycles per codeword | at most 576 | 516.4 | bench test=workload |
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | engine +76.5 ps, top +63.4 ps (placed, estimate) | engine-place-3, top-place-2 |
 | Hold at FF, 8 ps | met | not measured (no clock tree) | open |
 | Ring clock, scan shift | 125 MHz, 100 MHz | constrained (constraints/), not timed after placement | open |

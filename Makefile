@@ -354,8 +354,8 @@ SIGNOFF ?= signoff
 
 .PHONY: signoff-ci
 signoff-ci: $(E)/global_place/bfd_engine.odb $(T)/place/bfd_top.odb
-	$(SIGNOFF) run signoff/bfd_top.toml --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/bfd_engine.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/bfd_top.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/bfd_engine.toml --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/bfd_engine.toml --early $(E)/global_place/bfd_engine.odb
 	$(SIGNOFF) run signoff/bfd_top.toml --early $(T)/place/bfd_top.odb
 

@@ -41,6 +41,7 @@ models, so those figures are estimates.
 | Engine cells (plan estimate 24,000) | 48,000 | 34,059 synthesized, 30,028 without ABC buffers | engine-synth |
 | Top cells (plan estimate 11,000) | 22,000 | 11,756 synthesized | top-synth |
 | Mutants | 26 of 30, 14 of 20 | pass, five survivors listed in runs/README.rst | signoff mutants, bfd_top |
+| Coverage | 90% of lines and branches | 99.5% lines, 99.5% branches | signoff coverage, bfd_top and bfd_engine |
 
 ## Building
 
@@ -51,7 +52,7 @@ Python 3 with the packages in `model/requirements.txt`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-test, four-state reset run, engine flow to global placement with its constraint checks, both levels placed, floorplan and SLVT checks with their fault inputs, `signoff run --only lock,design,bench,mutants` at both levels and `signoff run --early` at both levels |
+| `make ci` | the test command: model self-test, four-state reset run, engine flow to global placement with its constraint checks, both levels placed, floorplan and SLVT checks with their fault inputs, `signoff run --only lock,design,bench,coverage,mutants` at both levels and `signoff run --early` at both levels |
 | `make model` | base matrix package and bench vectors, from `model/generate.py` |
 | `make engine-place`, `make top-place` | placed databases under `build/` |
 | `make engine-abstract` | LEF and Liberty views of the engine for the top |

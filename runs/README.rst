@@ -167,7 +167,9 @@ The worst paths of top-place-2:
 6 Function
 ==========
 
-signoff run --only lock,design,bench,mutants at bfd_top passes all eight
+signoff run --only coverage reaches 99.5% of lines and 99.5% of branches
+at bfd_top and 99.1% of both at bfd_engine. signoff run --only
+lock,design,bench,mutants at bfd_top passes all eight
 bench runs (7.111 GB/s, 2.28 mean iterations, 516.4 engine cycles per
 codeword on the workload). The mutant bars pass with these survivors,
 which still need better tests:

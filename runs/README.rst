@@ -171,16 +171,24 @@ signoff run --only coverage reaches 99.5% of lines and 99.5% of branches
 at bfd_top and 99.1% of both at bfd_engine. signoff run --only
 lock,design,bench,mutants at bfd_top passes all eight
 bench runs (7.111 GB/s, 2.28 mean iterations, 516.4 engine cycles per
-codeword on the workload). The mutant bars pass with these survivors,
-which still need better tests:
+codeword on the workload). The mutant bars pass. Of the five survivors of
+the first draw, the failed flag of return report queue 0 stuck at 1
+(bfd_return.sv) is now caught by test=framing, which mixes corrected and
+failed codewords behind each other in one engine under a slow egress. The
+other four change nothing that the interface specifies, so no port test
+can catch them, and they stay listed:
 
-* u_return_south.status_q[0] stuck at 0 (bfd_return_station.sv)
-* u_return_middle.status_q[0] stuck at 0 (bfd_return_merge.sv)
-* the acknowledge term of the engine ring node's copy request inverted
-  (bfd_engine_ring_node.sv)
-* the decode-end condition of entry_failed stuck at 1 (bfd_slot_manager.sv)
-* bit 3 of the failed flag of return report queue 0 stuck at 1
-  (bfd_return.sv)
+* u_return_south.status_q[0] and u_return_middle.status_q[0] stuck at 0
+  (bfd_return_station.sv, bfd_return_merge.sv). The bit only feeds the
+  dispatch count that decides whether engine 0 is empty, so the mutant
+  changes which engine takes a codeword, which the interface leaves free.
+  The workload rate and the no-stall check still hold.
+* the acknowledge term of engine 3's ring copy request inverted
+  (bfd_engine_ring_node.sv). The copy loads one ring cycle later with the
+  same value, and the interface bounds no copy delay.
+* the decode-end condition of entry_failed stuck at 1
+  (bfd_slot_manager.sv). The entry under the finish pointer is never the
+  head while the head is ready, so the value written is never read.
 
 The first mutant run found that Yosys read the ring master's variable
 part-select of the write value as its low byte alone, so a configuration

@@ -1917,8 +1917,13 @@ module bfd_tb;
   // ------------------------------------------------------------------
 
   task automatic run_framing();
+    localparam int FAILURE_PASSES = 8;
+    localparam int FAILURE_RUN    = 8 * ENGINES;
+    localparam int MIXED_RUN      = 64;
+
     int framing;
     int zero;
+    int errors;
 
     framing = load_case("framing");
     zero    = load_case("zero");
@@ -1926,11 +1931,36 @@ module bfd_tb;
     start_block();
     apply_config(case_config[framing][0]);
 
-    // Framing codewords back to back, then with good codewords between
+    // Framing errors alone back to back, then the case as it stands, then
+    // with good codewords between. The first stream is long enough that
+    // every engine returns more failures in a row than it holds codewords,
+    // and each of them must still leave as 289 beats.
     ingress_density = 100;
     egress_density  = 100;
+    errors = 0;
+    for (int pass = 0; pass < FAILURE_PASSES; pass++)
+      for (int index = 0; index < case_codewords[framing]; index++)
+        if (is_framing_error(expected_status(framing, 0, index))) begin
+          offer(framing, index);
+          errors++;
+        end
+    wait_quiet(errors * 1000);
+    if (errors < FAILURE_RUN || framing_count != errors)
+      fail($sformatf("%0d framing errors returned from a run of %0d, which must be at least %0d", framing_count, errors,
+                     FAILURE_RUN));
     offer_case(framing);
     wait_quiet(case_codewords[framing] * 1000);
+
+    // Random mix of both results with egress slowed, so that finished
+    // codewords of either result wait behind one another in every engine
+    egress_density = 30;
+    for (int i = 0; i < MIXED_RUN; i++)
+      if (random_below(2) == 0)
+        offer(framing, random_below(case_codewords[framing]));
+      else
+        offer(zero, random_below(case_codewords[zero]));
+    wait_quiet(MIXED_RUN * 2000);
+
     ingress_density = 70;
     egress_density  = 75;
     for (int index = 0; index < case_codewords[framing]; index++) begin

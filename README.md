@@ -40,7 +40,7 @@ models, so those figures are estimates.
 | Static IR drop | engine 1.8%, top 1.2% | not measured | open |
 | Engine cells (plan estimate 24,000) | 48,000 | 34,059 synthesized, 30,028 without ABC buffers | engine-synth |
 | Top cells (plan estimate 11,000) | 22,000 | 11,756 synthesized | top-synth |
-| Mutants | 26 of 30, 14 of 20 | pass, five survivors listed in runs/README.rst | signoff mutants, bfd_top |
+| Mutants | 26 of 30, 14 of 20 | pass, four survivors listed in runs/README.rst with the reason no port test can catch them | signoff mutants, bfd_top |
 | Coverage | 90% of lines and branches | top 99.5% and 99.5%, engine 99.1% and 99.1% | signoff coverage at each level |
 
 ## Building

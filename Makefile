@@ -377,13 +377,16 @@ model-check:
 four-state:
 	scripts/four_state.sh
 
+# Clock tree and routing of the engine
+include flow/route.mk
+
 # ------------------------------------------------------------------
 # Help
 # ------------------------------------------------------------------
 
 .PHONY: help
 help:
-	@echo "engine-synth engine-floorplan engine-place engine-abstract"
+	@echo "engine-synth engine-floorplan engine-place engine-abstract engine-cts engine-groute engine-route"
 	@echo "top-synth top-floorplan top-place"
 	@echo "ci-flow ci-flow-fault check-floorplan check-floorplan-fault vt-share vt-share-fault"
 	@echo "signoff-ci ci"

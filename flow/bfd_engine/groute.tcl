@@ -1,0 +1,98 @@
+# ------------------------------------------------------------------
+# groute.tcl: engine global route and repair on its parasitics
+# ------------------------------------------------------------------
+
+source $::env(BFD_CORNERS_TCL)
+
+set reports $::env(BFD_REPORTS)
+
+# ------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------
+
+read_corners
+read_db $::env(BFD_ODB_IN)
+set ::clock_tree_built 1
+read_sdc $::env(BFD_SDC)
+set_wire_models
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------
+
+# The partition routes signals on M2 to M6. M7 belongs to the top,
+# which joins the engine's M6 supply pins from there.
+set_routing_layers -signal M2-M6 -clock M2-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# ------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------
+
+# Overflow summary from the router's final congestion table
+proc route_and_record {label args} {
+    global reports
+    set log $reports/groute_$label.log
+    tee -file $log -quiet [list global_route {*}$args -allow_congestion -verbose \
+        -congestion_report_file $reports/congestion_$label.rpt]
+    set total ""
+    set handle [open $log]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> horizontal vertical all]} {
+            set total [list $horizontal $vertical $all]
+        }
+    }
+    close $handle
+    if {$total eq ""} {
+        error "groute.tcl: no overflow total in $log"
+    }
+    lassign $total horizontal vertical all
+    set summary [open $reports/congestion_summary.rpt a]
+    puts $summary [format "overflow %-14s horizontal %6d  vertical %6d  total %6d" \
+        $label $horizontal $vertical $all]
+    close $summary
+    return $all
+}
+
+file delete $reports/congestion_summary.rpt
+set route_start [clock seconds]
+pin_access
+route_and_record first
+puts "groute.tcl: first route in [expr {[clock seconds] - $route_start}] s"
+
+estimate_parasitics -global_routing
+report_corner_slacks groute stdout
+
+# ------------------------------------------------------------------
+# Repair on global route parasitics
+# ------------------------------------------------------------------
+
+# Slew and capacitance first, then setup and hold, each followed by
+# legalization and an incremental route of the nets that moved
+set repair_start [clock seconds]
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+
+repair_timing -setup -hold \
+    -setup_margin $::env(BFD_SETUP_MARGIN) \
+    -hold_margin  $::env(BFD_HOLD_MARGIN) \
+    -repair_tns 100 \
+    -verbose
+global_route -start_incremental
+detailed_placement
+route_and_record final -end_incremental
+puts "groute.tcl: repair took [expr {[clock seconds] - $repair_start}] s"
+
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------
+
+write_db $::env(BFD_ODB_OUT)
+report_stage "Global route stage" $reports/timing.rpt

@@ -7,10 +7,11 @@ Centaurus-BFD runs
 
 The table lists every run of the flow that decided something. Timing is
 at the slow corner (SS, 0.63 V, 100 C) with the func constraints, scan
-flops, clock gates, 5% OCV and 30 ps of setup uncertainty, ideal clocks and
-placement parasitics. Hold needs a clock tree and was not measured. No run
-has reached global or detailed routing, so overflow and DRC counts do not
-exist yet. Every figure is an estimate, because the SRAM models are
+flops, clock gates, 5% OCV and 30 ps of setup uncertainty, with ideal
+clocks and placement parasitics up to placement, and the built tree and
+global-route parasitics after it. Hold is at the fast corner with 8 ps of
+uncertainty. No run has finished detailed routing, so no DRC count of a
+routed layout exists yet. Every figure is an estimate, because the SRAM models are
 typical-only.
 
 .. list-table::
@@ -51,6 +52,33 @@ typical-only.
      - not run
      - not run
      - not run
+     - 19,409
+   * - engine-cts-1
+     - bfd_engine
+     - clock tree and repair
+     - -8.0
+     - -8.0
+     - +10.0 (fast)
+     - not run
+     - not run
+     - 19,409
+   * - engine-groute-1
+     - bfd_engine
+     - global route and repair
+     - -24.7
+     - -24.7
+     - +1.1 (fast)
+     - 0
+     - not run
+     - 19,409
+   * - engine-route-1
+     - bfd_engine
+     - detailed route, stopped in pass 3
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 5,570 router violations
      - 19,409
    * - top-place-1
      - bfd_top
@@ -164,7 +192,48 @@ The worst paths of top-place-2:
         65.1      9 out_ready -> u_return.buffer_write_q[3]_reg/D
         74.0      8 out_ready -> u_return.reserved_q[3]_reg/D
 
-6 Function
+6 engine-cts-1, engine-groute-1 and engine-route-1
+==================================================
+
+The tree (make engine-cts) takes the eleven SRAM clock pins off the
+register tree before it is built, upsizes the root gate from ICGx1 to
+ICGx4 and then hangs each SRAM on a BUFx8 of its own fed from the branch
+above its nearest leaf. Each SRAM clock pin loads 25 fF, as much as about
+25 registers, and plain leaf nets took 1,303 hold buffers where this took
+1,007. Upsizing the root gate took the mean slow-corner latency from 306 to
+268 ps, and setup after repair from -48 to -8 ps.
+
+::
+
+    clk      slow  mean register latency   267.9 ps   (231.5 to 344.4 ps with the SRAM pins)
+    clk      fast  mean register latency   157.5 ps   (134.0 to 203.5 ps)
+    [INFO RSZ-0032] Inserted 1007 hold buffers.
+
+Global route (make engine-groute) has no overflow, with 36.7% usage
+overall and 51.8% on M3, so congestion needed no change. After repair at
+both corners one endpoint misses setup:
+
+::
+
+    func  setup slow  wns     -24.7 ps  tns       -24.7 ps
+    func  hold  fast  wns       1.1 ps  tns         0.0 ps
+      load_wake -> u_root_gate.u_cell/ENA  -24.7 ps (VIOLATED)
+
+The input delay of load_wake counts from the registers' mean clock arrival
+(303 ps), while the root gate is clocked at the root (22 ps), so the path
+loses the whole insertion delay, and it then passes five levels of logic
+(127 ps) before the enable pin. The fix is in the RTL: register the busy
+term and OR the wake and reset inputs in at the last gate, so the pin sees
+one gate. Two SRAMs share a branch 46 um away and are clocked about 75 ps
+after the mean, which the next tree should correct.
+
+Detailed routing (make engine-route) was stopped in its fourth pass with
+24,400, 6,823 and 5,570 violations after passes 0 to 2, so no routed
+database, DRC count or extracted timing exists yet. The flow constraints
+leave scan_en free, so the global-route repair also worked on shift paths
+at 1 GHz.
+
+7 Function
 ==========
 
 signoff run --only coverage reaches 99.5% of lines and 99.5% of branches
@@ -195,9 +264,9 @@ part-select of the write value as its low byte alone, so a configuration
 write on the synthesized RTL kept only bits 7:0. The write value is now
 shifted in byte by byte.
 
-7 Not run
+8 Not run
 =========
 
-Clock tree, hold at the fast corner, routing, GDS, hand-off views, power,
+Finished detailed routing, GDS, hand-off views, power,
 idle power, IR drop, DRC, LVS, flat timing, scan shift simulation and a
 full signoff run at either level have not been run.

@@ -10,9 +10,9 @@ macros, 28 in the design.
 
 ![bfd_top placed](runs/pictures/bfd_top_placed.png)
 
-The design is placed at both levels. It is not routed and not signed off:
-no full `signoff run` has been made yet, so no figure below is a sign-off
-figure.
+The design is placed at both levels, and the engine has a clock tree and a
+global route. It is not detail-routed and not signed off: no full
+`signoff run` has been made yet, so no figure below is a sign-off figure.
 
 ## Targets and results
 
@@ -27,8 +27,8 @@ models, so those figures are estimates.
 | Sustained rate | 7.1 GB/s | 7.111 GB/s | bench test=workload |
 | Mean iterations of the workload | at least 2.0 | 2.28 | bench test=workload |
 | Engine cycles per codeword | at most 576 | 516.4 | bench test=workload |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | engine +76.5 ps, top +63.4 ps (placed, estimate) | engine-place-3, top-place-2 |
-| Hold at FF, 8 ps | met | not measured (no clock tree) | open |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | engine -24.7 ps after global route (one endpoint, load_wake), +76.5 ps placed; top +63.4 ps placed (estimates) | engine-groute-1, engine-place-3, top-place-2 |
+| Hold at FF, 8 ps | met | engine +1.1 ps after global route (estimate); top not measured | engine-groute-1 |
 | Ring clock, scan shift | 125 MHz, 100 MHz | constrained (constraints/), not timed after placement | open |
 | Flips visible to the read | two cycles later | two cycles (pipeline, bench matches the model) | bench, all runs |
 | Commit or undo after the read | within six cycles | four cycles | bench, all runs |
@@ -48,7 +48,8 @@ models, so those figures are estimates.
 The required tools are the installed `signoff` command (the project's
 sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7
 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
-Python 3 with the packages in `model/requirements.txt`.
+Python 3 with the packages in `model/requirements.txt`. The layout
+pictures come from `scripts/layout_picture.py` in KLayout.
 
 | Command | Result |
 |---|---|
@@ -56,9 +57,11 @@ Python 3 with the packages in `model/requirements.txt`.
 | `make model` | base matrix package and bench vectors, from `model/generate.py` |
 | `make engine-place`, `make top-place` | placed databases under `build/` |
 | `make engine-abstract` | LEF and Liberty views of the engine for the top |
+| `make engine-cts`, `make engine-groute`, `make engine-route` | the engine's clock tree, global and detailed route |
 
-Each stage reruns when the content of its inputs changes. The clock tree,
-routing, GDS, hand-off views and `make signoff` are not written yet.
+Each stage reruns when the content of its inputs changes. The top's clock
+tree and routing, GDS, hand-off views and `make signoff` are not written
+yet.
 
 ## Repository
 

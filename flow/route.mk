@@ -39,6 +39,17 @@ bfd_top_SETTINGS    := BFD_MACRO_LIBS='' BFD_CELL_PAD=0 BFD_MAX_BUFFERS=60 \
                        BFD_BLOCK_VIEWS=$(E)/layout_views/bfd_engine \
                        BFD_BLOCK_LATENCY=$(E)/layout_views/bfd_engine_latency.txt
 
+# The top's tree and routes are laid against the views of the globally
+# routed engine, but its hold ECO reads the final engine's views: the
+# final engine's clock arrives 15 ps earlier at the slow corner than
+# the layout views said (245.3 against 260.7 ps), which the top's
+# repair must see at the boundary
+bfd_engine_ECO_VIEWS :=
+bfd_top_ECO_VIEWS    := BFD_BLOCK_VIEWS=$(E)/abstract/bfd_engine \
+                        BFD_BLOCK_LATENCY=$(E)/abstract/bfd_engine_latency.txt
+bfd_engine_ECO_INPUTS :=
+bfd_top_ECO_INPUTS    := $(ENGINE_VIEWS)
+
 # The fakeram and fakeregfile macros have no layout in the kit, so the
 # GDS merge must accept empty cells of both. The top's merge takes the
 # engine's GDS.
@@ -115,12 +126,13 @@ build/$(1)/route/$(1).odb: build/$(1)/route/inputs.sha
 
 # The last timing misses are repaired on the routed database with
 # the extracted parasitics, and only the touched nets are routed again
-build/$(1)/eco/inputs.sha: build/$(1)/route/$(1).odb FORCE
-	@$$(STAMP) $$@ $$< build/$(1)/route/$(1).spef build/$(1)/cts/$(1).sdc flow/common/eco.tcl \
+build/$(1)/eco/inputs.sha: build/$(1)/route/$(1).odb $$($(1)_ECO_INPUTS) FORCE
+	@$$(STAMP) $$@ $$< $$($(1)_ECO_INPUTS) build/$(1)/route/$(1).spef build/$(1)/cts/$(1).sdc flow/common/eco.tcl \
 	    $$(STAGE_COMMON) -t "$$(DONT_USE) $$($(1)_CORES) $$(ECO_HOLD_MARGIN) $$($(1)_LAYERS) \
-	    $$($(1)_CLOCK_LAYERS) $$($(1)_SETTINGS)"
+	    $$($(1)_CLOCK_LAYERS) $$(strip $$($(1)_SETTINGS) $$($(1)_ECO_VIEWS))"
 
-build/$(1)/eco/$(1).odb: ECO_SETTINGS = BFD_SPEF=build/$(1)/route/$(1).spef BFD_ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN)
+build/$(1)/eco/$(1).odb: ECO_SETTINGS = BFD_SPEF=build/$(1)/route/$(1).spef BFD_ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) \
+                                        $$($(1)_ECO_VIEWS)
 build/$(1)/eco/$(1).odb: build/$(1)/eco/inputs.sha
 	mkdir -p $$(@D)
 	$$(call run_stage,$(1),flow/common/eco.tcl,build/$(1)/route/$(1).odb,$$(ECO_SETTINGS))

@@ -63,11 +63,27 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 # Crossings
 # ------------------------------------------------------------------
 
+# rst_n and ring_rst_n come from the top's reset pipelines, each in the
+# domain that it clears, and the constraints time them as synchronous
+# inputs, so they are no crossing at this level.
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_counters.request_q_reg", "u_ring_node.acknowledge_q_reg"]
+reason = "request and acknowledge flags of the counter copy handshake between the core and ring clocks"
+
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["func"]
-reason = "resets arrive from the top's pipelines and clear synchronous registers"
+from   = ["core_rst_n_reg"]
+reason = "the engine's registered core reset into the ring node's core-ready synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_counters.copy_codewords[*]_reg", "u_counters.copy_failed[*]_reg",
+          "u_counters.copy_iterations[*]_reg", "u_counters.copy_rollbacks[*]_reg"]
+to     = ["u_ring_node.codewords_q[*]_reg", "u_ring_node.failed_q[*]_reg",
+          "u_ring_node.iterations_q[*]_reg", "u_ring_node.rollbacks_q[*]_reg"]
+reason = "counter copies held from the request until the acknowledge returns; the ring node loads them behind the synchronized request"
 
 # ------------------------------------------------------------------
 # Inserted test logic

@@ -210,7 +210,7 @@ engine-layout-views: $(ENGINE_LAYOUT_VIEWS)
 define engine_views
 
 $(1)/inputs.sha: $(3) FORCE
-	@$$(STAMP) $$@ $$< constraints/bfd_engine_func.sdc flow/common/abstract.tcl -t "$(2)"
+	@$$(STAMP) $$@ $$< constraints/bfd_engine_func.sdc constraints/bfd_engine_shift.sdc flow/common/abstract.tcl -t "$(2)"
 
 $$(call view_files,$(1)) &: $(1)/inputs.sha
 	mkdir -p $(1)

@@ -54,7 +54,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 # ------------------------------------------------------------------
 
 # The tester's budget is 4 ns each way. Chains 0 to 14 and every
-# functional pin of the core domain count from the core clock.
+# functional pin of the core domain count from the core clock. Inputs
+# keep the func mode's 40 ps minimum, because the top times every path
+# into an engine pin against the engine's views in this mode too.
 set core_inputs  [get_ports {load_* ret_credit rst_n test_mode scan_en \
                              scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] \
                              scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] \
@@ -66,7 +68,7 @@ set core_outputs [get_ports {ret_valid ret_last ret_data[*] ret_done ret_failed 
 
 set core_clock [at_mean_arrival clk]
 set_input_delay  {*}$core_clock -max 4000 $core_inputs
-set_input_delay  {*}$core_clock -min 0    $core_inputs
+set_input_delay  {*}$core_clock -min 40   $core_inputs
 set_output_delay {*}$core_clock -max 4000 $core_outputs
 set_output_delay {*}$core_clock -min 0    $core_outputs
 
@@ -79,7 +81,7 @@ set ring_outputs [get_ports {ring_out[*] ring_out_valid scan_out[15]}]
 
 set ring_clock [at_mean_arrival ring_clk]
 set_input_delay  {*}$ring_clock -max 4000 $ring_inputs
-set_input_delay  {*}$ring_clock -min 0    $ring_inputs
+set_input_delay  {*}$ring_clock -min 40   $ring_inputs
 set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0    $ring_outputs
 

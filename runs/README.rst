@@ -269,6 +269,123 @@ from engine-place-4 and the top's from top-place-4 use the frozen RTL.
      - 0
      - 0 router violations after 7 passes
      - 100,792
+   * - engine-groute-7
+     - bfd_engine
+     - global route and repair
+     - +1.1
+     - 0
+     - -23.4 (fast)
+     - 0
+     - not run
+     - 19,409
+   * - engine-route-4
+     - bfd_engine
+     - detailed route, stopped after its first pass
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 23,383 router violations after pass 0
+     - 19,409
+   * - engine-place-7
+     - bfd_engine
+     - detailed placement
+     - +27.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 19,409
+   * - engine-cts-5
+     - bfd_engine
+     - clock tree and repair
+     - +13.2
+     - 0
+     - +9.2 (fast)
+     - not run
+     - not run
+     - 19,409
+   * - engine-groute-8
+     - bfd_engine
+     - global route and repair
+     - +10.8
+     - 0
+     - +3.5 (fast)
+     - 0
+     - not run
+     - 19,409
+   * - engine-route-5
+     - bfd_engine
+     - detailed route, extracted
+     - -3.7
+     - -6.7
+     - -3.1 (fast, TNS -4.6)
+     - 0
+     - 68 router violations after 6 passes
+     - 19,409
+   * - engine-eco-4
+     - bfd_engine
+     - hold ECO, routed again, extracted
+     - -1.5
+     - -2.4
+     - -17.1 (fast, TNS -99.6)
+     - 0
+     - 0 router violations
+     - 19,409
+   * - engine-final-1
+     - bfd_engine
+     - fill and GDS
+     - -1.5 (signoff-engine-1)
+     - -2.4
+     - -17.1 (fast), -24.3 in shift mode
+     - 0
+     - sign-off drc passes
+     - 19,409
+   * - top-place-5
+     - bfd_top
+     - detailed placement
+     - +71.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 100,792
+   * - top-cts-5
+     - bfd_top
+     - clock tree and repair
+     - +27.3
+     - 0
+     - +9.7 (fast)
+     - not run
+     - not run
+     - 100,792
+   * - top-groute-2
+     - bfd_top
+     - global route and repair
+     - +30.0
+     - 0
+     - +9.9 (fast)
+     - 0
+     - not run
+     - 100,792
+   * - top-route-2
+     - bfd_top
+     - detailed route, extracted
+     - +48.8
+     - 0
+     - -10.1 (fast, TNS -632.6)
+     - 0
+     - 0 router violations
+     - 100,792
+   * - top-eco-2
+     - bfd_top
+     - hold ECO, stopped in routing
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - stopped on DRT-1231 (a pin without access point) in pass 2
+     - 100,792
 
 2 First synthesis and the bits per cycle
 ========================================

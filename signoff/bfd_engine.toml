@@ -38,7 +38,7 @@ load_ff   = 10
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 4.0]
+input_ns  = [0.04, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10

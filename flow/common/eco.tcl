@@ -21,138 +21,396 @@ set_routing_layers -signal $::env(BFD_LAYERS) -clock $::env(BFD_CLOCK_LAYERS)
 # Extracted parasitics of the routed layout, read for each corner,
 # since a single read annotates only the first. The repair estimates
 # the nets that it changes from placement.
+set spef_in $::env(BFD_SPEF)
 estimate_parasitics -placement
-read_spef -corner slow $::env(BFD_SPEF)
-read_spef -corner fast $::env(BFD_SPEF)
+read_spef -corner slow $spef_in
+read_spef -corner fast $spef_in
 report_corner_slacks routed stdout
 
 set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
 
 # ------------------------------------------------------------------
-# Repair
+# One round: repair, legalize, route the touched nets again, extract
 # ------------------------------------------------------------------
 
-# Every placed cell is locked, so that legalization moves only the
-# cells that the repair adds or resizes
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-
-set repair_start [clock seconds]
-# Hold only: setup repair on the routed engine with its SPEF crashed
-# the resizer (segmentation fault in RepairSetup). Hold repair still
-# keeps setup slack where it inserts buffers.
-repair_timing -hold \
-    -setup_margin 0 \
-    -hold_margin  $::env(BFD_ECO_HOLD_MARGIN) \
-    -repair_tns 100 \
-    -max_buffer_percent $::env(BFD_MAX_BUFFERS) \
-    -verbose
-puts "eco.tcl: repair took [expr {[clock seconds] - $repair_start}] s"
-detailed_placement
-
-# Nets whose pins were added, moved or resized lose their wires, so
-# that the router connects them again from scratch. The nets of the
-# cells beside them go too: an untouched pin next to a new cell can
-# be left without an access point (DRT-1231) by the old wires around it.
-set changed {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
+# Ports whose net meets logic without a buffer get one, placed at the
+# pin: sign-off wants a buffer at every port that switches, and scan
+# stitching after the port buffering joined some scan ports straight to
+# their flops. Nets with many loads are left to the repair and listed.
+proc buffer_ports {} {
+    global block
+    set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set logic 0
+        set iterms [$net getITerms]
+        foreach iterm $iterms {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { incr logic }
+        }
+        if {$logic == 0} continue
+        set name [$bterm getName]
+        if {[llength $iterms] > 8} {
+            puts "eco.tcl: port $name meets [llength $iterms] pins, left to the repair"
+            continue
+        }
+        set inst [odb::dbInst_create $block $buffer "port_buffer_$added"]
+        set outer [odb::dbNet_create $block "port_net_$added"]
+        $bterm disconnect
+        $bterm connect $outer
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$inst findITerm A] connect $outer
+            [$inst findITerm Y] connect $net
+        } else {
+            [$inst findITerm A] connect $net
+            [$inst findITerm Y] connect $outer
+        }
+        set box [$bterm getBBox]
+        $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus PLACED
+        puts "eco.tcl: port $name buffered by [$inst getName]"
         incr added
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-        incr resized
-    } else {
-        continue
     }
-    lappend changed $inst
-}
-if {$added} {
-    set names {}
-    foreach inst [lrange $changed 0 4] {
-        lappend names "[$inst getName] ([[$inst getMaster] getName])"
-    }
-    puts "eco.tcl: first cells changed: [join $names {, }]"
+    return $added
 }
 
-# Cells by 10 um bins, so that the cells beside each changed one are
-# found without a search of the whole block
-set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-set bin    [expr {10 * [$block getDbUnitsPerMicron]}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+# Worst slew, in ps, at the load pins of a net of the timing graph
+proc worst_load_slew {net} {
+    set worst 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
 }
 
-set touched [dict create]
-set nearby [dict create]
-foreach inst $changed {
-    set box [$inst getBBox]
-    set x_low  [expr {[$box xMin] - $margin}]
-    set y_low  [expr {[$box yMin] - $margin}]
-    set x_high [expr {[$box xMax] + $margin}]
-    set y_high [expr {[$box yMax] + $margin}]
-    for {set bin_x [expr {$x_low / $bin - 1}]} {$bin_x <= $x_high / $bin} {incr bin_x} {
-        for {set bin_y [expr {$y_low / $bin - 1}]} {$bin_y <= $y_high / $bin} {incr bin_y} {
-            if {![dict exists $bins "$bin_x,$bin_y"]} continue
-            foreach other [dict get $bins "$bin_x,$bin_y"] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high
-                    || [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} continue
-                dict set nearby [$other getName] $other
+# Data pins over the Liberty slew limit on the extracted parasitics:
+# the resizer's own repair estimates wires from placement and sees none
+# of them (engine-eco-4: 32 pins at 0.35 ns against 0.32 at SS, all on
+# nets of 12 to 18 loads behind BUFx2 or BUFx5). Their driving buffer
+# takes a larger size, and a register or gate gets a buffer behind it.
+set slew_index 0
+proc upsize_slow_drivers {} {
+    set limit 300.0
+    set next {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+              BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+              BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L
+              BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    set drivers [dict create]
+    foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+        if {[get_property $pin slew_max] < $limit} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            dict set drivers [$inst getName] [list $inst $net]
+        }
+    }
+    set count 0
+    dict for {name driver} $drivers {
+        lassign $driver inst net
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] && ![dict exists $next $master]} {
+            puts "eco.tcl: slow net behind $name ($master) left as it is"
+            continue
+        }
+        if {![dict exists $next $master]} {
+            set index  [incr ::slew_index]
+            set net    [sta::sta_to_db_net $net]
+            set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] slew_buffer_$index]
+            set loads  [odb::dbNet_create $::block slew_net_$index]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                $iterm disconnect
+                $iterm connect $loads
+            }
+            foreach bterm [$net getBTerms] {
+                $bterm disconnect
+                $bterm connect $loads
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $loads
+            $buffer setLocation {*}[$inst getLocation]
+            $buffer setPlacementStatus PLACED
+            puts "eco.tcl: slow net behind $name ($master) buffered by slew_buffer_$index"
+            incr count
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster [dict get $next $master]]
+        puts "eco.tcl: $name $master -> [dict get $next $master]"
+        incr count
+    }
+    return $count
+}
+
+# Register clock pins whose slew passes the clock limit on the
+# extracted parasitics (the specification's 60 ps at TT, taken as 55 ps
+# at SS for margin): the leaf buffer is cloned from the same input net,
+# and the clone, placed among the far registers, takes every sink at
+# least half as far from the driver as the farthest one. Same stage
+# count, so the latency moves little.
+set clone_index 0
+proc clone_slow_clock_leaves {} {
+    global block
+    set limit 55.0
+    set nets [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin slew_max] <= $limit} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        dict set nets [$net getName] $net
+    }
+    set count 0
+    dict for {name net} $nets {
+        set output [$net getFirstOutput]
+        if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
+            puts "eco.tcl: slow clock net $name has no buffer as its driver, left as it is"
+            continue
+        }
+        set driver [$output getInst]
+        set input  [[$driver findITerm A] getNet]
+        lassign [$driver getLocation] driver_x driver_y
+        set sinks {}
+        set reach 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            lappend sinks [list $iterm $distance $x $y]
+            if {$distance > $reach} { set reach $distance }
+        }
+        set moved {}
+        set sum_x 0
+        set sum_y 0
+        foreach sink $sinks {
+            lassign $sink iterm distance x y
+            if {2 * $distance < $reach} continue
+            lappend moved $iterm
+            incr sum_x $x
+            incr sum_y $y
+        }
+        if {[llength $moved] == 0 || [llength $moved] == [llength $sinks]} {
+            puts "eco.tcl: slow clock net $name has no far group, left as it is"
+            continue
+        }
+        set index [incr ::clone_index]
+        set clone [odb::dbInst_create $block [$driver getMaster] "clock_clone_$index"]
+        set leaf  [odb::dbNet_create $block "clock_clone_net_$index"]
+        $leaf setSigType CLOCK
+        [$clone findITerm A] connect $input
+        [$clone findITerm Y] connect $leaf
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        # The old leaf's wires still reach the moved pins
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+        $clone setPlacementStatus PLACED
+        puts "eco.tcl: clock net $name: [llength $moved] of [llength $sinks] sinks moved to [$clone getName]"
+        incr count
+    }
+    return $count
+}
+
+proc eco_round {round} {
+    global block reports
+    set tag "eco.tcl round $round"
+
+    # Every placed cell is locked, so that legalization moves only the
+    # cells that the repair adds or resizes
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+
+    if {$round == 1} {
+        buffer_ports
+    }
+    clone_slow_clock_leaves
+    upsize_slow_drivers
+
+    # The changed nets get estimates from placement, the rest keep the
+    # extracted parasitics, for the hold repair
+    estimate_parasitics -placement
+    read_spef -corner slow $::spef_in
+    read_spef -corner fast $::spef_in
+
+    set repair_start [clock seconds]
+    # Hold only: setup repair on the routed engine with its SPEF crashed
+    # the resizer (segmentation fault in RepairSetup). Hold repair still
+    # keeps setup slack where it inserts buffers.
+    repair_timing -hold \
+        -setup_margin 0 \
+        -hold_margin  $::env(BFD_ECO_HOLD_MARGIN) \
+        -repair_tns 100 \
+        -max_buffer_percent $::env(BFD_MAX_BUFFERS) \
+        -verbose
+    puts "$tag: repair took [expr {[clock seconds] - $repair_start}] s"
+    detailed_placement
+
+    # Nets whose pins were added, moved or resized lose their wires, so
+    # that the router connects them again from scratch. The signal nets
+    # of the cells beside them go too: an untouched pin next to a new
+    # cell can be left without an access point (DRT-1231) by the old
+    # wires around it. Clock nets of the cells beside them keep their
+    # wires, since a clock net routed again moves the latency of every
+    # register on it.
+    set changed {}
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            incr added
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            incr resized
+        } else {
+            continue
+        }
+        lappend changed $inst
+    }
+    if {[llength $changed] == 0} {
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED"} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        puts "$tag: nothing to repair"
+        return 0
+    }
+    if {$added} {
+        set names {}
+        foreach inst [lrange $changed 0 4] {
+            lappend names "[$inst getName] ([[$inst getMaster] getName])"
+        }
+        puts "$tag: first cells changed: [join $names {, }]"
+    }
+
+    # Cells by 10 um bins, so that the cells beside each changed one are
+    # found without a search of the whole block
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set bin    [expr {10 * [$block getDbUnitsPerMicron]}]
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+    }
+
+    set nearby [dict create]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set x_low  [expr {[$box xMin] - $margin}]
+        set y_low  [expr {[$box yMin] - $margin}]
+        set x_high [expr {[$box xMax] + $margin}]
+        set y_high [expr {[$box yMax] + $margin}]
+        for {set bin_x [expr {$x_low / $bin - 1}]} {$bin_x <= $x_high / $bin} {incr bin_x} {
+            for {set bin_y [expr {$y_low / $bin - 1}]} {$bin_y <= $y_high / $bin} {incr bin_y} {
+                if {![dict exists $bins "$bin_x,$bin_y"]} continue
+                foreach other [dict get $bins "$bin_x,$bin_y"] {
+                    set other_box [$other getBBox]
+                    if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high
+                        || [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} continue
+                    dict set nearby [$other getName] $other
+                }
             }
         }
     }
-    dict set nearby [$inst getName] $inst
-}
-set neighbours [expr {[dict size $nearby] - [llength $changed]}]
-dict for {name cell} $nearby {
-    foreach iterm [$cell getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
+    set touched [dict create]
+    set kept_clocks [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    set neighbours 0
+    dict for {name cell} $nearby {
+        if {[lsearch -exact $changed $cell] >= 0} continue
+        incr neighbours
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$net getSigType] eq "CLOCK"} {
+                dict set kept_clocks [$net getName] 1
+                continue
+            }
             dict set touched [$net getName] $net
         }
     }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
-}
-puts "eco.tcl: $added cells added, $resized resized, $neighbours beside them, [dict size $touched] nets to route again"
+    puts "$tag: $added cells added, $resized resized, $neighbours beside them,\
+          [dict size $touched] nets to route again, [dict size $kept_clocks] clock nets kept"
 
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
     }
+    # The guides are made again for the whole block, since the routed
+    # database's global routes no longer match its wires (RSZ-0074 in an
+    # incremental route). The router keeps every wire that is left.
+    global_route -allow_congestion
+
+    set route_start [clock seconds]
+    detailed_route \
+        -output_drc           $reports/drc.rpt \
+        -drc_report_iter_step 5 \
+        -droute_end_iter      10 \
+        -verbose 1
+    puts "$tag: detailed route in [expr {[clock seconds] - $route_start}] s"
+
+    # The new layout's parasitics, for the next round and the reports
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    set spef $reports/[$block getName].spef
+    write_spef $spef
+    set ::spef_in $spef
+    estimate_parasitics -placement
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+    report_corner_slacks "round$round" stdout
+    return [llength $changed]
 }
-# The guides are made again for the whole block, since the routed
-# database's global routes no longer match its wires (RSZ-0074 in an
-# incremental route). The router keeps every wire that is left.
-global_route -allow_congestion
+
+# Rounds go on while a round finds something to repair, since the nets
+# that a round routes again carry other parasitics than the repair
+# estimated
+set rounds $::env(BFD_ECO_ROUNDS)
+set routed 0
+for {set round 1} {$round <= $rounds} {incr round} {
+    if {[eco_round $round] == 0} break
+    incr routed
+}
+puts "eco.tcl: $routed rounds routed"
 
 # ------------------------------------------------------------------
-# Route
+# Results
 # ------------------------------------------------------------------
 
-set route_start [clock seconds]
-detailed_route \
-    -output_drc           $reports/drc.rpt \
-    -drc_report_iter_step 5 \
-    -droute_end_iter      10 \
-    -verbose 1
-puts "eco.tcl: detailed route in [expr {[clock seconds] - $route_start}] s"
-
-# Markers left in the router's own report, in total and by type
+# Markers left in the router's own report of the last round, in total
+# and by type
+# With no round routed the routed database stands as it was
+if {$routed == 0} {
+    file copy -force $::env(BFD_REPORTS)/../route/drc_summary.rpt $reports/drc_summary.rpt
+    write_db $::env(BFD_ODB_OUT)
+    report_stage "ECO stage" $reports/timing.rpt
+    exit
+}
 set violations 0
 set types {}
 set handle [open $reports/drc.rpt]
@@ -170,16 +428,5 @@ dict for {type count} $types {
 }
 close $summary
 
-# ------------------------------------------------------------------
-# Results
-# ------------------------------------------------------------------
-
 write_db $::env(BFD_ODB_OUT)
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $reports/[$block getName].spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
 report_stage "ECO stage" $reports/timing.rpt

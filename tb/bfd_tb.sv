@@ -2068,8 +2068,8 @@ module bfd_tb;
     awaiting_open       = 0;
     core_release_cycle  = 0;
     core_release_time   = 0.0;
-    rst_n              = 0;
-    ring_rst_n         = 0;
+    rst_n              = 1;
+    ring_rst_n         = 1;
     in_valid           = 0;
     in_data            = 0;
     in_last            = 0;
@@ -2096,6 +2096,12 @@ module bfd_tb;
     ring_accesses      = 0;
     default_config     = 0;
     discard_core_state();
+
+    // Both pins fall before the first clock edge. A reset flop model acts
+    // on the falling edge alone and misses a level held from time zero.
+    #(clock_period_ns * 0.25);
+    rst_n              = 0;
+    ring_rst_n         = 0;
 
     note($sformatf("run %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns", test_name, seed, clock_period_ns, 2 * ring_half_ns));
     case (test_name)

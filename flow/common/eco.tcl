@@ -217,6 +217,75 @@ proc clone_slow_clock_leaves {} {
     return $count
 }
 
+# Wires of the changed cells' nets, and of the signal nets of every
+# cell within reach (um) of them, are removed. Returns the counts of
+# cells beside them, nets cleared and clock nets kept.
+proc clear_wires {changed reach} {
+    global block
+    set margin [expr {int($reach * [$block getDbUnitsPerMicron])}]
+    set bin    [expr {10 * [$block getDbUnitsPerMicron]}]
+
+    # Cells by 10 um bins
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+    }
+
+    set nearby [dict create]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set x_low  [expr {[$box xMin] - $margin}]
+        set y_low  [expr {[$box yMin] - $margin}]
+        set x_high [expr {[$box xMax] + $margin}]
+        set y_high [expr {[$box yMax] + $margin}]
+        for {set bin_x [expr {$x_low / $bin - 1}]} {$bin_x <= $x_high / $bin} {incr bin_x} {
+            for {set bin_y [expr {$y_low / $bin - 1}]} {$bin_y <= $y_high / $bin} {incr bin_y} {
+                if {![dict exists $bins "$bin_x,$bin_y"]} continue
+                foreach other [dict get $bins "$bin_x,$bin_y"] {
+                    set other_box [$other getBBox]
+                    if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high
+                        || [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} continue
+                    dict set nearby [$other getName] $other
+                }
+            }
+        }
+    }
+
+    set touched [dict create]
+    set kept_clocks [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    set neighbours 0
+    dict for {name cell} $nearby {
+        if {[lsearch -exact $changed $cell] >= 0} continue
+        incr neighbours
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$net getSigType] eq "CLOCK"} {
+                dict set kept_clocks [$net getName] 1
+                continue
+            }
+            dict set touched [$net getName] $net
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    return [list $neighbours [dict size $touched] [dict size $kept_clocks]]
+}
+
 proc eco_round {round} {
     global block reports
     set tag "eco.tcl round $round"
@@ -254,7 +323,24 @@ proc eco_round {round} {
         -max_buffer_percent $::env(BFD_MAX_BUFFERS) \
         -verbose
     puts "$tag: repair took [expr {[clock seconds] - $repair_start}] s"
+
+    # New cells keep a site clear on each side, so that no pin of the
+    # cells beside them loses its access, and resized cells are free to
+    # move off the neighbours that they now overlap
+    set new_cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            lappend new_cells $inst
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    foreach inst $new_cells {
+        dpl::set_padding_inst $inst 1 1
+    }
     detailed_placement
+    check_placement -verbose
 
     # Nets whose pins were added, moved or resized lose their wires, so
     # that the router connects them again from scratch. The signal nets
@@ -294,68 +380,9 @@ proc eco_round {round} {
         puts "$tag: first cells changed: [join $names {, }]"
     }
 
-    # Cells by 10 um bins, so that the cells beside each changed one are
-    # found without a search of the whole block
-    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-    set bin    [expr {10 * [$block getDbUnitsPerMicron]}]
-    set bins [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
-    }
-
-    set nearby [dict create]
-    foreach inst $changed {
-        set box [$inst getBBox]
-        set x_low  [expr {[$box xMin] - $margin}]
-        set y_low  [expr {[$box yMin] - $margin}]
-        set x_high [expr {[$box xMax] + $margin}]
-        set y_high [expr {[$box yMax] + $margin}]
-        for {set bin_x [expr {$x_low / $bin - 1}]} {$bin_x <= $x_high / $bin} {incr bin_x} {
-            for {set bin_y [expr {$y_low / $bin - 1}]} {$bin_y <= $y_high / $bin} {incr bin_y} {
-                if {![dict exists $bins "$bin_x,$bin_y"]} continue
-                foreach other [dict get $bins "$bin_x,$bin_y"] {
-                    set other_box [$other getBBox]
-                    if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high
-                        || [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} continue
-                    dict set nearby [$other getName] $other
-                }
-            }
-        }
-    }
-    set touched [dict create]
-    set kept_clocks [dict create]
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    set neighbours 0
-    dict for {name cell} $nearby {
-        if {[lsearch -exact $changed $cell] >= 0} continue
-        incr neighbours
-        foreach iterm [$cell getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            if {[$net getSigType] eq "CLOCK"} {
-                dict set kept_clocks [$net getName] 1
-                continue
-            }
-            dict set touched [$net getName] $net
-        }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "$tag: $added cells added, $resized resized, $neighbours beside them,\
-          [dict size $touched] nets to route again, [dict size $kept_clocks] clock nets kept"
+    set cleared [clear_wires $changed 2]
+    puts "$tag: $added cells added, $resized resized, [lindex $cleared 0] beside them,\
+          [lindex $cleared 1] nets to route again, [lindex $cleared 2] clock nets kept"
 
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -367,12 +394,24 @@ proc eco_round {round} {
     # incremental route). The router keeps every wire that is left.
     global_route -allow_congestion
 
+    # A pin left without an access point (DRT-1231) stops the router.
+    # The nets of every cell within a wider reach of the changed cells
+    # then lose their wires too, and the router starts again.
     set route_start [clock seconds]
-    detailed_route \
-        -output_drc           $reports/drc.rpt \
-        -drc_report_iter_step 5 \
-        -droute_end_iter      10 \
-        -verbose 1
+    set reach 2
+    while {[catch {detailed_route \
+                       -output_drc           $reports/drc.rpt \
+                       -drc_report_iter_step 5 \
+                       -droute_end_iter      10 \
+                       -verbose 1} failure]} {
+        if {![string match *DRT-1231* $failure] || $reach >= 8} {
+            error $failure
+        }
+        set reach [expr {$reach * 2}]
+        puts "$tag: detailed route stopped on $failure, wires cleared within $reach um"
+        clear_wires $changed $reach
+        global_route -allow_congestion
+    }
     puts "$tag: detailed route in [expr {[clock seconds] - $route_start}] s"
 
     # The new layout's parasitics, for the next round and the reports

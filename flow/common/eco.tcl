@@ -97,7 +97,8 @@ proc upsize_slow_drivers {} {
     set next {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L
               BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
               BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L
-              BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+              BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+              BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
     set drivers [dict create]
     foreach pin [get_pins -hierarchical * -filter "direction==input"] {
         if {[get_property $pin slew_max] < $limit} continue
@@ -132,7 +133,8 @@ proc upsize_slow_drivers {} {
             }
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $loads
-            $buffer setLocation {*}[$inst getLocation]
+            set pin [[$net getFirstOutput] getBBox]
+            $buffer setLocation [$pin xMin] [$pin yMin]
             $buffer setPlacementStatus PLACED
             puts "eco.tcl: slow net behind $name ($master) buffered by slew_buffer_$index"
             incr count

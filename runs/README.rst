@@ -764,7 +764,7 @@ the list. The engine has had no full run, since it has
 no routed database.
 
 10 Clock layers, the engine grid and the top on routed-engine views
-==================================================================
+===================================================================
 
 The engine's worst paths after global route (engine-groute-5) were clock
 skew, not logic. The tree is estimated with M5's resistance, but global
@@ -957,7 +957,75 @@ which only the reset (32 cycles at least) gives, passed all 16 runs
 ifndef SYNTHESIS the design check rejects it as a tool switch, so the guard
 was taken out again and the miss stays listed.
 
-12 Not run
+12 Final engine views, ECO rounds and the first full sign-off of the engine
+===========================================================================
+
+The first views of the final engine (make engine-abstract on engine-final-1)
+give a mean register latency on clk of 245.3 ps at SS and 150.0 ps at FF,
+15.4 and 8.6 ps less than the views of engine-groute-8 that the top's tree
+was balanced to. The top's ECO therefore reads the final engine's views,
+while its tree and routes keep the layout views.
+
+The first full sign-off of the engine (signoff-engine-1, engine-final-1,
+both modes) passed 23 checks (lvs, drc, ir and power among them) and failed
+these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+     - Cause and fix
+   * - crossings
+     - 131 crossings between clk and ring_clk without an entry, and the reset
+       entry failed on ring_rst_n
+     - the counter copy handshake was not listed, and the entry named rst_n
+       and ring_rst_n, which arrive from the top's pipelines in the domain
+       that they clear and are timed as synchronous inputs. With the new
+       entries, signoff run --only crossings passes
+   * - gatesim
+     - every seed2 run stops at the first edge: out_valid is 1 with the core
+       reset one edge old
+     - seed2 starts rst_n at 0, so it never falls and the reset
+       synchronizer's model never sees its clear. The bench now raises both
+       resets at time zero and drops them a quarter period later; signoff run
+       --only bench,gatesim then passes 16 of 16
+   * - electrical
+     - 32 data pins up to 0.349 ns against 0.32 ns at SS; four scan ports
+       (scan_in[0], scan_in[15], scan_out[13], scan_out[15]) without a buffer
+     - nets of 12 to 18 loads behind BUFx2 to BUFx5, whose routes the
+       placement estimate undercounts; the scan stitch joined four ports
+       straight to their flops after the ports were buffered
+   * - clocks
+     - 16 register clock pins up to 98.2 ps at TT against 60 ps
+     - leaf nets of eight syndrome rows' gated clocks, whose far registers
+       sit about 30 um from the BUFx12 that drives them (row 10: 28 fF,
+       104 ps at SS)
+   * - slack
+     - setup -1.5 ps; hold -17.1 ps at FF (SRAM write data); hold -24.3 ps in
+       shift mode on 148 to 238 endpoints
+     - the shift constraints gave the engine's inputs a 0 ps minimum delay,
+       against 40 ps in func mode, which the flow repairs to
+   * - record
+     - no row for bfd_engine in runs/signoff.csv
+     - first run
+
+The shift constraints now keep the func mode's 40 ps minimum input delay,
+because the top times every path into an engine pin against the engine's
+views in shift mode too.
+
+The ECO stage now repeats a round of repair and routing on the extracted
+parasitics until a round finds nothing to repair, at most three times. A
+round buffers any port that meets logic directly, clones a clock leaf buffer
+whose far registers see more than 55 ps at SS (the clone takes every sink at
+least half as far as the farthest, from the same input net), upsizes a buffer
+whose loads see more than 300 ps at SS or puts a buffer behind a register or
+gate that drives such a net, and then repairs hold. Resized cells are
+legalized with the new ones, new cells keep a free site on each side, and
+the clock nets of the cells beside a change keep their wires. A router stop
+on DRT-1231 clears the wires within a wider reach and starts again.
+
+13 Not run
 ==========
 
 The engine has no finished detailed route, so it has no GDS, no final views,

@@ -15,9 +15,11 @@ SETUP_MARGIN    := 10
 HOLD_MARGIN     := 10
 ECO_HOLD_MARGIN := 5
 
-# The ECO repeats its round of repair and routing while hold misses on
-# the new extraction, at most this often
-ECO_ROUNDS := 3
+# The ECO repeats its round of repair and routing while a round finds
+# something to repair, at most this often. A round of the top routes for
+# about an hour on four threads, so the top takes one.
+bfd_engine_ECO_ROUNDS := 3
+bfd_top_ECO_ROUNDS    := 1
 
 # The engine's root clock gate is upsized before its tree is built
 ENGINE_ROOT_GATE := ICGx4_ASAP7_75t_L
@@ -132,10 +134,10 @@ build/$(1)/route/$(1).odb: build/$(1)/route/inputs.sha
 # the extracted parasitics, and only the touched nets are routed again
 build/$(1)/eco/inputs.sha: build/$(1)/route/$(1).odb $$($(1)_ECO_INPUTS) FORCE
 	@$$(STAMP) $$@ $$< $$($(1)_ECO_INPUTS) build/$(1)/route/$(1).spef build/$(1)/cts/$(1).sdc flow/common/eco.tcl \
-	    $$(STAGE_COMMON) -t "$$(DONT_USE) $$($(1)_CORES) $$(ECO_HOLD_MARGIN) $$(ECO_ROUNDS) $$($(1)_LAYERS) \
+	    $$(STAGE_COMMON) -t "$$(DONT_USE) $$($(1)_CORES) $$(ECO_HOLD_MARGIN) $$($(1)_ECO_ROUNDS) $$($(1)_LAYERS) \
 	    $$($(1)_CLOCK_LAYERS) $$(strip $$($(1)_SETTINGS) $$($(1)_ECO_VIEWS))"
 
-build/$(1)/eco/$(1).odb: ECO_SETTINGS = BFD_SPEF=build/$(1)/route/$(1).spef BFD_ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) BFD_ECO_ROUNDS=$$(ECO_ROUNDS) \
+build/$(1)/eco/$(1).odb: ECO_SETTINGS = BFD_SPEF=build/$(1)/route/$(1).spef BFD_ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) BFD_ECO_ROUNDS=$$($(1)_ECO_ROUNDS) \
                                         $$($(1)_ECO_VIEWS)
 build/$(1)/eco/$(1).odb: build/$(1)/eco/inputs.sha
 	mkdir -p $$(@D)

@@ -221,7 +221,7 @@ proc clone_slow_clock_leaves {} {
 
 # Wires of the changed cells' nets, and of the signal nets of every
 # cell within reach (um) of them, are removed. Returns the counts of
-# cells beside them, nets cleared and clock nets kept.
+# cells beside them, nets cleared and nets kept.
 proc clear_wires {changed reach} {
     global block
     set margin [expr {int($reach * [$block getDbUnitsPerMicron])}]
@@ -265,6 +265,10 @@ proc clear_wires {changed reach} {
             }
         }
     }
+    # Nets of more than eight pins keep their wires too, since every pin
+    # of a net routed again needs a fresh access point among the kept
+    # wires (top-eco-3 and top-eco-4 stopped on a scan enable pin of a
+    # 43-pin net)
     set neighbours 0
     dict for {name cell} $nearby {
         if {[lsearch -exact $changed $cell] >= 0} continue
@@ -272,7 +276,7 @@ proc clear_wires {changed reach} {
         foreach iterm [$cell getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial]} continue
-            if {[$net getSigType] eq "CLOCK"} {
+            if {[$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 8} {
                 dict set kept_clocks [$net getName] 1
                 continue
             }
@@ -384,7 +388,7 @@ proc eco_round {round} {
 
     set cleared [clear_wires $changed 2]
     puts "$tag: $added cells added, $resized resized, [lindex $cleared 0] beside them,\
-          [lindex $cleared 1] nets to route again, [lindex $cleared 2] clock nets kept"
+          [lindex $cleared 1] nets to route again, [lindex $cleared 2] clock and large nets kept"
 
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -410,8 +414,17 @@ proc eco_round {round} {
             error $failure
         }
         set reach [expr {$reach * 2}]
-        puts "$tag: detailed route stopped on $failure, wires cleared within $reach um"
-        clear_wires $changed $reach
+        set stuck $changed
+        set handle [open $reports/stage.log]
+        foreach {- pin} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} [read $handle]] {
+            set inst [$block findInst [string map {\\ {}} $pin]]
+            if {$inst eq "NULL"} { set inst [$block findInst $pin] }
+            if {$inst ne "NULL"} { lappend stuck $inst }
+        }
+        close $handle
+        puts "$tag: detailed route stopped on $failure, wires cleared within $reach um\
+              of the changed cells and [expr {[llength $stuck] - [llength $changed]}] stuck pins"
+        clear_wires $stuck $reach
         global_route -allow_congestion
     }
     puts "$tag: detailed route in [expr {[clock seconds] - $route_start}] s"

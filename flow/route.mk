@@ -16,10 +16,12 @@ HOLD_MARGIN     := 10
 ECO_HOLD_MARGIN := 5
 
 # The ECO repeats its round of repair and routing while a round finds
-# something to repair, at most this often. A round of the top routes for
-# about an hour on four threads, so the top takes one.
+# something to repair, at most this often. The top takes none for now:
+# each of its ECO routes (top-eco-3 to top-eco-5) stopped in the router's
+# third pass on DRT-1231 at g_station[0].u_station.done_q_reg/SE, so its
+# ECO stage passes the routed database on unchanged.
 bfd_engine_ECO_ROUNDS := 3
-bfd_top_ECO_ROUNDS    := 1
+bfd_top_ECO_ROUNDS    := 0
 
 # The engine's root clock gate is upsized before its tree is built
 ENGINE_ROOT_GATE := ICGx4_ASAP7_75t_L

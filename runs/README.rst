@@ -1025,6 +1025,63 @@ legalized with the new ones, new cells keep a free site on each side, and
 the clock nets of the cells beside a change keep their wires. A router stop
 on DRT-1231 clears the wires within a wider reach and starts again.
 
+The engine's ECO with these rounds (engine-eco-5, on engine-route-5) ran as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Changes
+     - Nets routed again
+     - Router
+     - Setup (SS)
+     - Hold (FF)
+   * - 1
+     - 4 port buffers, 8 clock leaf clones, 2 slew buffers, 8 buffers
+       upsized, 36 hold buffers
+     - 3,545
+     - 18,582 after pass 0, 0 after pass 6 (81 min)
+     - -3.1 ps
+     - -10.7 ps (TNS -63.9)
+   * - 2
+     - 1 slew buffer, 3 buffers upsized, 34 hold buffers
+     - 2,756
+     - 12,964 after pass 0, 0 after pass 6 (67 min)
+     - -5.0 ps
+     - -11.6 ps (TNS -50.4)
+   * - 3
+     - 20 hold buffers
+     - 925
+     - 4,443 after pass 0, 0 after pass 6 (49 min)
+     - -5.7 ps (TNS -9.5)
+     - -10.0 ps (TNS -43.9)
+
+The session wrote the database after the third round and then stopped in
+the stage report's report_check_types with "invalid command name
+--------------------", so the database was taken from its temporary name
+by hand and engine-final-2 was made from it (make engine-final -o
+build/bfd_engine/eco/inputs.sha, since the script had changed meanwhile).
+engine-eco-5 ran eco.tcl as of the commit that added padding for new cells;
+the later rules (slew buffers at the driver's pin, BUFx10 and BUFx12
+upsizing, large nets kept) came after its start.
+
+Each round meets hold by its 5 ps margin on the estimate and loses 15 ps or
+more once the touched nets are routed and extracted again, so the rounds
+do not converge on hold. Hold repair on the routed engine will need the
+repaired nets' routed parasitics, not their placement estimate, before
+another round can close it.
+
+The top's ECO failed three times in the same place. top-eco-3 (the script of
+engine-eco-4, 150 hold buffers on the final engine views), top-eco-4 and
+top-eco-5 (the rounds above, 154 new and 17 upsized cells) each stopped in
+the router's third pass on DRT-1231, a pin without an access point, at
+g_station[0].u_station.done_q_reg/SE. The pin is on a 43-pin scan enable
+net. Clearing the wires of every net within 4 um of the changed cells and of
+that flop, and keeping the wires of large nets, did not help, so the cause
+is not yet known. The top's ECO stage now takes no round and passes
+top-route-2 on to fill and GDS unchanged.
+
 13 Not run
 ==========
 

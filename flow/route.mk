@@ -159,6 +159,7 @@ build/$(1)/final/$(1).odb build/$(1)/final/$(1).gds &: build/$(1)/final/inputs.s
 	    do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	cp $$(call results,$(1))/6_final.odb build/$(1)/final/$(1).odb
 	cp $$(call results,$(1))/6_final.gds build/$(1)/final/$(1).gds
+	env BFD_ODB=build/$(1)/final/$(1).odb $$(OPENROAD) -no_init -exit flow/common/port_nets.tcl
 	ls -l build/$(1)/final
 
 endef

@@ -386,6 +386,60 @@ from engine-place-4 and the top's from top-place-4 use the frozen RTL.
      - 0
      - stopped on DRT-1231 (a pin without access point) in pass 2
      - 100,792
+   * - engine-eco-5
+     - bfd_engine
+     - three ECO rounds, extracted
+     - -5.7
+     - -9.5
+     - -10.0 (fast, TNS -43.9)
+     - 0
+     - 0 router violations; sign-off finds 12,028 M2 minimum-area and 5,882 corner-spacing faults
+     - 19,409
+   * - engine-final-2
+     - bfd_engine
+     - fill and GDS
+     - -5.7 (signoff-engine-2)
+     - -9.5
+     - -10.0 (fast, 9 endpoints)
+     - 0
+     - drc fails (see section 12)
+     - 19,409
+   * - top-eco-3
+     - bfd_top
+     - hold ECO on final engine views, stopped in routing
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - stopped on DRT-1231 in pass 2
+     - 100,792
+   * - top-eco-4
+     - bfd_top
+     - ECO round, stopped before routing
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - stopped to move a slew buffer to its driver's pin
+     - 100,792
+   * - top-eco-5
+     - bfd_top
+     - ECO round, stopped in routing
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - stopped on DRT-1231 in pass 2, twice
+     - 100,792
+   * - top-final-1
+     - bfd_top
+     - top-route-2 with no ECO round, fill and GDS with engine-final-2
+     - +38.3 (signoff-top-4)
+     - 0
+     - -4.0 (fast, 26 endpoints; signoff-top-4)
+     - 0
+     - 0 router violations
+     - 100,792
 
 2 First synthesis and the bits per cycle
 ========================================
@@ -1082,13 +1136,66 @@ that flop, and keeping the wires of large nets, did not help, so the cause
 is not yet known. The top's ECO stage now takes no round and passes
 top-route-2 on to fill and GDS unchanged.
 
+The second full sign-off of the engine (signoff-engine-2, engine-final-2,
+with --record) confirms the ECO's repairs: electrical (slew and port
+buffers), clocks, structure and crossings pass, and gatesim passes 16 of 16
+with the bench's new reset start. It fails these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+   * - slack
+     - setup -5.7 ps on 2 endpoints (score_level_reliable[4] into the
+       syndrome rows); hold -10.0 ps at FF on 9 endpoints (load writer beat
+       data into channel RAM 0), in both modes
+   * - routing, drc
+     - 12,028 M2 and 996 M3 minimum-area faults, 5,882 corner-spacing
+       faults, 10,856 V1 enclosure faults in the GDS, and three M2 shapes of
+       the database missing from the GDS, although the router reported no
+       violation after each round
+   * - lvs
+     - the same three missing M2 shapes
+
+engine-final-1, made after a single round, passed routing, drc and lvs, so
+the faults come from the second and third detailed routes of one session.
+The most likely cause is that a later detailed route in the same session
+drops the patches that the first one added for minimum area and enclosure.
+That is not yet shown. Until it is, the ECO should run one round a session.
+The first engine's figures (signoff-engine-1) stay in the record above.
+
+The top was finished from top-route-2 without an ECO round and merged with
+the GDS of engine-final-2 (top-final-1). Its nets were checked for port
+names (flow/common/port_nets.tcl, now part of the final stage at both levels,
+which renamed two engine ports whose ECO buffer had taken the port net's
+name). Its full sign-off (signoff-top-4, with --record) passes setup at
++38.3 ps, routing, lvs with the engine GDS, power and ir (0.23% on the
+top's own grid), equiv, crossings, bench and coverage. It misses hold at FF
+(-4.0 ps on 26 endpoints, engine 2's station data into load_data), the
+clock slew of the core reset synchronizer's leaf (81.8 ps at TT against
+60), data slew at FF (10 pins up to 0.3235 ns), the engine LEF comparison
+(the top was laid out with the LEF of engine-groute-8), the scan ports' func
+budgets and gatesim, each listed in signoff/pending.
+
+The project's own checks on the final databases: make boundary fails (10.6
+to 85.7 ps at SS, 15.1 to 53.8 ps at FF against 30 ps, largest at engines 0
+and 1 on clk), because the top's tree was balanced to the layout views of
+engine-groute-8 and to the mean of the top's registers. make port-latency
+passes (32 figures within five registers, in_ready five after ret_release).
+make floorplan-totals passes (engine 51.5% and 1.53, channels 8.64 um, SLVT
+0.4% of 160,691 cells). make scan-shift-engine passes on engine-final-2 (16
+chains, 3,885 flops). make flat-timing ran on the two final databases in
+both modes at SS and FF and fails: setup -5.7 ps at SS (inside the
+engines) and hold -11.9 ps at FF out of engine 0 (R0), -5.1 ps out of
+engine 1 (MY), -10.8 and -8.9 ps into engines 2 and 3. These are the
+top's missing ECO and the boundary skew above, seen flat.
+
 13 Not run
 ==========
 
-The engine has no finished detailed route, so it has no GDS, no final views,
-no full sign-off run, no IR drop and no flat timing. The top was routed and
-signed off against trial views of the placed engine, not against the final
-views that make uses. The flat timing script is not part of the project yet.
-Scan shift ran on the final top (80 chains, 19,368 flops, with the engine's
-netlist from engine-groute-5), and idle power on the globally routed
-databases of both levels. No ECO has been run.
+The top has had no ECO round (section 12), so its hold, clock slew and data
+slew misses stand as routed. The ECO's
+parasitic mismatch on hold, the DRT-1231 stop at the top and the fault
+increase after several ECO routes are open. No figure here comes from SRAM
+models other than the kit's typical ones.

@@ -10,14 +10,15 @@ macros, 28 in the design.
 
 ![bfd_top routed](runs/pictures/bfd_top_routed.png)
 
-Both levels are placed and have clock trees. The top is routed with no
-router violation and has had full `signoff run`s in both modes (signoff-top-1
-to 3 in runs/README.rst): the last ends in SIGNOFF OPEN with 21 checks
-passed and every miss in `signoff/pending`. The
-engine's detailed route has not converged yet (24,427 violations after the
-router's first pass), so it has no GDS, no final views and no full sign-off
-run, and the top was laid out against trial views of the placed engine. The
-design is not signed off.
+Both levels are routed, filled and streamed out, and both have had full
+`signoff run`s in both modes. The engine (signoff-engine-2) ends in
+SIGNOFF FAIL with 24 checks passed and slack, routing, drc and lvs failed,
+all four now listed. The top with the four engines (signoff-top-4, on
+top-final-1) passes setup (+38.3 ps), routing, lvs, power and ir, and misses
+hold (-4.0 ps), clock and data slew, the engine LEF comparison, the scan
+ports' func budgets and gate-level simulation. Every miss stands in
+`signoff/pending` with its figure,
+and runs/README.rst gives the cause of each. The design is not signed off.
 
 The RTL is frozen. From here an RTL change needs a reason from a report, a
 review or a failing test. The frozen engine outline is 112.32 um by
@@ -29,29 +30,28 @@ review or a failing test. The frozen engine outline is 112.32 um by
 The table holds each target of the requirements against the latest
 measured figure and the run that gave it. Runs are recorded in
 `runs/README.rst`. Every SRAM timing figure rests on the kit's
-typical-only models, and the top's runs use views of the placed engine
-with a trial clock tree, so those figures are estimates.
+typical-only models, so those figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained rate | 7.1 GB/s | 7.111 GB/s | bench test=workload |
 | Mean iterations of the workload | at least 2.0 | 2.28 | bench test=workload |
 | Engine cycles per codeword | at most 576 | 516.4 | bench test=workload |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +19.5 ps in sign-off; engine -127.0 ps after global route (estimates) | signoff-top-1, engine-groute-5 |
-| Hold at FF, 8 ps | met | top -14.9 ps in sign-off (267 endpoints, miss), engine -53.8 ps after global route (estimates) | signoff-top-1, engine-groute-5 |
-| Ring clock, scan shift | 125 MHz, 100 MHz | in the stage reports' func and flow figures; shift mode not timed separately before sign-off | open |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +38.3 ps; engine -5.7 ps on 2 endpoints (miss, estimates) | signoff-top-4, signoff-engine-2 |
+| Hold at FF, 8 ps | met | top -4.0 ps on 26 endpoints, engine -10.0 ps on 9 endpoints (misses, estimates) | signoff-top-4, signoff-engine-2 |
+| Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels, apart from the hold misses above, which shift mode shares | signoff-top-4, signoff-engine-2 |
 | Flips visible to the read | two cycles later | two cycles (pipeline, bench matches the model) | bench, all runs |
 | Commit or undo after the read | within six cycles | four cycles | bench, all runs |
-| Top port to any engine and back | five cycles each way | 1 to 5 register stages on every port and engine, except in_ready: 7 from ret_release (miss, in signoff/pending) | make port-latency on top-route-1 |
-| Boundary skew (specification, section 13) | 30 ps | 48 to 129 ps between the engines' registers and the stations at their pins (miss, in signoff/pending) | make boundary on top-route-1 |
-| Engine utilization and aspect | 50%, near 1.5:1 | 51.3%, 1.53 | make floorplan-totals |
-| Channel between engines | at most 10 um | 8.64 um | make floorplan-totals |
-| SLVT share | at most 25% of cells | 0.3% over all levels (545 of 161,953 cells) | make floorplan-totals on top-route-1 and engine-cts-3 |
+| Top port to any engine and back | five cycles each way | 1 to 5 register stages on every port and engine (in_ready 5 from ret_release) | make port-latency on top-route-2 |
+| Boundary skew (specification, section 13) | 30 ps | 10.6 to 85.7 ps at SS and 15.1 to 53.8 ps at FF between the engines' registers and the top's registers at their pins (miss) | make boundary on the final top with engine-final-2 |
+| Engine utilization and aspect | 50%, near 1.5:1 | 51.5%, 1.53 | make floorplan-totals on the final databases |
+| Channel between engines | at most 10 um | 8.64 um | make floorplan-totals on the final databases |
+| SLVT share | at most 25% of cells | 0.4% over all levels (677 of 160,691 cells) | make floorplan-totals on the final databases |
 | Standard-cell idle power | at most 15% of full load | 4.13% (2.45 against 59.24 mW at TT, placement parasitics) | make idle-power on engine-groute-4 and top-groute-1 |
-| Static IR drop | engine 1.8%, top 1.2% | not measured yet, sign-off measures it | open |
+| Static IR drop | engine 1.8%, top 1.2% | engine 0.89% (VSS, 6.25 mV), top 0.23% (1.58 mV, the top's own grid) | signoff-engine-2, signoff-top-4 |
 | Engine cells | 48,000 | 34,323 synthesized | engine-synth |
 | Top cells | 22,000 | 11,777 synthesized | top-synth |
-| Scan chains | every chain shifts | 80 top chains with the engines (19,368 flops) on the routed top; 16 engine chains (3,885 flops) on the placed engine | make scan-shift on top-route-1 with engine-groute-5, and on engine-place-4 |
+| Scan chains | every chain shifts | 16 engine chains (3,885 flops) on the final engine; 80 top chains with the engines (19,368 flops) on the routed top | make scan-shift-engine on engine-final-1; make scan-shift on top-route-1 with engine-groute-5 |
 | Reset | no unknown control output | pass | make four-state |
 | Mutants | 26 of 30, 14 of 20 | pass, four survivors listed in runs/README.rst with the reason no port test can catch them | signoff mutants, bfd_top |
 | Coverage | 90% of lines and branches | top 99.5% and 99.5%, engine 99.1% and 99.1% | signoff coverage at each level |
@@ -76,7 +76,12 @@ pictures come from `scripts/layout_picture.py` in KLayout.
 | `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final` | the same stages for the top, its tree balanced to the engines |
 | `make scan-shift`, `four-state`, `flat-timing`, `idle-power`, `boundary`, `port-latency`, `floorplan-totals` | the project's own checks, each with a `-fault` target that must fail on a damaged input |
 
-Each stage reruns when the content of its inputs changes.
+Each stage reruns when the content of its inputs changes. The top's tree
+and routes read the layout views of the globally routed engine, and its ECO
+reads the final engine's views, so a new engine run starts the top again
+from its floorplan or its ECO. To continue the top on the views that it was
+laid out against, name the views' stamps as old, for example
+`make top-final -o build/bfd_engine/layout_views/inputs.sha -o build/bfd_engine/abstract/inputs.sha`.
 
 ## Repository
 
@@ -91,4 +96,4 @@ Each stage reruns when the content of its inputs changes.
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review and integration notes |
-| `runs/` | run table, records and layout pictures |
+| `runs/` | run table, records, report excerpts and layout pictures |

@@ -1189,7 +1189,9 @@ chains, 3,885 flops). make flat-timing ran on the two final databases in
 both modes at SS and FF and fails: setup -5.7 ps at SS (inside the
 engines) and hold -11.9 ps at FF out of engine 0 (R0), -5.1 ps out of
 engine 1 (MY), -10.8 and -8.9 ps into engines 2 and 3. These are the
-top's missing ECO and the boundary skew above, seen flat.
+top's missing ECO and the boundary skew above, seen flat. make idle-power
+passes: 2.28 mW idle against 60.21 mW of full load at TT, 3.78%, with 98.8%
+of the nets annotated.
 
 13 Not run
 ==========

@@ -47,7 +47,7 @@ typical-only models, so those figures are estimates.
 | Engine utilization and aspect | 50%, near 1.5:1 | 51.5%, 1.53 | make floorplan-totals on the final databases |
 | Channel between engines | at most 10 um | 8.64 um | make floorplan-totals on the final databases |
 | SLVT share | at most 25% of cells | 0.4% over all levels (677 of 160,691 cells) | make floorplan-totals on the final databases |
-| Standard-cell idle power | at most 15% of full load | 4.13% (2.45 against 59.24 mW at TT, placement parasitics) | make idle-power on engine-groute-4 and top-groute-1 |
+| Standard-cell idle power | at most 15% of full load | 3.78% (2.28 against 60.21 mW at TT, extracted parasitics) | make idle-power on engine-final-2 and top-final-1 |
 | Static IR drop | engine 1.8%, top 1.2% | engine 0.89% (VSS, 6.25 mV), top 0.23% (1.58 mV, the top's own grid) | signoff-engine-2, signoff-top-4 |
 | Engine cells | 48,000 | 34,323 synthesized | engine-synth |
 | Top cells | 22,000 | 11,777 synthesized | top-synth |

@@ -1184,8 +1184,9 @@ and 1 on clk), because the top's tree was balanced to the layout views of
 engine-groute-8 and to the mean of the top's registers. make port-latency
 passes (32 figures within five registers, in_ready five after ret_release).
 make floorplan-totals passes (engine 51.5% and 1.53, channels 8.64 um, SLVT
-0.4% of 160,691 cells). make scan-shift-engine passes on engine-final-2 (16
-chains, 3,885 flops). make flat-timing ran on the two final databases in
+0.4% of 160,691 cells). make scan-shift passes on the final databases: 16
+engine chains (3,885 flops) and 80 top chains through the engines (19,365
+flops). make flat-timing ran on the two final databases in
 both modes at SS and FF and fails: setup -5.7 ps at SS (inside the
 engines) and hold -11.9 ps at FF out of engine 0 (R0), -5.1 ps out of
 engine 1 (MY), -10.8 and -8.9 ps into engines 2 and 3. These are the

@@ -51,7 +51,7 @@ typical-only models, so those figures are estimates.
 | Static IR drop | engine 1.8%, top 1.2% | engine 0.89% (VSS, 6.25 mV), top 0.23% (1.58 mV, the top's own grid) | signoff-engine-2, signoff-top-4 |
 | Engine cells | 48,000 | 34,323 synthesized | engine-synth |
 | Top cells | 22,000 | 11,777 synthesized | top-synth |
-| Scan chains | every chain shifts | 16 engine chains (3,885 flops) on the final engine; 80 top chains with the engines (19,368 flops) on the routed top | make scan-shift-engine on engine-final-1; make scan-shift on top-route-1 with engine-groute-5 |
+| Scan chains | every chain shifts | 16 engine chains (3,885 flops) on engine-final-2; 80 top chains with the engines (19,365 flops) on top-final-1 | make scan-shift on the final databases |
 | Reset | no unknown control output | pass | make four-state |
 | Mutants | 26 of 30, 14 of 20 | pass, four survivors listed in runs/README.rst with the reason no port test can catch them | signoff mutants, bfd_top |
 | Coverage | 90% of lines and branches | top 99.5% and 99.5%, engine 99.1% and 99.1% | signoff coverage at each level |

@@ -1176,7 +1176,12 @@ top's own grid), equiv, crossings, bench and coverage. It misses hold at FF
 clock slew of the core reset synchronizer's leaf (81.8 ps at TT against
 60), data slew at FF (10 pins up to 0.3235 ns), the engine LEF comparison
 (the top was laid out with the LEF of engine-groute-8), the scan ports' func
-budgets and gatesim, each listed in signoff/pending.
+budgets and gatesim, and its drc finds the engine's ECO faults again
+(16,203 V1 enclosure faults and more in the windows that the deck ran), so
+levels fails too. The run ended in SIGNOFF FAIL with 18 checks passed;
+power, ir and lvs failed only because their pending rows no longer had a
+miss, and those rows are removed. Every other miss is listed in
+signoff/pending.
 
 The project's own checks on the final databases: make boundary fails (10.6
 to 85.7 ps at SS, 15.1 to 53.8 ps at FF against 30 ps, largest at engines 0

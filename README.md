@@ -14,10 +14,12 @@ Both levels are routed, filled and streamed out, and both have had full
 `signoff run`s in both modes. The engine (signoff-engine-2) ends in
 SIGNOFF FAIL with 24 checks passed and slack, routing, drc and lvs failed,
 all four now listed. The top with the four engines (signoff-top-4, on
-top-final-1) passes setup (+38.3 ps), routing, lvs, power and ir, and misses
-hold (-4.0 ps), clock and data slew, the engine LEF comparison, the scan
-ports' func budgets and gate-level simulation. Every miss stands in
-`signoff/pending` with its figure,
+top-final-1) ends in SIGNOFF FAIL with 18 checks passed. Its setup (+38.3
+ps), routing, lvs, power and ir items pass (the last three failed only on
+pending rows that no longer had a miss, now removed), and it misses hold
+(-4.0 ps), clock and data slew, the engine LEF comparison, drc inside the
+engines, levels, the scan ports' func budgets and gate-level simulation.
+Every miss stands in `signoff/pending` with its figure,
 and runs/README.rst gives the cause of each. The design is not signed off.
 
 The RTL is frozen. From here an RTL change needs a reason from a report, a

@@ -10,18 +10,19 @@
 # ------------------------------------------------------------------
 
 # Margins in ps for the repairs after the tree and after global route,
-# and for the hold ECO on the routed layout
-SETUP_MARGIN    := 10
-HOLD_MARGIN     := 10
-ECO_HOLD_MARGIN := 5
+# and for the hold ECO on the routed layout. The ECO's hold repair
+# estimates the nets that it adds from placement, and those nets lost
+# 15 ps of hold once routed and extracted (engine-eco-5, every round
+# ended near -10 ps at FF after a repair to +5), so its margin is 20.
+SETUP_MARGIN     := 10
+HOLD_MARGIN      := 10
+ECO_HOLD_MARGIN  := 20
+ECO_SETUP_MARGIN := 5
 
 # The ECO repeats its round of repair and routing while a round finds
-# something to repair, at most this often. The top takes none for now:
-# each of its ECO routes (top-eco-3 to top-eco-5) stopped in the router's
-# third pass on DRT-1231 at g_station[0].u_station.done_q_reg/SE, so its
-# ECO stage passes the routed database on unchanged.
-bfd_engine_ECO_ROUNDS := 3
-bfd_top_ECO_ROUNDS    := 0
+# something to repair, at most this often
+bfd_engine_ECO_ROUNDS := 2
+bfd_top_ECO_ROUNDS    := 1
 
 # The engine's root clock gate is upsized before its tree is built
 ENGINE_ROOT_GATE := ICGx4_ASAP7_75t_L
@@ -66,15 +67,20 @@ GDS_SETTINGS := GDS_ALLOW_EMPTY='fake.*'
 bfd_engine_GDS :=
 bfd_top_GDS    := $(E)/final/bfd_engine.gds
 
+# stage_env(level): the environment of every OpenROAD session of a level
+define stage_env
+env FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS='$(DONT_USE)' \
+    BFD_CORNERS_TCL=flow/common/corners.tcl BFD_GRID_TCL=flow/common/grid.tcl \
+    BFD_SDC=build/$(1)/cts/$(1).sdc BFD_LAYERS=$($(1)_LAYERS) BFD_CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) \
+    BFD_SETUP_MARGIN=$(SETUP_MARGIN) BFD_HOLD_MARGIN=$(HOLD_MARGIN) $($(1)_SETTINGS)
+endef
+
 # run_stage(level, script, input database, settings): one OpenROAD
 # session writing the target through a temporary file, with its log
 # and time
 define run_stage
 	start=$$(date +%s); \
-	env FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS='$(DONT_USE)' \
-	    BFD_CORNERS_TCL=flow/common/corners.tcl BFD_GRID_TCL=flow/common/grid.tcl \
-	    BFD_SDC=build/$(1)/cts/$(1).sdc BFD_LAYERS=$($(1)_LAYERS) BFD_CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) \
-	    BFD_SETUP_MARGIN=$(SETUP_MARGIN) BFD_HOLD_MARGIN=$(HOLD_MARGIN) $($(1)_SETTINGS) \
+	$(call stage_env,$(1)) \
 	    BFD_ODB_IN=$(3) BFD_ODB_OUT=$@.tmp BFD_REPORTS=$(@D) $(4) \
 	    $(OPENROAD) -no_init -threads $($(1)_CORES) -exit $(2) > $(@D)/stage.log 2>&1 \
 	    || { tail -30 $(@D)/stage.log; exit 1; }; \
@@ -135,16 +141,21 @@ build/$(1)/route/$(1).odb: build/$(1)/route/inputs.sha
 # The last timing misses are repaired on the routed database with
 # the extracted parasitics, and only the touched nets are routed again
 build/$(1)/eco/inputs.sha: build/$(1)/route/$(1).odb $$($(1)_ECO_INPUTS) FORCE
-	@$$(STAMP) $$@ $$< $$($(1)_ECO_INPUTS) build/$(1)/route/$(1).spef build/$(1)/cts/$(1).sdc flow/common/eco.tcl \
-	    $$(STAGE_COMMON) -t "$$(DONT_USE) $$($(1)_CORES) $$(ECO_HOLD_MARGIN) $$($(1)_ECO_ROUNDS) $$($(1)_LAYERS) \
+	@$$(STAMP) $$@ $$< $$($(1)_ECO_INPUTS) build/$(1)/route/$(1).spef build/$(1)/cts/$(1).sdc flow/common/eco.tcl flow/eco_rounds.sh \
+	    $$(STAGE_COMMON) -t "$$(DONT_USE) $$($(1)_CORES) $$(ECO_HOLD_MARGIN) $$(ECO_SETUP_MARGIN) $$($(1)_ECO_ROUNDS) $$($(1)_LAYERS) \
 	    $$($(1)_CLOCK_LAYERS) $$(strip $$($(1)_SETTINGS) $$($(1)_ECO_VIEWS))"
 
-build/$(1)/eco/$(1).odb: ECO_SETTINGS = BFD_SPEF=build/$(1)/route/$(1).spef BFD_ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) BFD_ECO_ROUNDS=$$($(1)_ECO_ROUNDS) \
+# One session a round (flow/eco_rounds.sh). A round already made from
+# the same inputs is kept, so that a stopped stage resumes at the round
+# it was in.
+build/$(1)/eco/$(1).odb: ECO_SETTINGS = BFD_ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) BFD_ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) \
                                         $$($(1)_ECO_VIEWS)
 build/$(1)/eco/$(1).odb: build/$(1)/eco/inputs.sha
 	mkdir -p $$(@D)
-	$$(call run_stage,$(1),flow/common/eco.tcl,build/$(1)/route/$(1).odb,$$(ECO_SETTINGS))
+	flow/eco_rounds.sh $(1) $$($(1)_ECO_ROUNDS) "$$(call stage_env,$(1)) $$(ECO_SETTINGS) \
+	    $$(OPENROAD) -no_init -threads $$($(1)_CORES) -exit flow/common/eco.tcl"
 	cat $$(@D)/drc_summary.rpt
+	grep -E "^func " $$(@D)/timing.rpt
 
 build/$(1)/final/inputs.sha: build/$(1)/eco/$(1).odb $$($(1)_GDS) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) build/$(1)/cts/$(1).sdc flow/$(1)/config.mk \

@@ -222,7 +222,7 @@ proc clone_slow_clock_leaves {} {
 # Wires of the changed cells' nets, and of the signal nets of every
 # cell within reach (um) of them, are removed. Returns the counts of
 # cells beside them, nets cleared and nets kept.
-proc clear_wires {changed reach} {
+proc clear_wires {changed reach {stuck {}}} {
     global block
     set margin [expr {int($reach * [$block getDbUnitsPerMicron])}]
     set bin    [expr {10 * [$block getDbUnitsPerMicron]}]
@@ -283,6 +283,18 @@ proc clear_wires {changed reach} {
             dict set touched [$net getName] $net
         }
     }
+    # A pin that the router found without an access point loses the
+    # wires of every net on its cell, large ones too, since the kept
+    # wires of its own net are what blocked it (DRT-1231 at a scan
+    # enable pin of a 43-pin net in top-eco-3 to top-eco-5)
+    foreach inst $stuck {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -290,6 +302,45 @@ proc clear_wires {changed reach} {
         }
     }
     return [list $neighbours [dict size $touched] [dict size $kept_clocks]]
+}
+
+# Setup misses left on the extracted parasitics: every LVT logic cell
+# on the worst path to each failing endpoint takes its SLVT twin, which
+# has the same footprint and pins, so the routes stand. The resizer's
+# own setup repair crashed on the routed database (segmentation fault
+# in swapMaster's global route callback, engine-eco-5 and a probe with
+# sizing moves alone).
+# Cells of the clock network: their outputs drive clock nets
+proc clock_cell {cell} {
+    foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc swap_setup_paths {margin} {
+    set db [ord::get_db]
+    set swapped 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                          -slack_max $margin -sort_by_slack] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst eq "NULL" || $inst eq ""} continue
+            set cell   [sta::sta_to_db_inst $inst]
+            if {$cell eq "NULL" || [clock_cell $cell]} continue
+            set master [[$cell getMaster] getName]
+            if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
+            if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $base]} continue
+            set faster [$db findMaster ${base}_ASAP7_75t_SL]
+            if {$faster eq "NULL"} continue
+            $cell swapMaster $faster
+            incr swapped
+        }
+    }
+    return $swapped
 }
 
 proc eco_round {round} {
@@ -405,8 +456,9 @@ proc eco_round {round} {
     # then lose their wires too, and the router starts again.
     set route_start [clock seconds]
     set reach 2
+    set stuck {}
     while {[catch {detailed_route \
-                       -output_drc           $reports/drc.rpt \
+                       -output_drc           $reports/round_${round}_drc.rpt \
                        -drc_report_iter_step 5 \
                        -droute_end_iter      10 \
                        -verbose 1} failure]} {
@@ -414,60 +466,63 @@ proc eco_round {round} {
             error $failure
         }
         set reach [expr {$reach * 2}]
-        set stuck $changed
-        set handle [open $reports/stage.log]
+        set handle [open $::env(BFD_ECO_LOG)]
         foreach {- pin} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} [read $handle]] {
             set inst [$block findInst [string map {\\ {}} $pin]]
             if {$inst eq "NULL"} { set inst [$block findInst $pin] }
-            if {$inst ne "NULL"} { lappend stuck $inst }
+            if {$inst ne "NULL" && [lsearch -exact $stuck $inst] < 0} { lappend stuck $inst }
         }
         close $handle
         puts "$tag: detailed route stopped on $failure, wires cleared within $reach um\
-              of the changed cells and [expr {[llength $stuck] - [llength $changed]}] stuck pins"
-        clear_wires $stuck $reach
+              of the changed cells, and every net of [llength $stuck] cells with stuck pins"
+        clear_wires [concat $changed $stuck] $reach $stuck
         global_route -allow_congestion
     }
     puts "$tag: detailed route in [expr {[clock seconds] - $route_start}] s"
 
     # The new layout's parasitics, for the next round and the reports
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    set spef $reports/[$block getName].spef
+    set spef $reports/round_$round.spef
     write_spef $spef
     set ::spef_in $spef
     estimate_parasitics -placement
     read_spef -corner slow $spef
     read_spef -corner fast $spef
     report_corner_slacks "round$round" stdout
+
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set swapped [swap_setup_paths $::env(BFD_ECO_SETUP_MARGIN)]
+        if {$swapped == 0} break
+        puts "$tag: $swapped cells on failing setup paths swapped to SLVT (pass $pass)"
+    }
+    report_corner_slacks "round$round swapped" stdout
     return [llength $changed]
 }
 
-# Rounds go on while a round finds something to repair, since the nets
-# that a round routes again carry other parasitics than the repair
-# estimated
-set rounds $::env(BFD_ECO_ROUNDS)
-set routed 0
-for {set round 1} {$round <= $rounds} {incr round} {
-    if {[eco_round $round] == 0} break
-    incr routed
+# ------------------------------------------------------------------
+# Round
+# ------------------------------------------------------------------
+
+# Each round runs in a session of its own, from the database that the
+# round before wrote. Three routes in one session (engine-eco-5) left
+# 12,028 M2 minimum-area faults and missing M2 shapes that the router
+# did not report, where one route a session (engine-eco-4) was clean.
+set round $::env(BFD_ECO_ROUND)
+if {[eco_round $round] == 0} {
+    set handle [open $reports/round_$round.none w]
+    puts $handle "nothing to repair"
+    close $handle
+    exit
 }
-puts "eco.tcl: $routed rounds routed"
 
 # ------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------
 
-# Markers left in the router's own report of the last round, in total
-# and by type
-# With no round routed the routed database stands as it was
-if {$routed == 0} {
-    file copy -force $::env(BFD_REPORTS)/../route/drc_summary.rpt $reports/drc_summary.rpt
-    write_db $::env(BFD_ODB_OUT)
-    report_stage "ECO stage" $reports/timing.rpt
-    exit
-}
+# Markers left in the router's own report, in total and by type
 set violations 0
 set types {}
-set handle [open $reports/drc.rpt]
+set handle [open $reports/round_${round}_drc.rpt]
 while {[gets $handle line] >= 0} {
     if {[regexp {^\s*violation type:\s*(.*\S)} $line -> type]} {
         incr violations
@@ -475,7 +530,7 @@ while {[gets $handle line] >= 0} {
     }
 }
 close $handle
-set summary [open $reports/drc_summary.rpt w]
+set summary [open $reports/round_${round}_drc_summary.rpt w]
 puts $summary "violations $violations"
 dict for {type count} $types {
     puts $summary [format "  %-32s %6d" $type $count]
@@ -483,4 +538,4 @@ dict for {type count} $types {
 close $summary
 
 write_db $::env(BFD_ODB_OUT)
-report_stage "ECO stage" $reports/timing.rpt
+report_stage "ECO round $round" $reports/round_${round}_timing.rpt

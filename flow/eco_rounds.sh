@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# eco_rounds.sh: timing ECO rounds, one OpenROAD session each
+# ------------------------------------------------------------------
+set -euo pipefail
+
+level=$1
+rounds=$2
+session=$3
+
+eco=build/$level/eco
+database=build/$level/route/$level.odb
+spef=build/$level/route/$level.spef
+key=$(sha256sum < "$eco/inputs.sha" | cut -c1-16)
+routed=0
+
+# Rounds
+start=$(date +%s)
+for round in $(seq 1 "$rounds"); do
+    if [ "$(cat "$eco/round_$round.key" 2>/dev/null)" = "$key" ] \
+       && { [ -f "$eco/round_$round.odb" ] || [ -f "$eco/round_$round.none" ]; }; then
+        echo "eco_rounds.sh: round $round kept from an earlier run"
+    else
+        rm -f "$eco"/round_"$round".* "$eco"/round_"$round"_*
+        log=$eco/round_$round.log
+        export BFD_ECO_ROUND=$round BFD_ECO_LOG=$log BFD_REPORTS=$eco \
+               BFD_ODB_IN=$database BFD_SPEF=$spef BFD_ODB_OUT=$eco/round_$round.odb.tmp
+        eval "$session" > "$log" 2>&1 || { tail -30 "$log"; exit 1; }
+        [ -f "$eco/round_$round.odb.tmp" ] && mv "$eco/round_$round.odb.tmp" "$eco/round_$round.odb"
+        echo "$key" > "$eco/round_$round.key"
+    fi
+    if [ -f "$eco/round_$round.none" ]; then
+        echo "eco_rounds.sh: round $round found nothing to repair"
+        break
+    fi
+    grep -E "^func " "$eco/round_${round}_timing.rpt" | sed "s/^/round $round: /"
+    database=$eco/round_$round.odb
+    spef=$eco/round_$round.spef
+    routed=$round
+done
+
+# Results of the last routed round, or the routed database unchanged
+if [ "$routed" -eq 0 ]; then
+    cp build/"$level"/route/drc_summary.rpt "$eco/drc_summary.rpt"
+    cp build/"$level"/route/timing.rpt "$eco/timing.rpt"
+else
+    cp "$eco/round_${routed}_drc_summary.rpt" "$eco/drc_summary.rpt"
+    cp "$eco/round_${routed}_timing.rpt" "$eco/timing.rpt"
+fi
+cp "$spef" "$eco/$level.spef"
+cp "$database" "$eco/$level.odb.tmp"
+mv "$eco/$level.odb.tmp" "$eco/$level.odb"
+echo "eco_rounds.sh: $routed rounds routed in $(( $(date +%s) - start )) s" | tee "$eco/runtime.txt"

@@ -10,14 +10,19 @@
 # ------------------------------------------------------------------
 
 # Margins in ps for the repairs after the tree and after global route,
-# and for the hold ECO on the routed layout. The ECO's hold repair
-# estimates the nets that it adds from placement, and those nets lost
-# 15 ps of hold once routed and extracted (engine-eco-5, every round
-# ended near -10 ps at FF after a repair to +5), so its margin is 20.
-SETUP_MARGIN     := 10
-HOLD_MARGIN      := 10
-ECO_HOLD_MARGIN  := 20
-ECO_SETUP_MARGIN := 5
+# and for the ECO on the routed layout. The ECO's hold repair estimates
+# the nets that it adds from placement, and at the engine's memory
+# inputs those nets lost 15 ps of hold once routed and extracted
+# (engine-eco-5, every round ended near -10 ps at FF after a repair to
+# +5). Memory inputs under 20 ps of hold slack after the repair get
+# delay buffers at the pin. A margin of 20 everywhere would have taken
+# 2,791 engine endpoints and 4,244 top buffers (engine-eco-6 and
+# top-eco-6, both stopped).
+SETUP_MARGIN      := 10
+HOLD_MARGIN       := 10
+ECO_SETUP_MARGIN  := 5
+ECO_HOLD_MARGIN   := 5
+ECO_MEMORY_HOLD   := 20
 
 # The ECO repeats its round of repair and routing while a round finds
 # something to repair, at most this often
@@ -142,13 +147,13 @@ build/$(1)/route/$(1).odb: build/$(1)/route/inputs.sha
 # the extracted parasitics, and only the touched nets are routed again
 build/$(1)/eco/inputs.sha: build/$(1)/route/$(1).odb $$($(1)_ECO_INPUTS) FORCE
 	@$$(STAMP) $$@ $$< $$($(1)_ECO_INPUTS) build/$(1)/route/$(1).spef build/$(1)/cts/$(1).sdc flow/common/eco.tcl flow/eco_rounds.sh \
-	    $$(STAGE_COMMON) -t "$$(DONT_USE) $$($(1)_CORES) $$(ECO_HOLD_MARGIN) $$(ECO_SETUP_MARGIN) $$($(1)_ECO_ROUNDS) $$($(1)_LAYERS) \
+	    $$(STAGE_COMMON) -t "$$(DONT_USE) $$($(1)_CORES) $$(ECO_HOLD_MARGIN) $$(ECO_MEMORY_HOLD) $$(ECO_SETUP_MARGIN) $$($(1)_ECO_ROUNDS) $$($(1)_LAYERS) \
 	    $$($(1)_CLOCK_LAYERS) $$(strip $$($(1)_SETTINGS) $$($(1)_ECO_VIEWS))"
 
 # One session a round (flow/eco_rounds.sh). A round already made from
 # the same inputs is kept, so that a stopped stage resumes at the round
 # it was in.
-build/$(1)/eco/$(1).odb: ECO_SETTINGS = BFD_ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) BFD_ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) \
+build/$(1)/eco/$(1).odb: ECO_SETTINGS = BFD_ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) BFD_ECO_MEMORY_HOLD=$$(ECO_MEMORY_HOLD) BFD_ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) \
                                         $$($(1)_ECO_VIEWS)
 build/$(1)/eco/$(1).odb: build/$(1)/eco/inputs.sha
 	mkdir -p $$(@D)

@@ -141,8 +141,11 @@ set block [ord::get_db_block]
 read_sdc $::env(BFD_SDC)
 set_propagated_clock [all_clocks]
 
-# Extracted parasitics once the top is routed, placement estimates
-# before, with the clock nets on M5 as the flow builds them
+# The flow's extracted parasitics once the top is routed, placement
+# estimates before, with the clock nets on M5 as the flow builds them.
+# Parasitics extracted in this session left the wires of routed clock
+# nets out of the timing (0 fF on clknet_engine_u_engine2_clk_3, 5.4 fF
+# in the flow's SPEF), so a routed top needs the SPEF.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -155,9 +158,8 @@ if {[info exists ::env(BFD_SPEF)] && $::env(BFD_SPEF) ne ""} {
     read_spef $::env(BFD_SPEF)
     line "parasitics $::env(BFD_SPEF)"
 } elseif {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    line "parasitics extracted from the routed database"
+    fail "routed database without a SPEF"
+    finish
 } else {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5

@@ -350,37 +350,30 @@ proc swap_setup_paths {margin} {
 set pad_index 0
 proc pad_memory_hold {limit} {
     global block
-    set pins {}
+    set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set count 0
     foreach inst [$block getInsts] {
         if {![string match fake* [[$inst getMaster] getName]]} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
             if {[$iterm getNet] eq "NULL"} continue
-            lappend pins [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-        }
-    }
-    if {![llength $pins]} { return 0 }
-    set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-    set count 0
-    foreach path_end [find_timing_paths -path_delay min -to $pins -group_path_count 10000 -endpoint_path_count 1 \
-                          -slack_max $limit] {
-        set slack [sta::time_sta_ui [$path_end slack]]
-        set pin   [lindex [[$path_end path] pins] end]
-        set iterm [sta::sta_to_db_pin $pin]
-        set stages [expr {min(3, int(ceil(($limit - $slack) / 10.0)))}]
-        lassign [$iterm getAvgXY] found x y
-        for {set stage 0} {$stage < $stages} {incr stage} {
-            set index [incr ::pad_index]
-            set net  [$iterm getNet]
-            set inst [odb::dbInst_create $block $buffer hold_pad_$index]
-            set load [odb::dbNet_create $block hold_pad_net_$index]
-            $iterm disconnect
-            $iterm connect $load
-            [$inst findITerm A] connect $net
-            [$inst findITerm Y] connect $load
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            incr count
+            set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+            if {$slack eq "" || $slack >= $limit} continue
+            set stages [expr {min(3, int(ceil(($limit - $slack) / 10.0)))}]
+            lassign [$iterm getAvgXY] found x y
+            for {set stage 0} {$stage < $stages} {incr stage} {
+                set index [incr ::pad_index]
+                set net  [$iterm getNet]
+                set pad  [odb::dbInst_create $block $buffer hold_pad_$index]
+                set load [odb::dbNet_create $block hold_pad_net_$index]
+                $iterm disconnect
+                $iterm connect $load
+                [$pad findITerm A] connect $net
+                [$pad findITerm Y] connect $load
+                $pad setLocation $x $y
+                $pad setPlacementStatus PLACED
+                incr count
+            }
         }
     }
     return $count

@@ -16,7 +16,7 @@ TARGETS_THREADS := 2
 TARGETS_TIMEOUT := 1800
 
 BOUNDARY_ODB       ?= $(T)/final/bfd_top.odb
-BOUNDARY_SPEF      ?=
+BOUNDARY_SPEF      ?= $(T)/eco/bfd_top.spef
 BOUNDARY_LATENCY   ?= $(E)/abstract/bfd_engine_latency.txt
 LATENCY_TOP_ODB    ?= $(T)/final/bfd_top.odb
 LATENCY_ENGINE_ODB ?= $(E)/final/bfd_engine.odb

@@ -375,10 +375,17 @@ check-floorplan-fault: $(E)/place/bfd_engine.odb scripts/check_floorplan.tcl
 
 SIGNOFF ?= signoff
 
+# Sign-off runs on four cores. The mutants' equivalence analysis has a
+# time limit, and with every core busy it did not finish for one engine
+# mutant, which then counted as a survivor and failed the check (CI on
+# c676f55); on four cores it is set aside as a change to a memory's idle
+# pins.
+SIGNOFF_CORES := 4
+
 .PHONY: signoff-ci
 signoff-ci: $(E)/global_place/bfd_engine.odb $(T)/place/bfd_top.odb
-	$(SIGNOFF) run signoff/bfd_top.toml --only lock,design,bench,coverage,mutants
-	$(SIGNOFF) run signoff/bfd_engine.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/bfd_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/bfd_engine.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/bfd_engine.toml --early $(E)/global_place/bfd_engine.odb
 	$(SIGNOFF) run signoff/bfd_top.toml --early $(T)/place/bfd_top.odb
 
@@ -409,7 +416,7 @@ layouts: $(E)/final/bfd_engine.gds $(ENGINE_VIEWS) $(T)/final/bfd_top.gds pictur
 signoff: layouts
 	status=0; \
 	for config in bfd_engine bfd_top; do \
-	    $(SIGNOFF) run signoff/$$config.toml > build/signoff_$$config.log 2>&1 || status=1; \
+	    $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) > build/signoff_$$config.log 2>&1 || status=1; \
 	    tail -1 build/signoff_$$config.log; \
 	done; \
 	for check in $(OWN_CHECKS); do \

@@ -474,7 +474,11 @@ proc eco_round {round} {
         puts "$tag: first cells changed: [join $names {, }]"
     }
 
-    set cleared [clear_wires $changed 2]
+    # Only the first round clears the nets of the cells beside a change.
+    # Routed again, the nets into the memory inputs lost up to 20 ps of
+    # the hold that the repair had counted on (engine-eco-8, round 1:
+    # -16.4 ps at FF on channel RAM 0's write data after 417 pads).
+    set cleared [clear_wires $changed [expr {$round == 1 ? 2 : 0}]]
     puts "$tag: $added cells added, $resized resized, [lindex $cleared 0] beside them,\
           [lindex $cleared 1] nets to route again, [lindex $cleared 2] clock and large nets kept"
 
@@ -512,6 +516,25 @@ proc eco_round {round} {
         close $handle
         puts "$tag: detailed route stopped on $failure, wires cleared within $reach um\
               of the changed cells, and every net of [llength $stuck] cells with stuck pins"
+
+        # The cells with stuck pins also move off their neighbours,
+        # because the same pin stopped every top ECO route from
+        # top-eco-3 on
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $stuck $inst] < 0} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        foreach inst $stuck {
+            $inst setPlacementStatus PLACED
+            dpl::set_padding_inst $inst 2 2
+        }
+        detailed_placement
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED"} {
+                $inst setPlacementStatus PLACED
+            }
+        }
         clear_wires [concat $changed $stuck] $reach $stuck
         global_route -allow_congestion
     }
@@ -574,5 +597,10 @@ dict for {type count} $types {
 }
 close $summary
 
+# The stage report stopped twice after write_db on a word of its own
+# output read as a command ("invalid command name lts"), with the
+# slack lines already written
 write_db $::env(BFD_ODB_OUT)
-report_stage "ECO round $round" $reports/round_${round}_timing.rpt
+if {[catch {report_stage "ECO round $round" $reports/round_${round}_timing.rpt} message]} {
+    puts "eco.tcl: stage report stopped: $message"
+}

@@ -106,6 +106,10 @@ proc upsize_slow_drivers {} {
         if {$net eq ""} continue
         foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
             set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            if {$inst eq "NULL"} {
+                puts "eco.tcl: slow net [get_full_name $net] driven by a port, left as it is"
+                continue
+            }
             dict set drivers [$inst getName] [list $inst $net]
         }
     }
@@ -120,8 +124,8 @@ proc upsize_slow_drivers {} {
         if {![dict exists $next $master]} {
             set index  [incr ::slew_index]
             set net    [sta::sta_to_db_net $net]
-            set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] slew_buffer_$index]
-            set loads  [odb::dbNet_create $::block slew_net_$index]
+            set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] slew_buffer_${::round}_$index]
+            set loads  [odb::dbNet_create $::block slew_net_${::round}_$index]
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} continue
                 $iterm disconnect
@@ -136,7 +140,7 @@ proc upsize_slow_drivers {} {
             set pin [[$net getFirstOutput] getBBox]
             $buffer setLocation [$pin xMin] [$pin yMin]
             $buffer setPlacementStatus PLACED
-            puts "eco.tcl: slow net behind $name ($master) buffered by slew_buffer_$index"
+            puts "eco.tcl: slow net behind $name ($master) buffered by slew_buffer_${::round}_$index"
             incr count
             continue
         }
@@ -161,6 +165,7 @@ proc clone_slow_clock_leaves {} {
     foreach pin [get_pins -hierarchical */CLK] {
         if {[get_property $pin slew_max] <= $limit} continue
         set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net eq "NULL"} continue
         dict set nets [$net getName] $net
     }
     set count 0
@@ -197,8 +202,8 @@ proc clone_slow_clock_leaves {} {
             continue
         }
         set index [incr ::clone_index]
-        set clone [odb::dbInst_create $block [$driver getMaster] "clock_clone_$index"]
-        set leaf  [odb::dbNet_create $block "clock_clone_net_$index"]
+        set clone [odb::dbInst_create $block [$driver getMaster] "clock_clone_${::round}_$index"]
+        set leaf  [odb::dbNet_create $block "clock_clone_net_${::round}_$index"]
         $leaf setSigType CLOCK
         [$clone findITerm A] connect $input
         [$clone findITerm Y] connect $leaf
@@ -364,8 +369,8 @@ proc pad_memory_hold {limit} {
             for {set stage 0} {$stage < $stages} {incr stage} {
                 set index [incr ::pad_index]
                 set net  [$iterm getNet]
-                set pad  [odb::dbInst_create $block $buffer hold_pad_$index]
-                set load [odb::dbNet_create $block hold_pad_net_$index]
+                set pad  [odb::dbInst_create $block $buffer hold_pad_${::round}_$index]
+                set load [odb::dbNet_create $block hold_pad_net_${::round}_$index]
                 $iterm disconnect
                 $iterm connect $load
                 [$pad findITerm A] connect $net

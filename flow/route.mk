@@ -26,7 +26,7 @@ ECO_MEMORY_HOLD   := 20
 
 # The ECO repeats its round of repair and routing while a round finds
 # something to repair, at most this often
-bfd_engine_ECO_ROUNDS := 2
+bfd_engine_ECO_ROUNDS := 1
 bfd_top_ECO_ROUNDS    := 1
 
 # The engine's root clock gate is upsized before its tree is built

@@ -479,11 +479,7 @@ proc eco_round {round} {
         puts "$tag: first cells changed: [join $names {, }]"
     }
 
-    # Only the first round clears the nets of the cells beside a change.
-    # Routed again, the nets into the memory inputs lost up to 20 ps of
-    # the hold that the repair had counted on (engine-eco-8, round 1:
-    # -16.4 ps at FF on channel RAM 0's write data after 417 pads).
-    set cleared [clear_wires $changed [expr {$round == 1 ? 2 : 0}]]
+    set cleared [clear_wires $changed 2]
     puts "$tag: $added cells added, $resized resized, [lindex $cleared 0] beside them,\
           [lindex $cleared 1] nets to route again, [lindex $cleared 2] clock and large nets kept"
 

@@ -45,10 +45,10 @@ typical-only models, so those figures are estimates.
 | Flips visible to the read | two cycles later | two cycles (pipeline, bench matches the model) | bench, all runs |
 | Commit or undo after the read | within six cycles | four cycles | bench, all runs |
 | Top port to any engine and back | five cycles each way | 1 to 5 register stages on every port and engine (in_ready 5 from ret_release) | make port-latency on top-route-2 |
-| Boundary skew (specification, section 13) | 30 ps | 10.6 to 85.7 ps at SS and 15.1 to 53.8 ps at FF between the engines' registers and the top's registers at their pins (miss) | make boundary on the final top with engine-final-2 |
-| Engine utilization and aspect | 50%, near 1.5:1 | 51.5%, 1.53 | make floorplan-totals on the final databases |
-| Channel between engines | at most 10 um | 8.64 um | make floorplan-totals on the final databases |
-| SLVT share | at most 25% of cells | 0.4% over all levels (677 of 160,691 cells) | make floorplan-totals on the final databases |
+| Boundary skew (specification, section 13) | 30 ps | -12.6 to +8.2 ps at SS and -2.3 to +26.6 ps at FF between the engines' registers and the top's registers at their pins | make boundary on top-final-2 with engine-final-3 |
+| Engine utilization and aspect | 50%, near 1.5:1 | 51.7%, 1.53 | make floorplan-totals on engine-final-3 and top-final-2 |
+| Channel between engines | at most 10 um | 8.64 um | make floorplan-totals on engine-final-3 and top-final-2 |
+| SLVT share | at most 25% of cells | 0.5% over all levels (797 of 162,139 cells) | make floorplan-totals on engine-final-3 and top-final-2 |
 | Standard-cell idle power | at most 15% of full load | 3.78% (2.28 against 60.21 mW at TT, extracted parasitics) | make idle-power on engine-final-2 and top-final-1 |
 | Static IR drop | engine 1.8%, top 1.2% | engine 0.89% (VSS, 6.25 mV), top 0.23% (1.58 mV, the top's own grid) | signoff-engine-2, signoff-top-4 |
 | Engine cells | 48,000 | 34,323 synthesized | engine-synth |

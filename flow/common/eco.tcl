@@ -565,9 +565,7 @@ proc eco_round {round} {
 # ------------------------------------------------------------------
 
 # Each round runs in a session of its own, from the database that the
-# round before wrote. Three routes in one session (engine-eco-5) left
-# 12,028 M2 minimum-area faults and missing M2 shapes that the router
-# did not report, where one route a session (engine-eco-4) was clean.
+# round before wrote, so that a stopped stage resumes at its round
 set round $::env(BFD_ECO_ROUND)
 if {[eco_round $round] == 0} {
     set handle [open $reports/round_$round.none w]

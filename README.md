@@ -44,7 +44,7 @@ typical-only models, so those figures are estimates.
 | Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels, apart from the hold misses above, which shift mode shares | signoff-top-4, signoff-engine-2 |
 | Flips visible to the read | two cycles later | two cycles (pipeline, bench matches the model) | bench, all runs |
 | Commit or undo after the read | within six cycles | four cycles | bench, all runs |
-| Top port to any engine and back | five cycles each way | 1 to 5 register stages on every port and engine (in_ready 5 from ret_release) | make port-latency on top-route-2 |
+| Top port to any engine and back | five cycles each way | 1 to 5 register stages on every port and engine (in_ready 5 from ret_release) | make port-latency on top-final-2 and engine-final-3 |
 | Boundary skew (specification, section 13) | 30 ps | -12.6 to +8.2 ps at SS and -2.3 to +26.6 ps at FF between the engines' registers and the top's registers at their pins | make boundary on top-final-2 with engine-final-3 |
 | Engine utilization and aspect | 50%, near 1.5:1 | 51.7%, 1.53 | make floorplan-totals on engine-final-3 and top-final-2 |
 | Channel between engines | at most 10 um | 8.64 um | make floorplan-totals on engine-final-3 and top-final-2 |
@@ -53,7 +53,7 @@ typical-only models, so those figures are estimates.
 | Static IR drop | engine 1.8%, top 1.2% | engine 0.89% (VSS, 6.25 mV), top 0.23% (1.58 mV, the top's own grid) | signoff-engine-2, signoff-top-4 |
 | Engine cells | 48,000 | 34,323 synthesized | engine-synth |
 | Top cells | 22,000 | 11,777 synthesized | top-synth |
-| Scan chains | every chain shifts | 16 engine chains (3,885 flops) on engine-final-2; 80 top chains with the engines (19,365 flops) on top-final-1 | make scan-shift on the final databases |
+| Scan chains | every chain shifts | 16 engine chains (3,885 flops) on engine-final-3; 80 top chains with the engines (19,365 flops) on top-final-2 | make scan-shift on engine-final-3 and top-final-2 |
 | Reset | no unknown control output | pass | make four-state |
 | Mutants | 26 of 30, 14 of 20 | pass, four survivors listed in runs/README.rst with the reason no port test can catch them | signoff mutants, bfd_top |
 | Coverage | 90% of lines and branches | top 99.5% and 99.5%, engine 99.1% and 99.1% | signoff coverage at each level |

@@ -11,16 +11,19 @@ macros, 28 in the design.
 ![bfd_top routed](runs/pictures/bfd_top_routed.png)
 
 Both levels are routed, filled and streamed out, and both have had full
-`signoff run`s in both modes. The engine (signoff-engine-2) ends in
-SIGNOFF FAIL with 24 checks passed and slack, routing, drc and lvs failed,
-all four now listed. The top with the four engines (signoff-top-4, on
-top-final-1) ends in SIGNOFF FAIL with 18 checks passed. Its setup (+38.3
-ps), routing, lvs, power and ir items pass (the last three failed only on
-pending rows that no longer had a miss, now removed), and it misses hold
-(-4.0 ps), clock and data slew, the engine LEF comparison, drc inside the
-engines, levels, the scan ports' func budgets and gate-level simulation.
-Every miss stands in `signoff/pending` with its figure,
-and runs/README.rst gives the cause of each. The design is not signed off.
+`signoff run`s in both modes. The engine (signoff-engine-3, on
+engine-final-3) ends in SIGNOFF FAIL with 22 checks passed. Its setup
+passes at +14.0 ps after the ECO's SLVT swaps, and gatesim, mutants,
+power, ir, equiv and crossings pass. It misses hold at FF (-16.4 ps at a
+channel RAM's write data), the slew of four data pins and of one clock
+leaf, and its routing, drc and lvs carry faults that the router did not
+report. The top with the four engines (signoff-top-5, on top-final-2)
+passes setup, routing, lvs, power and ir, and misses hold (-3.9 ps), clock
+and data slew, the engine LEF comparison, drc inside the engines, levels,
+the scan ports' func budgets and gate-level simulation. The top's ECO
+route stops on DRT-1231 at scan pins, so the top stands as routed. Every
+miss stands in `signoff/pending` with its figure, and runs/README.rst
+gives the cause of each. The design is not signed off.
 
 The RTL is frozen. From here an RTL change needs a reason from a report, a
 review or a failing test. The frozen engine outline is 112.32 um by
@@ -39,9 +42,9 @@ typical-only models, so those figures are estimates.
 | Sustained rate | 7.1 GB/s | 7.111 GB/s | bench test=workload |
 | Mean iterations of the workload | at least 2.0 | 2.28 | bench test=workload |
 | Engine cycles per codeword | at most 576 | 516.4 | bench test=workload |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +38.3 ps; engine -5.7 ps on 2 endpoints (miss, estimates) | signoff-top-4, signoff-engine-2 |
-| Hold at FF, 8 ps | met | top -4.0 ps on 26 endpoints, engine -10.0 ps on 9 endpoints (misses, estimates) | signoff-top-4, signoff-engine-2 |
-| Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels, apart from the hold misses above, which shift mode shares | signoff-top-4, signoff-engine-2 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +38.3 ps, engine +14.0 ps (estimates) | signoff-top-5, signoff-engine-3 |
+| Hold at FF, 8 ps | met | top -3.9 ps on 25 endpoints, engine -16.4 ps on 33 endpoints (misses, estimates) | signoff-top-5, signoff-engine-3 |
+| Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels, apart from the hold misses above, which shift mode shares | signoff-top-5, signoff-engine-3 |
 | Flips visible to the read | two cycles later | two cycles (pipeline, bench matches the model) | bench, all runs |
 | Commit or undo after the read | within six cycles | four cycles | bench, all runs |
 | Top port to any engine and back | five cycles each way | 1 to 5 register stages on every port and engine (in_ready 5 from ret_release) | make port-latency on top-final-2 and engine-final-3 |
@@ -50,7 +53,7 @@ typical-only models, so those figures are estimates.
 | Channel between engines | at most 10 um | 8.64 um | make floorplan-totals on engine-final-3 and top-final-2 |
 | SLVT share | at most 25% of cells | 0.5% over all levels (797 of 162,139 cells) | make floorplan-totals on engine-final-3 and top-final-2 |
 | Standard-cell idle power | at most 15% of full load | 3.78% (2.28 against 60.21 mW at TT, extracted parasitics) | make idle-power on engine-final-2 and top-final-1 |
-| Static IR drop | engine 1.8%, top 1.2% | engine 0.89% (VSS, 6.25 mV), top 0.23% (1.58 mV, the top's own grid) | signoff-engine-2, signoff-top-4 |
+| Static IR drop | engine 1.8%, top 1.2% | engine 0.90% (VSS, 6.30 mV), top 0.23% (1.58 mV, the top's own grid) | signoff-engine-3, signoff-top-5 |
 | Engine cells | 48,000 | 34,323 synthesized | engine-synth |
 | Top cells | 22,000 | 11,777 synthesized | top-synth |
 | Scan chains | every chain shifts | 16 engine chains (3,885 flops) on engine-final-3; 80 top chains with the engines (19,365 flops) on top-final-2 | make scan-shift on engine-final-3 and top-final-2 |

@@ -52,7 +52,7 @@ typical-only models, so those figures are estimates.
 | Engine utilization and aspect | 50%, near 1.5:1 | 51.7%, 1.53 | make floorplan-totals on engine-final-3 and top-final-2 |
 | Channel between engines | at most 10 um | 8.64 um | make floorplan-totals on engine-final-3 and top-final-2 |
 | SLVT share | at most 25% of cells | 0.5% over all levels (797 of 162,139 cells) | make floorplan-totals on engine-final-3 and top-final-2 |
-| Standard-cell idle power | at most 15% of full load | 3.78% (2.28 against 60.21 mW at TT, extracted parasitics) | make idle-power on engine-final-2 and top-final-1 |
+| Standard-cell idle power | at most 15% of full load | 3.77% (2.28 against 60.48 mW at TT, extracted parasitics) | make idle-power on engine-final-3 and top-final-2 |
 | Static IR drop | engine 1.8%, top 1.2% | engine 0.90% (VSS, 6.30 mV), top 0.23% (1.58 mV, the top's own grid) | signoff-engine-3, signoff-top-5 |
 | Engine cells | 48,000 | 34,323 synthesized | engine-synth |
 | Top cells | 22,000 | 11,777 synthesized | top-synth |

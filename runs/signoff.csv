@@ -27,10 +27,10 @@ bfd_top,core_area_um2,99886.8
 bfd_top,die_area_um2,100792
 bfd_top,excepted_endpoints,1272
 bfd_top,exceptions,16
-bfd_top,hold_slack_ns,-0.004032
+bfd_top,hold_slack_ns,-0.003949
 bfd_top,max_delays_ns,1
 bfd_top,period_ns,1
-bfd_top,power_mw,4.94233
+bfd_top,power_mw,4.94282
 bfd_top,setup_slack_ns,0.03826
 bfd_top,synth_cells,11812
 bfd_top,timed_endpoints,17432

@@ -86,7 +86,13 @@ and routes read the layout views of the globally routed engine, and its ECO
 reads the final engine's views, so a new engine run starts the top again
 from its floorplan or its ECO. To continue the top on the views that it was
 laid out against, name the views' stamps as old, for example
-`make top-final -o build/bfd_engine/layout_views/inputs.sha -o build/bfd_engine/abstract/inputs.sha`.
+`make top-final -o build/bfd_engine/layout_views/inputs.sha -o build/bfd_engine/abstract/inputs.sha`. The
+figures in the table come from engine-final-3, finished with
+`make engine-final -o build/bfd_engine/eco/inputs.sha` because the ECO
+script changed during its round, and from top-final-2, top-route-2 merged
+with that engine's GDS (`make top-final` with the same `-o` options and
+`-o build/bfd_top/eco/inputs.sha`). A plain `make` runs both ECO stages
+again.
 
 ## Repository
 

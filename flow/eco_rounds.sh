@@ -23,10 +23,22 @@ for round in $(seq 1 "$rounds"); do
     else
         rm -f "$eco"/round_"$round".* "$eco"/round_"$round"_*
         log=$eco/round_$round.log
-        export BFD_ECO_ROUND=$round BFD_ECO_LOG=$log BFD_REPORTS=$eco \
-               BFD_ODB_IN=$database BFD_SPEF=$spef BFD_ODB_OUT=$eco/round_$round.odb.tmp
+        # Repair and route; the routed database is written before the
+        # session extracts it
+        export BFD_ECO_ROUND=$round BFD_ECO_LOG=$log BFD_REPORTS=$eco BFD_ECO_STEP=route \
+               BFD_ODB_IN=$database BFD_SPEF=$spef BFD_ODB_ROUTED=$eco/round_$round.routed.odb
         eval "$session" > "$log" 2>&1 || { tail -30 "$log"; exit 1; }
-        [ -f "$eco/round_$round.odb.tmp" ] && mv "$eco/round_$round.odb.tmp" "$eco/round_$round.odb"
+        if [ ! -f "$eco/round_$round.none" ]; then
+            [ -f "$eco/round_$round.routed.odb" ] && [ -f "$eco/round_${round}_swaps.txt" ] \
+                || { echo "eco_rounds.sh: round $round wrote no routed database or swap list"; exit 1; }
+            # Setup swaps on the routed database, in a session of its own
+            log=$eco/round_${round}_swap.log
+            export BFD_ECO_LOG=$log BFD_ECO_STEP=swap BFD_ODB_IN=$eco/round_$round.routed.odb \
+                   BFD_SPEF=$eco/round_$round.spef BFD_ODB_OUT=$eco/round_$round.odb.tmp
+            eval "$session" > "$log" 2>&1 || { tail -30 "$log"; exit 1; }
+            mv "$eco/round_$round.odb.tmp" "$eco/round_$round.odb"
+            rm -f "$eco/round_$round.routed.odb"
+        fi
         echo "$key" > "$eco/round_$round.key"
     fi
     if [ -f "$eco/round_$round.none" ]; then

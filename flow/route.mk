@@ -61,6 +61,12 @@ bfd_top_SETTINGS    := BFD_MACRO_LIBS='' BFD_CELL_PAD=0 BFD_MAX_BUFFERS=60 \
 bfd_engine_ECO_VIEWS :=
 bfd_top_ECO_VIEWS    := BFD_BLOCK_VIEWS=$(E)/abstract/bfd_engine \
                         BFD_BLOCK_LATENCY=$(E)/abstract/bfd_engine_latency.txt
+# The top's ECO computes pin access again for every cell before its
+# route (see flow/common/eco.tcl); the engine's ECO routes never stopped
+# on a pin without access
+bfd_engine_ECO_PIN_ACCESS := 0
+bfd_top_ECO_PIN_ACCESS    := 1
+
 bfd_engine_ECO_INPUTS :=
 bfd_top_ECO_INPUTS    := $(ENGINE_VIEWS)
 
@@ -148,13 +154,13 @@ build/$(1)/route/$(1).odb: build/$(1)/route/inputs.sha
 build/$(1)/eco/inputs.sha: build/$(1)/route/$(1).odb $$($(1)_ECO_INPUTS) FORCE
 	@$$(STAMP) $$@ $$< $$($(1)_ECO_INPUTS) build/$(1)/route/$(1).spef build/$(1)/cts/$(1).sdc flow/common/eco.tcl flow/eco_rounds.sh \
 	    $$(STAGE_COMMON) -t "$$(DONT_USE) $$($(1)_CORES) $$(ECO_HOLD_MARGIN) $$(ECO_MEMORY_HOLD) $$(ECO_SETUP_MARGIN) $$($(1)_ECO_ROUNDS) $$($(1)_LAYERS) \
-	    $$($(1)_CLOCK_LAYERS) $$(strip $$($(1)_SETTINGS) $$($(1)_ECO_VIEWS))"
+	    $$($(1)_CLOCK_LAYERS) $$($(1)_ECO_PIN_ACCESS) $$(strip $$($(1)_SETTINGS) $$($(1)_ECO_VIEWS))"
 
 # One session a round (flow/eco_rounds.sh). A round already made from
 # the same inputs is kept, so that a stopped stage resumes at the round
 # it was in.
 build/$(1)/eco/$(1).odb: ECO_SETTINGS = BFD_ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) BFD_ECO_MEMORY_HOLD=$$(ECO_MEMORY_HOLD) BFD_ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) \
-                                        $$($(1)_ECO_VIEWS)
+                                        BFD_ECO_PIN_ACCESS=$$($(1)_ECO_PIN_ACCESS) $$($(1)_ECO_VIEWS)
 build/$(1)/eco/$(1).odb: build/$(1)/eco/inputs.sha
 	mkdir -p $$(@D)
 	flow/eco_rounds.sh $(1) $$($(1)_ECO_ROUNDS) "$$(call stage_env,$(1)) $$(ECO_SETTINGS) \

@@ -384,6 +384,27 @@ proc pad_memory_hold {limit} {
     return $count
 }
 
+# The cells given move off their neighbours, with two sites kept clear
+# on each side; every other cell stays where it is
+proc move_cells {cells} {
+    global block
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    foreach inst $cells {
+        $inst setPlacementStatus PLACED
+        dpl::set_padding_inst $inst 2 2
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
 proc eco_round {round} {
     global block reports
     set tag "eco.tcl round $round"
@@ -488,6 +509,37 @@ proc eco_round {round} {
             $inst setPlacementStatus PLACED
         }
     }
+    # Pin access is computed again for every cell where the level asks
+    # for it: the router computes it only for new and moved cells, and
+    # the top's ECO route stopped on DRT-1231 at pins of unchanged scan
+    # flops beside new cells (top-eco-3 to top-eco-7)
+    if {$::env(BFD_ECO_PIN_ACCESS)} {
+        pin_access
+        # A connected pin left without a preferred access point stops
+        # the router when its net is ripped up (DRT-1231). Its cell
+        # moves off its neighbours and every net on it is routed again,
+        # before the first route rather than after a stop.
+        set blocked {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+                if {[llength [$iterm getPrefAccessPoints]] == 0} {
+                    lappend blocked $inst
+                    break
+                }
+            }
+        }
+        puts "$tag: [llength $blocked] cells with a pin that has no access point"
+        if {[llength $blocked]} {
+            move_cells $blocked
+            clear_wires $blocked 0 $blocked
+            pin_access
+        }
+    }
+
     # The guides are made again for the whole block, since the routed
     # database's global routes no longer match its wires (RSZ-0074 in an
     # incremental route). The router keeps every wire that is left.
@@ -499,15 +551,20 @@ proc eco_round {round} {
     set route_start [clock seconds]
     set reach 2
     set stuck {}
+    set attempt 0
     while {[catch {detailed_route \
                        -output_drc           $reports/round_${round}_drc.rpt \
                        -drc_report_iter_step 5 \
                        -droute_end_iter      10 \
                        -verbose 1} failure]} {
-        if {![string match *DRT-1231* $failure] || $reach >= 8} {
+        # Each stop names one pin; top-eco-7 stopped on a second pin
+        # after the first was freed, so the cells with stuck pins gather
+        # over up to six attempts, at a reach of 4 um
+        incr attempt
+        if {![string match *DRT-1231* $failure] || $attempt > 6} {
             error $failure
         }
-        set reach [expr {$reach * 2}]
+        set reach 4
         set handle [open $::env(BFD_ECO_LOG)]
         foreach {- pin} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} [read $handle]] {
             set inst [$block findInst [string map {\\ {}} $pin]]
@@ -521,25 +578,17 @@ proc eco_round {round} {
         # The cells with stuck pins also move off their neighbours,
         # because the same pin stopped every top ECO route from
         # top-eco-3 on
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $stuck $inst] < 0} {
-                $inst setPlacementStatus LOCKED
-            }
-        }
-        foreach inst $stuck {
-            $inst setPlacementStatus PLACED
-            dpl::set_padding_inst $inst 2 2
-        }
-        detailed_placement
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "LOCKED"} {
-                $inst setPlacementStatus PLACED
-            }
-        }
+        move_cells $stuck
         clear_wires [concat $changed $stuck] $reach $stuck
         global_route -allow_congestion
     }
     puts "$tag: detailed route in [expr {[clock seconds] - $route_start}] s"
+
+    # The routed database is written before extraction: extract_parasitics
+    # rewrites the wires that it reads, and a database written after it
+    # carried end-of-line, corner-spacing and enclosure faults that the
+    # router never saw, and lost M2 shapes (engine-final-2 and -3)
+    write_db $::env(BFD_ODB_ROUTED)
 
     # The new layout's parasitics, for the next round and the reports
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -551,12 +600,26 @@ proc eco_round {round} {
     read_spef -corner fast $spef
     report_corner_slacks "round$round" stdout
 
+    # The swaps are found here and made in a session of its own on the
+    # routed database (eco_swap below)
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
     for {set pass 1} {$pass <= 3} {incr pass} {
         set swapped [swap_setup_paths $::env(BFD_ECO_SETUP_MARGIN)]
         if {$swapped == 0} break
         puts "$tag: $swapped cells on failing setup paths swapped to SLVT (pass $pass)"
     }
     report_corner_slacks "round$round swapped" stdout
+    set handle [open $reports/round_${round}_swaps.txt w]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[dict get $before [$inst getName]] ne $master} {
+            puts $handle "[$inst getName] $master"
+        }
+    }
+    close $handle
     return [llength $changed]
 }
 
@@ -564,9 +627,42 @@ proc eco_round {round} {
 # Round
 # ------------------------------------------------------------------
 
-# Each round runs in a session of its own, from the database that the
-# round before wrote, so that a stopped stage resumes at its round
+# Each round runs in two sessions of their own: the first repairs,
+# routes and writes the routed database, then extracts it and finds the
+# setup swaps; the second makes the swaps on the routed database, which
+# no extraction has touched, and writes the round's database. A stopped
+# stage resumes at its round.
 set round $::env(BFD_ECO_ROUND)
+
+if {$::env(BFD_ECO_STEP) eq "swap"} {
+    set count 0
+    set handle [open $reports/round_${round}_swaps.txt]
+    while {[gets $handle line] >= 0} {
+        if {[llength $line] != 2} {
+            error "eco.tcl: unreadable swap line: $line"
+        }
+        lassign $line name master_name
+        set inst   [$block findInst $name]
+        set master [[ord::get_db] findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            error "eco.tcl: swap of an unknown cell or master: $line"
+        }
+        $inst swapMaster $master
+        incr count
+    }
+    close $handle
+    puts "eco.tcl round $round: $count cells swapped on the routed database"
+    report_corner_slacks "round$round swapped" stdout
+    # The stage report stopped twice after write_db on a word of its
+    # own output read as a command ("invalid command name lts"), with
+    # the slack lines already written
+    write_db $::env(BFD_ODB_OUT)
+    if {[catch {report_stage "ECO round $round" $reports/round_${round}_timing.rpt} message]} {
+        puts "eco.tcl: stage report stopped: $message"
+    }
+    exit
+}
+
 if {[eco_round $round] == 0} {
     set handle [open $reports/round_$round.none w]
     puts $handle "nothing to repair"
@@ -595,11 +691,3 @@ dict for {type count} $types {
     puts $summary [format "  %-32s %6d" $type $count]
 }
 close $summary
-
-# The stage report stopped twice after write_db on a word of its own
-# output read as a command ("invalid command name lts"), with the
-# slack lines already written
-write_db $::env(BFD_ODB_OUT)
-if {[catch {report_stage "ECO round $round" $reports/round_${round}_timing.rpt} message]} {
-    puts "eco.tcl: stage report stopped: $message"
-}

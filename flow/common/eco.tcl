@@ -510,34 +510,13 @@ proc eco_round {round} {
         }
     }
     # Pin access is computed again for every cell where the level asks
-    # for it: the router computes it only for new and moved cells, and
-    # the top's ECO route stopped on DRT-1231 at pins of unchanged scan
-    # flops beside new cells (top-eco-3 to top-eco-7)
+    # for it, since the top's ECO route stopped on DRT-1231 at pins of
+    # unchanged scan flops beside new cells (top-eco-3 to top-eco-7).
+    # top-eco-8 did so and still stopped at the same pin in pass 2,
+    # with every pin holding an access point before the route; the
+    # step stays so that the stage repeats that run.
     if {$::env(BFD_ECO_PIN_ACCESS)} {
         pin_access
-        # A connected pin left without a preferred access point stops
-        # the router when its net is ripped up (DRT-1231). Its cell
-        # moves off its neighbours and every net on it is routed again,
-        # before the first route rather than after a stop.
-        set blocked {}
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] isBlock]} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial]} continue
-                if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
-                if {[llength [$iterm getPrefAccessPoints]] == 0} {
-                    lappend blocked $inst
-                    break
-                }
-            }
-        }
-        puts "$tag: [llength $blocked] cells with a pin that has no access point"
-        if {[llength $blocked]} {
-            move_cells $blocked
-            clear_wires $blocked 0 $blocked
-            pin_access
-        }
     }
 
     # The guides are made again for the whole block, since the routed

@@ -25,8 +25,12 @@ ECO_HOLD_MARGIN   := 5
 ECO_MEMORY_HOLD   := 20
 
 # The ECO repeats its round of repair and routing while a round finds
-# something to repair, at most this often
-bfd_engine_ECO_ROUNDS := 1
+# something to repair, at most this often. The engine's nets routed
+# again beside a round's changes lose hold that the round counted on
+# (engine-eco-9: -16.4 ps at FF after one round); the second round,
+# which reads those nets extracted, left -2.9 ps on 2 endpoints and a
+# third -4.7 ps on 1 (engine-eco-11), so two rounds are kept.
+bfd_engine_ECO_ROUNDS := 2
 bfd_top_ECO_ROUNDS    := 1
 
 # The engine's root clock gate is upsized before its tree is built

@@ -4,19 +4,19 @@ bfd_engine,bench_engine_cycles_per_codeword,516.44
 bfd_engine,bench_gbytes_per_s,7.1111
 bfd_engine,bench_mean_iterations,2.2812
 bfd_engine,bench_rollbacks_per_codeword,0
-bfd_engine,cell_area_um2,5069.12
+bfd_engine,cell_area_um2,5081.98
 bfd_engine,core_area_um2,19018.9
 bfd_engine,die_area_um2,19408.9
 bfd_engine,excepted_endpoints,524
 bfd_engine,exceptions,12
-bfd_engine,hold_slack_ns,-0.016432
+bfd_engine,hold_slack_ns,-0.002914
 bfd_engine,max_delays_ns,1
 bfd_engine,period_ns,1
-bfd_engine,power_mw,57.1053
-bfd_engine,setup_slack_ns,0.014001
+bfd_engine,power_mw,57.1237
+bfd_engine,setup_slack_ns,0.010229
 bfd_engine,synth_cells,34316
 bfd_engine,timed_endpoints,17108
-bfd_engine,wire_length_um,394373
+bfd_engine,wire_length_um,394935
 bfd_top,bench_cycles,13603
 bfd_top,bench_engine_cycles_per_codeword,516.44
 bfd_top,bench_gbytes_per_s,7.1111
@@ -27,10 +27,10 @@ bfd_top,core_area_um2,99886.8
 bfd_top,die_area_um2,100792
 bfd_top,excepted_endpoints,1272
 bfd_top,exceptions,16
-bfd_top,hold_slack_ns,-0.003949
+bfd_top,hold_slack_ns,-0.003084
 bfd_top,max_delays_ns,1
 bfd_top,period_ns,1
-bfd_top,power_mw,4.94282
+bfd_top,power_mw,233.437
 bfd_top,setup_slack_ns,0.03826
 bfd_top,synth_cells,11812
 bfd_top,timed_endpoints,17432

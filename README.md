@@ -11,19 +11,22 @@ macros, 28 in the design.
 ![bfd_top routed](runs/pictures/bfd_top_routed.png)
 
 Both levels are routed, filled and streamed out, and both have had full
-`signoff run`s in both modes. The engine (signoff-engine-3, on
-engine-final-3) ends in SIGNOFF FAIL with 22 checks passed. Its setup
-passes at +14.0 ps after the ECO's SLVT swaps, and gatesim, mutants,
-power, ir, equiv and crossings pass. It misses hold at FF (-16.4 ps at a
-channel RAM's write data), the slew of four data pins and of one clock
-leaf, and its routing, drc and lvs carry faults that the router did not
-report. The top with the four engines (signoff-top-5, on top-final-2)
-passes setup, routing, lvs, power and ir, and misses hold (-3.9 ps), clock
-and data slew, the engine LEF comparison, drc inside the engines, levels,
-the scan ports' func budgets and gate-level simulation. The top's ECO
-route stops on DRT-1231 at scan pins, so the top stands as routed. Every
-miss stands in `signoff/pending` with its figure, and runs/README.rst
-gives the cause of each. The design is not signed off.
+`signoff run`s in both modes. The engine (signoff-engine-5, on
+engine-final-5, after two ECO rounds) passes 25 checks, drc, lvs, routing,
+gatesim, mutants, power, ir, equiv, crossings and its setup (+10.2 ps)
+among them. It misses hold at FF by 2.9 ps on two channel RAM write data
+pins. The run ended in SIGNOFF FAIL, because its clock and data slew
+checks also failed on two pending rows that no longer had a miss under
+them; those rows are removed. The top with the four engines
+(signoff-top-6, on top-final-3) passes setup (+38.3 ps), routing, lvs,
+drc in the windows that the deck ran (the engine's faults are gone), power,
+bench and coverage. It fails static IR drop (1.26% against 1.2%, now with
+the engines' power at their pins) and misses hold (-3.1 ps), clock and data
+slew, the engine LEF comparison, levels, the scan ports' func budgets and
+gate-level simulation. The top's ECO route has never
+finished (DRT-1231 at scan pins, then 881 router violations), so the top
+stands as routed. Every miss stands in `signoff/pending` with its figure,
+and runs/README.rst gives the cause of each. The design is not signed off.
 
 The RTL is frozen. From here an RTL change needs a reason from a report, a
 review or a failing test. The frozen engine outline is 112.32 um by
@@ -42,21 +45,21 @@ typical-only models, so those figures are estimates.
 | Sustained rate | 7.1 GB/s | 7.111 GB/s | bench test=workload |
 | Mean iterations of the workload | at least 2.0 | 2.28 | bench test=workload |
 | Engine cycles per codeword | at most 576 | 516.4 | bench test=workload |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +38.3 ps, engine +14.0 ps (estimates) | signoff-top-5, signoff-engine-3 |
-| Hold at FF, 8 ps | met | top -3.9 ps on 25 endpoints, engine -16.4 ps on 33 endpoints (misses, estimates) | signoff-top-5, signoff-engine-3 |
-| Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels, apart from the hold misses above, which shift mode shares | signoff-top-5, signoff-engine-3 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +38.3 ps, engine +10.2 ps (estimates) | signoff-top-6, signoff-engine-5 |
+| Hold at FF, 8 ps | met | top -3.1 ps on 18 endpoints, engine -2.9 ps on 2 endpoints (misses, estimates) | signoff-top-6, signoff-engine-5 |
+| Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels, apart from the hold misses above, which shift mode shares | signoff-top-6, signoff-engine-5 |
 | Flips visible to the read | two cycles later | two cycles (pipeline, bench matches the model) | bench, all runs |
 | Commit or undo after the read | within six cycles | four cycles | bench, all runs |
-| Top port to any engine and back | five cycles each way | 1 to 5 register stages on every port and engine (in_ready 5 from ret_release) | make port-latency on top-final-2 and engine-final-3 |
-| Boundary skew (specification, section 13) | 30 ps | -12.6 to +8.2 ps at SS and -2.3 to +26.6 ps at FF between the engines' registers and the top's registers at their pins | make boundary on top-final-2 with engine-final-3 |
-| Engine utilization and aspect | 50%, near 1.5:1 | 51.7%, 1.53 | make floorplan-totals on engine-final-3 and top-final-2 |
-| Channel between engines | at most 10 um | 8.64 um | make floorplan-totals on engine-final-3 and top-final-2 |
-| SLVT share | at most 25% of cells | 0.5% over all levels (797 of 162,139 cells) | make floorplan-totals on engine-final-3 and top-final-2 |
-| Standard-cell idle power | at most 15% of full load | 3.77% (2.28 against 60.48 mW at TT, extracted parasitics) | make idle-power on engine-final-3 and top-final-2 |
-| Static IR drop | engine 1.8%, top 1.2% | engine 0.90% (VSS, 6.30 mV), top 0.23% (1.58 mV, the top's own grid) | signoff-engine-3, signoff-top-5 |
+| Top port to any engine and back | five cycles each way | 1 to 5 register stages on every port and engine (in_ready 5 from ret_release) | make port-latency on top-final-3 and engine-final-5 |
+| Boundary skew (specification, section 13) | 30 ps | -12.6 to +8.2 ps at SS and -3.0 to +26.6 ps at FF between the engines' registers and the top's registers at their pins | make boundary on top-final-3 with engine-final-5 |
+| Engine utilization and aspect | 50%, near 1.5:1 | 51.7%, 1.53 | make floorplan-totals on engine-final-5 and top-final-3 |
+| Channel between engines | at most 10 um | 8.64 um | make floorplan-totals on engine-final-5 and top-final-3 |
+| SLVT share | at most 25% of cells | 0.5% over all levels (861 of 162,831 cells) | make floorplan-totals on engine-final-5 and top-final-3 |
+| Standard-cell idle power | at most 15% of full load | 3.77% (2.28 against 60.57 mW at TT, extracted parasitics) | make idle-power on engine-final-5 and top-final-3 |
+| Static IR drop | engine 1.8%, top 1.2% | engine 0.88% (VSS, 6.19 mV); top 1.26% (VDD, 8.79 mV at engine 1, with the engines' power at their pins; miss) | signoff-engine-5, signoff-top-6 |
 | Engine cells | 48,000 | 34,323 synthesized | engine-synth |
 | Top cells | 22,000 | 11,777 synthesized | top-synth |
-| Scan chains | every chain shifts | 16 engine chains (3,885 flops) on engine-final-3; 80 top chains with the engines (19,365 flops) on top-final-2 | make scan-shift on engine-final-3 and top-final-2 |
+| Scan chains | every chain shifts | 16 engine chains (3,885 flops) on engine-final-5; 80 top chains with the engines (19,365 flops) on top-final-3 | make scan-shift on engine-final-5 and top-final-3 |
 | Reset | no unknown control output | pass | make four-state |
 | Mutants | 26 of 30, 14 of 20 | pass, four survivors listed in runs/README.rst with the reason no port test can catch them | signoff mutants, bfd_top |
 | Coverage | 90% of lines and branches | top 99.5% and 99.5%, engine 99.1% and 99.1% | signoff coverage at each level |
@@ -87,10 +90,11 @@ reads the final engine's views, so a new engine run starts the top again
 from its floorplan or its ECO. To continue the top on the views that it was
 laid out against, name the views' stamps as old, for example
 `make top-final -o build/bfd_engine/layout_views/inputs.sha -o build/bfd_engine/abstract/inputs.sha`. The
-figures in the table come from engine-final-3, finished with
-`make engine-final -o build/bfd_engine/eco/inputs.sha` because the ECO
-script changed during its round, and from top-final-2, top-route-2 merged
-with that engine's GDS (`make top-final` with the same `-o` options and
+figures in the table come from engine-final-5, the second ECO round on
+engine-route-5, finished with `make engine-final -o build/bfd_engine/eco/inputs.sha`
+because its two rounds were run by `flow/eco_rounds.sh` under the stamp of
+one round, and from top-final-3, top-route-2 merged with that engine's GDS
+(`make top-final` with the same `-o` options and
 `-o build/bfd_top/eco/inputs.sha`). A plain `make` runs both ECO stages
 again.
 

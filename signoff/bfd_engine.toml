@@ -2,8 +2,12 @@
 # bfd_engine.toml: engine partition sign-off configuration
 # ------------------------------------------------------------------
 
-include = "signoff/bfd_engine.limits.toml"
-design  = "designs/bfd_engine.json"
+include  = "signoff/bfd_engine.limits.toml"
+design   = "designs/bfd_engine.json"
+# Every tool's time-out three times over, as at the top: the equivalence
+# analysis behind one mutant's verdict ran out of time on three cores
+# beside other runs, and the mutant then counted as a survivor
+patience = 3
 
 [files]
 synth = "build/bfd_engine/synth/bfd_engine.v"

@@ -11,13 +11,11 @@ macros, 28 in the design.
 ![bfd_top routed](runs/pictures/bfd_top_routed.png)
 
 Both levels are routed, filled and streamed out, and both have had full
-`signoff run`s in both modes. The engine (signoff-engine-5, on
-engine-final-5, after two ECO rounds) passes 25 checks, drc, lvs, routing,
-gatesim, mutants, power, ir, equiv, crossings and its setup (+10.2 ps)
-among them. It misses hold at FF by 2.9 ps on two channel RAM write data
-pins. The run ended in SIGNOFF FAIL, because its clock and data slew
-checks also failed on two pending rows that no longer had a miss under
-them; those rows are removed. The top with the four engines
+`signoff run`s in both modes. The engine (signoff-engine-7, on
+engine-final-5, after two ECO rounds) ends in SIGNOFF OPEN with 27 checks
+passed, drc, lvs, routing, gatesim, mutants, power, ir, equiv, crossings,
+clock and data slew and its setup (+10.2 ps) among them. Its one open miss
+is hold at FF, 2.9 ps on two channel RAM write data pins, listed. The top with the four engines
 (signoff-top-6, on top-final-3) passes setup (+38.3 ps), routing, lvs,
 drc in the windows that the deck ran (the engine's faults are gone), power,
 bench and coverage. It fails static IR drop (1.26% against 1.2%, now with
@@ -45,9 +43,9 @@ typical-only models, so those figures are estimates.
 | Sustained rate | 7.1 GB/s | 7.111 GB/s | bench test=workload |
 | Mean iterations of the workload | at least 2.0 | 2.28 | bench test=workload |
 | Engine cycles per codeword | at most 576 | 516.4 | bench test=workload |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +38.3 ps, engine +10.2 ps (estimates) | signoff-top-6, signoff-engine-5 |
-| Hold at FF, 8 ps | met | top -3.1 ps on 18 endpoints, engine -2.9 ps on 2 endpoints (misses, estimates) | signoff-top-6, signoff-engine-5 |
-| Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels, apart from the hold misses above, which shift mode shares | signoff-top-6, signoff-engine-5 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +38.3 ps, engine +10.2 ps (estimates) | signoff-top-6, signoff-engine-7 |
+| Hold at FF, 8 ps | met | top -3.1 ps on 18 endpoints, engine -2.9 ps on 2 endpoints (misses, estimates) | signoff-top-6, signoff-engine-7 |
+| Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels, apart from the hold misses above, which shift mode shares | signoff-top-6, signoff-engine-7 |
 | Flips visible to the read | two cycles later | two cycles (pipeline, bench matches the model) | bench, all runs |
 | Commit or undo after the read | within six cycles | four cycles | bench, all runs |
 | Top port to any engine and back | five cycles each way | 1 to 5 register stages on every port and engine (in_ready 5 from ret_release) | make port-latency on top-final-3 and engine-final-5 |
@@ -56,7 +54,7 @@ typical-only models, so those figures are estimates.
 | Channel between engines | at most 10 um | 8.64 um | make floorplan-totals on engine-final-5 and top-final-3 |
 | SLVT share | at most 25% of cells | 0.5% over all levels (861 of 162,831 cells) | make floorplan-totals on engine-final-5 and top-final-3 |
 | Standard-cell idle power | at most 15% of full load | 3.77% (2.28 against 60.57 mW at TT, extracted parasitics) | make idle-power on engine-final-5 and top-final-3 |
-| Static IR drop | engine 1.8%, top 1.2% | engine 0.88% (VSS, 6.19 mV); top 1.26% (VDD, 8.79 mV at engine 1, with the engines' power at their pins; miss) | signoff-engine-5, signoff-top-6 |
+| Static IR drop | engine 1.8%, top 1.2% | engine 0.88% (VSS, 6.19 mV); top 1.26% (VDD, 8.79 mV at engine 1, with the engines' power at their pins; miss) | signoff-engine-7, signoff-top-6 |
 | Engine cells | 48,000 | 34,323 synthesized | engine-synth |
 | Top cells | 22,000 | 11,777 synthesized | top-synth |
 | Scan chains | every chain shifts | 16 engine chains (3,885 flops) on engine-final-5; 80 top chains with the engines (19,365 flops) on top-final-3 | make scan-shift on engine-final-5 and top-final-3 |

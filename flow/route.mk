@@ -30,8 +30,10 @@ ECO_MEMORY_HOLD   := 20
 # (engine-eco-9: -16.4 ps at FF after one round); the second round,
 # which reads those nets extracted, left -2.9 ps on 2 endpoints and a
 # third -4.7 ps on 1 (engine-eco-11), so two rounds are kept.
+# The top routes all its signal nets again in each round, whose new
+# wires the second round reads extracted.
 bfd_engine_ECO_ROUNDS := 2
-bfd_top_ECO_ROUNDS    := 1
+bfd_top_ECO_ROUNDS    := 2
 
 # The engine's root clock gate is upsized before its tree is built
 ENGINE_ROOT_GATE := ICGx4_ASAP7_75t_L
@@ -65,11 +67,32 @@ bfd_top_SETTINGS    := BFD_MACRO_LIBS='' BFD_CELL_PAD=0 BFD_MAX_BUFFERS=60 \
 bfd_engine_ECO_VIEWS :=
 bfd_top_ECO_VIEWS    := BFD_BLOCK_VIEWS=$(E)/abstract/bfd_engine \
                         BFD_BLOCK_LATENCY=$(E)/abstract/bfd_engine_latency.txt
-# The top's ECO computes pin access again for every cell before its
-# route (see flow/common/eco.tcl); the engine's ECO routes never stopped
-# on a pin without access
+# The top's ECO routes every signal net again from fresh guides and
+# keeps only the clock wires: with partial clearing its router stopped
+# on DRT-1231 at unchanged scan pins in every try (top-eco-3 to
+# top-eco-7), and pin access computed again for every cell beforehand
+# did not help (top-eco-8), while the full route had ended clean
+# (top-route-2). The engine's ECO routes never stopped on a pin without
+# access, and clear only the nets beside their changes.
 bfd_engine_ECO_PIN_ACCESS := 0
-bfd_top_ECO_PIN_ACCESS    := 1
+bfd_top_ECO_PIN_ACCESS    := 0
+bfd_engine_ECO_CLEAR_ALL  := 0
+bfd_top_ECO_CLEAR_ALL     := 1
+
+# Threads of the ECO sessions. The top's full detailed route takes eight,
+# twice its layout stages' four; each count is fixed, so that a round
+# repeats exactly.
+bfd_engine_ECO_CORES := $(ENGINE_CORES)
+bfd_top_ECO_CORES    := 8
+
+# Hold uncertainty in ps, in place of the constraints' 8, at the clock
+# pins of the top registers that capture from the engines and at the
+# engines' clock pins, for the top's hold repair only: flat timing
+# through the engines' netlists found hold about 20 ps worse out of an
+# engine and 7 ps worse into one than the engine's timing model gave
+# (make flat-timing on top-final-3)
+bfd_engine_ECO_BOUNDARY_HOLD :=
+bfd_top_ECO_BOUNDARY_HOLD    := 28 18
 
 bfd_engine_ECO_INPUTS :=
 bfd_top_ECO_INPUTS    := $(ENGINE_VIEWS)
@@ -81,6 +104,11 @@ GDS_SETTINGS := GDS_ALLOW_EMPTY='fake.*'
 
 bfd_engine_GDS :=
 bfd_top_GDS    := $(E)/final/bfd_engine.gds
+
+# The top's power grid gets more M8 straps on the finished routes
+# before fill (flow/bfd_top/grid_eco.tcl): M8 and M9 carry no signal
+bfd_engine_GRID_ECO :=
+bfd_top_GRID_ECO    := flow/bfd_top/grid_eco.tcl
 
 # stage_env(level): the environment of every OpenROAD session of a level
 define stage_env
@@ -157,28 +185,33 @@ build/$(1)/route/$(1).odb: build/$(1)/route/inputs.sha
 # the extracted parasitics, and only the touched nets are routed again
 build/$(1)/eco/inputs.sha: build/$(1)/route/$(1).odb $$($(1)_ECO_INPUTS) FORCE
 	@$$(STAMP) $$@ $$< $$($(1)_ECO_INPUTS) build/$(1)/route/$(1).spef build/$(1)/cts/$(1).sdc flow/common/eco.tcl flow/eco_rounds.sh \
-	    $$(STAGE_COMMON) -t "$$(DONT_USE) $$($(1)_CORES) $$(ECO_HOLD_MARGIN) $$(ECO_MEMORY_HOLD) $$(ECO_SETUP_MARGIN) $$($(1)_ECO_ROUNDS) $$($(1)_LAYERS) \
-	    $$($(1)_CLOCK_LAYERS) $$($(1)_ECO_PIN_ACCESS) $$(strip $$($(1)_SETTINGS) $$($(1)_ECO_VIEWS))"
+	    $$(STAGE_COMMON) -t "$$(DONT_USE) $$($(1)_ECO_CORES) $$(ECO_HOLD_MARGIN) $$(ECO_MEMORY_HOLD) $$(ECO_SETUP_MARGIN) $$($(1)_ECO_ROUNDS) $$($(1)_LAYERS) \
+	    $$($(1)_CLOCK_LAYERS) $$($(1)_ECO_PIN_ACCESS) $$(strip $$($(1)_SETTINGS) $$($(1)_ECO_VIEWS))$$(if $$(filter 1,$$($(1)_ECO_CLEAR_ALL)), clear-all)$$(if $$($(1)_ECO_BOUNDARY_HOLD), boundary $$($(1)_ECO_BOUNDARY_HOLD))"
 
 # One session a round (flow/eco_rounds.sh). A round already made from
 # the same inputs is kept, so that a stopped stage resumes at the round
 # it was in.
 build/$(1)/eco/$(1).odb: ECO_SETTINGS = BFD_ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) BFD_ECO_MEMORY_HOLD=$$(ECO_MEMORY_HOLD) BFD_ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) \
-                                        BFD_ECO_PIN_ACCESS=$$($(1)_ECO_PIN_ACCESS) $$($(1)_ECO_VIEWS)
+                                        BFD_ECO_PIN_ACCESS=$$($(1)_ECO_PIN_ACCESS) BFD_ECO_CLEAR_ALL=$$($(1)_ECO_CLEAR_ALL) \
+                                        BFD_ECO_BOUNDARY_HOLD='$$($(1)_ECO_BOUNDARY_HOLD)' \
+                                        $$($(1)_ECO_VIEWS)
 build/$(1)/eco/$(1).odb: build/$(1)/eco/inputs.sha
 	mkdir -p $$(@D)
 	flow/eco_rounds.sh $(1) $$($(1)_ECO_ROUNDS) "$$(call stage_env,$(1)) $$(ECO_SETTINGS) \
-	    $$(OPENROAD) -no_init -threads $$($(1)_CORES) -exit flow/common/eco.tcl"
+	    $$(OPENROAD) -no_init -threads $$($(1)_ECO_CORES) -exit flow/common/eco.tcl"
 	cat $$(@D)/drc_summary.rpt
 	grep -E "^func " $$(@D)/timing.rpt
 
 build/$(1)/final/inputs.sha: build/$(1)/eco/$(1).odb $$($(1)_GDS) FORCE
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) build/$(1)/cts/$(1).sdc flow/$(1)/config.mk \
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) build/$(1)/cts/$(1).sdc flow/$(1)/config.mk $$($(1)_GRID_ECO) \
 	    -t "$$(DONT_USE) $$($(1)_CORES) $$(GDS_SETTINGS)"
 
 build/$(1)/final/$(1).odb build/$(1)/final/$(1).gds &: build/$(1)/final/inputs.sha
 	mkdir -p build/$(1)/final
-	cp build/$(1)/eco/$(1).odb $$(call results,$(1))/5_2_route.odb
+	$$(if $$($(1)_GRID_ECO),env BFD_ODB_IN=build/$(1)/eco/$(1).odb BFD_ODB_OUT=$$(call results,$(1))/5_2_route.odb \
+	    $$(OPENROAD) -no_init -exit $$($(1)_GRID_ECO) > build/$(1)/final/grid_eco.log 2>&1 \
+	    || { tail -20 build/$(1)/final/grid_eco.log; exit 1; }; grep "^grid_eco" build/$(1)/final/grid_eco.log,\
+	    cp build/$(1)/eco/$(1).odb $$(call results,$(1))/5_2_route.odb)
 	cp build/$(1)/cts/$(1).sdc $$(call results,$(1))/5_1_grt.sdc
 	rm -f $$(call results,$(1))/6_*
 	$$(call orfs,$(1),$$($(1)_CORES)) $$(GDS_SETTINGS) ADDITIONAL_GDS='$$($(1)_GDS)' SKIP_REPORT_METRICS=1 \

@@ -151,6 +151,89 @@ proc upsize_slow_drivers {} {
     return $count
 }
 
+# Hold across the engines' boundary. The engine's timing model gives
+# its clock-to-output arcs about 20 ps more and its input hold checks
+# about 7 ps less than flat timing finds through the engine's own
+# netlist and parasitics (engine 0's ret_data[0] into station 0: +7.9 ps
+# on the model, -12.0 ps flat, at FF after top-route-2). For the hold
+# repair only, the clock pins of the top registers that capture from an
+# engine output, through up to eight levels of logic, and the engines'
+# clock pins carry the hold uncertainty given (ps, in place of the
+# constraints' 8 ps), so that the repair leaves that much more slack on
+# those paths; "" leaves the constraints alone.
+proc boundary_clock_pins {} {
+    global block
+    set engines {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend engines [$inst getName]
+        }
+    }
+    set front {}
+    foreach engine $engines {
+        foreach pin [get_pins $engine/*] {
+            if {[get_property $pin direction] eq "output"} {
+                lappend front $pin
+            }
+        }
+    }
+    set found [dict create]
+    set seen [dict create]
+    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+        set next {}
+        foreach pin $front {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} continue
+            foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+                set cell [get_cells -of_objects $load]
+                set name [get_full_name $cell]
+                if {[lsearch -exact $engines $name] >= 0 || [dict exists $seen $name]} continue
+                dict set seen $name 1
+                set clock [get_pins -quiet $name/CLK]
+                if {$clock ne ""} {
+                    dict set found [get_full_name $clock] 1
+                    continue
+                }
+                foreach output [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+                    lappend next $output
+                }
+            }
+        }
+        set front $next
+    }
+    set clocks {}
+    foreach engine $engines {
+        foreach pin [get_pins -quiet $engine/*] {
+            if {[get_property $pin is_clock]} {
+                lappend clocks $pin
+            }
+        }
+    }
+    return [list [dict keys $found] $clocks]
+}
+
+proc boundary_hold {apply} {
+    set margins $::env(BFD_ECO_BOUNDARY_HOLD)
+    if {$margins eq ""} {
+        return
+    }
+    lassign $margins out into
+    lassign [boundary_clock_pins] capture engine_clocks
+    if {[llength $capture] == 0 || [llength $engine_clocks] == 0} {
+        error "eco.tcl: no boundary registers or engine clock pins found"
+    }
+    if {$apply} {
+        set_clock_uncertainty -hold $out [get_pins $capture]
+        set_clock_uncertainty -hold $into $engine_clocks
+        puts "eco.tcl: hold uncertainty $out ps at [llength $capture] registers that capture from the\
+              engines, $into ps at [llength $engine_clocks] engine clock pins"
+    } else {
+        unset_clock_uncertainty -hold [get_pins $capture]
+        unset_clock_uncertainty -hold $engine_clocks
+    }
+}
+
+
 # Register clock pins whose slew passes the clock limit on the
 # extracted parasitics (the specification's 60 ps at TT, taken as 55 ps
 # at SS for margin): the leaf buffer is cloned from the same input net,
@@ -431,6 +514,7 @@ proc eco_round {round} {
     read_spef -corner slow $::spef_in
     read_spef -corner fast $::spef_in
 
+    boundary_hold 1
     set repair_start [clock seconds]
     # Hold only: setup repair on the routed engine with its SPEF crashed
     # the resizer (segmentation fault in RepairSetup). Hold repair still
@@ -443,6 +527,7 @@ proc eco_round {round} {
         -verbose
     puts "$tag: repair took [expr {[clock seconds] - $repair_start}] s"
     puts "$tag: [pad_memory_hold $::env(BFD_ECO_MEMORY_HOLD)] delay buffers at memory inputs"
+    boundary_hold 0
 
     # New cells keep a site clear on each side, so that no pin of the
     # cells beside them loses its access, and resized cells are free to
@@ -504,17 +589,36 @@ proc eco_round {round} {
     puts "$tag: $added cells added, $resized resized, [lindex $cleared 0] beside them,\
           [lindex $cleared 1] nets to route again, [lindex $cleared 2] clock and large nets kept"
 
+    # Where the level asks for it, every signal net loses its wires and
+    # is routed again from the new guides; only the clock nets keep
+    # theirs, so that the tree's latencies stand. Partial clearing left
+    # the top's router on DRT-1231 at unchanged scan pins in every try
+    # (top-eco-3 to top-eco-8), while its full route from guides had
+    # ended clean (top-route-2).
+    if {$::env(BFD_ECO_CLEAR_ALL)} {
+        set all 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr all
+            }
+        }
+        puts "$tag: every signal net's wires removed, $all nets to route again"
+    }
+
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
         }
     }
     # Pin access is computed again for every cell where the level asks
-    # for it, since the top's ECO route stopped on DRT-1231 at pins of
-    # unchanged scan flops beside new cells (top-eco-3 to top-eco-7).
-    # top-eco-8 did so and still stopped at the same pin in pass 2,
-    # with every pin holding an access point before the route; the
-    # step stays so that the stage repeats that run.
+    # for it. It was tried at the top, since its ECO route stopped on
+    # DRT-1231 at pins of unchanged scan flops beside new cells
+    # (top-eco-3 to top-eco-7); top-eco-8 did so and still stopped at
+    # the same pin in pass 2, with every pin holding an access point
+    # before the route, so no level asks for it now.
     if {$::env(BFD_ECO_PIN_ACCESS)} {
         pin_access
     }

@@ -30,7 +30,7 @@ ECO_MEMORY_HOLD   := 20
 # (engine-eco-9: -16.4 ps at FF after one round); the second round,
 # which reads those nets extracted, left -2.9 ps on 2 endpoints and a
 # third -4.7 ps on 1 (engine-eco-11), so two rounds are kept.
-# The top routes all its signal nets again in each round, whose new
+# The top routes all its signal nets again in its first round, whose new
 # wires the second round reads extracted.
 bfd_engine_ECO_ROUNDS := 2
 bfd_top_ECO_ROUNDS    := 2
@@ -67,8 +67,8 @@ bfd_top_SETTINGS    := BFD_MACRO_LIBS='' BFD_CELL_PAD=0 BFD_MAX_BUFFERS=60 \
 bfd_engine_ECO_VIEWS :=
 bfd_top_ECO_VIEWS    := BFD_BLOCK_VIEWS=$(E)/abstract/bfd_engine \
                         BFD_BLOCK_LATENCY=$(E)/abstract/bfd_engine_latency.txt
-# The top's ECO routes every signal net again from fresh guides and
-# keeps only the clock wires: with partial clearing its router stopped
+# The top's first ECO round routes every signal net again from fresh
+# guides and keeps only the clock wires: with partial clearing its router stopped
 # on DRT-1231 at unchanged scan pins in every try (top-eco-3 to
 # top-eco-7), and pin access computed again for every cell beforehand
 # did not help (top-eco-8), while the full route had ended clean

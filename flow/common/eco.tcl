@@ -392,6 +392,22 @@ proc clear_wires {changed reach {stuck {}}} {
     return [list $neighbours [dict size $touched] [dict size $kept_clocks]]
 }
 
+# Every signal net loses its wires; clock and supply nets keep theirs.
+# Returns the count of nets cleared.
+proc clear_signal_wires {} {
+    global block
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
 # Setup misses left on the extracted parasitics: every LVT logic cell
 # on the worst path to each failing endpoint takes its SLVT twin, which
 # has the same footprint and pins, so the routes stand. The resizer's
@@ -589,23 +605,17 @@ proc eco_round {round} {
     puts "$tag: $added cells added, $resized resized, [lindex $cleared 0] beside them,\
           [lindex $cleared 1] nets to route again, [lindex $cleared 2] clock and large nets kept"
 
-    # Where the level asks for it, every signal net loses its wires and
-    # is routed again from the new guides; only the clock nets keep
-    # theirs, so that the tree's latencies stand. Partial clearing left
-    # the top's router on DRT-1231 at unchanged scan pins in every try
-    # (top-eco-3 to top-eco-8), while its full route from guides had
-    # ended clean (top-route-2).
-    if {$::env(BFD_ECO_CLEAR_ALL)} {
-        set all 0
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr all
-            }
-        }
-        puts "$tag: every signal net's wires removed, $all nets to route again"
+    # Where the level asks for it, the first round removes every signal
+    # net's wires and routes them again from the new guides; only the
+    # clock nets keep theirs, so that the tree's latencies stand. Partial
+    # clearing left the top's router on DRT-1231 at unchanged scan pins
+    # in every try (top-eco-3 to top-eco-8), while its full route from
+    # guides had ended clean (top-route-2). Later rounds clear only
+    # around their changes, so that the nets whose extracted delays
+    # their repair read keep their wires: a second full route moved the
+    # top's hold by 10 ps (top-eco-9, round 1: -3.1 to -13.5 ps at FF).
+    if {$::env(BFD_ECO_CLEAR_ALL) && $round == 1} {
+        puts "$tag: every signal net's wires removed, [clear_signal_wires] nets to route again"
     }
 
     foreach inst [$block getInsts] {
@@ -658,11 +668,16 @@ proc eco_round {round} {
         puts "$tag: detailed route stopped on $failure, wires cleared within $reach um\
               of the changed cells, and every net of [llength $stuck] cells with stuck pins"
 
-        # The cells with stuck pins also move off their neighbours,
-        # because the same pin stopped every top ECO route from
-        # top-eco-3 on
-        move_cells $stuck
-        clear_wires [concat $changed $stuck] $reach $stuck
+        # Where the level clears every net in its first round, a stop in
+        # a later round does so too. Elsewhere the cells with stuck pins
+        # also move off their neighbours, because the same pin stopped
+        # every top ECO route from top-eco-3 on.
+        if {$::env(BFD_ECO_CLEAR_ALL)} {
+            puts "$tag: every signal net's wires removed, [clear_signal_wires] nets to route again"
+        } else {
+            move_cells $stuck
+            clear_wires [concat $changed $stuck] $reach $stuck
+        }
         global_route -allow_congestion
     }
     puts "$tag: detailed route in [expr {[clock seconds] - $route_start}] s"

@@ -16,13 +16,14 @@ engine-final-5, after two ECO rounds) ends in SIGNOFF OPEN with 27 checks
 passed, drc, lvs, routing, gatesim, mutants, power, ir, equiv, crossings,
 clock and data slew and its setup (+10.2 ps) among them. Its one open miss
 is hold at FF, 2.9 ps on two channel RAM write data pins, listed. The top
-with the four engines (signoff-top-7, on top-final-4, after two ECO rounds
-and an M8 grid change) passes setup (+22.6 ps), hold (+4.7 ps), clock and
+with the four engines (signoff-top-8, on top-final-4, after two ECO rounds
+and an M8 grid change) ends in SIGNOFF OPEN with 24 checks passed, among
+them setup (+22.6 ps), hold (+4.7 ps), clock and
 data slew, static IR drop (0.94%), drc in the windows that the deck ran,
 routing, lvs, power, bench, coverage and mutants. It misses port skew
 (53.6 ps against 50 ps at SS, brought by the ECO's clock leaf clone), and
 gate-level simulation, the scan ports' func budgets, the engine LEF
-comparison and levels stay open. Flat timing through the engines' netlists
+comparison and levels stay open, each listed. Flat timing through the engines' netlists
 still misses hold by 2.9 ps at FF inside the engines and by 2.7 ps at SS
 out of engine 3, and ring_clk reaches engine 2 0.3 ps outside the boundary
 skew limit at FF. Every miss stands in `signoff/pending` or below with its

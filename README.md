@@ -84,7 +84,7 @@ pictures come from `scripts/layout_picture.py` in KLayout.
 | `make engine-cts`, `engine-groute`, `engine-route`, `engine-eco`, `engine-final` | the engine's clock tree, global and detailed route, timing ECO on the routed database, fill and GDS |
 | `make engine-abstract` | LEF, Liberty per corner (one session each), netlist, SPEF, SDC and clock latency of the final engine, read by sign-off and the boundary checks |
 | `make engine-layout-views` | the same views from the globally routed engine, which the top's layout reads; `ENGINE_LAYOUT_SOURCE=trial` writes them from the placed engine with a trial tree, as CI does |
-| `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final` | the same stages for the top, its tree balanced to the engines |
+| `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final` | the same stages for the top, its tree balanced to the engines, with its M8 grid change on the routed database before fill |
 | `make scan-shift`, `four-state`, `flat-timing`, `idle-power`, `boundary`, `port-latency`, `floorplan-totals` | the project's own checks, each with a `-fault` target that must fail on a damaged input |
 
 Each stage reruns when the content of its inputs changes. The top's tree

@@ -77,9 +77,10 @@ set_output_delay {*}$ring_clock -min 0    [get_ports {ring_out[*] ring_out_valid
 
 # Chain 16e+15 of engine e and chains 78 and 79 of the top shift on
 # the ring clock, every other chain on the core clock. In func mode the
-# scan ports have no driver or receiver outside, so they keep a zero
-# delay: every path stays constrained, and the scan paths between the
-# north engines and the spine's south end get the whole cycle. Shift
+# test controller outside holds scan_in and ignores scan_out, but both
+# stay timed against its registers beside the decoder: 250 ps of the
+# cycle outside, in both directions, which leaves the scan paths
+# between the north engines and the spine's south end 750 ps. Shift
 # mode holds them to the tester's budget.
 set ring_chains {15 31 47 63 78 79}
 set core_scan_in  {}
@@ -95,10 +96,14 @@ set core_scan_outputs [get_ports $core_scan_out]
 set ring_scan_inputs  [get_ports {scan_in[15] scan_in[31] scan_in[47] scan_in[63] scan_in[78] scan_in[79]}]
 set ring_scan_outputs [get_ports {scan_out[15] scan_out[31] scan_out[47] scan_out[63] scan_out[78] scan_out[79]}]
 
-set_input_delay  {*}$core_clock 0 $core_scan_inputs
-set_output_delay {*}$core_clock 0 $core_scan_outputs
-set_input_delay  {*}$ring_clock 0 $ring_scan_inputs
-set_output_delay {*}$ring_clock 0 $ring_scan_outputs
+set_input_delay  {*}$core_clock -max 250 $core_scan_inputs
+set_input_delay  {*}$core_clock -min 0   $core_scan_inputs
+set_output_delay {*}$core_clock -max 250 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0   $core_scan_outputs
+set_input_delay  {*}$ring_clock -max 250 $ring_scan_inputs
+set_input_delay  {*}$ring_clock -min 0   $ring_scan_inputs
+set_output_delay {*}$ring_clock -max 250 $ring_scan_outputs
+set_output_delay {*}$ring_clock -min 0   $ring_scan_outputs
 
 # ------------------------------------------------------------------
 # Asynchronous resets

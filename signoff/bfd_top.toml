@@ -27,12 +27,13 @@ sdc  = ["constraints/bfd_top_shift.sdc"]
 # Ports outside the locked interfaces, func mode
 # ------------------------------------------------------------------
 
-# Scan pins carry no traffic in func mode, so they get no outside budget
+# Scan pins carry no traffic in func mode; the test controller's
+# registers beside the decoder take a quarter of the cycle
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.25]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
 

@@ -27,7 +27,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Thread counts are pinned so that runs repeat exactly
 ENGINE_CORES := 8
-TOP_CORES    := 4
+TOP_CORES    := 8
 
 # ------------------------------------------------------------------
 # Sources
@@ -80,7 +80,7 @@ endef
 # orfs(level, threads): ORFS on one level, working under build/LEVEL/orfs
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1)/orfs \
-       NUM_CORES=$(2) DONT_USE_CELLS='$(DONT_USE)' \
+       NUM_CORES=$(2) DONT_USE_CELLS='$(DONT_USE)' BFD_ENGINE_VIEWS=$(ENGINE_LAYOUT_DIR) \
        OPENROAD_EXE=$(OPENROAD) OPENSTA_EXE=$(STA) YOSYS_EXE=$(YOSYS)
 
 results = build/$(1)/orfs/results/asap7/$(1)/base
@@ -186,18 +186,22 @@ $(E)/place/timing.rpt: $(E)/place/bfd_engine.odb scripts/report_timing.tcl
 # Engine: views for the top
 # ------------------------------------------------------------------
 
-# The top is laid out against views of the globally routed engine,
-# with its built tree, so that its layout runs beside the engine's
-# detailed route. Sign-off and the boundary checks read views of the
-# final engine. ENGINE_LAYOUT_SOURCE=trial writes the layout views from
-# the placed engine with a trial tree, so that CI needs no engine tree.
-ENGINE_LAYOUT_SOURCE ?= groute
+# The top is laid out against the views of the final engine, which
+# sign-off and the boundary checks read too: laid out against the
+# globally routed engine's LEF, whose implant and M1 obstructions differ
+# from the final one's, the top failed sign-off's LEF comparison
+# (signoff-top-8). ENGINE_LAYOUT_SOURCE=groute writes layout views from
+# the globally routed engine instead, so that the top can run beside
+# the engine's detailed route, and ENGINE_LAYOUT_SOURCE=trial from the
+# placed engine with a trial tree, so that CI needs no engine tree.
+ENGINE_LAYOUT_SOURCE ?= final
 
 view_files = $(1)/bfd_engine.lef $(1)/bfd_engine_slow.lib $(1)/bfd_engine_fast.lib \
              $(1)/bfd_engine_typ.lib $(1)/bfd_engine_latency.txt
 
 ENGINE_VIEWS        := $(call view_files,$(E)/abstract)
-ENGINE_LAYOUT_VIEWS := $(call view_files,$(E)/layout_views)
+ENGINE_LAYOUT_DIR   := $(if $(filter final,$(ENGINE_LAYOUT_SOURCE)),$(E)/abstract,$(E)/layout_views)
+ENGINE_LAYOUT_VIEWS := $(call view_files,$(ENGINE_LAYOUT_DIR))
 
 .PHONY: engine-abstract engine-layout-views
 engine-abstract:     $(ENGINE_VIEWS)
@@ -231,7 +235,7 @@ $$(call view_files,$(1)) &: $(1)/inputs.sha
 endef
 
 $(eval $(call engine_views,$(E)/abstract,final,$(E)/final/bfd_engine.odb,extract slow fast typ))
-$(eval $(call engine_views,$(E)/layout_views,$(ENGINE_LAYOUT_SOURCE),$(if $(filter trial,$(ENGINE_LAYOUT_SOURCE)),$(E)/place,$(E)/$(ENGINE_LAYOUT_SOURCE))/bfd_engine.odb,$(if $(filter trial,$(ENGINE_LAYOUT_SOURCE)),tree) slow fast typ))
+$(if $(filter final,$(ENGINE_LAYOUT_SOURCE)),,$(eval $(call engine_views,$(E)/layout_views,$(ENGINE_LAYOUT_SOURCE),$(if $(filter trial,$(ENGINE_LAYOUT_SOURCE)),$(E)/place,$(E)/$(ENGINE_LAYOUT_SOURCE))/bfd_engine.odb,$(if $(filter trial,$(ENGINE_LAYOUT_SOURCE)),tree) slow fast typ)))
 
 # ------------------------------------------------------------------
 # Top: synthesis
@@ -283,8 +287,8 @@ TOP_PLACE_INPUTS := flow/bfd_top/global_place.tcl flow/common/scan_stitch.tcl \
 .PHONY: top-place
 top-place: $(T)/place/bfd_top.odb $(T)/place/timing.rpt
 
-$(T)/place/inputs.sha: $(T)/floorplan/bfd_top.odb FORCE
-	@$(STAMP) $@ $< $(T)/floorplan/bfd_top.sdc $(TOP_PLACE_INPUTS)
+$(T)/place/inputs.sha: $(T)/floorplan/bfd_top.odb $(ENGINE_LAYOUT_VIEWS) FORCE
+	@$(STAMP) $@ $< $(T)/floorplan/bfd_top.sdc $(ENGINE_LAYOUT_VIEWS) $(TOP_PLACE_INPUTS)
 
 $(T)/place/bfd_top.odb: $(T)/place/inputs.sha
 	mkdir -p $(@D)
@@ -297,7 +301,7 @@ $(T)/place/bfd_top.odb: $(T)/place/inputs.sha
 
 $(T)/place/timing.rpt: $(T)/place/bfd_top.odb scripts/report_timing.tcl $(ENGINE_LAYOUT_VIEWS)
 	env BFD_LEVEL=bfd_top BFD_ODB=$< BFD_SDC=$(T)/flow/bfd_top.sdc \
-	    BFD_MACRO_LIBS='' BFD_BLOCK_VIEWS=$(E)/layout_views \
+	    BFD_MACRO_LIBS='' BFD_BLOCK_VIEWS=$(ENGINE_LAYOUT_DIR) \
 	    $(OPENROAD) -no_init -threads $(TOP_CORES) -exit scripts/report_timing.tcl > $@.tmp
 	mv $@.tmp $@
 	grep -E "^(wns|tns|slvt|cells)" $@

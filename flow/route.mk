@@ -29,11 +29,25 @@ ECO_MEMORY_HOLD   := 20
 # again beside a round's changes lose hold that the round counted on
 # (engine-eco-9: -16.4 ps at FF after one round); the second round,
 # which reads those nets extracted, left -2.9 ps on 2 endpoints and a
-# third -4.7 ps on 1 (engine-eco-11), so two rounds are kept.
+# third -4.7 ps on 1 (engine-eco-11). The engine's third round
+# therefore only pads the memory inputs still under ECO_PAD_LIMIT of
+# hold slack (one BUFx2 for each 10 ps, where setup at SS leaves 40 ps
+# a pad) and routes only the pads' nets again.
 # The top routes all its signal nets again in its first round, whose new
 # wires the second round reads extracted.
-bfd_engine_ECO_ROUNDS := 2
-bfd_top_ECO_ROUNDS    := 2
+bfd_engine_ECO_ROUNDS    := 3
+bfd_top_ECO_ROUNDS       := 2
+bfd_engine_ECO_PADS_FROM := 3
+bfd_top_ECO_PADS_FROM    := 0
+ECO_PAD_LIMIT            := 5
+
+# A clock leaf that the ECO clones for slew stands beside its original
+# at the top, so that the level-1 net above it gains only a pin (its
+# clone among the far registers put 10 port registers 54 ps after the
+# mean in top-eco-9). The engine keeps its clones among the far
+# registers, where its rounds were made.
+bfd_engine_ECO_CLONE_NEAR := 0
+bfd_top_ECO_CLONE_NEAR    := 1
 
 # The engine's root clock gate is upsized before its tree is built
 ENGINE_ROOT_GATE := ICGx4_ASAP7_75t_L
@@ -56,14 +70,14 @@ bfd_top_CORES    := $(TOP_CORES)
 bfd_engine_SETTINGS := BFD_MACRO_LIBS='$(MACRO_LIBS)' BFD_ROOT_GATE=$(ENGINE_ROOT_GATE) \
                        BFD_CELL_PAD=0 BFD_MAX_BUFFERS=20
 bfd_top_SETTINGS    := BFD_MACRO_LIBS='' BFD_CELL_PAD=0 BFD_MAX_BUFFERS=60 \
-                       BFD_BLOCK_VIEWS=$(E)/layout_views/bfd_engine \
-                       BFD_BLOCK_LATENCY=$(E)/layout_views/bfd_engine_latency.txt
+                       BFD_BLOCK_VIEWS=$(ENGINE_LAYOUT_DIR)/bfd_engine \
+                       BFD_BLOCK_LATENCY=$(ENGINE_LAYOUT_DIR)/bfd_engine_latency.txt
 
-# The top's tree and routes are laid against the views of the globally
-# routed engine, but its hold ECO reads the final engine's views: the
-# final engine's clock arrives 15 ps earlier at the slow corner than
-# the layout views said (245.3 against 260.7 ps), which the top's
-# repair must see at the boundary
+# The top's hold ECO reads the final engine's views, which its tree and
+# routes were laid against too (ENGINE_LAYOUT_SOURCE=final): laid
+# against the globally routed engine's views, the final engine's clock
+# came 15 ps earlier at SS than the tree allowed for (245.3 against
+# 260.7 ps), which the repair must see at the boundary
 bfd_engine_ECO_VIEWS :=
 bfd_top_ECO_VIEWS    := BFD_BLOCK_VIEWS=$(E)/abstract/bfd_engine \
                         BFD_BLOCK_LATENCY=$(E)/abstract/bfd_engine_latency.txt
@@ -90,9 +104,11 @@ bfd_top_ECO_CORES    := 8
 # engines' clock pins, for the top's hold repair only: flat timing
 # through the engines' netlists found hold about 20 ps worse out of an
 # engine and 7 ps worse into one than the engine's timing model gave
-# (make flat-timing on top-final-3)
+# (make flat-timing on top-final-3). One margin serves both corners,
+# and 28 ps out of an engine left flat timing 2.7 ps short at SS
+# (top-final-4), so the margin out of an engine is 32 ps.
 bfd_engine_ECO_BOUNDARY_HOLD :=
-bfd_top_ECO_BOUNDARY_HOLD    := 28 18
+bfd_top_ECO_BOUNDARY_HOLD    := 32 18
 
 bfd_engine_ECO_INPUTS :=
 bfd_top_ECO_INPUTS    := $(ENGINE_VIEWS)
@@ -186,7 +202,8 @@ build/$(1)/route/$(1).odb: build/$(1)/route/inputs.sha
 build/$(1)/eco/inputs.sha: build/$(1)/route/$(1).odb $$($(1)_ECO_INPUTS) FORCE
 	@$$(STAMP) $$@ $$< $$($(1)_ECO_INPUTS) build/$(1)/route/$(1).spef build/$(1)/cts/$(1).sdc flow/common/eco.tcl flow/eco_rounds.sh \
 	    $$(STAGE_COMMON) -t "$$(DONT_USE) $$($(1)_ECO_CORES) $$(ECO_HOLD_MARGIN) $$(ECO_MEMORY_HOLD) $$(ECO_SETUP_MARGIN) $$($(1)_ECO_ROUNDS) $$($(1)_LAYERS) \
-	    $$($(1)_CLOCK_LAYERS) $$($(1)_ECO_PIN_ACCESS) $$(strip $$($(1)_SETTINGS) $$($(1)_ECO_VIEWS))$$(if $$(filter 1,$$($(1)_ECO_CLEAR_ALL)), clear-all)$$(if $$($(1)_ECO_BOUNDARY_HOLD), boundary $$($(1)_ECO_BOUNDARY_HOLD))"
+	    $$($(1)_CLOCK_LAYERS) $$($(1)_ECO_PIN_ACCESS) $$(strip $$($(1)_SETTINGS) $$($(1)_ECO_VIEWS))$$(if $$(filter 1,$$($(1)_ECO_CLEAR_ALL)), clear-all)$$(if $$($(1)_ECO_BOUNDARY_HOLD), boundary $$($(1)_ECO_BOUNDARY_HOLD))\
+	    $$(if $$(filter-out 0,$$($(1)_ECO_PADS_FROM)), pads-from $$($(1)_ECO_PADS_FROM) $$(ECO_PAD_LIMIT))$$(if $$(filter 1,$$($(1)_ECO_CLONE_NEAR)), clone-near)"
 
 # One session a round (flow/eco_rounds.sh). A round already made from
 # the same inputs is kept, so that a stopped stage resumes at the round
@@ -194,6 +211,8 @@ build/$(1)/eco/inputs.sha: build/$(1)/route/$(1).odb $$($(1)_ECO_INPUTS) FORCE
 build/$(1)/eco/$(1).odb: ECO_SETTINGS = BFD_ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) BFD_ECO_MEMORY_HOLD=$$(ECO_MEMORY_HOLD) BFD_ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) \
                                         BFD_ECO_PIN_ACCESS=$$($(1)_ECO_PIN_ACCESS) BFD_ECO_CLEAR_ALL=$$($(1)_ECO_CLEAR_ALL) \
                                         BFD_ECO_BOUNDARY_HOLD='$$($(1)_ECO_BOUNDARY_HOLD)' \
+                                        BFD_ECO_PADS_FROM=$$($(1)_ECO_PADS_FROM) BFD_ECO_PAD_LIMIT=$$(ECO_PAD_LIMIT) \
+                                        BFD_ECO_CLONE_NEAR=$$($(1)_ECO_CLONE_NEAR) \
                                         $$($(1)_ECO_VIEWS)
 build/$(1)/eco/$(1).odb: build/$(1)/eco/inputs.sha
 	mkdir -p $$(@D)

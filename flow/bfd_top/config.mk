@@ -7,7 +7,7 @@ export DESIGN_NAME     = bfd_top
 export DESIGN_NICKNAME = bfd_top
 
 BFD_LEVEL_BUILD        = build/bfd_top
-BFD_ENGINE_VIEWS       = build/bfd_engine/layout_views
+BFD_ENGINE_VIEWS      ?= build/bfd_engine/abstract
 BFD_FLOW               = flow/bfd_top
 BFD_COMMON             = flow/common
 

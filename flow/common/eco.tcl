@@ -299,7 +299,18 @@ proc clone_slow_clock_leaves {} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+        # Where the level asks for it, the clone stands beside its
+        # original, so that the net above gains only a pin and a short
+        # wire: a clone among the far registers doubled the load on the
+        # top's level-1 clock net (17.8 to 36.9 fF) and put every leaf
+        # below it 18 ps late (top-eco-9, port skew 53.6 ps)
+        if {$::env(BFD_ECO_CLONE_NEAR)} {
+            lassign [$driver getLocation] clone_x clone_y
+        } else {
+            set clone_x [expr {$sum_x / [llength $moved]}]
+            set clone_y [expr {$sum_y / [llength $moved]}]
+        }
+        $clone setLocation $clone_x $clone_y
         $clone setPlacementStatus PLACED
         puts "eco.tcl: clock net $name: [llength $moved] of [llength $sinks] sinks moved to [$clone getName]"
         incr count
@@ -310,7 +321,7 @@ proc clone_slow_clock_leaves {} {
 # Wires of the changed cells' nets, and of the signal nets of every
 # cell within reach (um) of them, are removed. Returns the counts of
 # cells beside them, nets cleared and nets kept.
-proc clear_wires {changed reach {stuck {}}} {
+proc clear_wires {changed reach {stuck {}} {neighbours_too 1}} {
     global block
     set margin [expr {int($reach * [$block getDbUnitsPerMicron])}]
     set bin    [expr {10 * [$block getDbUnitsPerMicron]}]
@@ -358,6 +369,9 @@ proc clear_wires {changed reach {stuck {}}} {
     # wires (top-eco-3 and top-eco-4 stopped on a scan enable pin of a
     # 43-pin net)
     set neighbours 0
+    if {!$neighbours_too} {
+        set nearby [dict create]
+    }
     dict for {name cell} $nearby {
         if {[lsearch -exact $changed $cell] >= 0} continue
         incr neighbours
@@ -452,7 +466,7 @@ proc swap_setup_paths {margin} {
 # 15 ps of hold between the repair's estimate and the extracted route
 # in every round of engine-eco-5, while other endpoints kept theirs.
 set pad_index 0
-proc pad_memory_hold {limit} {
+proc pad_memory_hold {limit {setup_floor ""}} {
     global block
     set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     set count 0
@@ -464,6 +478,16 @@ proc pad_memory_hold {limit} {
             set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
             if {$slack eq "" || $slack >= $limit} continue
             set stages [expr {min(3, int(ceil(($limit - $slack) / 10.0)))}]
+            # A pad costs about 25 ps of setup at SS: a pin with less
+            # setup slack than the floor given is left as it is
+            if {$setup_floor ne ""} {
+                set setup [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+                if {$setup eq "" || $setup < $setup_floor * $stages} {
+                    puts "eco.tcl: [$inst getName]/[[$iterm getMTerm] getName] hold $slack ps, setup $setup ps: no room for $stages pads"
+                    continue
+                }
+                puts "eco.tcl: [$inst getName]/[[$iterm getMTerm] getName] hold $slack ps, setup $setup ps: $stages pads"
+            }
             lassign [$iterm getAvgXY] found x y
             for {set stage 0} {$stage < $stages} {incr stage} {
                 set index [incr ::pad_index]
@@ -518,32 +542,43 @@ proc eco_round {round} {
         }
     }
 
-    if {$round == 1} {
-        buffer_ports
+    # From the round that the level names on, a round only pads the
+    # memory inputs that still miss hold on the extracted parasitics,
+    # and routes again only the nets of its pads. Each full round routed
+    # the nets beside its changes again, shorter than before, and took
+    # the hold of other memory inputs with them (engine-eco-9 to
+    # engine-eco-11).
+    set pads_only [expr {$::env(BFD_ECO_PADS_FROM) > 0 && $round >= $::env(BFD_ECO_PADS_FROM)}]
+    if {$pads_only} {
+        puts "$tag: [pad_memory_hold $::env(BFD_ECO_PAD_LIMIT) 40] delay buffers at memory inputs (pads only)"
+    } else {
+        if {$round == 1} {
+            buffer_ports
+        }
+        clone_slow_clock_leaves
+        upsize_slow_drivers
+
+        # The changed nets get estimates from placement, the rest keep the
+        # extracted parasitics, for the hold repair
+        estimate_parasitics -placement
+        read_spef -corner slow $::spef_in
+        read_spef -corner fast $::spef_in
+
+        boundary_hold 1
+        set repair_start [clock seconds]
+        # Hold only: setup repair on the routed engine with its SPEF crashed
+        # the resizer (segmentation fault in RepairSetup). Hold repair still
+        # keeps setup slack where it inserts buffers.
+        repair_timing -hold \
+            -setup_margin 0 \
+            -hold_margin  $::env(BFD_ECO_HOLD_MARGIN) \
+            -repair_tns 100 \
+            -max_buffer_percent $::env(BFD_MAX_BUFFERS) \
+            -verbose
+        puts "$tag: repair took [expr {[clock seconds] - $repair_start}] s"
+        puts "$tag: [pad_memory_hold $::env(BFD_ECO_MEMORY_HOLD)] delay buffers at memory inputs"
+        boundary_hold 0
     }
-    clone_slow_clock_leaves
-    upsize_slow_drivers
-
-    # The changed nets get estimates from placement, the rest keep the
-    # extracted parasitics, for the hold repair
-    estimate_parasitics -placement
-    read_spef -corner slow $::spef_in
-    read_spef -corner fast $::spef_in
-
-    boundary_hold 1
-    set repair_start [clock seconds]
-    # Hold only: setup repair on the routed engine with its SPEF crashed
-    # the resizer (segmentation fault in RepairSetup). Hold repair still
-    # keeps setup slack where it inserts buffers.
-    repair_timing -hold \
-        -setup_margin 0 \
-        -hold_margin  $::env(BFD_ECO_HOLD_MARGIN) \
-        -repair_tns 100 \
-        -max_buffer_percent $::env(BFD_MAX_BUFFERS) \
-        -verbose
-    puts "$tag: repair took [expr {[clock seconds] - $repair_start}] s"
-    puts "$tag: [pad_memory_hold $::env(BFD_ECO_MEMORY_HOLD)] delay buffers at memory inputs"
-    boundary_hold 0
 
     # New cells keep a site clear on each side, so that no pin of the
     # cells beside them loses its access, and resized cells are free to
@@ -601,7 +636,7 @@ proc eco_round {round} {
         puts "$tag: first cells changed: [join $names {, }]"
     }
 
-    set cleared [clear_wires $changed 2]
+    set cleared [clear_wires $changed 2 {} [expr {!$pads_only}]]
     puts "$tag: $added cells added, $resized resized, [lindex $cleared 0] beside them,\
           [lindex $cleared 1] nets to route again, [lindex $cleared 2] clock and large nets kept"
 

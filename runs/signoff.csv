@@ -4,19 +4,19 @@ bfd_engine,bench_engine_cycles_per_codeword,516.44
 bfd_engine,bench_gbytes_per_s,7.1111
 bfd_engine,bench_mean_iterations,2.2812
 bfd_engine,bench_rollbacks_per_codeword,0
-bfd_engine,cell_area_um2,5081.98
+bfd_engine,cell_area_um2,5082.12
 bfd_engine,core_area_um2,19018.9
 bfd_engine,die_area_um2,19408.9
 bfd_engine,excepted_endpoints,524
 bfd_engine,exceptions,12
-bfd_engine,hold_slack_ns,-0.002914
+bfd_engine,hold_slack_ns,0.000936
 bfd_engine,max_delays_ns,1
 bfd_engine,period_ns,1
 bfd_engine,power_mw,57.1237
-bfd_engine,setup_slack_ns,0.010229
+bfd_engine,setup_slack_ns,0.010128
 bfd_engine,synth_cells,34316
 bfd_engine,timed_endpoints,17108
-bfd_engine,wire_length_um,394935
+bfd_engine,wire_length_um,394923
 bfd_top,bench_cycles,13603
 bfd_top,bench_engine_cycles_per_codeword,516.44
 bfd_top,bench_gbytes_per_s,7.1111

@@ -33,10 +33,14 @@ ECO_MEMORY_HOLD   := 20
 # therefore only pads the memory inputs still under ECO_PAD_LIMIT of
 # hold slack (one BUFx2 for each 10 ps, where setup at SS leaves 40 ps
 # a pad) and routes only the pads' nets again.
-# The top routes all its signal nets again in its first round, whose new
-# wires the second round reads extracted.
+# The top routes all its signal nets again in its first round. In
+# top-eco-10 the second round's route stopped on DRT-1231, and its full
+# route that followed ended at 1,060 router violations (shorts and
+# spacing, many along M3 at the spine's east edge) after ten passes,
+# while the first round had routed clean and met hold (+1.7 ps at FF)
+# and setup on its own extraction, so the top keeps one round.
 bfd_engine_ECO_ROUNDS    := 3
-bfd_top_ECO_ROUNDS       := 2
+bfd_top_ECO_ROUNDS       := 1
 bfd_engine_ECO_PADS_FROM := 3
 bfd_top_ECO_PADS_FROM    := 0
 ECO_PAD_LIMIT            := 5

@@ -22,16 +22,16 @@ bfd_top,bench_engine_cycles_per_codeword,516.44
 bfd_top,bench_gbytes_per_s,7.1111
 bfd_top,bench_mean_iterations,2.2812
 bfd_top,bench_rollbacks_per_codeword,0
-bfd_top,cell_area_um2,2605.81
+bfd_top,cell_area_um2,2655.5
 bfd_top,core_area_um2,99886.8
 bfd_top,die_area_um2,100792
 bfd_top,excepted_endpoints,1272
 bfd_top,exceptions,16
-bfd_top,hold_slack_ns,0.00472
+bfd_top,hold_slack_ns,0.001654
 bfd_top,max_delays_ns,1
 bfd_top,period_ns,1
-bfd_top,power_mw,233.529
-bfd_top,setup_slack_ns,0.022622
+bfd_top,power_mw,233.536
+bfd_top,setup_slack_ns,0.052911
 bfd_top,synth_cells,11812
 bfd_top,timed_endpoints,17432
-bfd_top,wire_length_um,189594
+bfd_top,wire_length_um,188924

@@ -11,24 +11,21 @@ macros, 28 in the design.
 ![bfd_top routed](runs/pictures/bfd_top_routed.png)
 
 Both levels are routed, filled and streamed out, and both have had full
-`signoff run`s in both modes. The engine (signoff-engine-7, on
-engine-final-5, after two ECO rounds) ends in SIGNOFF OPEN with 27 checks
-passed, drc, lvs, routing, gatesim, mutants, power, ir, equiv, crossings,
-clock and data slew and its setup (+10.2 ps) among them. Its one open miss
-is hold at FF, 2.9 ps on two channel RAM write data pins, listed. The top
-with the four engines (signoff-top-8, on top-final-4, after two ECO rounds
-and an M8 grid change) ends in SIGNOFF OPEN with 24 checks passed, among
-them setup (+22.6 ps), hold (+4.7 ps), clock and
-data slew, static IR drop (0.94%), drc in the windows that the deck ran,
-routing, lvs, power, bench, coverage and mutants. It misses port skew
-(53.6 ps against 50 ps at SS, brought by the ECO's clock leaf clone), and
-gate-level simulation, the scan ports' func budgets, the engine LEF
-comparison and levels stay open, each listed. Flat timing through the engines' netlists
-still misses hold by 2.9 ps at FF inside the engines and by 2.7 ps at SS
-out of engine 3, and ring_clk reaches engine 2 0.3 ps outside the boundary
-skew limit at FF. Every miss stands in `signoff/pending` or below with its
-figure, and runs/README.rst gives the cause of each. The design is not
-signed off.
+`signoff run`s in both modes. The engine (signoff-engine-8, on
+engine-final-6, after three ECO rounds) is signed off: SIGNOFF PASS with 28
+checks passed, setup +10.1 ps and hold +0.9 ps among them. The top with the
+four engines (signoff-top-9, on top-final-5, laid out against the final
+engine's views, with one ECO round and an M8 grid change) ends in
+SIGNOFF OPEN with 28 checks passed, among them setup (+52.9 ps), hold (+1.7 ps), port skew (23.0 ps at SS), clock and data slew, static IR drop (0.94%), drc, lvs, routing, power, bench, coverage, mutants, the engine LEF comparison and levels. Its one open item is
+gate-level simulation, which stops on an engine assertion that a random
+start arms; the fix changes the engine's netlist and waits for its next
+synthesis. Two of the project's own checks miss by less than 1.5 ps: flat
+timing through the engines' netlists misses hold at FF by 0.5 ps into
+engine 3 and 0.2 ps into engine 2, and engine 3's registers stand 30.6 ps
+(SS) and 31.3 ps (FF) after the top's registers at its pins, against the
+boundary skew limit of 30 ps. Every miss stands in `signoff/pending` or
+below with its figure, and runs/README.rst gives the cause of each. The top
+is not signed off.
 
 The RTL is frozen. From here an RTL change needs a reason from a report, a
 review or a failing test. The frozen engine outline is 112.32 um by
@@ -47,22 +44,22 @@ typical-only models, so those figures are estimates.
 | Sustained rate | 7.1 GB/s | 7.111 GB/s | bench test=workload |
 | Mean iterations of the workload | at least 2.0 | 2.28 | bench test=workload |
 | Engine cycles per codeword | at most 576 | 516.4 | bench test=workload |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +22.6 ps, engine +10.2 ps (estimates) | signoff-top-7, signoff-engine-7 |
-| Hold at FF, 8 ps | met | top +4.7 ps; engine -2.9 ps on 2 endpoints (miss); flat through both netlists -2.9 ps at FF inside the engines and -2.7 ps at SS out of engine 3 (misses, estimates) | signoff-top-7, signoff-engine-7, make flat-timing on top-final-4 |
-| Port register skew at SS (sign-off) | 50 ps | top 53.6 ps, 10 of 408 port registers over (miss) | signoff-top-7 |
-| Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels, apart from the engine's hold miss above, which shift mode shares | signoff-top-7, signoff-engine-7 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +52.9 ps, engine +10.1 ps (estimates); flat through both netlists +10.1 ps | signoff-top-9, signoff-engine-8, make flat-timing on top-final-5 |
+| Hold at FF, 8 ps | met | top +1.7 ps, engine +0.9 ps; flat through both netlists -0.5 ps into engine 3 and -0.2 ps into engine 2 at FF (misses), +14.9 ps at SS (estimates) | signoff-top-9, signoff-engine-8, make flat-timing on top-final-5 |
+| Port register skew at SS (sign-off) | 50 ps | top 23.0 ps | signoff-top-9 |
+| Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels | signoff-top-9, signoff-engine-8 |
 | Flips visible to the read | two cycles later | two cycles (pipeline, bench matches the model) | bench, all runs |
 | Commit or undo after the read | within six cycles | four cycles | bench, all runs |
-| Top port to any engine and back | five cycles each way | 1 to 5 register stages on every port and engine (in_ready 5 from ret_release) | make port-latency on top-final-4 and engine-final-5 |
-| Boundary skew (specification, section 13) | 30 ps | -16.2 to +12.1 ps at SS and -2.4 to +30.3 ps at FF between the engines' registers and the top's registers at their pins; ring_clk of engine 2 at FF 0.3 ps over (miss) | make boundary on top-final-4 with engine-final-5 |
-| Engine utilization and aspect | 50%, near 1.5:1 | 51.7%, 1.53 | make floorplan-totals on engine-final-5 and top-final-4 |
-| Channel between engines | at most 10 um | 8.64 um | make floorplan-totals on engine-final-5 and top-final-4 |
-| SLVT share | at most 25% of cells | 0.5% over all levels (861 of 163,868 cells) | make floorplan-totals on engine-final-5 and top-final-4 |
-| Standard-cell idle power | at most 15% of full load | 3.81% (2.31 against 60.67 mW at TT, extracted parasitics) | make idle-power on engine-final-5 and top-final-4 |
-| Static IR drop | engine 1.8%, top 1.2% | engine 0.88% (VSS, 6.19 mV); top 0.94% (VDD, 6.61 mV, with the engines' power at their pins) | signoff-engine-7, signoff-top-7 |
+| Top port to any engine and back | five cycles each way | 1 to 5 register stages on every port and engine (in_ready 5 from ret_release) | make port-latency on top-final-5 and engine-final-6 |
+| Boundary skew (specification, section 13) | 30 ps | -23.1 to +30.6 ps at SS and -2.5 to +31.3 ps at FF between the engines' registers and the top's registers at their pins; clk of engine 3 0.6 ps (SS) and 1.3 ps (FF) over (miss) | make boundary on top-final-5 with engine-final-6 |
+| Engine utilization and aspect | 50%, near 1.5:1 | 51.7%, 1.53 | make floorplan-totals on engine-final-6 and top-final-5 |
+| Channel between engines | at most 10 um | 8.64 um | make floorplan-totals on engine-final-6 and top-final-5 |
+| SLVT share | at most 25% of cells | 0.5% over all levels (820 of 164,509 cells) | make floorplan-totals on engine-final-6 and top-final-5 |
+| Standard-cell idle power | at most 15% of full load | 3.78% (2.29 against 60.68 mW at TT, extracted parasitics) | make idle-power on engine-final-6 and top-final-5 |
+| Static IR drop | engine 1.8%, top 1.2% | engine 0.88% (VSS, 6.19 mV); top 0.94% (VDD, 6.61 mV, with the engines' power at their pins) | signoff-engine-8, signoff-top-9 |
 | Engine cells | 48,000 | 34,323 synthesized | engine-synth |
 | Top cells | 22,000 | 11,777 synthesized | top-synth |
-| Scan chains | every chain shifts | 16 engine chains (3,885 flops) on engine-final-5; 80 top chains with the engines (19,365 flops) on top-final-4 | make scan-shift on engine-final-5 and top-final-4 |
+| Scan chains | every chain shifts | 16 engine chains (3,885 flops) on engine-final-6; 80 top chains with the engines (19,365 flops) on top-final-5 | make scan-shift on engine-final-6 and top-final-5 |
 | Reset | no unknown control output | pass | make four-state |
 | Mutants | 26 of 30, 14 of 20 | pass, four survivors listed in runs/README.rst with the reason no port test can catch them | signoff mutants, bfd_top |
 | Coverage | 90% of lines and branches | top 99.5% and 99.5%, engine 99.1% and 99.1% | signoff coverage at each level |
@@ -82,28 +79,20 @@ pictures come from `scripts/layout_picture.py` in KLayout.
 | `make model` | base matrix package and bench vectors, from `model/generate.py` |
 | `make engine-place`, `make top-place` | placed databases under `build/` |
 | `make engine-cts`, `engine-groute`, `engine-route`, `engine-eco`, `engine-final` | the engine's clock tree, global and detailed route, timing ECO on the routed database, fill and GDS |
-| `make engine-abstract` | LEF, Liberty per corner (one session each), netlist, SPEF, SDC and clock latency of the final engine, read by sign-off and the boundary checks |
-| `make engine-layout-views` | the same views from the globally routed engine, which the top's layout reads; `ENGINE_LAYOUT_SOURCE=trial` writes them from the placed engine with a trial tree, as CI does |
+| `make engine-abstract` | LEF, Liberty per corner (one session each), netlist, SPEF, SDC and clock latency of the final engine, read by the top's layout, its ECO, sign-off and the boundary checks |
+| `make engine-layout-views` | with `ENGINE_LAYOUT_SOURCE=groute`, the same views from the globally routed engine, so that the top can be laid out beside the engine's detailed route; `ENGINE_LAYOUT_SOURCE=trial` writes them from the placed engine with a trial tree, as CI does |
 | `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final` | the same stages for the top, its tree balanced to the engines, with its M8 grid change on the routed database before fill |
 | `make scan-shift`, `four-state`, `flat-timing`, `idle-power`, `boundary`, `port-latency`, `floorplan-totals` | the project's own checks, each with a `-fault` target that must fail on a damaged input |
 
-Each stage reruns when the content of its inputs changes. The top's tree
-and routes read the layout views of the globally routed engine, and its ECO
-reads the final engine's views, so a new engine run starts the top again
-from its floorplan or its ECO. To continue the top on the views that it was
-laid out against, name the views' stamps as old, for example
-`make top-final -o build/bfd_engine/layout_views/inputs.sha -o build/bfd_engine/abstract/inputs.sha`. The
-figures in the table come from engine-final-5, the second ECO round on
-engine-route-5, finished with `make engine-final -o build/bfd_engine/eco/inputs.sha`
-because its two rounds were run by `flow/eco_rounds.sh` under the stamp of
-one round, and from top-final-4, the two ECO rounds of top-eco-9 on
-top-route-2 with the M8 grid change, made by `make top-eco` and
-`make top-final` with `-o build/bfd_engine/eco/inputs.sha -o build/bfd_engine/layout_views/inputs.sha -o build/bfd_engine/abstract/inputs.sha`.
-The first round of top-eco-9 ran before the rule that later rounds clear
-only around their changes, which leaves a first round as it was, and was
-kept under the new stamp. A plain `make` runs both ECO stages again, and
-the top from its floorplan, since the engine's layout views have changed
-since top-route-2.
+Each stage reruns when the content of its inputs changes, so a new engine
+run starts the top again from its floorplan. Thread counts are fixed (eight
+for each level's stages and ECO, four for CI's sign-off runs), so that a
+run repeats exactly. The figures in the table come from engine-final-6 (the
+engine's three ECO rounds, the third padding two memory inputs) and from
+top-final-5, the top laid out against engine-final-6's views with its two
+ECO rounds and the M8 grid change, each made by the `make` targets of its stages; the
+engine's first two rounds were kept from engine-eco-10 under the ECO's new
+stamp, since the change leaves them as they were.
 
 ## Repository
 

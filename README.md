@@ -89,10 +89,11 @@ run starts the top again from its floorplan. Thread counts are fixed (eight
 for each level's stages and ECO, four for CI's sign-off runs), so that a
 run repeats exactly. The figures in the table come from engine-final-6 (the
 engine's three ECO rounds, the third padding two memory inputs) and from
-top-final-5, the top laid out against engine-final-6's views with its two
-ECO rounds and the M8 grid change, each made by the `make` targets of its stages; the
-engine's first two rounds were kept from engine-eco-10 under the ECO's new
-stamp, since the change leaves them as they were.
+top-final-5, the top laid out against engine-final-6's views with one ECO
+round and the M8 grid change, each made by the `make` targets of its
+stages. The engine's first two rounds were kept from engine-eco-10, and the
+top's first round from top-eco-10, under the ECO's new stamps, since the
+changes leave them as they were.
 
 ## Repository
 

@@ -9,6 +9,7 @@
     "rtl/common/bfd_log_ram.sv",
     "rtl/common/bfd_reset_sync.sv",
     "rtl/common/bfd_sync.sv",
+    "rtl/engine/bfd_check_arm.sv",
     "rtl/engine/bfd_check_count.sv",
     "rtl/engine/bfd_column_table.sv",
     "rtl/engine/bfd_compressor_4_2.sv",

@@ -35,6 +35,15 @@ module bfd_egress_pipeline
   output logic                      active
 );
 
+  // Assertions arm once the reset has acted (bfd_check_arm)
+  logic checks_armed;
+
+  bfd_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   localparam int BEAT_WIDTH     = 9;
   localparam int CORRECTED_LAST = 128;
   localparam int FAILED_LAST    = 288;
@@ -222,7 +231,7 @@ module bfd_egress_pipeline
   // ----------------------------------------------------------------
 
   // A credit is granted only for a codeword whose decode has ended
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !credit_q || head_ready);
 
 endmodule

@@ -41,6 +41,15 @@ module bfd_engine
   output logic                      ring_out_valid
 );
 
+  // Assertions arm once the reset has acted (bfd_check_arm)
+  logic checks_armed;
+
+  bfd_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   logic                       core_clk;
   logic                       core_rst_n;
   // busy stays a net of its own, so that synthesis leaves load_wake
@@ -158,7 +167,7 @@ module bfd_engine
              || counters_active;
 
   // Every load beat and credit arrives while the root gate is open
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(load_valid || ret_credit) || load_wake || busy);
 
   // ----------------------------------------------------------------

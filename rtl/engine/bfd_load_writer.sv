@@ -33,6 +33,15 @@ module bfd_load_writer
   output logic [CONFIG_WIDTH-1:0]  slot_config [2]
 );
 
+  // Assertions arm once the reset has acted (bfd_check_arm)
+  logic checks_armed;
+
+  bfd_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   localparam int COLUMNS = 144;
 
   logic                    valid_q;
@@ -110,10 +119,10 @@ module bfd_load_writer
   // ----------------------------------------------------------------
 
   // A codeword is 144 columns, and only a free slot is loaded
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !beat_last || beat_column == COLUMN_WIDTH'(COLUMNS - 1));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !first_at_pin || channel_free != 2'b00);
 
 endmodule

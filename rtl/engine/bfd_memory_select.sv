@@ -55,6 +55,15 @@ module bfd_memory_select
   output logic [DECISION_WIDTH-1:0] decision_write_word    [4]
 );
 
+  // Assertions arm once the reset has acted (bfd_check_arm)
+  logic checks_armed;
+
+  bfd_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   localparam int STATUS_COLUMN = 144;
 
   logic [1:0] channel_owned;
@@ -95,10 +104,10 @@ module bfd_memory_select
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       int'(load_hit[slot]) + int'(decoder_hit[slot]) + int'(egress_hit[slot]) <= 1);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !channel_owned[slot] || (!load_hit[slot] && !egress_hit[slot]));
   end
 
@@ -143,7 +152,7 @@ module bfd_memory_select
     assign decision_write_word[memory]    = write_word;
 
     // The macro returns an undefined word for this case
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !(decision_read_enable[memory] && decision_write_enable[memory]
         && decision_read_address[memory] == decision_write_address[memory]));
   end
@@ -170,13 +179,13 @@ module bfd_memory_select
 
   // The decoder touches memory only between its start and its end,
   // and nothing else touches the decision slot it owns
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(channel_read || decision_read || decision_write) || decoding);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(decision_write && status_write));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !decoding || (!(egress_read && !egress_channel && egress_slot == decoder_decision_slot)
                && !(status_write && status_slot == decoder_decision_slot)));
 

@@ -54,6 +54,15 @@ module bfd_slot_manager
   output logic                       active
 );
 
+  // Assertions arm once the reset has acted (bfd_check_arm)
+  logic checks_armed;
+
+  bfd_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   localparam int ENTRIES = 4;
 
   // Entry index with a wrap bit
@@ -309,22 +318,22 @@ module bfd_slot_manager
   // Assertions
   // ----------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !decoder_done || decoding_q);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !beat_first || ((tail_q - head_q) != 3'(ENTRIES) && !channel_busy[beat_slot]));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     (tail_q - head_q) <= 3'(ENTRIES));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !egress_end || head_ready);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !release_deferred_q || release_channel == 2'b00);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !decode_end || (decision_busy[decision_slot_q] && channel_busy[channel_slot_q]));
 
 endmodule

@@ -26,8 +26,8 @@ STAMP        := flow/stamp.sh
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Thread counts are pinned so that runs repeat exactly
-ENGINE_CORES := 12
-TOP_CORES    := 8
+ENGINE_CORES := 14
+TOP_CORES    := 10
 
 # ------------------------------------------------------------------
 # Sources

@@ -56,6 +56,10 @@ bfd_top_ECO_CLONE_NEAR    := 1
 # The engine's root clock gate is upsized before its tree is built
 ENGINE_ROOT_GATE := ICGx4_ASAP7_75t_L
 
+# The top's tree and its first ECO round balance the engines against
+# their neighbour registers with these procedures
+BALANCE_TCL := flow/common/engine_balance.tcl
+
 # Signal and clock layers of each level. The trees are estimated on
 # M5 and must be routed on M4 and above, since a clock net that global
 # route left on M2 and M3 ran twice the estimated resistance and put
@@ -75,7 +79,8 @@ bfd_engine_SETTINGS := BFD_MACRO_LIBS='$(MACRO_LIBS)' BFD_ROOT_GATE=$(ENGINE_ROO
                        BFD_CELL_PAD=0 BFD_MAX_BUFFERS=20
 bfd_top_SETTINGS    := BFD_MACRO_LIBS='' BFD_CELL_PAD=0 BFD_MAX_BUFFERS=60 \
                        BFD_BLOCK_VIEWS=$(ENGINE_LAYOUT_DIR)/bfd_engine \
-                       BFD_BLOCK_LATENCY=$(ENGINE_LAYOUT_DIR)/bfd_engine_latency.txt
+                       BFD_BLOCK_LATENCY=$(ENGINE_LAYOUT_DIR)/bfd_engine_latency.txt \
+                       BFD_BALANCE_TCL=$(BALANCE_TCL)
 
 # The top's hold ECO reads the final engine's views, which its tree and
 # routes were laid against too (ENGINE_LAYOUT_SOURCE=final): laid
@@ -115,7 +120,15 @@ bfd_engine_ECO_BOUNDARY_HOLD :=
 bfd_top_ECO_BOUNDARY_HOLD    := 32 18
 
 bfd_engine_ECO_INPUTS :=
-bfd_top_ECO_INPUTS    := $(ENGINE_VIEWS)
+bfd_top_ECO_INPUTS    := $(ENGINE_VIEWS) $(BALANCE_TCL)
+
+# The top's first ECO round adds delay ahead of its tree, on the
+# extracted routes, while the engines lag their neighbour registers by
+# more than this many ps (flow/common/engine_balance.tcl). The tree
+# stage balances on placement estimates, and the routed north branches
+# came out 20 ps slower than those (top-route-3).
+bfd_engine_ECO_REBALANCE :=
+bfd_top_ECO_REBALANCE    := 15
 
 # The fakeram and fakeregfile macros have no layout in the kit, so the
 # GDS merge must accept empty cells of both. The top's merge takes the
@@ -207,7 +220,7 @@ build/$(1)/eco/inputs.sha: build/$(1)/route/$(1).odb $$($(1)_ECO_INPUTS) FORCE
 	@$$(STAMP) $$@ $$< $$($(1)_ECO_INPUTS) build/$(1)/route/$(1).spef build/$(1)/cts/$(1).sdc flow/common/eco.tcl flow/eco_rounds.sh \
 	    $$(STAGE_COMMON) -t "$$(DONT_USE) $$($(1)_ECO_CORES) $$(ECO_HOLD_MARGIN) $$(ECO_MEMORY_HOLD) $$(ECO_SETUP_MARGIN) $$($(1)_ECO_ROUNDS) $$($(1)_LAYERS) \
 	    $$($(1)_CLOCK_LAYERS) $$($(1)_ECO_PIN_ACCESS) $$(strip $$($(1)_SETTINGS) $$($(1)_ECO_VIEWS))$$(if $$(filter 1,$$($(1)_ECO_CLEAR_ALL)), clear-all)$$(if $$($(1)_ECO_BOUNDARY_HOLD), boundary $$($(1)_ECO_BOUNDARY_HOLD))\
-	    $$(if $$(filter-out 0,$$($(1)_ECO_PADS_FROM)), pads-from $$($(1)_ECO_PADS_FROM) $$(ECO_PAD_LIMIT))$$(if $$(filter 1,$$($(1)_ECO_CLONE_NEAR)), clone-near)"
+	    $$(if $$(filter-out 0,$$($(1)_ECO_PADS_FROM)), pads-from $$($(1)_ECO_PADS_FROM) $$(ECO_PAD_LIMIT))$$(if $$(filter 1,$$($(1)_ECO_CLONE_NEAR)), clone-near)$$(if $$($(1)_ECO_REBALANCE), rebalance $$($(1)_ECO_REBALANCE))"
 
 # One session a round (flow/eco_rounds.sh). A round already made from
 # the same inputs is kept, so that a stopped stage resumes at the round
@@ -217,6 +230,7 @@ build/$(1)/eco/$(1).odb: ECO_SETTINGS = BFD_ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) 
                                         BFD_ECO_BOUNDARY_HOLD='$$($(1)_ECO_BOUNDARY_HOLD)' \
                                         BFD_ECO_PADS_FROM=$$($(1)_ECO_PADS_FROM) BFD_ECO_PAD_LIMIT=$$(ECO_PAD_LIMIT) \
                                         BFD_ECO_CLONE_NEAR=$$($(1)_ECO_CLONE_NEAR) \
+                                        BFD_ECO_REBALANCE='$$($(1)_ECO_REBALANCE)' \
                                         $$($(1)_ECO_VIEWS)
 build/$(1)/eco/$(1).odb: build/$(1)/eco/inputs.sha
 	mkdir -p $$(@D)
@@ -247,7 +261,7 @@ build/$(1)/final/$(1).odb build/$(1)/final/$(1).gds &: build/$(1)/final/inputs.s
 endef
 
 $(eval $(call layout_stages,bfd_engine,constraints/bfd_engine_func.sdc,))
-$(eval $(call layout_stages,bfd_top,constraints/bfd_top_func.sdc,$(ENGINE_LAYOUT_VIEWS)))
+$(eval $(call layout_stages,bfd_top,constraints/bfd_top_func.sdc,$(ENGINE_LAYOUT_VIEWS) $(BALANCE_TCL)))
 
 # Short names of the stages
 .PHONY: engine-cts engine-groute engine-route engine-eco engine-final

@@ -4,6 +4,7 @@
 
 source $::env(BFD_CORNERS_TCL)
 source $::env(BFD_GRID_TCL)
+source $::env(BFD_BALANCE_TCL)
 
 set reports $::env(BFD_REPORTS)
 
@@ -64,16 +65,6 @@ puts "cts.tcl: tree built in [expr {[clock seconds] - $tree_start}] s"
 # wire of 300 um to the north engines would make the branch's delay
 # mostly wire, which does not follow the corners as the top's buffered
 # tree does, so no delay could balance both corners.
-proc place_at {inst x y} {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-}
-
-proc port_location {block name} {
-    set bbox [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
-    return [list [expr {([$bbox xMin] + [$bbox xMax]) / 2}] [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]
-}
-
 set strong_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set delay_buffer  [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set repeater_step [to_dbu 60]
@@ -136,149 +127,7 @@ estimate_parasitics -placement
 # Balance
 # ------------------------------------------------------------------
 
-# Engine register latency of each clock and corner, from the views
-set engine_latency {}
-set handle [open $::env(BFD_BLOCK_LATENCY)]
-while {[gets $handle line] >= 0} {
-    if {[regexp {^(\S+)\s+(\S+)\s+(-?[0-9.]+)$} $line -> clock corner value]} {
-        dict set engine_latency $clock $corner $value
-    }
-}
-close $handle
-
-# Clock arrival in ps at a pin, by clock and corner
-proc arrival_at {pin_name clock corner} {
-    sta::worst_slack_cmd max
-    set pin [get_pins $pin_name]
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $arrivals $clock $corner]} {
-        return ""
-    }
-    return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
-}
-
-proc iterm_name {iterm} {
-    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
-# Registers next to an engine: those that drive its inputs, or that
-# its outputs drive, through buffers and inverters alone. Nets with a
-# top port (scan and test enables) are left out.
-proc buffer_master {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
-}
-
-proc register_master {inst} {
-    return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
-}
-
-proc neighbour_registers {engine} {
-    set found {}
-    foreach iterm [$engine getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
-        set input [$iterm isInputSignal]
-        set nets [list $net]
-        for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
-            set next {}
-            foreach net $nets {
-                foreach other [$net getITerms] {
-                    set inst [$other getInst]
-                    if {$inst eq $engine} continue
-                    if {$input && ![$other isOutputSignal]} continue
-                    if {!$input && ![$other isInputSignal]} continue
-                    if {[register_master $inst]} {
-                        dict set found [$inst getName] 1
-                    } elseif {[buffer_master $inst]} {
-                        foreach pin [$inst getITerms] {
-                            if {($input && [$pin isInputSignal]) || (!$input && [$pin isOutputSignal])} {
-                                lappend next [$pin getNet]
-                            }
-                        }
-                    }
-                }
-            }
-            set nets $next
-        }
-    }
-    return [dict keys $found]
-}
-
-# Each engine's registers (its pin plus its mean register latency) and
-# the mean of its neighbour registers in that clock, in ps
-proc engine_side {clock iterm corner} {
-    global engine_latency
-    return [expr {[arrival_at [iterm_name $iterm] $clock $corner] + [dict get $engine_latency $clock $corner]}]
-}
-
-proc station_side {clock registers corner} {
-    set sum 0.0
-    set count 0
-    foreach register $registers {
-        set arrival [arrival_at $register/CLK $clock $corner]
-        if {$arrival eq ""} continue
-        set sum [expr {$sum + $arrival}]
-        incr count
-    }
-    if {!$count} {
-        error "cts.tcl: no neighbour register on $clock"
-    }
-    return [expr {$sum / $count}]
-}
-
-# Stations minus engine at each corner
-proc offsets {clock iterm registers} {
-    set result {}
-    foreach corner {slow fast} {
-        dict set result $corner [expr {[station_side $clock $registers $corner] - [engine_side $clock $iterm $corner]}]
-    }
-    return $result
-}
-
-proc offset_sum {offsets} {
-    return [expr {abs([dict get $offsets slow]) + abs([dict get $offsets fast])}]
-}
-
-proc offset_mean {offsets} {
-    return [expr {([dict get $offsets slow] + [dict get $offsets fast]) / 2}]
-}
-
-# Loads of a net other than the given instance
-proc other_loads {net keep} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || [$iterm getInst] eq $keep} continue
-        lappend loads $iterm
-    }
-    return $loads
-}
-
-# Delay buffer on the loads of a net, driven from the net
-proc insert_delay {block master name net loads x y} {
-    set buffer [odb::dbInst_create $block $master "clkbuf_${name}"]
-    set output [odb::dbNet_create $block "clknet_${name}"]
-    $output setSigType CLOCK
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    place_at $buffer $x $y
-    global_connect
-    estimate_parasitics -placement
-    return [list $buffer $output]
-}
-
-proc remove_delay {buffer output net loads} {
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    estimate_parasitics -placement
-}
+read_engine_latency $::env(BFD_BLOCK_LATENCY)
 
 # Each engine is matched to the registers that it talks to, not to the
 # mean of the top's registers, which the deep gated leaves of dispatch

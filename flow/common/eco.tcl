@@ -30,6 +30,18 @@ report_corner_slacks routed stdout
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
+# Engine clock balance on the extracted routes, where the level asks
+# for it, with the trial buffers timed on the same parasitics
+if {$::env(BFD_ECO_REBALANCE) ne ""} {
+    source $::env(BFD_BALANCE_TCL)
+    read_engine_latency $::env(BFD_BLOCK_LATENCY)
+    proc balance_parasitics {} {
+        estimate_parasitics -placement
+        read_spef -corner slow $::spef_in
+        read_spef -corner fast $::spef_in
+    }
+}
+
 # ------------------------------------------------------------------
 # One round: repair, legalize, route the touched nets again, extract
 # ------------------------------------------------------------------
@@ -553,6 +565,10 @@ proc eco_round {round} {
         puts "$tag: [pad_memory_hold $::env(BFD_ECO_PAD_LIMIT) 40] delay buffers at memory inputs (pads only)"
     } else {
         if {$round == 1} {
+            if {$::env(BFD_ECO_REBALANCE) ne ""} {
+                set count [rebalance_engines $::env(BFD_ECO_REBALANCE) $reports/rebalance.rpt]
+                puts "$tag: $count delay buffers ahead of the top's tree"
+            }
             buffer_ports
         }
         clone_slow_clock_leaves

@@ -627,7 +627,8 @@ statistics in the core domain go on untouched. Its effects are these.
   was under way, may or may not be applied, and its order is free.
   CONFIG_GENERATION and the register, read after the ring reopens, tell which.
 * The engine counters read 0 until each engine's next codeword end, and then
-  the full counts. Node 0 reads return the core's values.
+  the full counts. A codeword that ends while the ring is still in reset is
+  copied once the ring reopens. Node 0 reads return the core's values.
 * Node 0 samples ``ring_in`` again from RING_OPEN ring cycles after
   ``ring_rst_n`` rises. It starts framing at the first valid byte that follows
   a cycle with ``ring_in_valid`` low that it has sampled, and passes no byte

@@ -24,10 +24,26 @@ for round in $(seq 1 "$rounds"); do
         rm -f "$eco"/round_"$round".* "$eco"/round_"$round"_*
         log=$eco/round_$round.log
         # Repair and route; the routed database is written before the
-        # session extracts it
+        # session extracts it. A session that ends with status 3 has
+        # listed cells with pins that the router found without an access
+        # point, and the round starts again in a fresh session that
+        # clears around them, at most six times.
         export BFD_ECO_ROUND=$round BFD_ECO_LOG=$log BFD_REPORTS=$eco BFD_ECO_STEP=route \
-               BFD_ODB_IN=$database BFD_SPEF=$spef BFD_ODB_ROUTED=$eco/round_$round.routed.odb
-        eval "$session" > "$log" 2>&1 || { tail -30 "$log"; exit 1; }
+               BFD_ODB_IN=$database BFD_SPEF=$spef BFD_ODB_ROUTED=$eco/round_$round.routed.odb \
+               BFD_ECO_STUCK=$eco/round_${round}_stuck.txt
+        attempt=0
+        while true; do
+            status=0
+            eval "$session" > "$log" 2>&1 || status=$?
+            [ "$status" -eq 0 ] && break
+            if [ "$status" -ne 3 ] || [ "$attempt" -ge 6 ]; then
+                tail -30 "$log"
+                exit 1
+            fi
+            attempt=$((attempt + 1))
+            mv "$log" "$eco/round_${round}_attempt_$attempt.log"
+            echo "eco_rounds.sh: round $round stopped on a pin without access, started again with $(wc -l < "$BFD_ECO_STUCK") stuck cells"
+        done
         if [ ! -f "$eco/round_$round.none" ]; then
             [ -f "$eco/round_$round.routed.odb" ] && [ -f "$eco/round_${round}_swaps.txt" ] \
                 || { echo "eco_rounds.sh: round $round wrote no routed database or swap list"; exit 1; }

@@ -684,52 +684,74 @@ proc eco_round {round} {
         pin_access
     }
 
+    # Cells whose pins an earlier session of this round found without
+    # an access point move off their neighbours, and the nets within
+    # 4 um of them and of the changed cells lose their wires
+    set stuck {}
+    if {[file exists $::env(BFD_ECO_STUCK)]} {
+        set handle [open $::env(BFD_ECO_STUCK)]
+        foreach name [split [string trim [read $handle]] "\n"] {
+            set inst [$block findInst [string map {\\ {}} $name]]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst $name]
+            }
+            if {$inst eq "NULL"} {
+                error "eco.tcl: stuck cell $name not found"
+            }
+            if {[lsearch -exact $stuck $inst] < 0} {
+                lappend stuck $inst
+            }
+        }
+        close $handle
+    }
+    if {[llength $stuck]} {
+        if {$::env(BFD_ECO_CLEAR_ALL)} {
+            puts "$tag: every signal net's wires removed, [clear_signal_wires] nets to route again"
+        }
+        move_cells $stuck
+        set cleared [clear_wires [concat $changed $stuck] 4 $stuck]
+        puts "$tag: [llength $stuck] cells with stuck pins moved, [lindex $cleared 1] nets to route again"
+    }
+
     # The guides are made again for the whole block, since the routed
     # database's global routes no longer match its wires (RSZ-0074 in an
     # incremental route). The router keeps every wire that is left.
     global_route -allow_congestion
 
-    # A pin left without an access point (DRT-1231) stops the router.
-    # The nets of every cell within a wider reach of the changed cells
-    # then lose their wires too, and the router starts again.
+    # A pin left without an access point (DRT-1231) stops the router
+    # after its first pass has written wires of its own, which a second
+    # route in the same session could not repair (engine-eco-13: 7,658
+    # violations after ten passes, as in top-eco-10's second round). The
+    # stuck cells are listed and the session ends; eco_rounds.sh starts
+    # the round again in a fresh session, which moves those cells off
+    # their neighbours and clears every net within a wider reach of the
+    # changed and stuck cells before its first route. Where the level
+    # clears every net in its first round, a later round does so too.
     set route_start [clock seconds]
-    set reach 2
-    set stuck {}
-    set attempt 0
-    while {[catch {detailed_route \
-                       -output_drc           $reports/round_${round}_drc.rpt \
-                       -drc_report_iter_step 5 \
-                       -droute_end_iter      10 \
-                       -verbose 1} failure]} {
-        # Each stop names one pin; top-eco-7 stopped on a second pin
-        # after the first was freed, so the cells with stuck pins gather
-        # over up to six attempts, at a reach of 4 um
-        incr attempt
-        if {![string match *DRT-1231* $failure] || $attempt > 6} {
+    if {[catch {detailed_route \
+                    -output_drc           $reports/round_${round}_drc.rpt \
+                    -drc_report_iter_step 5 \
+                    -droute_end_iter      10 \
+                    -verbose 1} failure]} {
+        if {![string match *DRT-1231* $failure]} {
             error $failure
         }
-        set reach 4
         set handle [open $::env(BFD_ECO_LOG)]
+        set names {}
         foreach {- pin} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} [read $handle]] {
-            set inst [$block findInst [string map {\\ {}} $pin]]
-            if {$inst eq "NULL"} { set inst [$block findInst $pin] }
-            if {$inst ne "NULL" && [lsearch -exact $stuck $inst] < 0} { lappend stuck $inst }
+            lappend names $pin
         }
         close $handle
-        puts "$tag: detailed route stopped on $failure, wires cleared within $reach um\
-              of the changed cells, and every net of [llength $stuck] cells with stuck pins"
-
-        # Where the level clears every net in its first round, a stop in
-        # a later round does so too. Elsewhere the cells with stuck pins
-        # also move off their neighbours, because the same pin stopped
-        # every top ECO route from top-eco-3 on.
-        if {$::env(BFD_ECO_CLEAR_ALL)} {
-            puts "$tag: every signal net's wires removed, [clear_signal_wires] nets to route again"
-        } else {
-            move_cells $stuck
-            clear_wires [concat $changed $stuck] $reach $stuck
+        if {[llength $names] == 0} {
+            error "eco.tcl: DRT-1231 without a stuck pin in the log"
         }
-        global_route -allow_congestion
+        set handle [open $::env(BFD_ECO_STUCK) a]
+        foreach name $names {
+            puts $handle $name
+        }
+        close $handle
+        puts "$tag: detailed route stopped on $failure, [llength $names] cells listed for a fresh session"
+        exit 3
     }
     puts "$tag: detailed route in [expr {[clock seconds] - $route_start}] s"
 

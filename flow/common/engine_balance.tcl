@@ -189,7 +189,8 @@ proc worst_engine_offset {clock pins neighbours} {
 # engine 3's registers 30 ps after its neighbours, against 2 ps before
 # routing). While the engines lag their neighbours on average, delay
 # buffers go ahead of the top's tree at the clock port, one at a time
-# and only while each brings the worst engine nearer. Returns the count.
+# and only while each brings the worst engine nearer. Returns the count
+# of buffers added.
 proc rebalance_engines {target report} {
     set block [ord::get_db_block]
     set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -249,13 +250,34 @@ proc rebalance_engines {target report} {
             incr count
         }
 
-        foreach iterm $pins {
-            set offset [offsets $clock $iterm [dict get $neighbours $iterm]]
-            puts $handle [format "%-8s %-10s after   %7.1f %7.1f" $clock [[$iterm getInst] getName] \
-                [dict get $offset slow] [dict get $offset fast]]
-        }
-        puts $handle [format "%-8s %d delay buffers ahead of the top's tree, worst %.1f ps" $clock $count $worst]
+        puts $handle [format "%-8s %d delay buffers ahead of the top's tree" $clock $count]
         incr added $count
+
+        # An engine still ahead of its neighbours by more than the target
+        # gets delay buffers at its pin, one at a time while each brings
+        # it nearer at both corners
+        foreach iterm $pins {
+            set engine [[$iterm getInst] getName]
+            set count 0
+            while {$count < 4} {
+                set offset [offsets $clock $iterm [dict get $neighbours $iterm]]
+                set own [expr {max(abs([dict get $offset slow]), abs([dict get $offset fast]))}]
+                if {$own <= $target || [offset_mean $offset] <= 0} break
+                lassign [$iterm getAvgXY] found pin_x pin_y
+                set net [$iterm getNet]
+                lassign [insert_delay $block $delay_buffer "rebalance_${engine}_${clock}_$count" $net [list $iterm] $pin_x $pin_y] buffer output
+                set offset [offsets $clock $iterm [dict get $neighbours $iterm]]
+                if {max(abs([dict get $offset slow]), abs([dict get $offset fast])) >= $own} {
+                    remove_delay $buffer $output $net [list $iterm]
+                    break
+                }
+                incr count
+            }
+            set offset [offsets $clock $iterm [dict get $neighbours $iterm]]
+            puts $handle [format "%-8s %-10s after   %7.1f %7.1f  %d delay buffers at the pin" $clock $engine \
+                [dict get $offset slow] [dict get $offset fast] $count]
+            incr added $count
+        }
     }
     close $handle
     return $added

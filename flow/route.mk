@@ -143,6 +143,35 @@ bfd_top_GDS    := $(E)/final/bfd_engine.gds
 bfd_engine_GRID_ECO :=
 bfd_top_GRID_ECO    := flow/bfd_top/grid_eco.tcl
 
+# Database that fill and GDS start from. The top's last hold pads and
+# clock repeaters go on its routed ECO in a stage of their own
+# (flow/bfd_top/fix.tcl), since its single ECO round does not check
+# the routes that it makes.
+bfd_engine_FINAL_IN := build/bfd_engine/eco/bfd_engine.odb
+bfd_top_FINAL_IN    := build/bfd_top/fix/bfd_top.odb
+
+.PHONY: top-fix
+top-fix: build/bfd_top/fix/bfd_top.odb
+
+build/bfd_top/fix/inputs.sha: build/bfd_top/eco/bfd_top.odb $(ENGINE_VIEWS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) build/bfd_top/eco/bfd_top.spef build/bfd_top/cts/bfd_top.sdc \
+	    flow/bfd_top/fix.tcl $(STAGE_COMMON) -t "$(DONT_USE) $(TOP_CORES) $(strip $(bfd_top_SETTINGS) $(bfd_top_ECO_VIEWS))"
+
+# A session that stops on a pin without access (status 3) has listed
+# the cell, and the stage starts again, at most six times
+build/bfd_top/fix/bfd_top.odb: build/bfd_top/fix/inputs.sha
+	mkdir -p $(@D)
+	rm -f $(@D)/stuck.txt $(@D)/stage_attempt_*.log
+	start=$$(date +%s); for attempt in 1 2 3 4 5 6 7; do status=0; \
+	    $(call stage_env,bfd_top) $(bfd_top_ECO_VIEWS) BFD_ODB_IN=build/bfd_top/eco/bfd_top.odb \
+	    BFD_SPEF=build/bfd_top/eco/bfd_top.spef BFD_ODB_OUT=$@.tmp BFD_REPORTS=$(@D) BFD_STAGE_LOG=$(@D)/stage.log \
+	    $(OPENROAD) -no_init -threads $(TOP_CORES) -exit flow/bfd_top/fix.tcl > $(@D)/stage.log 2>&1 || status=$$?; \
+	    [ $$status -eq 3 ] || break; cp $(@D)/stage.log $(@D)/stage_attempt_$$attempt.log; done; \
+	    [ $$status -eq 0 ] || { tail -30 $(@D)/stage.log; exit 1; }; \
+	    echo "run time $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt
+	mv $@.tmp $@
+	grep "^fix.tcl" $(@D)/stage.log
+
 # stage_env(level): the environment of every OpenROAD session of a level
 define stage_env
 env FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS='$(DONT_USE)' \
@@ -239,16 +268,16 @@ build/$(1)/eco/$(1).odb: build/$(1)/eco/inputs.sha
 	cat $$(@D)/drc_summary.rpt
 	grep -E "^func " $$(@D)/timing.rpt
 
-build/$(1)/final/inputs.sha: build/$(1)/eco/$(1).odb $$($(1)_GDS) FORCE
+build/$(1)/final/inputs.sha: $$($(1)_FINAL_IN) $$($(1)_GDS) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) build/$(1)/cts/$(1).sdc flow/$(1)/config.mk $$($(1)_GRID_ECO) \
 	    -t "$$(DONT_USE) $$($(1)_CORES) $$(GDS_SETTINGS)"
 
 build/$(1)/final/$(1).odb build/$(1)/final/$(1).gds &: build/$(1)/final/inputs.sha
 	mkdir -p build/$(1)/final
-	$$(if $$($(1)_GRID_ECO),env BFD_ODB_IN=build/$(1)/eco/$(1).odb BFD_ODB_OUT=$$(call results,$(1))/5_2_route.odb \
+	$$(if $$($(1)_GRID_ECO),env BFD_ODB_IN=$$($(1)_FINAL_IN) BFD_ODB_OUT=$$(call results,$(1))/5_2_route.odb \
 	    $$(OPENROAD) -no_init -exit $$($(1)_GRID_ECO) > build/$(1)/final/grid_eco.log 2>&1 \
 	    || { tail -20 build/$(1)/final/grid_eco.log; exit 1; }; grep "^grid_eco" build/$(1)/final/grid_eco.log,\
-	    cp build/$(1)/eco/$(1).odb $$(call results,$(1))/5_2_route.odb)
+	    cp $$($(1)_FINAL_IN) $$(call results,$(1))/5_2_route.odb)
 	cp build/$(1)/cts/$(1).sdc $$(call results,$(1))/5_1_grt.sdc
 	rm -f $$(call results,$(1))/6_*
 	$$(call orfs,$(1),$$($(1)_CORES)) $$(GDS_SETTINGS) ADDITIONAL_GDS='$$($(1)_GDS)' SKIP_REPORT_METRICS=1 \

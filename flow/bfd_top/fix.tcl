@@ -1,0 +1,301 @@
+# ------------------------------------------------------------------
+# fix.tcl: last hold and clock slew fixes on the top's routed ECO
+# ------------------------------------------------------------------
+
+source $::env(BFD_CORNERS_TCL)
+
+set reports $::env(BFD_REPORTS)
+
+# ------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------
+
+read_corners
+read_db $::env(BFD_ODB_IN)
+set ::clock_tree_built 1
+read_sdc $::env(BFD_SDC)
+set_wire_models
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(BFD_LAYERS) -clock $::env(BFD_CLOCK_LAYERS)
+
+estimate_parasitics -placement
+read_spef -corner slow $::env(BFD_SPEF)
+read_spef -corner fast $::env(BFD_SPEF)
+report_corner_slacks before stdout
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set added {}
+
+proc place_new {inst x y} {
+    global added
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+}
+
+# ------------------------------------------------------------------
+# Clock leaves over the slew limit
+# ------------------------------------------------------------------
+
+# The ECO clones a slow leaf beside its original and moves the far
+# sinks to the clone, which keeps the wire to them as long as before.
+# On top-eco-11 the two reset synchronizer flops, 87 um from their
+# clone, saw 77 ps of clock slew at TT against the specification's
+# 60 ps. A leaf whose sinks all stand at least 40 um from its driver
+# gets a repeater of the driver's size halfway to them, which adds one
+# stage to those sinks only.
+set slew_limit 55.0
+set leaves [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $slew_limit} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL"} {
+        dict set leaves [$net getName] $net
+    }
+}
+set repeaters 0
+dict for {name net} $leaves {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
+        puts "fix.tcl: slow clock net $name has no buffer as its driver, left as it is"
+        continue
+    }
+    set driver [$output getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    set sinks {}
+    set near 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) < [expr {40 * [$block getDbUnitsPerMicron]}]} {
+            incr near
+        }
+        lappend sinks $iterm
+        incr sum_x $x
+        incr sum_y $y
+    }
+    if {$near || [llength $sinks] == 0} {
+        puts "fix.tcl: slow clock net $name has sinks near its driver, left as it is"
+        continue
+    }
+    set x [expr {($driver_x + $sum_x / [llength $sinks]) / 2}]
+    set y [expr {($driver_y + $sum_y / [llength $sinks]) / 2}]
+    incr repeaters
+    set repeater [odb::dbInst_create $block [$driver getMaster] "clock_repeater_$repeaters"]
+    set leaf     [odb::dbNet_create $block "clock_repeater_net_$repeaters"]
+    $leaf setSigType CLOCK
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $leaf
+    place_new $repeater $x $y
+    puts "fix.tcl: clock net $name: [llength $sinks] sinks behind [$repeater getName]"
+}
+
+# ------------------------------------------------------------------
+# Register inputs under the hold limit
+# ------------------------------------------------------------------
+
+# top-eco-11 left one register input 2.8 ps short of hold at FF on its
+# own extraction (u_return_south.data_q[55]_reg/D, launched 62 ps
+# earlier in the tree), which sign-off confirmed. Each register input
+# under the limit (ps) gets one BUFx2 at the pin for each 10 ps that it
+# lacks, at most three, where setup leaves 40 ps a pad.
+set hold_limit 5.0
+set pad_master [$db findMaster BUFx2_ASAP7_75t_L]
+set pads 0
+# The endpoints are gathered before any edit, since an edit leaves the
+# timing paths found before it invalid
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+                      -slack_max $hold_limit] {
+    set pin  [$path_end pin]
+    set name [get_full_name $pin]
+    if {[catch {sta::sta_to_db_inst [$pin instance]} inst]} {
+        set inst NULL
+    }
+    if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock]
+        || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        puts "fix.tcl: hold endpoint $name is no register input, left as it is"
+        continue
+    }
+    lappend endpoints [list $name [$inst findITerm [get_property $pin lib_pin_name]] \
+                           [get_property $pin slack_min] [get_property $pin slack_max]]
+}
+foreach endpoint $endpoints {
+    lassign $endpoint name iterm slack setup
+    set stages [expr {min(3, int(ceil(($hold_limit - $slack) / 10.0)))}]
+    if {$setup < 40.0 * $stages} {
+        puts "fix.tcl: $name hold $slack ps, setup $setup ps: no room for $stages pads"
+        continue
+    }
+    puts "fix.tcl: $name hold $slack ps, setup $setup ps: $stages pads"
+    lassign [$iterm getAvgXY] found x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        incr pads
+        set net  [$iterm getNet]
+        set pad  [odb::dbInst_create $block $pad_master "hold_fix_$pads"]
+        set load [odb::dbNet_create $block "hold_fix_net_$pads"]
+        $iterm disconnect
+        $iterm connect $load
+        [$pad findITerm A] connect $net
+        [$pad findITerm Y] connect $load
+        place_new $pad $x $y
+    }
+}
+puts "fix.tcl: $repeaters clock repeaters, $pads hold pads"
+if {[llength $added] == 0} {
+    error "fix.tcl: nothing to fix"
+}
+
+# ------------------------------------------------------------------
+# Legalize and route the touched nets again
+# ------------------------------------------------------------------
+
+# Cells whose pins an earlier session found without an access point
+# (DRT-1231) move off their neighbours too, and every net on them
+# loses its wires
+set stuck {}
+set stuck_file $reports/stuck.txt
+if {[file exists $stuck_file]} {
+    set handle [open $stuck_file]
+    foreach name [split [string trim [read $handle]] "\n"] {
+        set inst [$block findInst [string map {\\ {}} $name]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst $name]
+        }
+        if {$inst eq "NULL"} {
+            error "fix.tcl: stuck cell $name not found"
+        }
+        if {[lsearch -exact $stuck $inst] < 0} {
+            lappend stuck $inst
+        }
+    }
+    close $handle
+}
+
+# Only the new and stuck cells move, with sites kept clear beside them
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact [concat $added $stuck] $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+foreach inst $added {
+    dpl::set_padding_inst $inst 1 1
+}
+foreach inst $stuck {
+    dpl::set_padding_inst $inst 2 2
+}
+detailed_placement
+check_placement -verbose
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+# The new cells' nets lose their wires, and so do the signal nets of
+# at most eight pins on the cells within 2 um of them, so that no pin
+# beside a new cell is left without an access point
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set cleared [dict create]
+foreach inst $added {
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set cleared [$net getName] $net
+        }
+    }
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] isBlock]} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
+            || [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+                || [llength [$net getITerms]] > 8} continue
+            dict set cleared [$net getName] $net
+        }
+    }
+}
+foreach inst $stuck {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set cleared [$net getName] $net
+        }
+    }
+}
+dict for {name net} $cleared {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "fix.tcl: [llength $added] cells added, [llength $stuck] stuck cells moved, [dict size $cleared] nets to route again"
+
+global_route -allow_congestion
+# A stop on DRT-1231 lists the stuck cell and ends the session with
+# status 3, and make starts the stage again, as the ECO rounds do
+set route_start [clock seconds]
+if {[catch {detailed_route \
+                -output_drc           $reports/drc.rpt \
+                -drc_report_iter_step 5 \
+                -droute_end_iter      10 \
+                -verbose 1} failure]} {
+    if {![string match *DRT-1231* $failure]} {
+        error $failure
+    }
+    set handle [open $::env(BFD_STAGE_LOG)]
+    set names [regexp -all -inline {Pin (\S+)/\S+ does not have access point} [read $handle]]
+    close $handle
+    if {[llength $names] == 0} {
+        error "fix.tcl: DRT-1231 without a stuck pin in the log"
+    }
+    set handle [open $stuck_file a]
+    foreach {- name} $names {
+        puts $handle $name
+    }
+    close $handle
+    puts "fix.tcl: detailed route stopped on $failure"
+    exit 3
+}
+puts "fix.tcl: detailed route in [expr {[clock seconds] - $route_start}] s"
+
+# Written before extraction, which rewrites the wires that it reads
+write_db $::env(BFD_ODB_OUT)
+
+# ------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+write_spef $reports/bfd_top.spef
+estimate_parasitics -placement
+read_spef -corner slow $reports/bfd_top.spef
+read_spef -corner fast $reports/bfd_top.spef
+report_corner_slacks after stdout
+set worst 0.0
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew }
+}
+puts [format "fix.tcl: worst register clock slew %.1f ps" $worst]
+
+set violations 0
+set handle [open $reports/drc.rpt]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*violation type:} $line]} { incr violations }
+}
+close $handle
+puts "fix.tcl: $violations router violations"

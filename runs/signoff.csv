@@ -4,34 +4,34 @@ bfd_engine,bench_engine_cycles_per_codeword,516.44
 bfd_engine,bench_gbytes_per_s,7.1111
 bfd_engine,bench_mean_iterations,2.2812
 bfd_engine,bench_rollbacks_per_codeword,0
-bfd_engine,cell_area_um2,5082.12
+bfd_engine,cell_area_um2,5048.75
 bfd_engine,core_area_um2,19018.9
 bfd_engine,die_area_um2,19408.9
 bfd_engine,excepted_endpoints,524
 bfd_engine,exceptions,12
-bfd_engine,hold_slack_ns,0.000936
+bfd_engine,hold_slack_ns,0.005472
 bfd_engine,max_delays_ns,1
 bfd_engine,period_ns,1
-bfd_engine,power_mw,57.1237
-bfd_engine,setup_slack_ns,0.010128
-bfd_engine,synth_cells,34316
+bfd_engine,power_mw,56.9843
+bfd_engine,setup_slack_ns,0.015609
+bfd_engine,synth_cells,34515
 bfd_engine,timed_endpoints,17108
-bfd_engine,wire_length_um,394923
+bfd_engine,wire_length_um,395469
 bfd_top,bench_cycles,13603
 bfd_top,bench_engine_cycles_per_codeword,516.44
 bfd_top,bench_gbytes_per_s,7.1111
 bfd_top,bench_mean_iterations,2.2812
 bfd_top,bench_rollbacks_per_codeword,0
-bfd_top,cell_area_um2,2655.5
+bfd_top,cell_area_um2,2625.7
 bfd_top,core_area_um2,99886.8
 bfd_top,die_area_um2,100792
 bfd_top,excepted_endpoints,1272
 bfd_top,exceptions,16
-bfd_top,hold_slack_ns,0.001654
+bfd_top,hold_slack_ns,0.005112
 bfd_top,max_delays_ns,1
 bfd_top,period_ns,1
-bfd_top,power_mw,233.536
-bfd_top,setup_slack_ns,0.052911
+bfd_top,power_mw,233.082
+bfd_top,setup_slack_ns,0.043591
 bfd_top,synth_cells,11812
 bfd_top,timed_endpoints,17432
-bfd_top,wire_length_um,188924
+bfd_top,wire_length_um,188995

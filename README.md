@@ -12,8 +12,8 @@ macros, 28 in the design.
 
 Both levels are routed, filled and streamed out by `make` from an empty
 build folder, both have had full `signoff run`s in both modes, and both
-are signed off. The engine (signoff-engine-9, on engine-final-7, after
-three ECO rounds) ends in SIGNOFF PASS with 27 checks passed, setup
+are signed off. The engine (signoff-engine-10, on engine-final-7, after
+three ECO rounds) ends in SIGNOFF PASS with 28 checks passed, setup
 +15.6 ps and hold +5.5 ps among them. The top with the four engines
 (signoff-top-11, on top-final-7, laid out against the final engine's
 views, with one ECO round that balanced the engines' clocks again, a fix
@@ -46,10 +46,10 @@ typical-only models, so those figures are estimates.
 | Sustained rate | 7.1 GB/s | 7.111 GB/s | bench test=workload |
 | Mean iterations of the workload | at least 2.0 | 2.28 | bench test=workload |
 | Engine cycles per codeword | at most 576 | 516.4 | bench test=workload |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +43.6 ps, engine +15.6 ps (estimates); flat through both netlists +15.5 ps | signoff-top-11, signoff-engine-9, make flat-timing on top-final-7 |
-| Hold at FF, 8 ps | met | top +5.1 ps, engine +5.5 ps; flat through both netlists +4.6 ps at FF and +8.5 ps at SS (estimates) | signoff-top-11, signoff-engine-9, make flat-timing on top-final-7 |
-| Port register skew at SS (sign-off) | 50 ps | top 36.6 ps, engine 19.3 ps | signoff-top-11, signoff-engine-9 |
-| Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels | signoff-top-11, signoff-engine-9 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +43.6 ps, engine +15.6 ps (estimates); flat through both netlists +15.5 ps | signoff-top-11, signoff-engine-10, make flat-timing on top-final-7 |
+| Hold at FF, 8 ps | met | top +5.1 ps, engine +5.5 ps; flat through both netlists +4.6 ps at FF and +8.5 ps at SS (estimates) | signoff-top-11, signoff-engine-10, make flat-timing on top-final-7 |
+| Port register skew at SS (sign-off) | 50 ps | top 36.6 ps, engine 19.3 ps | signoff-top-11, signoff-engine-10 |
+| Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels | signoff-top-11, signoff-engine-10 |
 | Flips visible to the read | two cycles later | two cycles (pipeline, bench matches the model) | bench, all runs |
 | Commit or undo after the read | within six cycles | four cycles | bench, all runs |
 | Top port to any engine and back | five cycles each way | 1 to 5 register stages on every port and engine (in_ready 5 from ret_release) | make port-latency on top-final-7 and engine-final-7 |
@@ -58,7 +58,7 @@ typical-only models, so those figures are estimates.
 | Channel between engines | at most 10 um | 8.64 um | make floorplan-totals on engine-final-7 and top-final-7 |
 | SLVT share | at most 25% of cells | 0.6% over all levels (939 of 162,939 cells) | make floorplan-totals on engine-final-7 and top-final-7 |
 | Standard-cell idle power | at most 15% of full load | 4.01% (2.41 against 60.18 mW at TT, extracted parasitics) | make idle-power on engine-final-7 and top-final-7 |
-| Static IR drop | engine 1.8%, top 1.2% | engine 0.60% (VDD, 4.2 mV); top 0.94% (VDD, 6.59 mV, with the engines' power at their pins) | signoff-engine-9, signoff-top-11 |
+| Static IR drop | engine 1.8%, top 1.2% | engine 0.60% (VDD, 4.2 mV); top 0.94% (VDD, 6.59 mV, with the engines' power at their pins) | signoff-engine-10, signoff-top-11 |
 | Engine cells | 48,000 | 34,522 synthesized | engine-synth (armed checks) |
 | Top cells | 22,000 | 11,816 synthesized | top-synth (armed checks) |
 | Scan chains | every chain shifts | 16 engine chains (3,885 flops) on engine-final-7; 80 top chains with the engines (19,365 flops) on top-final-7 | make scan-shift on engine-final-7 and top-final-7 |

@@ -42,3 +42,13 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# ------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------
+
+# 112.32 x 172.8 um, from 50% utilization of cells, scan and memories
+# at the first synthesis
+[[goal]]
+figure = "die_area_um2"
+max    = 19409

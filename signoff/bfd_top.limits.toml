@@ -96,3 +96,17 @@ min    = 7.1
 [[goal]]
 figure = "bench_mean_iterations"
 min    = 2.0
+
+# Four engines keep pace with ingress: 4 x 144 cycles per codeword
+[[goal]]
+figure = "bench_engine_cycles_per_codeword"
+max    = 576
+
+# ------------------------------------------------------------------
+# Die at RTL freeze
+# ------------------------------------------------------------------
+
+# 271.296 x 371.52 um: two engine columns, their channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max    = 100792

@@ -24,6 +24,11 @@ ECO_SETUP_MARGIN  := 5
 ECO_HOLD_MARGIN   := 5
 ECO_MEMORY_HOLD   := 20
 
+# The engine's tree stage pads memory inputs under this hold slack in
+# ps at FF on placement estimates: the ECO's limit and 5 ps for what
+# detailed routing takes from them
+TREE_MEMORY_HOLD  := 25
+
 # The ECO repeats its round of repair and routing while a round finds
 # something to repair, at most this often. The engine's nets routed
 # again beside a round's changes lose hold that the round counted on
@@ -76,7 +81,7 @@ bfd_top_CORES    := $(TOP_CORES)
 # instances: its scan chains and input ports see the clock skew of the
 # gated spine stations and the long tree that matches the engines'
 bfd_engine_SETTINGS := BFD_MACRO_LIBS='$(MACRO_LIBS)' BFD_ROOT_GATE=$(ENGINE_ROOT_GATE) \
-                       BFD_CELL_PAD=0 BFD_MAX_BUFFERS=20
+                       BFD_CELL_PAD=0 BFD_MAX_BUFFERS=20 BFD_MEMORY_PAD_LIMIT=$(TREE_MEMORY_HOLD)
 bfd_top_SETTINGS    := BFD_MACRO_LIBS='' BFD_CELL_PAD=0 BFD_MAX_BUFFERS=60 \
                        BFD_BLOCK_VIEWS=$(ENGINE_LAYOUT_DIR)/bfd_engine \
                        BFD_BLOCK_LATENCY=$(ENGINE_LAYOUT_DIR)/bfd_engine_latency.txt \
@@ -175,7 +180,7 @@ build/bfd_top/fix/bfd_top.odb: build/bfd_top/fix/inputs.sha
 # stage_env(level): the environment of every OpenROAD session of a level
 define stage_env
 env FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS='$(DONT_USE)' \
-    BFD_CORNERS_TCL=flow/common/corners.tcl BFD_GRID_TCL=flow/common/grid.tcl \
+    BFD_CORNERS_TCL=flow/common/corners.tcl BFD_GRID_TCL=flow/common/grid.tcl BFD_ECO_PROCS=flow/common/eco_procs.tcl \
     BFD_SDC=build/$(1)/cts/$(1).sdc BFD_LAYERS=$($(1)_LAYERS) BFD_CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) \
     BFD_SETUP_MARGIN=$(SETUP_MARGIN) BFD_HOLD_MARGIN=$(HOLD_MARGIN) $($(1)_SETTINGS)
 endef
@@ -195,7 +200,7 @@ define run_stage
 	grep -E "^func " $(@D)/timing.rpt
 endef
 
-STAGE_COMMON := flow/common/corners.tcl flow/common/grid.tcl
+STAGE_COMMON := flow/common/corners.tcl flow/common/grid.tcl flow/common/eco_procs.tcl
 
 # layout_stages(level, func constraints, tree inputs): the tree, global
 # and detailed route, then fill, final report and GDS through ORFS

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source $::env(BFD_CORNERS_TCL)
+source $::env(BFD_ECO_PROCS)
 
 set reports $::env(BFD_REPORTS)
 
@@ -160,24 +161,8 @@ if {[llength $added] == 0} {
 # Cells whose pins an earlier session found without an access point
 # (DRT-1231) move off their neighbours too, and every net on them
 # loses its wires
-set stuck {}
 set stuck_file $reports/stuck.txt
-if {[file exists $stuck_file]} {
-    set handle [open $stuck_file]
-    foreach name [split [string trim [read $handle]] "\n"] {
-        set inst [$block findInst [string map {\\ {}} $name]]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst $name]
-        }
-        if {$inst eq "NULL"} {
-            error "fix.tcl: stuck cell $name not found"
-        }
-        if {[lsearch -exact $stuck $inst] < 0} {
-            lappend stuck $inst
-        }
-    }
-    close $handle
-}
+set stuck [read_stuck_cells $stuck_file]
 
 # Only the new and stuck cells move, with sites kept clear beside them
 foreach inst [$block getInsts] {
@@ -204,73 +189,15 @@ global_connect
 
 # The new cells' nets lose their wires, and so do the signal nets of
 # at most eight pins on the cells within 2 um of them, so that no pin
-# beside a new cell is left without an access point
-set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-set cleared [dict create]
-foreach inst $added {
-    set box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set cleared [$net getName] $net
-        }
-    }
-    foreach other [$block getInsts] {
-        if {[[$other getMaster] isBlock]} continue
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
-            || [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
-                || [llength [$net getITerms]] > 8} continue
-            dict set cleared [$net getName] $net
-        }
-    }
-}
-foreach inst $stuck {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set cleared [$net getName] $net
-        }
-    }
-}
-dict for {name net} $cleared {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "fix.tcl: [llength $added] cells added, [llength $stuck] stuck cells moved, [dict size $cleared] nets to route again"
+# beside a new cell is left without an access point. Every net on a
+# stuck cell loses its wires too.
+set cleared [clear_wires $added 2 $stuck]
+puts "fix.tcl: [llength $added] cells added, [llength $stuck] stuck cells moved, [lindex $cleared 1] nets to route again"
 
 global_route -allow_congestion
 # A stop on DRT-1231 lists the stuck cell and ends the session with
 # status 3, and make starts the stage again, as the ECO rounds do
-set route_start [clock seconds]
-if {[catch {detailed_route \
-                -output_drc           $reports/drc.rpt \
-                -drc_report_iter_step 5 \
-                -droute_end_iter      10 \
-                -verbose 1} failure]} {
-    if {![string match *DRT-1231* $failure]} {
-        error $failure
-    }
-    set handle [open $::env(BFD_STAGE_LOG)]
-    set names [regexp -all -inline {Pin (\S+)/\S+ does not have access point} [read $handle]]
-    close $handle
-    if {[llength $names] == 0} {
-        error "fix.tcl: DRT-1231 without a stuck pin in the log"
-    }
-    set handle [open $stuck_file a]
-    foreach {- name} $names {
-        puts $handle $name
-    }
-    close $handle
-    puts "fix.tcl: detailed route stopped on $failure"
-    exit 3
-}
-puts "fix.tcl: detailed route in [expr {[clock seconds] - $route_start}] s"
+route_or_stop $reports/drc.rpt $::env(BFD_STAGE_LOG) $stuck_file fix.tcl
 
 # Written before extraction, which rewrites the wires that it reads
 write_db $::env(BFD_ODB_OUT)

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source $::env(BFD_CORNERS_TCL)
+source $::env(BFD_ECO_PROCS)
 
 set reports $::env(BFD_REPORTS)
 
@@ -330,94 +331,6 @@ proc clone_slow_clock_leaves {} {
     return $count
 }
 
-# Wires of the changed cells' nets, and of the signal nets of every
-# cell within reach (um) of them, are removed. Returns the counts of
-# cells beside them, nets cleared and nets kept.
-proc clear_wires {changed reach {stuck {}} {neighbours_too 1}} {
-    global block
-    set margin [expr {int($reach * [$block getDbUnitsPerMicron])}]
-    set bin    [expr {10 * [$block getDbUnitsPerMicron]}]
-
-    # Cells by 10 um bins
-    set bins [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
-    }
-
-    set nearby [dict create]
-    foreach inst $changed {
-        set box [$inst getBBox]
-        set x_low  [expr {[$box xMin] - $margin}]
-        set y_low  [expr {[$box yMin] - $margin}]
-        set x_high [expr {[$box xMax] + $margin}]
-        set y_high [expr {[$box yMax] + $margin}]
-        for {set bin_x [expr {$x_low / $bin - 1}]} {$bin_x <= $x_high / $bin} {incr bin_x} {
-            for {set bin_y [expr {$y_low / $bin - 1}]} {$bin_y <= $y_high / $bin} {incr bin_y} {
-                if {![dict exists $bins "$bin_x,$bin_y"]} continue
-                foreach other [dict get $bins "$bin_x,$bin_y"] {
-                    set other_box [$other getBBox]
-                    if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high
-                        || [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} continue
-                    dict set nearby [$other getName] $other
-                }
-            }
-        }
-    }
-
-    set touched [dict create]
-    set kept_clocks [dict create]
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    # Nets of more than eight pins keep their wires too, since every pin
-    # of a net routed again needs a fresh access point among the kept
-    # wires (top-eco-3 and top-eco-4 stopped on a scan enable pin of a
-    # 43-pin net)
-    set neighbours 0
-    if {!$neighbours_too} {
-        set nearby [dict create]
-    }
-    dict for {name cell} $nearby {
-        if {[lsearch -exact $changed $cell] >= 0} continue
-        incr neighbours
-        foreach iterm [$cell getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            if {[$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 8} {
-                dict set kept_clocks [$net getName] 1
-                continue
-            }
-            dict set touched [$net getName] $net
-        }
-    }
-    # A pin that the router found without an access point loses the
-    # wires of every net on its cell, large ones too, since the kept
-    # wires of its own net are what blocked it (DRT-1231 at a scan
-    # enable pin of a 43-pin net in top-eco-3 to top-eco-5)
-    foreach inst $stuck {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    return [list $neighbours [dict size $touched] [dict size $kept_clocks]]
-}
-
 # Every signal net loses its wires; clock and supply nets keep theirs.
 # Returns the count of nets cleared.
 proc clear_signal_wires {} {
@@ -473,73 +386,6 @@ proc swap_setup_paths {margin} {
     return $swapped
 }
 
-# Memory data inputs whose hold slack at FF stays under the limit (ps)
-# after the repair get delay buffers at the pin. Those inputs lost
-# 15 ps of hold between the repair's estimate and the extracted route
-# in every round of engine-eco-5, while other endpoints kept theirs.
-set pad_index 0
-proc pad_memory_hold {limit {setup_floor ""}} {
-    global block
-    set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {![string match fake* [[$inst getMaster] getName]]} continue
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-            if {[$iterm getNet] eq "NULL"} continue
-            set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
-            if {$slack eq "" || $slack >= $limit} continue
-            set stages [expr {min(3, int(ceil(($limit - $slack) / 10.0)))}]
-            # A pad costs about 25 ps of setup at SS: a pin with less
-            # setup slack than the floor given is left as it is
-            if {$setup_floor ne ""} {
-                set setup [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
-                if {$setup eq "" || $setup < $setup_floor * $stages} {
-                    puts "eco.tcl: [$inst getName]/[[$iterm getMTerm] getName] hold $slack ps, setup $setup ps: no room for $stages pads"
-                    continue
-                }
-                puts "eco.tcl: [$inst getName]/[[$iterm getMTerm] getName] hold $slack ps, setup $setup ps: $stages pads"
-            }
-            lassign [$iterm getAvgXY] found x y
-            for {set stage 0} {$stage < $stages} {incr stage} {
-                set index [incr ::pad_index]
-                set net  [$iterm getNet]
-                set pad  [odb::dbInst_create $block $buffer hold_pad_${::round}_$index]
-                set load [odb::dbNet_create $block hold_pad_net_${::round}_$index]
-                $iterm disconnect
-                $iterm connect $load
-                [$pad findITerm A] connect $net
-                [$pad findITerm Y] connect $load
-                $pad setLocation $x $y
-                $pad setPlacementStatus PLACED
-                incr count
-            }
-        }
-    }
-    return $count
-}
-
-# The cells given move off their neighbours, with two sites kept clear
-# on each side; every other cell stays where it is
-proc move_cells {cells} {
-    global block
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    foreach inst $cells {
-        $inst setPlacementStatus PLACED
-        dpl::set_padding_inst $inst 2 2
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-}
-
 proc eco_round {round} {
     global block reports
     set tag "eco.tcl round $round"
@@ -562,12 +408,12 @@ proc eco_round {round} {
     # engine-eco-11).
     set pads_only [expr {$::env(BFD_ECO_PADS_FROM) > 0 && $round >= $::env(BFD_ECO_PADS_FROM)}]
     if {$pads_only} {
-        puts "$tag: [pad_memory_hold $::env(BFD_ECO_PAD_LIMIT) 40] delay buffers at memory inputs (pads only)"
+        puts "$tag: [pad_memory_hold $::env(BFD_ECO_PAD_LIMIT) hold_pad_$round 40] delay buffers at memory inputs (pads only)"
     } else {
         if {$round == 1} {
             if {$::env(BFD_ECO_REBALANCE) ne ""} {
-                set count [rebalance_engines $::env(BFD_ECO_REBALANCE) $reports/rebalance.rpt]
-                puts "$tag: $count delay buffers ahead of the top's tree"
+                lassign [rebalance_engines $::env(BFD_ECO_REBALANCE) $reports/rebalance.rpt] ahead at_pins
+                puts "$tag: $ahead delay buffers ahead of the top's tree, $at_pins at engine clock pins"
             }
             buffer_ports
         }
@@ -592,7 +438,7 @@ proc eco_round {round} {
             -max_buffer_percent $::env(BFD_MAX_BUFFERS) \
             -verbose
         puts "$tag: repair took [expr {[clock seconds] - $repair_start}] s"
-        puts "$tag: [pad_memory_hold $::env(BFD_ECO_MEMORY_HOLD)] delay buffers at memory inputs"
+        puts "$tag: [pad_memory_hold $::env(BFD_ECO_MEMORY_HOLD) hold_pad_$round] delay buffers at memory inputs"
         boundary_hold 0
     }
 
@@ -687,23 +533,7 @@ proc eco_round {round} {
     # Cells whose pins an earlier session of this round found without
     # an access point move off their neighbours, and the nets within
     # 4 um of them and of the changed cells lose their wires
-    set stuck {}
-    if {[file exists $::env(BFD_ECO_STUCK)]} {
-        set handle [open $::env(BFD_ECO_STUCK)]
-        foreach name [split [string trim [read $handle]] "\n"] {
-            set inst [$block findInst [string map {\\ {}} $name]]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst $name]
-            }
-            if {$inst eq "NULL"} {
-                error "eco.tcl: stuck cell $name not found"
-            }
-            if {[lsearch -exact $stuck $inst] < 0} {
-                lappend stuck $inst
-            }
-        }
-        close $handle
-    }
+    set stuck [read_stuck_cells $::env(BFD_ECO_STUCK)]
     if {[llength $stuck]} {
         if {$::env(BFD_ECO_CLEAR_ALL)} {
             puts "$tag: every signal net's wires removed, [clear_signal_wires] nets to route again"
@@ -718,42 +548,13 @@ proc eco_round {round} {
     # incremental route). The router keeps every wire that is left.
     global_route -allow_congestion
 
-    # A pin left without an access point (DRT-1231) stops the router
-    # after its first pass has written wires of its own, which a second
-    # route in the same session could not repair (engine-eco-13: 7,658
-    # violations after ten passes, as in top-eco-10's second round). The
-    # stuck cells are listed and the session ends; eco_rounds.sh starts
-    # the round again in a fresh session, which moves those cells off
-    # their neighbours and clears every net within a wider reach of the
-    # changed and stuck cells before its first route. Where the level
-    # clears every net in its first round, a later round does so too.
-    set route_start [clock seconds]
-    if {[catch {detailed_route \
-                    -output_drc           $reports/round_${round}_drc.rpt \
-                    -drc_report_iter_step 5 \
-                    -droute_end_iter      10 \
-                    -verbose 1} failure]} {
-        if {![string match *DRT-1231* $failure]} {
-            error $failure
-        }
-        set handle [open $::env(BFD_ECO_LOG)]
-        set names {}
-        foreach {- pin} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} [read $handle]] {
-            lappend names $pin
-        }
-        close $handle
-        if {[llength $names] == 0} {
-            error "eco.tcl: DRT-1231 without a stuck pin in the log"
-        }
-        set handle [open $::env(BFD_ECO_STUCK) a]
-        foreach name $names {
-            puts $handle $name
-        }
-        close $handle
-        puts "$tag: detailed route stopped on $failure, [llength $names] cells listed for a fresh session"
-        exit 3
-    }
-    puts "$tag: detailed route in [expr {[clock seconds] - $route_start}] s"
+    # A stop on a pin without an access point lists the stuck cells and
+    # ends the session; eco_rounds.sh starts the round again in a fresh
+    # session, which moves those cells off their neighbours and clears
+    # every net within a wider reach of the changed and stuck cells
+    # before its first route. Where the level clears every net in its
+    # first round, a later round does so too.
+    route_or_stop $reports/round_${round}_drc.rpt $::env(BFD_ECO_LOG) $::env(BFD_ECO_STUCK) $tag
 
     # The routed database is written before extraction: extract_parasitics
     # rewrites the wires that it reads, and a database written after it

@@ -35,15 +35,15 @@ The main figures are listed below.
    * - Memories
      - 28 macros, seven per engine
    * - Cells
-     - 34,300 per engine and 11,800 at the top after synthesis (30,000 per
-       engine without the synthesis buffers that placement removes), against
-       a first estimate of 24,000 and 11,000
+     - 34,500 per engine and 11,800 at the top after synthesis (30,000 per
+       engine without the synthesis buffers that placement removes)
 
 The sizing parameter is BITS_PER_CYCLE, the bits that one engine scores in a
 cycle, with a range of 32 to 64. It is 64, so that an engine takes one block
 column per cycle. Section 5.3 shows why no smaller value in the range keeps
-pace. The first synthesis landed about a quarter above the estimate of 24,000
-cells per engine, so the estimate was corrected and the parameter stayed.
+pace. The first synthesis landed about a quarter above the plan's 24,000
+logic cells per engine, so the outline was sized from it and the parameter
+stayed.
 
 2 Code
 ======
@@ -753,8 +753,8 @@ beside the flash channel datapath.
 
 The engine's core is sized for 50% utilization, counting standard cells after
 scan insertion and macros over the core area at placement, with a height near
-1.5 times its width, so that the pin edge is the long side. The first
-estimate is derived below. It is to be replaced after the first synthesis.
+1.5 times its width, so that the pin edge is the long side. The outline
+below is derived from the first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -765,17 +765,18 @@ estimate is derived below. It is to be replaced after the first synthesis.
    * - Macro area
      - 2 x 1,404.5 + 702.2 + 4 x 280.9 = 4,635 um2 (16.72 x 84, 16.72 x 42
        and 8.36 x 33.6 um outlines)
-   * - Cell area (estimate)
-     - 25,000 cells (24,000 and about 1,000 hold buffers) at a mean of
-       0.115 um2, about 2,870 um2
+   * - Cells at the first synthesis
+     - About 34,500 (30,000 logic cells and 4,500 synthesis buffers),
+       4,425 um2
+   * - Scan flop growth
+     - 280 um2
+   * - Hold buffers
+     - About 1,200 after the tree and routing, inside the 50% margin
    * - Core area at 50%
-     - (4,635 + 2,870) / 0.5, about 15,000 um2
-   * - Outline (estimate)
-     - About 100 um wide by 150 um high
+     - (4,635 + 4,425 + 280) / 0.5, about 18,700 um2
    * - Outline at RTL freeze
-     - 112.32 um wide by 172.8 um high (19,409 um2), from 4,425 um2 of cells,
-       280 um2 of scan flop growth and 4,635 um2 of memory at 50%, with the
-       height rounded up to the 8.64 um grid
+     - 112.32 um wide by 172.8 um high (19,409 um2), with the height
+       rounded up to the 8.64 um grid
    * - Die at RTL freeze
      - 271.296 um by 371.52 um (100,792 um2): two engine columns, a spine of
        43.2 um and channels of 8.64 um
@@ -792,9 +793,8 @@ outer edge. Their pin edges add up to 344 um against an outer edge of about
 150 um, so at least three columns are needed, for example a channel memory
 with the flip log, a channel memory with one regfile, and three regfiles.
 With a pin channel of at least 8 um in front of each, these take about 66 um
-of the width. That leaves a logic region of about 34 um by 150 um for about
-2,870 um2 of cells, a local density near 56%, so the first synthesis may
-widen the outline. Each column has its pin edge toward the spine. Pins of an
+of the width. That leaves a logic region of about 46 um by 173 um for about
+4,700 um2 of cells and scan flops, a local density near 59%. Each column has its pin edge toward the spine. Pins of an
 outer column reach the logic on M5 and M6 over the inner one. The channel
 and decision memories sit nearest the scoring logic and the flip log
 farthest from it. The syndrome array and rotators fill the centre, and the
@@ -803,8 +803,7 @@ port registers line the spine edge.
 12.3 Die
 --------
 
-The die estimate is derived below and is to be replaced after the first
-synthesis.
+The die is derived below from the engine outline at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -816,16 +815,17 @@ synthesis.
      - Above the south station every bus runs north together: the shared
        load bus (about 185 wires), four return buses (about 70 each) and the
        wake and credit lines, about 475 wires. On the vertical M5 and M7
-       tracks (36 per um together) at half use this needs about 26 um, so
-       the spine is 30 um wide.
-   * - Die width
-     - 2 x 100 + 30 = 230 um
-   * - Die height
-     - 2 x 150 + 10 (channel between the engines of a column, the
-       specification's limit) + 10 (south strip for the ports) = 320 um
+       tracks (36 per um together) at half use this needs about 26 um. The
+       spine is 43.2 um wide, so that it also holds the top's cells and
+       takes the 382 top ports on its south edge.
    * - Top cells
-     - 11,000 cells at 0.115 um2 need about 2,500 um2 at 50%, well inside the
-       spine, whose width is set by its wiring
+     - 11,800 at synthesis, about 2,040 um2 after scan, near 13% of the
+       spine
+   * - Die width
+     - 2 x 112.32 + 43.2 + 2 x 1.728 (sides) = 271.296 um
+   * - Die height
+     - 2 x 172.8 + 8.64 (channel between the engines of a column, under the
+       specification's 10 um) + 2 x 8.64 (ends) = 371.52 um
 
 12.4 Power grid
 ---------------
@@ -888,7 +888,8 @@ The budgets below are shared out between the levels.
      - 23 mW per engine, 92 mW in all
      - 2 x 5 + 3 + 4 x 2.5 mW, the specification's figures
    * - Cells
-     - 34,300 per engine and 11,800 at the top
+     - 34,500 per engine (30,000 logic cells and 4,500 synthesis buffers)
+       and 11,800 at the top
      - Counted at synthesis, before about 1,200 hold buffers per engine and
        the clock trees
 
@@ -964,10 +965,6 @@ The items below are open.
    * - Open values of the Centaurus-BFD Interface, section 9
      - The RTL of the reset unit, the ring nodes, configuration and
        statistics
-   * - Engine outline and die size
-     - The first synthesis and floorplan gave an engine of 112.32 x 172.8 um
-       and a die of 271.296 x 371.52 um, which replace the estimates of this
-       specification once the layout is routed
    * - Measured figures (throughput, iterations, engine cycles, timing,
        power, IR drop, SLVT share)
      - The workload run, sign-off and the project's own scripts

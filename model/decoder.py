@@ -14,6 +14,9 @@ ITERATION_CYCLES = 156
 REPLAY_CYCLES    = 148
 UNDO_DISTANCE    = 5
 
+# first iteration of the zero-change undo ECO
+ECO_ZERO_CHANGE_FROM = 3
+
 # status beat fields: name, least significant bit, width
 STATUS_FIELDS = (
     ("corrected",   0,  1),
@@ -71,8 +74,13 @@ class Outcome:
 # so an undo and another column's flips in one row and cycle need no order.
 # Iteration end drains the pipeline before the recount, so every iteration
 # starts from a settled syndrome.
-def iteration_pass(code, state, active, threshold, weights, undo_distance):
-    """One pass over the block columns for the codewords in active."""
+def iteration_pass(code, state, active, threshold, weights, undo_distance,
+                   zero_change_undo=False):
+    """One pass over the block columns for the codewords in active.
+
+    zero_change_undo also undoes a column with at least one flip and a
+    weight change of exactly zero, as the ECO does.
+    """
     rows, shifts = code
     check_rows = state["syndrome"][active]
     decision = state["decision"][active]
@@ -113,6 +121,8 @@ def iteration_pass(code, state, active, threshold, weights, undo_distance):
         flips = flip.sum(axis=1, dtype=np.int64)
         delta = 4 * flips - 2 * (unsatisfied * flip).sum(axis=1, dtype=np.int64)
         undo = delta > 0
+        if zero_change_undo:
+            undo |= (delta == 0) & (flips > 0)
 
         # commit or undo
         if undo.any():
@@ -127,11 +137,15 @@ def iteration_pass(code, state, active, threshold, weights, undo_distance):
     return committed, undone
 
 
-def decode(code, hard, reliable, configuration, undo_distance=UNDO_DISTANCE):
+def decode(code, hard, reliable, configuration, undo_distance=UNDO_DISTANCE,
+           undo_zero_change_from=None):
     """Decode a batch of channel words (N, 144, 64) under one configuration.
 
     undo_distance other than 5 models an engine whose undo is seen earlier,
     used only to find codewords where the pipeline's undo timing matters.
+    undo_zero_change_from is None for the frozen engine, or the first
+    iteration (ECO_ZERO_CHANGE_FROM for the ECO) from which a column with
+    flips and a weight change of zero is undone.
     """
     count = hard.shape[0]
     hard = hard.astype(np.uint8)
@@ -163,8 +177,13 @@ def decode(code, hard, reliable, configuration, undo_distance=UNDO_DISTANCE):
         saved_syndrome = state["syndrome"][active].copy()
         saved_decision = state["decision"][active].copy()
 
+        # An iteration after a replay keeps its own number, so it takes
+        # the zero-change undo when that number is high enough.
+        zero_change_undo = (undo_zero_change_from is not None
+                            and iteration >= undo_zero_change_from)
         committed, column_undos = iteration_pass(
-            code, state, active, configuration.threshold(iteration), weights, undo_distance)
+            code, state, active, configuration.threshold(iteration), weights, undo_distance,
+            zero_change_undo)
         weight = state["syndrome"][active].sum(axis=(1, 2), dtype=np.int64)
         iterations[active] = iteration
         undone[active] += column_undos

@@ -26,20 +26,26 @@ BATCH        = 500
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--codewords", type=int, default=10000)
+    parser.add_argument("--eco", action="store_true",
+                        help="decode with the zero-change undo ECO")
     arguments = parser.parse_args()
+    undo_zero_change_from = decoder.ECO_ZERO_CHANGE_FROM if arguments.eco else None
 
     code = base_matrix.build()
     code_encoder = encoder.Encoder(code)
-    columns = {"iterations": [], "rollbacks": [], "replays": [], "corrected": [], "cycles": []}
+    columns = {"iterations": [], "rollbacks": [], "replays": [], "corrected": [], "cycles": [],
+               "undone": []}
     for start in range(0, arguments.codewords, BATCH):
         indices = range(start, min(start + BATCH, arguments.codewords))
         hard, reliable, _ = vectors.draw(code_encoder, FIGURES_SEED, indices, WORKLOAD)
-        outcome = decoder.decode(code, hard, reliable, DEFAULT)
+        outcome = decoder.decode(code, hard, reliable, DEFAULT,
+                                 undo_zero_change_from=undo_zero_change_from)
         columns["iterations"].append(outcome.iterations)
         columns["rollbacks"].append(outcome.rollbacks)
         columns["replays"].append(outcome.replays)
         columns["corrected"].append(outcome.corrected)
         columns["cycles"].append(outcome.cycles())
+        columns["undone"].append(outcome.undone)
     result = {name: np.concatenate(parts) for name, parts in columns.items()}
 
     thresholds, weights, maximum = DEFAULT.register_values()
@@ -49,11 +55,14 @@ def main():
     print("defaults       THRESHOLDS %08x WEIGHTS %08x MAX_ITERATIONS %08x"
           % (thresholds, weights, maximum))
     print("codewords      %d" % arguments.codewords)
+    if arguments.eco:
+        print("eco            zero-change undo from iteration %d" % undo_zero_change_from)
     print("mean_iterations          %.3f" % result["iterations"].mean())
     print("rollbacks_per_codeword   %.4f" % result["rollbacks"].mean())
     print("replays_per_codeword     %.4f" % result["replays"].mean())
     print("failure_rate             %.4f" % (1.0 - result["corrected"].mean()))
     print("mean_engine_cycles       %.1f" % result["cycles"].mean())
+    print("undone_per_codeword      %.2f" % result["undone"].mean())
     print("iteration histogram      %s" % " ".join(str(count) for count in histogram))
     return 0
 

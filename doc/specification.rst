@@ -185,7 +185,8 @@ is then
   delta = 4 x (flipped bits) - 2 x (sum of u[j] over the flipped bits),
 
 from the syndrome as read. A column with delta > 0 is undone, and its flips
-are toggled out of the syndrome again. The committed flips of each column
+are toggled out of the syndrome again. The ECO of section 14 also undoes
+zero-change columns from iteration 3 on. The committed flips of each column
 (zero when undone) go to the flip log and the decision memory.
 
 The syndrome as read already holds the speculative flips of columns c - 2 to
@@ -892,16 +893,239 @@ The budgets below are shared out between the levels.
      - Counted at synthesis, before about 1,200 hold buffers per engine and
        the clock trees
 
-14 ECO provision
-================
+14 Zero-change undo ECO
+=======================
 
-After sign-off one change is expected. From the third iteration on, a column
-with at least one flipped bit and a weight change of exactly zero is undone
-too. The engine carries spare cells next to the commit and undo logic and the
+After sign-off one change is made to the engine as an ECO. From the third
+iteration on, a column whose flips leave the weight unchanged is undone, in
+addition to a column whose flips raise the weight. Every other rule of
+section 3 and the pipeline of section 4 stay as they are, and no pass takes
+another cycle.
+
+14.1 Rule
+---------
+
+The rule uses the two sums that stage W2 compares for the undo decision of
+section 3.3. Both are taken from the syndrome as read, and they are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Sum
+     - Content
+     - Source
+   * - F
+     - Flipped bits of the column, 0 to 64
+     - 64-input tree
+   * - U
+     - Sum of u[j] over the flipped bits, 0 to 256
+     - 256-input tree
+
+The weight change is delta = 4F - 2U. The frozen engine undoes a column
+when 2F > U. With the ECO, a column read in iteration i is undone when
+
+  2F > U, or i >= 3 and F >= 1 and 2F = U.
+
+Iteration i is counted as the Iterations field of the status beat counts it
+(Centaurus-BFD Interface, section 4.3). The first iteration after the init
+pass is 1, a heavier iteration counts whether it is replayed or not, and a
+replay is not an iteration. The rule therefore acts in iterations 3 and
+later as the status beat's Iterations field counts them, which is every pass
+that the field would report as 3 or more if the codeword ended in it. It
+acts up to iteration 15, also in the iterations from 8 on that repeat the
+last threshold.
+
+A column with no flipped bit has F = U = 0 and a weight change of zero, but
+it is not a zero-change column. It is not undone and not counted, and its
+flip log word and decision write stay as in the frozen engine.
+
+A column undone by the rule is handled exactly as one undone for a positive
+weight change. Its flips are toggled out of the syndrome in stage C, its
+flip log word is zero, its decision column is not written, it counts in the
+Undone columns field and its flips do not count in the Flipped bits field.
+
+The outcome of a column for some values of the sums is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 10 30 22 22
+
+   * - F
+     - U
+     - delta
+     - Iteration
+     - Frozen engine
+     - With the ECO
+   * - 0
+     - 0
+     - 0
+     - any
+     - committed, no flip
+     - committed, no flip
+   * - 1
+     - 2
+     - 0
+     - 1 or 2
+     - committed
+     - committed
+   * - 1
+     - 2
+     - 0
+     - 3 and later
+     - committed
+     - undone
+   * - 3
+     - 6
+     - 0
+     - MAX_ITERATIONS, when it is 3 or more
+     - committed
+     - undone
+   * - 2
+     - 5
+     - -2
+     - any
+     - committed
+     - committed
+   * - 3
+     - 5
+     - +2
+     - any
+     - undone
+     - undone
+
+14.2 Iteration end, rollback and replay
+---------------------------------------
+
+The iteration-end rules of section 3.4 are not changed. The way they meet
+the rule is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Case
+     - Behaviour with the ECO
+   * - Exact recount
+     - The recount follows the drain, so it sees every undo of the rule. It
+       stays the only exact weight. The rule tests the change as read, which
+       includes the speculative flips of columns c - 2 to c - 4, so a column
+       undone by the rule can have had a true change other than zero.
+   * - Rollback and replay
+     - The flip log holds zero for every column undone by the rule, so the
+       replay restores the decisions and the syndrome exactly. The replay
+       scores nothing, and the rule has nothing to act on in it.
+   * - Iteration after a replay
+     - It keeps its own number i + 1 and takes the rule when i + 1 >= 3.
+       When a heavier iteration 2 is replayed, iteration 3 starts from the
+       state after iteration 1 and uses the rule.
+   * - Last iteration
+     - No exception. The rule acts in iteration MAX_ITERATIONS when that is
+       3 or more, and never acts when MAX_ITERATIONS is 1 or 2.
+   * - Fail at once
+     - The three conditions of section 3.4 are unchanged, and the threshold
+       comparison does not look at the rule. A heavier iteration 2 followed
+       by an equal threshold fails at once, although iteration 3 would have
+       used the rule.
+
+The last case keeps the sequencer as frozen. Its reason in section 3.4, that
+the next iteration would end heavier again, is exact only from iteration 3
+on with the ECO, because iterations 2 and 3 differ in their undo rule. The
+second-heavier rule, the number of replays and the failure time of section
+5.5 stay as they are.
+
+14.3 Example
+------------
+
+Bit 0 of column 0 (x) is correct, and errors sit at bit 15 of column 5 (a)
+and bit 21 of column 6 (b). Columns 5 and 6 share no block row, and x
+shares one check with a (block row 10) and one with b (block row 4), so
+W0 = 8, x has two unsatisfied checks, a and b have four and every other bit
+at most one. Both weights are 0, and the threshold is 4 (no flip) before
+iteration s and 1 from iteration s on. Column 0 is read five columns before
+a, so its undo lands before a is read. The decoding is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Case
+     - Iteration s
+     - Status beat
+   * - Frozen, or ECO with s = 1 or 2
+     - x flips with F = 1 and U = 2 and is committed. Columns 5 and 6 then
+       see U = 3 (delta = -2) and commit, and W = 4. In iteration s + 1, x
+       sees four unsatisfied checks and flips back, and W = 0.
+     - Corrected, s + 1 iterations, 0 undone columns, 4 flipped bits
+   * - ECO with s >= 3
+     - x is undone. Columns 5 and 6 see U = 4 (delta = -4) and commit, and
+       W = 0.
+     - Corrected, s iterations, 1 undone column, 2 flipped bits
+
+14.4 Model figures
+------------------
+
+The model takes the rule as an option (Centaurus-BFD model, section 3). On
+the 10,000 workload codewords of section 3.1 at the reset defaults it gives
+the figures below, from ``figures.py`` without and with ``--eco``. They come
+from the model alone, and no RTL or bench run with the rule has been made.
+Engine cycles are counted as the model counts them (156 per iteration and
+148 per replay).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Frozen
+     - ECO
+   * - Mean iterations
+     - 2.172
+     - 2.245
+   * - Rollbacks per codeword
+     - 0.0017
+     - 0.0001
+   * - Replays per codeword
+     - 0
+     - 0
+   * - Failure rate
+     - 0.48%
+     - 3.61%
+   * - Undone columns per codeword
+     - 0.09
+     - 0.60
+   * - Engine cycles per codeword
+     - 494.8
+     - 506.3
+   * - Codewords ending in iterations 3, 4, 5 and 6
+     - 1,984, 190, 41, 68
+     - 1,801, 116, 4, 362
+
+The rule costs correction at the reset defaults. Near the end of decoding,
+the last errors of a codeword often have two unsatisfied checks each, and
+only a zero-change flip moves them. From iteration 3 such flips are undone,
+so the weight stays at W_start, no iteration ends heavier and the codeword
+runs to MAX_ITERATIONS and fails. The failure rate rises from 0.48% to
+3.61%, and the mean iterations rise by 0.073, because those codewords now
+run six iterations instead of three to five. Rollbacks fall, because a flip
+whose change as read is zero but whose true change is positive is no longer
+committed. The engine cycles stay under 576 and the failure rate under the
+9% of section 5.4, so the sustained rate holds, but the min-sum decoder
+receives about 7.5 times as many codewords. The reset defaults of section
+3.1 were chosen for the frozen rule, and the ECO does not change them.
+
+14.5 Implementation
+-------------------
+
+The engine carries spare cells next to the commit and undo logic and the
 flip log interface, and keeps the iteration count and both compared sums
-available there. The change is made on the routed engine with its outline,
-pins and macro placement unchanged, shown by a comparison of the two DEFs,
-and is then verified at the top in all four placements.
+available there. The iteration count is the one that the status beat
+reports, and it holds i during the pass of iteration i. The change is made
+on the routed engine with its outline, pins and macro placement unchanged,
+shown by a comparison of the two DEFs, and is then verified at the top in
+all four placements. The frozen RTL stays as it is, and the RTL change is a
+patch that the build applies to a copy.
 
 15 Verification
 ===============

@@ -414,8 +414,8 @@ def stepped_decode(code, hard, reliable, configuration, undo_zero_change_from):
 def check_zero_change_replay(checks, code, code_encoder):
     """The batch decoder against a codeword-by-codeword stepping with log replay.
 
-    The thresholds drop to 1 in iterations 2 and 4, so heavier iterations are
-    replayed in iteration 2, before the rule starts, and in iteration 4,
+    The thresholds alternate between 1 and 2 from iteration 2 on, so heavier
+    iterations are replayed in iteration 2, before the rule starts, and later
     under it, and the iterations after them take the rule by their own number.
     """
     configuration = Configuration(thresholds=(3, 1, 2, 1, 2, 1, 2, 1), weight_reliable=3,

@@ -1108,9 +1108,10 @@ only a zero-change flip moves them. From iteration 3 such flips are undone,
 so the weight stays at W_start, no iteration ends heavier and the codeword
 runs to MAX_ITERATIONS and fails. The failure rate rises from 0.48% to
 3.61%, and the mean iterations rise by 0.073, because those codewords now
-run six iterations instead of three to five. Rollbacks fall, because a flip
-whose change as read is zero but whose true change is positive is no longer
-committed. The engine cycles stay under 576 and the failure rate under the
+run six iterations instead of three to five. Rollbacks fall because, at the
+reset defaults, every rollback of the run comes in iteration 6, whose
+threshold of 1 flips mostly bits with two unsatisfied checks, and the rule
+now undoes those flips. The engine cycles stay under 576 and the failure rate under the
 9% of section 5.4, so the sustained rate holds, but the min-sum decoder
 receives about 7.5 times as many codewords. The reset defaults of section
 3.1 were chosen for the frozen rule, and the ECO does not change them.

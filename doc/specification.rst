@@ -1102,19 +1102,19 @@ Engine cycles are counted as the model counts them (156 per iteration and
      - 1,984, 190, 41, 68
      - 1,801, 116, 4, 362
 
-The rule costs correction at the reset defaults. Near the end of decoding,
-the last errors of a codeword often have two unsatisfied checks each, and
-only a zero-change flip moves them. From iteration 3 such flips are undone,
-so the weight stays at W_start, no iteration ends heavier and the codeword
-runs to MAX_ITERATIONS and fails. The failure rate rises from 0.48% to
-3.61%, and the mean iterations rise by 0.073, because those codewords now
-run six iterations instead of three to five. Rollbacks fall because, at the
-reset defaults, every rollback of the run comes in iteration 6, whose
-threshold of 1 flips mostly bits with two unsatisfied checks, and the rule
-now undoes those flips. The engine cycles stay under 576 and the failure rate under the
-9% of section 5.4, so the sustained rate holds, but the min-sum decoder
-receives about 7.5 times as many codewords. The reset defaults of section
-3.1 were chosen for the frozen rule, and the ECO does not change them.
+The rule costs correction at the reset defaults. A codeword whose last
+errors have two unsatisfied checks each can be moved on only by zero-change
+flips. From iteration 3 such flips are undone, so the codeword makes no
+further progress, runs to MAX_ITERATIONS and fails. The failure rate rises
+from 0.48% to 3.61%, and the mean iterations rise by 0.073, because those
+codewords now run six iterations instead of three to five. Rollbacks fall
+because, at the reset defaults, every rollback of the run comes in
+iteration 6, whose threshold of 1 flips mostly bits with two unsatisfied
+checks, and the rule now undoes those flips. The engine cycles stay under
+576 and the failure rate under the 9% of section 5.4, so the sustained rate
+holds, but the min-sum decoder receives about 7.5 times as many codewords.
+The reset defaults of section 3.1 were chosen for the frozen rule, and the
+ECO does not change them.
 
 14.5 Implementation
 -------------------

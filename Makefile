@@ -78,7 +78,7 @@ endef
 # ------------------------------------------------------------------
 
 # orfs(level, threads): ORFS on one level, working under build/LEVEL/orfs
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1)/orfs \
        NUM_CORES=$(2) DONT_USE_CELLS='$(DONT_USE)' BFD_ENGINE_VIEWS=$(ENGINE_LAYOUT_DIR) \
        OPENROAD_EXE=$(OPENROAD) OPENSTA_EXE=$(STA) YOSYS_EXE=$(YOSYS)
@@ -408,24 +408,47 @@ ci-checks: model-check four-state ci-flow ci-flow-fault check-floorplan check-fl
 
 # Both levels to GDS, the full sign-off of each and the project's own
 # checks on the routed design. Every step runs even when one before it
-# fails, and the target fails at the end if any did.
-OWN_CHECKS := four-state scan-shift flat-timing idle-power boundary port-latency \
-              floorplan-totals
+# fails, and the target fails at the end if any did. The engine's
+# sign-off runs beside the top's layout, and the own checks beside the
+# top's sign-off, three jobs at most, so that the cores stay within
+# the layout stages' pinned counts and the sign-off's four.
+OWN_CHECKS   := four-state scan-shift flat-timing idle-power boundary port-latency \
+                floorplan-totals
+SIGNOFF_JOBS := 3
 
-.PHONY: all signoff layouts
+.PHONY: all signoff layouts signoff-steps
 all: signoff
 
 layouts: $(E)/final/bfd_engine.gds $(ENGINE_VIEWS) $(T)/final/bfd_top.gds pictures
 
-signoff: layouts
-	status=0; \
+signoff:
+	mkdir -p build
+	status=0; start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-steps || status=1; \
 	for config in bfd_engine bfd_top; do \
-	    $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) > build/signoff_$$config.log 2>&1 || status=1; \
-	    tail -1 build/signoff_$$config.log; \
+	    tail -n 1 build/signoff_$$config.log 2>/dev/null || echo "SIGNOFF $$config: not run"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check > build/$$check.log 2>&1 || status=1; \
-	    grep -E "^(PASS|FAIL)" build/$$check.log | tail -1 || echo "FAIL $$check: no verdict"; \
+	    grep -E "^(PASS|FAIL)" build/$$check.log 2>/dev/null | tail -1 || echo "FAIL $$check: no verdict"; \
+	done; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+signoff-steps: build/signoff_bfd_engine.log build/signoff_bfd_top.log build/own_checks.log
+
+# The logs are written on every run, since a sign-off run reads inputs
+# that make does not track
+build/signoff_bfd_engine.log: $(E)/final/bfd_engine.gds $(ENGINE_VIEWS) FORCE
+	$(SIGNOFF) run signoff/bfd_engine.toml -j $(SIGNOFF_CORES) > $@ 2>&1
+
+build/signoff_bfd_top.log: layouts FORCE
+	$(SIGNOFF) run signoff/bfd_top.toml -j $(SIGNOFF_CORES) > $@ 2>&1
+
+build/own_checks.log: layouts FORCE
+	status=0; : > $@; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory -j 1 $$check > build/$$check.log 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL)" build/$$check.log | tail -1 >> $@ || echo "FAIL $$check: no verdict" >> $@; \
 	done; \
 	exit $$status
 

@@ -8,9 +8,14 @@ IDLE_POWER_ENGINE_ODB ?= $(E)/final/bfd_engine.odb
 IDLE_POWER_TOP_ODB    ?= $(T)/final/bfd_top.odb
 IDLE_POWER_LOGS       := build/idle_power
 
+# Compile jobs of the gate-level model's build, which took 874 s with
+# four on top-final-7. The simulation itself runs on one thread.
+IDLE_POWER_THREADS    := 8
+
 # idle_power(fault file): the check, on a fault input when one is given
 idle_power = env FLOW_HOME=$(FLOW_HOME) IDLE_POWER_ENGINE_ODB=$(IDLE_POWER_ENGINE_ODB) \
                  IDLE_POWER_TOP_ODB=$(IDLE_POWER_TOP_ODB) IDLE_POWER_FAULT=$(1) \
+                 IDLE_POWER_THREADS=$(IDLE_POWER_THREADS) \
                  scripts/idle_power.sh
 
 .PHONY: idle-power

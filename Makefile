@@ -434,16 +434,35 @@ signoff: layouts
 # ------------------------------------------------------------------
 
 # runs/pictures/ keeps copies of these, committed with each record
+PICTURES := $(addprefix build/pictures/,bfd_engine_placed.png bfd_engine_routed.png \
+                                         bfd_top_placed.png bfd_top_routed.png)
+
 .PHONY: pictures
-pictures: build/pictures/bfd_engine_final.png build/pictures/bfd_top_final.png
+pictures: $(PICTURES)
 
-build/pictures/bfd_engine_final.png: $(E)/final/bfd_engine.gds scripts/layout_picture.py
+build/pictures/bfd_engine_placed.txt: $(E)/place/bfd_engine.odb scripts/layout_boxes.py
 	mkdir -p $(@D)
-	env BFD_GDS=$< BFD_PNG=$@ klayout -zz -r scripts/layout_picture.py
+	env BFD_ODB=$< BFD_BOXES=$@ $(OPENROAD) -python -exit scripts/layout_boxes.py
 
-build/pictures/bfd_top_final.png: $(T)/final/bfd_top.gds scripts/layout_picture.py
+build/pictures/bfd_engine_routed.txt: $(E)/final/bfd_engine.odb scripts/layout_boxes.py
 	mkdir -p $(@D)
-	env BFD_GDS=$< BFD_PNG=$@ klayout -zz -r scripts/layout_picture.py
+	env BFD_ODB=$< BFD_BOXES=$@ BFD_WIRES=1 $(OPENROAD) -python -exit scripts/layout_boxes.py
+
+# The engines in both top pictures are drawn from the final engine,
+# whose views the top was laid out against
+build/pictures/bfd_top_placed.txt: $(T)/place/bfd_top.odb $(E)/final/bfd_engine.odb scripts/layout_boxes.py
+	mkdir -p $(@D)
+	env BFD_ODB=$< BFD_ENGINE_ODB=$(word 2,$^) BFD_BOXES=$@ \
+	    $(OPENROAD) -python -exit scripts/layout_boxes.py
+
+build/pictures/bfd_top_routed.txt: $(T)/final/bfd_top.odb $(E)/final/bfd_engine.odb scripts/layout_boxes.py
+	mkdir -p $(@D)
+	env BFD_ODB=$< BFD_ENGINE_ODB=$(word 2,$^) BFD_BOXES=$@ BFD_WIRES=1 \
+	    $(OPENROAD) -python -exit scripts/layout_boxes.py
+
+build/pictures/%.png: build/pictures/%.txt scripts/layout_picture.py
+	env BFD_BOXES=$< BFD_PNG=$@ BFD_TITLE="$(subst _placed, placed,$(subst _routed, routed,$*))" \
+	    klayout -zz -r scripts/layout_picture.py
 
 # ------------------------------------------------------------------
 # Model and reset checks

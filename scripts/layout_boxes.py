@@ -31,7 +31,7 @@ TOP_UNITS = [
     ("return", "return"),
     ("statistics", "statistics"),
     ("ring", "ring master"),
-    ("other", "other (configuration, reset, clock)"),
+    ("other", "other (configuration, reset, clock, ports)"),
 ]
 
 # First match wins. Names are the netlist's, with the hierarchy joined
@@ -371,6 +371,8 @@ if os.environ.get("BFD_WIRES") == "1":
     wires = wire_lines(block, dbu, 7)
     if not wires:
         fail("no routed wires in " + os.environ["BFD_ODB"])
+    if blocks:
+        output.append("note wires of the top only, the engines' own wiring not drawn")
     output += wires
 
 with open(os.environ["BFD_BOXES"], "w") as stream:

@@ -193,7 +193,8 @@ def find_rotators(graph, units):
         frontier = following
 
     # Cells that a control net steers, then cells fed only by those of
-    # one rotator or select (the OR of the AND-OR terms)
+    # one rotator or select (the OR of the AND-OR terms). Four passes
+    # cover the OR tree of a 16:1 row select.
     found = {}
     for inst in graph.cells:
         if inst in units or graph.is_register[inst] or len(graph.inputs[inst]) < 2:

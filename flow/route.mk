@@ -24,10 +24,10 @@ ECO_SETUP_MARGIN  := 5
 ECO_HOLD_MARGIN   := 5
 ECO_MEMORY_HOLD   := 20
 
-# The engine's tree stage pads memory inputs under this hold slack in
-# ps at FF on placement estimates: the ECO's limit and 5 ps for what
-# detailed routing takes from them
-TREE_MEMORY_HOLD  := 25
+# The engine's global route stage pads memory inputs under this hold
+# slack in ps at FF: the ECO's limit and 5 ps for what detailed routing
+# takes from them
+GROUTE_MEMORY_HOLD := 25
 
 # The ECO repeats its round of repair and routing while a round finds
 # something to repair, at most this often. The engine's nets routed
@@ -81,7 +81,7 @@ bfd_top_CORES    := $(TOP_CORES)
 # instances: its scan chains and input ports see the clock skew of the
 # gated spine stations and the long tree that matches the engines'
 bfd_engine_SETTINGS := BFD_MACRO_LIBS='$(MACRO_LIBS)' BFD_ROOT_GATE=$(ENGINE_ROOT_GATE) \
-                       BFD_CELL_PAD=0 BFD_MAX_BUFFERS=20 BFD_MEMORY_PAD_LIMIT=$(TREE_MEMORY_HOLD)
+                       BFD_CELL_PAD=0 BFD_MAX_BUFFERS=20 BFD_MEMORY_PAD_LIMIT=$(GROUTE_MEMORY_HOLD)
 bfd_top_SETTINGS    := BFD_MACRO_LIBS='' BFD_CELL_PAD=0 BFD_MAX_BUFFERS=60 \
                        BFD_BLOCK_VIEWS=$(ENGINE_LAYOUT_DIR)/bfd_engine \
                        BFD_BLOCK_LATENCY=$(ENGINE_LAYOUT_DIR)/bfd_engine_latency.txt \

@@ -4,7 +4,6 @@
 
 source $::env(BFD_CORNERS_TCL)
 source $::env(BFD_GRID_TCL)
-source $::env(BFD_ECO_PROCS)
 
 set reports $::env(BFD_REPORTS)
 
@@ -223,16 +222,6 @@ repair_timing -setup -hold \
     -max_buffer_percent $::env(BFD_MAX_BUFFERS) \
     -verbose
 puts "cts.tcl: repair took [expr {[clock seconds] - $repair_start}] s"
-
-# Memory input hold pads
-# The memory inputs get their hold pads here, ahead of routing, to the
-# ECO's limit and some margin. Found after detailed route, 223 of them
-# took the first two ECO rounds of engine-eco-14, which routed 6,435
-# and 2,288 nets again. Routing moves a memory input's hold little
-# from this estimate (engine-route-6 against engine-cts-6: 95% of the
-# inputs under 40 ps lost less than 3.7 ps).
-set memory_pads [pad_memory_hold $::env(BFD_MEMORY_PAD_LIMIT) hold_pad_tree 40]
-puts "cts.tcl: $memory_pads delay buffers at memory inputs"
 
 detailed_placement
 check_placement -verbose

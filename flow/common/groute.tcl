@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source $::env(BFD_CORNERS_TCL)
+source $::env(BFD_ECO_PROCS)
 
 set reports $::env(BFD_REPORTS)
 
@@ -90,6 +91,21 @@ repair_timing -setup -hold \
     -max_buffer_percent $::env(BFD_MAX_BUFFERS) \
     -verbose
 global_route -start_incremental
+
+# Memory input hold pads
+# The engine's memory inputs get their hold pads here, on global route
+# parasitics, to the ECO's limit and some margin, so that the ECO after
+# detailed route finds few. Found there, 223 of them took the first two
+# ECO rounds of engine-eco-14, which routed 6,435 and 2,288 nets again.
+# Global route predicts the routed hold of a memory input within 3.6 ps
+# for 95% of them (engine-groute-9 against engine-route-6), while
+# placement estimates after the tree missed it by up to 41 ps once 714
+# pads crowded the pin channels.
+if {[info exists ::env(BFD_MEMORY_PAD_LIMIT)]} {
+    set memory_pads [pad_memory_hold $::env(BFD_MEMORY_PAD_LIMIT) hold_pad_groute 40]
+    puts "groute.tcl: $memory_pads delay buffers at memory inputs"
+}
+
 detailed_placement
 route_and_record final -end_incremental
 puts "groute.tcl: repair took [expr {[clock seconds] - $repair_start}] s"

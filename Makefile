@@ -325,10 +325,12 @@ $(E)/global_place/check_%.txt: $(E)/global_place/bfd_engine.odb scripts/check_fl
 	tail -1 $@
 
 # The check must fail on constraints with a query that matches nothing
-# and outputs without a delay
+# and outputs without a delay, on a turned memory and on a flop cut
+# from its supply
 .PHONY: ci-flow-fault
 ci-flow-fault: $(E)/global_place/bfd_engine.odb scripts/check_flow.tcl
 	if env BFD_ODB=$< BFD_MACRO_LIBS='$(MACRO_LIBS)' BFD_SDC=tests/cases/flow_check_faults.sdc \
+	       BFD_FAULT=tests/cases/flow_check_faults.tcl \
 	       $(OPENROAD) -no_init -threads $(ENGINE_CORES) -exit scripts/check_flow.tcl \
 	       > $(E)/global_place/check_fault.log 2>&1; then \
 	    echo "ci-flow-fault: the check passed faulty constraints"; exit 1; \
@@ -336,6 +338,8 @@ ci-flow-fault: $(E)/global_place/bfd_engine.odb scripts/check_flow.tcl
 	grep "^FAIL" $(E)/global_place/check_fault.log
 	grep -q "^FAIL constraint matches nothing: get_ports load_missing" $(E)/global_place/check_fault.log
 	grep -q "^FAIL check_setup: Warning: There are .* unconstrained endpoints" $(E)/global_place/check_fault.log
+	grep -q "^FAIL macro .* stands in R90" $(E)/global_place/check_fault.log
+	grep -q "^FAIL supply pin .*/VDD is not connected" $(E)/global_place/check_fault.log
 
 # SLVT share of each placed level, at most the specification's 25%
 .PHONY: vt-share

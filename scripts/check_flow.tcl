@@ -17,6 +17,10 @@ proc fail {message} {
 # ------------------------------------------------------------------
 
 read_db $::env(BFD_ODB)
+if {[info exists ::env(BFD_FAULT)] && $::env(BFD_FAULT) ne ""} {
+    puts "planting fault from $::env(BFD_FAULT)"
+    source $::env(BFD_FAULT)
+}
 foreach vt {LVT SLVT} {
     foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
                    OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz

@@ -341,41 +341,56 @@ ci-flow-fault: $(E)/global_place/bfd_engine.odb scripts/check_flow.tcl
 	grep -q "^FAIL macro .* stands in R90" $(E)/global_place/check_fault.log
 	grep -q "^FAIL supply pin .*/VDD is not connected" $(E)/global_place/check_fault.log
 
-# SLVT share of each placed level, at most the specification's 25%
+# The top with its engines, as synthesized
+SYNTH_NETLISTS := $(T)/synth/bfd_top.v $(E)/synth/bfd_engine.v
+
+# SLVT share, at most the specification's 25%, of the globally placed
+# engine and of the synthesized top with its engines
 .PHONY: vt-share
-vt-share: $(E)/place/bfd_engine.odb $(T)/place/bfd_top.odb scripts/vt_share.tcl
-	env BFD_ODB=$(E)/place/bfd_engine.odb $(OPENROAD) -no_init -exit scripts/vt_share.tcl
-	env BFD_ODB=$(T)/place/bfd_top.odb $(OPENROAD) -no_init -exit scripts/vt_share.tcl
+vt-share: $(E)/global_place/bfd_engine.odb $(SYNTH_NETLISTS) scripts/vt_share.tcl
+	env BFD_ODB=$< $(OPENROAD) -no_init -exit scripts/vt_share.tcl
+	env BFD_NETLISTS='$(SYNTH_NETLISTS)' BFD_TOP=bfd_top $(OPENROAD) -no_init -exit scripts/vt_share.tcl
 
 # The count must fail on an engine swapped wholly to SLVT
 .PHONY: vt-share-fault
-vt-share-fault: $(E)/place/bfd_engine.odb scripts/vt_share.tcl
+vt-share-fault: $(E)/global_place/bfd_engine.odb scripts/vt_share.tcl
 	if env BFD_ODB=$< BFD_FAULT=tests/cases/vt_all_slvt.tcl \
 	       $(OPENROAD) -no_init -exit scripts/vt_share.tcl > $(E)/vt_fault.log 2>&1; then \
 	    echo "vt-share-fault: the count passed an engine of SLVT cells"; exit 1; \
 	fi
 	grep "^FAIL slvt share" $(E)/vt_fault.log
 
+# The engine is held on its globally placed database. The top, which
+# CI does not place, is held by its settings and synthesized netlist.
+FLOORPLAN_INPUTS_bfd_engine := BFD_ODB=$(E)/global_place/bfd_engine.odb \
+                               BFD_CHAINS=$(E)/global_place/scan_chains.txt BFD_GLOBAL_PLACEMENT=1
+FLOORPLAN_INPUTS_bfd_top    := BFD_NETLISTS='$(SYNTH_NETLISTS)'
+
 # check_floorplan(level, fault file)
-check_floorplan = env BFD_LEVEL=$(1) BFD_ODB=build/$(1)/place/$(1).odb \
-                      BFD_CHAINS=build/$(1)/place/scan_chains.txt BFD_FAULT=$(2) \
+check_floorplan = env BFD_LEVEL=$(1) BFD_FAULT=$(2) $(FLOORPLAN_INPUTS_$(1)) \
                       $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan
-check-floorplan: $(E)/place/bfd_engine.odb $(T)/place/bfd_top.odb scripts/check_floorplan.tcl
+check-floorplan: $(E)/global_place/bfd_engine.odb $(SYNTH_NETLISTS) scripts/check_floorplan.tcl
 	$(call check_floorplan,bfd_engine,)
 	$(call check_floorplan,bfd_top,)
 
 # The check must fail on an engine with its flip log memory turned by
-# 90 degrees
+# 90 degrees, and on a top whose ring clock chains are one short
 .PHONY: check-floorplan-fault
-check-floorplan-fault: $(E)/place/bfd_engine.odb scripts/check_floorplan.tcl
+check-floorplan-fault: $(E)/global_place/bfd_engine.odb $(SYNTH_NETLISTS) scripts/check_floorplan.tcl
 	if $(call check_floorplan,bfd_engine,tests/cases/floorplan_turned_memory.tcl) \
 	       > $(E)/floorplan_fault.log 2>&1; then \
 	    echo "check-floorplan-fault: the check passed a turned memory"; exit 1; \
 	fi
 	grep "^FAIL" $(E)/floorplan_fault.log
 	grep -q "^FAIL orientation" $(E)/floorplan_fault.log
+	if $(call check_floorplan,bfd_top,tests/cases/floorplan_short_ring_chains.tcl) \
+	       > $(T)/floorplan_fault.log 2>&1; then \
+	    echo "check-floorplan-fault: the check passed too few ring clock chains"; exit 1; \
+	fi
+	grep "^FAIL" $(T)/floorplan_fault.log
+	grep -q "^FAIL chains" $(T)/floorplan_fault.log
 
 # ------------------------------------------------------------------
 # Continuous integration

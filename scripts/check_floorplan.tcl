@@ -3,8 +3,12 @@
 # ------------------------------------------------------------------
 
 # Run once per level: BFD_LEVEL is bfd_engine or bfd_top, BFD_ODB its
-# placed database, BFD_CHAINS its chain list. BFD_FAULT names a Tcl
-# file that damages the loaded design first, to show the check failing.
+# placed database, BFD_CHAINS its chain list, and BFD_GLOBAL_PLACEMENT
+# is 1 for a database not yet legalized. A level without a
+# database is read from the synthesized netlists in BFD_NETLISTS, and
+# only its settings are held to the targets. BFD_FAULT names a Tcl file
+# that damages the loaded design or settings first, to show the check
+# failing.
 
 set level    $::env(BFD_LEVEL)
 set failures 0
@@ -90,12 +94,41 @@ proc pin_side {inst} {
 # Design
 # ------------------------------------------------------------------
 
-read_db $::env(BFD_ODB)
-set block  [ord::get_db_block]
-set tech   [[ord::get_db] getTech]
-set die    [$block getDieArea]
-set core   [$block getCoreArea]
-set config flow/$level/config.mk
+set config    flow/$level/config.mk
+set top_layer [limit_top_layer signoff/$level.limits.toml]
+set max_layer [setting $config MAX_ROUTING_LAYER]
+set halo      [list [setting $config MACRO_ROWS_HALO_X] [setting $config MACRO_ROWS_HALO_Y]]
+set domains   [setting $config BFD_SCAN_DOMAINS]
+set limit     [setting $config BFD_SCAN_LIMIT]
+set exclude   [setting $config BFD_SCAN_EXCLUDE]
+
+set placed [expr {[info exists ::env(BFD_ODB)] && $::env(BFD_ODB) ne ""}]
+if {!$placed && $level ne "bfd_top"} {
+    error "check_floorplan.tcl: $level needs its placed database"
+}
+if {$placed} {
+    read_db $::env(BFD_ODB)
+} else {
+    set platform $::env(FLOW_HOME)/platforms/asap7
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+        read_lef $platform/lef/$macro.lef
+        read_liberty $platform/lib/NLDM/$macro.lib
+    }
+    foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*] {
+        read_liberty $library
+    }
+    foreach netlist $::env(BFD_NETLISTS) {
+        read_verilog $netlist
+    }
+    link_design $level
+    read_sdc constraints/${level}_func.sdc
+}
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
 
 if {[info exists ::env(BFD_FAULT)] && $::env(BFD_FAULT) ne ""} {
     puts "planting fault from $::env(BFD_FAULT)"
@@ -116,8 +149,6 @@ foreach inst [$block getInsts] {
 # Routing layers
 # ------------------------------------------------------------------
 
-set top_layer [limit_top_layer signoff/$level.limits.toml]
-set max_layer [setting $config MAX_ROUTING_LAYER]
 if {$max_layer ne $top_layer} {
     fail routing "the flow routes to $max_layer, the specification's top layer is $top_layer"
 } else {
@@ -151,44 +182,77 @@ foreach net [$block getNets] {
 # Macro orientation, pin edges and keep-outs
 # ------------------------------------------------------------------
 
-set halo_x [dbu [setting $config MACRO_ROWS_HALO_X]]
-set halo_y [dbu [setting $config MACRO_ROWS_HALO_Y]]
-set turned 0
-foreach inst $macros {
-    if {[$inst getOrient] ni {R0 MX MY R180}} {
-        fail orientation "[$inst getName] stands in [$inst getOrient]"
-        incr turned
+# Only a placed level has macros to judge
+if {$placed} {
+    set halo_x [dbu [lindex $halo 0]]
+    set halo_y [dbu [lindex $halo 1]]
+    set turned 0
+    foreach inst $macros {
+        if {[$inst getOrient] ni {R0 MX MY R180}} {
+            fail orientation "[$inst getName] stands in [$inst getOrient]"
+            incr turned
+        }
     }
-}
-if {!$turned} {
-    pass orientation "[llength $macros] macros in R0, MX, MY or R180"
-}
+    if {!$turned} {
+        pass orientation "[llength $macros] macros in R0, MX, MY or R180"
+    }
 
-# No standard cell inside a macro's keep-out
-set intruders 0
-foreach inst $cells {
-    if {[$inst getPlacementStatus] eq "NONE"} continue
-    set box [$inst getBBox]
-    foreach macro $macros {
-        set keep [$macro getBBox]
-        if {[$box xMin] < [$keep xMax] + $halo_x && [$keep xMin] - $halo_x < [$box xMax]
-            && [$box yMin] < [$keep yMax] + $halo_y && [$keep yMin] - $halo_y < [$box yMax]} {
-            incr intruders
-            if {$intruders <= 5} {
-                fail keep-out "[$inst getName] within the keep-out of [$macro getName]"
+    # No row inside a macro's keep-out, and on a legal placement no
+    # standard cell. A global placement still spreads cells over the
+    # keep-outs, and the legalizer moves them out onto the rows.
+    set legal [expr {![info exists ::env(BFD_GLOBAL_PLACEMENT)] || !$::env(BFD_GLOBAL_PLACEMENT)}]
+    set shapes [$block getRows]
+    if {$legal} {
+        set shapes [concat $shapes $cells]
+    }
+    set intruders 0
+    foreach shape $shapes {
+        if {[string match *dbInst* $shape] && [$shape getPlacementStatus] eq "NONE"} continue
+        set box [$shape getBBox]
+        foreach macro $macros {
+            set keep [$macro getBBox]
+            if {[$box xMin] < [$keep xMax] + $halo_x && [$keep xMin] - $halo_x < [$box xMax]
+                && [$box yMin] < [$keep yMax] + $halo_y && [$keep yMin] - $halo_y < [$box yMax]} {
+                incr intruders
+                if {$intruders <= 5} {
+                    fail keep-out "[$shape getName] within the keep-out of [$macro getName]"
+                }
             }
         }
     }
-}
-if {!$intruders} {
-    pass keep-out "no cell within [microns $halo_x] by [microns $halo_y] um of a macro"
+    if {!$intruders} {
+        pass keep-out "no [expr {$legal ? "row or cell" : "row"}] within [microns $halo_x] by [microns $halo_y] um of a macro"
+    }
 }
 
 # ------------------------------------------------------------------
 # Level targets
 # ------------------------------------------------------------------
 
-if {$level eq "bfd_engine"} {
+if {!$placed} {
+
+    # Outline from the settings: two columns of engines around the
+    # spine, the engines of a column one gap apart
+    lassign [setting flow/bfd_engine/config.mk DIE_AREA] - - engine_width engine_height
+    lassign [setting $config DIE_AREA] - - die_width die_height
+    set spine [setting $config BFD_SPINE_WIDTH]
+    set gap   [setting $config BFD_COLUMN_GAP]
+    if {$gap < 0 || $gap > 10.0} {
+        fail channel "engines of a column stand $gap um apart, at most 10 um allowed"
+    } else {
+        pass channel "engines of a column stand $gap um apart"
+    }
+    set width_needed  [expr {2 * $engine_width + $spine}]
+    set height_needed [expr {2 * $engine_height + $gap}]
+    if {$width_needed > $die_width || $height_needed > $die_height} {
+        fail outline [format "engines and spine need %.3f by %.3f um, the die is %s by %s um" \
+            $width_needed $height_needed $die_width $die_height]
+    } else {
+        pass outline [format "engines and spine need %.3f by %.3f um of the %s by %s um die" \
+            $width_needed $height_needed $die_width $die_height]
+    }
+
+} elseif {$level eq "bfd_engine"} {
 
     # Utilization: standard cells and macros over the core
     set area 0
@@ -362,79 +426,128 @@ proc scan_source {net} {
     return ""
 }
 
-# Chains in the list, each traced through the database from its scan
-# input port to its scan output port
-set expected [setting $config BFD_SCAN_DOMAINS]
-set limit    [setting $config BFD_SCAN_LIMIT]
-set handle   [open $::env(BFD_CHAINS)]
-set chains   {}
-set current  ""
-while {[gets $handle line] >= 0} {
-    if {[string match #* $line] || [string trim $line] eq ""} continue
-    if {[regexp {^chain (\d+) (\S+) (\S+) (\S+) (\d+)$} $line -> index input output clock length]} {
-        set current $index
-        dict set chains $index [list $input $output $clock $length {}]
-    } elseif {$current ne "" && [regexp {^\s+(\S+)$} $line -> flop]} {
-        set entry [dict get $chains $current]
-        lset entry 4 [concat [lindex $entry 4] [list $flop]]
-        dict set chains $current $entry
-    } else {
-        close $handle
-        error "check_floorplan.tcl: unread line in the chain list: $line"
-    }
-}
-close $handle
-
-set listed {}
-dict for {clock indices} $expected {
-    foreach index $indices {
-        if {![dict exists $chains $index]} {
-            fail chains "chain $index on $clock is missing"
-            continue
-        }
-        lassign [dict get $chains $index] input output chain_clock length flops
-        if {$chain_clock ne $clock} {
-            fail chains "chain $index shifts on $chain_clock, $clock expected"
-        }
-        if {[llength $flops] != $length || $length > $limit || $length == 0} {
-            fail chains "chain $index holds [llength $flops] flops, 1 to $limit allowed"
-        }
-        set previous $input
-        foreach name $flops {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
-                fail chains "chain $index lists $name, which is no scan flop"
-                break
-            }
-            if {[string match *first_stage* $name]} {
-                fail chains "chain $index holds the synchronizer stage $name"
-            }
-            if {[scan_source [[$inst findITerm SI] getNet]] ne $previous} {
-                fail chains "chain $index breaks before $name"
-                break
-            }
-            set previous "$name/QN"
-            lappend listed $name
-        }
-        set port [$block findBTerm $output]
-        if {$port eq "NULL" || [scan_source [$port getNet]] ne $previous} {
-            fail chains "chain $index does not end on $output"
+# Before stitching, each clock's chains must hold the level's own
+# flops that will be swapped to scan flops, and every chain, the
+# engines' too, needs its pair of scan ports
+if {!$placed} {
+    set engine_chains [llength [concat {*}[dict values [setting flow/bfd_engine/config.mk BFD_SCAN_DOMAINS]]]]
+    set engine_names {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(u_engine\d+)/} [$inst getName] -> engine]} {
+            dict set engine_names $engine 1
         }
     }
-}
-if {[dict size $chains] != [llength [concat {*}[dict values $expected]]]} {
-    fail chains "[dict size $chains] chains listed, [llength [concat {*}[dict values $expected]]] expected"
-}
-set scan_flops 0
-foreach inst $cells {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr scan_flops
+    set engines [dict size $engine_names]
+    set faults $failures
+    dict for {clock indices} $domains {
+        set flops 0
+        foreach register [get_cells -quiet [all_registers -clock $clock -edge_triggered]] {
+            set name [get_full_name $register]
+            if {[string match {u_engine[0-9]/*} $name] || [string match $exclude $name]} continue
+            if {[string match DFFHQNx* [get_property $register ref_name]]} {
+                incr flops
+            }
+        }
+        set capacity [expr {[llength $indices] * $limit}]
+        if {$flops > $capacity} {
+            fail chains "$flops flops on $clock, [llength $indices] chains of at most $limit hold $capacity"
+        } else {
+            pass chains "$flops flops on $clock in [llength $indices] chains of at most $limit"
+        }
+        foreach index $indices {
+            foreach port [list scan_in\[$index\] scan_out\[$index\]] {
+                if {[$block findBTerm $port] eq "NULL"} {
+                    fail chains "chain $index has no port $port"
+                }
+            }
+        }
     }
-}
-if {$scan_flops != [llength $listed] || [llength [lsort -unique $listed]] != [llength $listed]} {
-    fail chains "$scan_flops scan flops, [llength $listed] chain places"
+    set ports 0
+    foreach bterm [$block getBTerms] {
+        if {[string match {scan_in\[*\]} [$bterm getName]]} {
+            incr ports
+        }
+    }
+    set chains [expr {$engines * $engine_chains + [llength [concat {*}[dict values $domains]]]}]
+    if {$engines != 4 || $ports != $chains} {
+        fail chains "$ports scan inputs for $engines engines of $engine_chains chains and the top's [llength [concat {*}[dict values $domains]]]"
+    } elseif {$failures == $faults} {
+        pass chains "$ports scan port pairs for $engines engines of $engine_chains chains and the top's [llength [concat {*}[dict values $domains]]]"
+    }
 } else {
-    pass chains "[dict size $chains] chains hold all $scan_flops scan flops, at most $limit each"
+
+    # Chains in the list, each traced through the database from its scan
+    # input port to its scan output port
+    set handle  [open $::env(BFD_CHAINS)]
+    set chains  {}
+    set current ""
+    while {[gets $handle line] >= 0} {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        if {[regexp {^chain (\d+) (\S+) (\S+) (\S+) (\d+)$} $line -> index input output clock length]} {
+            set current $index
+            dict set chains $index [list $input $output $clock $length {}]
+        } elseif {$current ne "" && [regexp {^\s+(\S+)$} $line -> flop]} {
+            set entry [dict get $chains $current]
+            lset entry 4 [concat [lindex $entry 4] [list $flop]]
+            dict set chains $current $entry
+        } else {
+            close $handle
+            error "check_floorplan.tcl: unread line in the chain list: $line"
+        }
+    }
+    close $handle
+
+    set listed {}
+    dict for {clock indices} $domains {
+        foreach index $indices {
+            if {![dict exists $chains $index]} {
+                fail chains "chain $index on $clock is missing"
+                continue
+            }
+            lassign [dict get $chains $index] input output chain_clock length flops
+            if {$chain_clock ne $clock} {
+                fail chains "chain $index shifts on $chain_clock, $clock expected"
+            }
+            if {[llength $flops] != $length || $length > $limit || $length == 0} {
+                fail chains "chain $index holds [llength $flops] flops, 1 to $limit allowed"
+            }
+            set previous $input
+            foreach name $flops {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+                    fail chains "chain $index lists $name, which is no scan flop"
+                    break
+                }
+                if {[string match *first_stage* $name]} {
+                    fail chains "chain $index holds the synchronizer stage $name"
+                }
+                if {[scan_source [[$inst findITerm SI] getNet]] ne $previous} {
+                    fail chains "chain $index breaks before $name"
+                    break
+                }
+                set previous "$name/QN"
+                lappend listed $name
+            }
+            set port [$block findBTerm $output]
+            if {$port eq "NULL" || [scan_source [$port getNet]] ne $previous} {
+                fail chains "chain $index does not end on $output"
+            }
+        }
+    }
+    if {[dict size $chains] != [llength [concat {*}[dict values $domains]]]} {
+        fail chains "[dict size $chains] chains listed, [llength [concat {*}[dict values $domains]]] expected"
+    }
+    set scan_flops 0
+    foreach inst $cells {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            incr scan_flops
+        }
+    }
+    if {$scan_flops != [llength $listed] || [llength [lsort -unique $listed]] != [llength $listed]} {
+        fail chains "$scan_flops scan flops, [llength $listed] chain places"
+    } else {
+        pass chains "[dict size $chains] chains hold all $scan_flops scan flops, at most $limit each"
+    }
 }
 
 # ------------------------------------------------------------------

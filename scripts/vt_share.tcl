@@ -4,7 +4,8 @@
 
 # Counts every standard cell but taps and fillers. Sourced after
 # setting bfd_vt_share_only, it only defines vt_share; run alone on
-# BFD_ODB, it fails above BFD_SLVT_LIMIT.
+# BFD_ODB, or on the netlists in BFD_NETLISTS linked under BFD_TOP, it
+# fails above BFD_SLVT_LIMIT.
 proc vt_share {block} {
     set total 0
     set slvt  0
@@ -25,7 +26,22 @@ proc vt_share {block} {
 }
 
 if {![info exists ::bfd_vt_share_only]} {
-    read_db $::env(BFD_ODB)
+    if {[info exists ::env(BFD_ODB)] && $::env(BFD_ODB) ne ""} {
+        read_db $::env(BFD_ODB)
+    } else {
+        set platform $::env(FLOW_HOME)/platforms/asap7
+        read_lef $platform/lef/asap7_tech_1x_201209.lef
+        foreach vt {L SL} {
+            read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+        }
+        foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+            read_lef $platform/lef/$macro.lef
+        }
+        foreach netlist $::env(BFD_NETLISTS) {
+            read_verilog $netlist
+        }
+        link_design $::env(BFD_TOP)
+    }
     if {[info exists ::env(BFD_FAULT)] && $::env(BFD_FAULT) ne ""} {
         puts "planting fault from $::env(BFD_FAULT)"
         source $::env(BFD_FAULT)

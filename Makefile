@@ -405,21 +405,35 @@ SIGNOFF ?= signoff
 # pins.
 SIGNOFF_CORES := 4
 
-.PHONY: signoff-ci
-signoff-ci: $(E)/global_place/bfd_engine.odb $(T)/place/bfd_top.odb
+.PHONY: signoff-ci signoff-ci-early signoff-ci-early-engine signoff-ci-early-top
+signoff-ci:
 	$(SIGNOFF) run signoff/bfd_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
 	$(SIGNOFF) run signoff/bfd_engine.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants
-	$(SIGNOFF) run signoff/bfd_engine.toml --early $(E)/global_place/bfd_engine.odb
-	$(SIGNOFF) run signoff/bfd_top.toml --early $(T)/place/bfd_top.odb
 
-# The top is placed against trial views of the placed engine, so that
-# CI needs no engine route
-.PHONY: ci ci-checks
+signoff-ci-early: signoff-ci-early-engine signoff-ci-early-top
+
+signoff-ci-early-engine: $(E)/global_place/bfd_engine.odb
+	$(SIGNOFF) run signoff/bfd_engine.toml --early $<
+
+# The top is not placed in CI, so its early run reads the synthesized
+# netlist
+signoff-ci-early-top: $(T)/synth/bfd_top.v
+	$(SIGNOFF) run signoff/bfd_top.toml --early $<
+
+CI_LAYOUT_CHECKS := model-check four-state ci-flow ci-flow-fault check-floorplan \
+                    check-floorplan-fault vt-share vt-share-fault signoff-ci-early
+
+# The sign-off runs read only the sources and run beside the layout
+# checks, which take a low priority to leave the mutants' analysis its
+# four cores. The top's run goes first, so that the engine's, which
+# meets its mutant bar with no margin, runs mostly after the layout.
+.PHONY: ci
 ci:
-	$(MAKE) --no-print-directory ENGINE_LAYOUT_SOURCE=trial ci-checks
-
-ci-checks: model-check four-state ci-flow ci-flow-fault check-floorplan check-floorplan-fault \
-           vt-share vt-share-fault signoff-ci
+	nice -n 10 $(MAKE) --no-print-directory -j 3 --output-sync=target $(CI_LAYOUT_CHECKS) & layout=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory signoff-ci || status=1; \
+	wait $$layout || { echo "ci: the layout checks failed"; status=1; }; \
+	exit $$status
 
 # ------------------------------------------------------------------
 # Sign-off

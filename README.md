@@ -77,7 +77,7 @@ pictures come from `scripts/layout_picture.py` in KLayout.
 | Command | Result |
 |---|---|
 | `make` (`make signoff`) | both levels to GDS, the engine's views, the layout pictures, the full `signoff run` of each level and the project's own checks; hours, outside CI |
-| `make ci` | the test command: model self-test, four-state reset run, engine flow to global placement with its constraint checks, both levels placed against trial engine views, floorplan and SLVT checks with their fault inputs, `signoff run --only lock,design,bench,coverage,mutants` at both levels and `signoff run --early` at both levels |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, and beside it the model self-test, the four-state reset run, the engine flow to global placement with its constraint checks, the floorplan and scan check on the placed engine and on the top's settings and netlist, the SLVT count, the fault input of each of these checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist |
 | `make model` | base matrix package and bench vectors, from `model/generate.py` |
 | `make engine-place`, `make top-place` | placed databases under `build/` |
 | `make engine-cts`, `engine-groute`, `engine-route`, `engine-eco`, `engine-final` | the engine's clock tree, global and detailed route, timing ECO on the routed database, fill and GDS |

@@ -7,98 +7,358 @@ Centaurus-BFD Integration Notes
 
 Centaurus-BFD is delivered as one hard block, ``bfd_top``, which contains
 four placements of the hard partition ``bfd_engine``. The chip sees only
-``bfd_top``. Its ports, beats, registers and reset behaviour are specified in
-the Centaurus-BFD Interface, and its design in the Centaurus-BFD
-Specification. Every port enters at the south end of the spine, beside the
-flash channel datapath. The die is estimated at about 230 um by 320 um
-(Centaurus-BFD Specification, section 12.3), and the figure is replaced by
-the outline of the first floorplan.
+``bfd_top``, whose GDS holds the engines' layout. Its ports, beats, registers
+and reset behaviour are specified in the Centaurus-BFD Interface, and its
+design in the Centaurus-BFD Specification. Every port enters at the south end
+of the spine, beside the flash channel datapath.
 
-2 Clocks
-========
-
-The block takes two clocks, listed below. Neither is generated or divided
-inside the block.
+The hand-off is the frozen design, signed off at both levels. Its databases
+are listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 22 22 40
 
-   * - Clock
-     - Func mode
-     - Shift mode
-     - Notes
-   * - ``clk``
-     - 1.0 GHz
-     - 100 MHz
-     - Core clock of ingress, egress and decoding
-   * - ``ring_clk``
-     - 125 MHz
-     - 100 MHz
-     - Asynchronous to ``clk``. No phase relation is needed.
+   * - Level
+     - Database
+     - Outline
+     - Sign-off
+   * - ``bfd_engine``
+     - engine-final-7
+     - 112.32 um by 172.8 um
+     - signoff-engine-10, SIGNOFF PASS
+   * - ``bfd_top``
+     - top-final-7
+     - 271.296 um by 371.52 um
+     - signoff-top-11, SIGNOFF PASS
 
-The block is timed with 30 ps of setup and 8 ps of hold uncertainty on each
-clock. Every port is timed against the clock of its own interface as it
-arrives at the block's pin. If the chip derives ``ring_clk`` by division, the
-ring's host must launch ``ring_in`` from that divided clock or from a clock
-in phase with it at the pin, and capture ``ring_out`` with it. The clock
-insertion delay from each clock pin to the port registers is given in the
-Liberty view after the clock tree is built, and the chip balances its own
-tree against it.
+2 Hand-off views
+================
 
-3 Resets
-========
+2.1 Target
+----------
 
-``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
-active low and may be asserted and released at any time, because the block
-synchronizes them itself. Both clocks must run while either reset is low.
-The minimum lengths are 32 ``clk`` cycles for ``rst_n`` and 8 ``ring_clk``
-cycles for ``ring_rst_n`` (Centaurus-BFD Interface, section 6.1). Either
-reset may be used alone. A ring reset leaves decoding running, and a core
-reset leaves the ring running, with the effects given in the Centaurus-BFD
-Interface, section 6.
-
-4 Ports and budgets
-===================
-
-The block is timed against the outside budgets below. An input budget is the
-latest arrival after the clock edge at the pin, and an output budget is the
-time that the receiver outside needs before the next edge. The earliest
-arrival of an input, and the hold need of a receiver, are both taken as 0 ps.
-Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every
-output to drive 10 fF.
+``make handoff`` writes the views of both levels into one folder and ends
+with a manifest. It reads the final databases and GDS as they stand and never
+starts the flow. The variables below select the sources, so that the ECO of
+the Centaurus-BFD Specification, section 14, is handed off by the same target.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 34 14 36
+   :widths: 26 74
 
-   * - Interface
-     - Ports
+   * - Variable
+     - Default
+   * - ``HANDOFF_VARIANT``
+     - ``frozen``
+   * - ``HANDOFF_ENGINE_ODB``
+     - ``build/bfd_engine/final/bfd_engine.odb``
+   * - ``HANDOFF_ENGINE_GDS``
+     - ``build/bfd_engine/final/bfd_engine.gds``
+   * - ``HANDOFF_TOP_ODB``
+     - ``build/bfd_top/final/bfd_top.odb``
+   * - ``HANDOFF_TOP_GDS``
+     - ``build/bfd_top/final/bfd_top.gds``
+   * - ``HANDOFF_DIR``
+     - ``build/handoff/$(HANDOFF_VARIANT)``, with the session logs in
+       ``$(HANDOFF_DIR).work``
+
+Each level takes four OpenROAD sessions on three threads, one after the
+other: one for the abstract, netlist and parasitics, and one for each timing
+corner. The top's sessions read the engine's models of the same hand-off. The
+target fails when a database is missing, when a session stops or runs past
+an hour, when a cell has no timing view at a corner, or when any view is
+missing or empty. ``make handoff-fault`` shows it failing on a missing
+database and the manifest failing on an empty and a missing view.
+
+2.2 Views
+---------
+
+Each level's folder holds the files below (``LEVEL`` is ``bfd_engine`` or
+``bfd_top``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Content and how it is made
+   * - ``LEVEL.gds``
+     - Copy of the final GDS
+   * - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database.
+       Every layer that the level uses is blocked outside its pins.
+   * - ``LEVEL_slow.lib``, ``_fast.lib``, ``_typ.lib``
+     - ``write_timing_model`` at SS, FF and TT, each in a session with only
+       that corner's libraries, the extracted SPEF and propagated clocks. With
+       several corners loaded, the fast model takes the slow clock-to-output,
+       which hides hold at the next level. The constraints are the func SDC
+       without case analysis or driving cell, because the model would
+       otherwise carry the clock port's driving cell in every arc. Without
+       case analysis the models hold the arcs of both modes.
+   * - ``LEVEL_latency.txt``
+     - Mean register latency of each clock at each corner (section 3.2)
+   * - ``LEVEL.v``
+     - ``write_verilog`` of the final database, without supply pins, with
+       taps, fill, decaps and end caps removed
+   * - ``LEVEL.spef``
+     - ``extract_parasitics`` with the kit's ``rcx_patterns.rules``
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Copies of the level's constraints of each mode. They source the
+       sign-off command's SDC procedures (``at_mean_arrival``), which the
+       reader must have installed.
+
+The kit's extraction rules hold a single RC model, so each level has one
+SPEF, which serves all three corners, as at sign-off. A max-RC SPEF for the
+slow corner and a min-RC SPEF for the fast corner cannot be made from this
+kit. The engine's LEF and Liberty models are equal, byte for byte, to those
+of ``make engine-abstract`` that the top was laid out and signed off against.
+
+2.3 Manifest and run
+--------------------
+
+``MANIFEST`` lists the sha256 and size of both source databases and of every
+view, and the commit of the checkout. It is written afresh on every run and
+only when every view is present and not empty. The frozen hand-off was made
+by ``make handoff`` on engine-final-7 and top-final-7 in 153 s. The views
+were not read back into a chip-level flow, and the top's models were
+not compared with flat timing of its netlist.
+
+3 Clocks
+========
+
+3.1 Clocks and modes
+--------------------
+
+The block takes two clocks, listed below. Neither is generated or divided
+inside the block. Both are timed with 30 ps of setup and 8 ps of hold
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Clock
+     - Func mode
+     - Shift mode
+     - Use
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - Ingress, egress and decoding
+   * - ``ring_clk``
+     - 125 MHz
+     - 100 MHz
+     - Register ring, asynchronous to ``clk``
+
+If the chip derives ``ring_clk`` by division, the ring's host must launch
+``ring_in`` from that divided clock or from a clock in phase with it at the
+pin, and capture ``ring_out`` with it.
+
+3.2 Insertion delay
+-------------------
+
+The mean register latency from each clock pin is given below in ps. It is
+also carried in the Liberty models' arcs, and the chip balances its own tree
+against the top's figures. The engine's figures come from ``make
+engine-abstract`` on engine-final-7 and the top's, which count only the top's
+own registers, from ``make handoff`` on top-final-7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 16 16 16
+
+   * - Level
      - Clock
-     - Budget outside the block
-   * - Ingress
-     - ``in_valid``, ``in_ready``, ``in_data[127:0]``, ``in_last``
+     - SS
+     - FF
+     - TT
+   * - ``bfd_engine``
      - ``clk``
-     - 400 ps
-   * - Egress
-     - ``out_valid``, ``out_ready``, ``out_data[63:0]``, ``out_last``
-     - ``clk``
-     - 500 ps, because the min-sum decoder is across the die
-   * - Ring
-     - ``ring_in[7:0]``, ``ring_in_valid``, ``ring_out[7:0]``,
-       ``ring_out_valid``
+     - 245.7
+     - 149.9
+     - 184.6
+   * - ``bfd_engine``
      - ``ring_clk``
-     - 4 ns
-   * - Test
-     - ``test_mode``, ``scan_en``, ``scan_in[79:0]``, ``scan_out[79:0]``
-     - shift clocks
-     - 4 ns in shift mode
+     - 93.1
+     - 59.6
+     - 71.5
+   * - ``bfd_top``
+     - ``clk``
+     - 488.8
+     - 293.9
+     - 365.3
+   * - ``bfd_top``
+     - ``ring_clk``
+     - 310.6
+     - 174.3
+     - 223.9
 
-``test_mode`` and ``scan_en`` are static in func mode and must be tied or
-driven to 0 there. ``in_ready``, ``out_valid``, ``out_data``, ``out_last``,
-``ring_out`` and ``ring_out_valid`` come straight from flip-flops.
+3.3 Boundary skew
+-----------------
 
-5 Register ring
+The top's tree is balanced to the engines' latency. The skew between the
+engines' port registers and the top's registers at the engine pins, over SS
+and FF and all four engines, is given below (``make boundary`` on top-final-7
+with engine-final-7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - Skew
+     - Limit
+   * - ``clk``
+     - -4.8 ps to +10.9 ps
+     - 30 ps
+   * - ``ring_clk``
+     - -9.6 ps to +21.3 ps
+     - 30 ps
+
+4 Resets
+========
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low, asserted asynchronously and released through the block's own
+synchronizers, so either may fall and rise at any time. Both clocks must run
+during either reset. The minimum lengths are listed below (Centaurus-BFD
+Interface, section 6.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Pin
+     - Minimum low time
+     - Port closed
+   * - ``rst_n``
+     - 32 ``clk`` cycles
+     - Ingress and egress, from the first ``clk`` edge with the pin low
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - Ring, from the first ``ring_clk`` edge with the pin low
+
+Either reset may be used alone. A ring reset leaves decoding running, and a
+core reset leaves the ring running, with the effects given in the
+Centaurus-BFD Interface, section 6. Both pins are timed by a maximum delay
+of 1,000 ps to the synchronizers, with no hold or removal check.
+
+5 Ports and budgets
+===================
+
+5.1 Block ports
+---------------
+
+The chip-level budgets of ``bfd_top`` are given below as the outside delay,
+maximum and minimum, in ps. Each counts from the mean arrival of its clock at
+the block's registers. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and
+every output drives 10 fF. In shift mode both clocks have a 10 ns period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Port group
+     - Clock
+     - Func max
+     - Func min
+     - Shift max
+     - Shift min
+   * - Ingress (``in_valid``, ``in_data``, ``in_last``, ``in_ready``)
+     - ``clk``
+     - 400
+     - 0
+     - 4,000
+     - 0
+   * - Egress (``out_ready``, ``out_valid``, ``out_data``, ``out_last``)
+     - ``clk``
+     - 500
+     - 0
+     - 4,000
+     - 0
+   * - Ring (``ring_in``, ``ring_in_valid``, ``ring_out``,
+       ``ring_out_valid``)
+     - ``ring_clk``
+     - 4,000
+     - 0
+     - 4,000
+     - 0
+   * - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``
+     - chain's clock
+     - 250
+     - 0
+     - 4,000
+     - 0
+
+Chains 15, 31, 47, 63, 78 and 79 count from ``ring_clk``, and every other
+chain, ``test_mode`` and ``scan_en`` from ``clk``. ``test_mode`` and
+``scan_en`` must be held at 0 in func mode and at 1 in shift mode. The egress
+budget is larger because the min-sum decoder is across the die. ``in_ready``,
+``out_valid``, ``out_data``, ``out_last``, ``ring_out`` and
+``ring_out_valid`` come straight from flip-flops.
+
+5.2 Engine partition
+--------------------
+
+Inside the block, the top and each engine register next to the engine pins
+and share the cycle evenly. The partition budgets, counted from the mean
+clock at the registers, are given below in ps. A negative minimum output
+delay is the hold agreement of the Centaurus-BFD Specification, section 13:
+data changes no earlier than 40 ps after its mean clock at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 14 14 14
+
+   * - Port group
+     - Clock
+     - Func max
+     - Func min
+     - Shift max
+     - Shift min
+   * - Load inputs (``load_*``, ``ret_credit``), ``rst_n``
+     - ``clk``
+     - 500
+     - 40
+     - 4,000
+     - 40
+   * - Return outputs (``ret_*`` but ``ret_credit``)
+     - ``clk``
+     - 500
+     - -40
+     - 4,000
+     - 0
+   * - ``scan_in[14:0]``, ``test_mode``, ``scan_en``
+     - ``clk``
+     - 500
+     - 40
+     - 4,000
+     - 40
+   * - ``scan_out[14:0]``
+     - ``clk``
+     - 500
+     - -40
+     - 4,000
+     - 0
+   * - ``ring_in``, ``ring_in_valid``, ``ring_rst_n``, ``scan_in[15]``
+     - ``ring_clk``
+     - 500
+     - 40
+     - 4,000
+     - 40
+   * - ``ring_out``, ``ring_out_valid``, ``scan_out[15]``
+     - ``ring_clk``
+     - 500
+     - -40
+     - 4,000
+     - 0
+
+``load_wake`` and ``rst_n`` drive the engine's root clock gate with no
+register, under the same budget. Crossings between the clocks, at both
+levels, are bounded by a maximum delay of 1,000 ps with no hold check.
+
+6 Register ring
 ===============
 
 The ring has one host, which sends frames of seven bytes into ``ring_in`` and
@@ -109,71 +369,83 @@ the first frame must follow a cycle with ``ring_in_valid`` low. The frame
 format, the hop count, the responses and both register maps are in the
 Centaurus-BFD Interface, section 5.
 
-6 Scan and modes
-================
+7 Scan
+======
 
-The block has two modes. The func mode holds ``test_mode`` and ``scan_en`` at
-0. The shift mode holds both at 1 and runs both clocks at 100 MHz. There are
-80 chains, each with its own ``scan_in`` and ``scan_out`` pin. Every chain
-holds flops of one clock domain and one partition, at most 320 of them, and
-the reset synchronizers are in no chain. Chains 0 to 63 belong to the
-engines (16 each, the last of each engine's group on ``ring_clk``) and chains
-64 to 79 to the top. The chain map is in the Centaurus-BFD Interface,
-section 8, and the length of every chain is listed after scan insertion.
+The block has 80 chains, each with its own ``scan_in`` and ``scan_out`` pin.
+Every chain holds flops of one clock domain and one partition, at most 320 of
+them, and the reset synchronizers are in no chain. The chain map is in the
+Centaurus-BFD Interface, section 8. The chains as built are summarized below
+(``make scan-shift`` on engine-final-7 and top-final-7, every chain shifted).
 
-7 Power
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 24 28
+
+   * - Chains
+     - Partition
+     - Flops
+     - Clock
+   * - 16e to 16e + 15
+     - Engine e, 16 chains each
+     - 3,885 per engine
+     - ``clk``, chain 16e + 15 ``ring_clk``
+   * - 64 to 79
+     - Top
+     - 3,825
+     - ``clk``, chains 78 and 79 ``ring_clk``
+   * - 0 to 79
+     - Block
+     - 19,365
+     -
+
+8 Power
 =======
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, with no power
 gating. M8 and M9 carry only the block's power mesh, and the chip connects
 its grid to the block's supply pins on that mesh. Signals inside the block
-use M1 to M7, so no layer over the block is free for chip routing. The
-specification's static IR limit of 3% per rail is shared between the
-engines (1.8%) and the top (1.2%), measured from the block's supply pins.
-Any drop in the chip's grid to those pins comes on top and is the chip's own
-budget. The SRAMs are estimated at 92 mW in all. The standard-cell power at
-full load and at idle comes from the workload run and is not yet measured.
+use M1 to M7, so no layer over the block is free for chip routing.
 
-8 Hand-off views
-================
-
-The Makefile builds the views below for each level from a clean checkout.
-None has been built yet. Figures that rest on the SRAMs' typical-only models
-are estimates.
+The static IR limit of 3% per rail is shared between the levels, measured
+from each level's supply pins. Any drop in the chip's grid to the block's
+pins comes on top and is the chip's own budget. The figures are given below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 20 20 30 30
 
-   * - View
-     - Levels
-     - Use
-   * - GDS
-     - ``bfd_engine``, ``bfd_top``
-     - Layout for the chip's assembly and checks
-   * - LEF
-     - ``bfd_engine``, ``bfd_top``
-     - Abstract with pins, blockages and supply pins for chip placement and
-       routing
-   * - Liberty
-     - ``bfd_top``
-     - Timing model of the ports with the clock insertion delay
-   * - Netlist
-     - ``bfd_engine``, ``bfd_top``
-     - Routed Verilog netlist for chip simulation and equivalence
-   * - SPEF
-     - ``bfd_engine``, ``bfd_top``
-     - Extracted parasitics for flat timing across the levels
-   * - SDC
-     - ``bfd_engine``, ``bfd_top``
-     - Constraints of the func and shift modes
-   * - Budgets
-     - both
-     - The budgets of the Centaurus-BFD Specification, section 13
-   * - ECO
-     - ``bfd_engine``
-     - The change of the Centaurus-BFD Specification, section 14, as a
-       script and a patch, with its own sign-off
-   * - Idle power
-     - ``bfd_top``
-     - Standard-cell idle power against full load
+   * - Level
+     - Budget
+     - Static IR drop (VDD)
+     - Run
+   * - ``bfd_engine``
+     - 1.8%
+     - 0.60% (4.2 mV)
+     - signoff-engine-10
+   * - ``bfd_top``
+     - 1.2%
+     - 0.94% (6.59 mV), with the engines' power at their pins
+     - signoff-top-11
+
+Standard-cell idle power, with the engines empty and the top's control
+clocked, is 4.01% of full load (2.41 mW against 60.18 mW at TT, with
+extracted parasitics) against a limit of 15%, from ``make idle-power`` on
+engine-final-7 and top-final-7. The SRAMs add an estimated 92 mW at full
+load (Centaurus-BFD Specification, section 13).
+
+9 Estimates
+===========
+
+The SRAM macros have a typical view only. Every session reads it at every
+corner with the 10% derate of the constraints, so every timing figure through
+an SRAM, in the levels' sign-off, in flat timing and in the timing models,
+and every SRAM power figure, is an estimate.
+
+10 Open items
+=============
+
+The ECO of the Centaurus-BFD Specification, section 14, has no hand-off
+views yet. Once its databases exist, ``make handoff`` with
+``HANDOFF_VARIANT=eco`` and the ECO's databases and GDS builds them into
+``build/handoff/eco``.

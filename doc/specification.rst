@@ -1172,9 +1172,10 @@ Beside the sign-off command, the project's own scripts cover a scan shift
 simulation through every chain, a four-state Icarus run with no unknown
 control output after reset, flat timing across both levels with extracted
 parasitics, and the floorplan check (utilization, aspect, channels, pin
-sides, macro orientation, chains and routing layers). No run has been made
-yet. Every figure of this specification that a run will measure is an
-estimate until then.
+sides, macro orientation, chains and routing layers). The measured figures
+are kept in the Centaurus-BFD runs record, each with the run that made it.
+Timing, power and IR figures rest on the kit's typical-only SRAM models and
+are estimates.
 
 16 Open items
 =============
@@ -1190,6 +1191,3 @@ The items below are open.
    * - Open values of the Centaurus-BFD Interface, section 9
      - The RTL of the reset unit, the ring nodes, configuration and
        statistics
-   * - Measured figures (throughput, iterations, engine cycles, timing,
-       power, IR drop, SLVT share)
-     - The workload run, sign-off and the project's own scripts

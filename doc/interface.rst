@@ -22,8 +22,8 @@ document an edge is always a rising edge, and a count of cycles between two
 events counts the edges of the named clock.
 
 Which engine decodes a codeword is not visible at the ports. Values that the
-RTL must still fix carry names in capitals (for example RING_OPEN) and are
-listed in section 9.
+RTL fixes carry names in capitals (for example RING_OPEN) and are listed in
+section 9.
 
 2 Ports
 =======
@@ -491,11 +491,17 @@ Every other address of node 0 is unknown. The meaning of the configuration
 fields is given in the Centaurus-BFD Specification, section 3.1.
 
 Reads of 0x01 to 0x04 return the values in force in the core domain. The
-statistics at 0x08 to 0x0E are copied from the core domain all the time. A
-read of them returns a whole value that the counter held at some time in the
-STATISTICS_DELAY ring cycles before its decision cycle, so against traffic
-its order is free. A read made after the block has been quiet for longer
-than that returns the exact count.
+statistics at 0x08 to 0x0E are copied from the core domain every six ring
+cycles. A read decided at ring edge d returns a whole value, the count as it
+stood at the first ``clk`` edge after ring edge d - m, where m lies in the
+range STATISTICS_DELAY and depends on the phase of the copy. Against traffic
+its order is therefore free, and a read decided more than STATISTICS_DELAY
+ring cycles after the block has gone quiet returns the exact count.
+
+CODEWORDS_IN and FRAMING_ERRORS count a codeword when dispatch passes its
+first beat, or the beat that shows the framing error, on to an engine. While
+no engine has a free channel slot this can be later than the transfer at
+ingress, and for these two counters the window runs from that point.
 
 5.5 Engine node registers
 -------------------------
@@ -541,9 +547,10 @@ its last codeword end.
 A write to THRESHOLDS, WEIGHTS or MAX_ITERATIONS that is done is carried to the
 core domain by a handshake. The core applies it and toggles
 CONFIG_GENERATION, also when the value written equals the old one. The write
-is pending from its decision cycle until the handshake has completed, which
-is no later than CONFIG_PENDING ring cycles after the decision. While a write
-is pending, every access to node 0 registers 0x01 to 0x04 is refused. Reads of
+is pending from its decision edge D until the handshake has completed and
+node 0 has reloaded its copy of the configuration. Every access to node 0
+registers 0x01 to 0x04 decided from D + 1 to D + CONFIG_PENDING - 1 is
+refused, and one decided at D + CONFIG_PENDING or later is served. Reads of
 those registers after the write return the new value.
 
 Dispatch takes the configuration of a codeword, with CONFIG_GENERATION, at
@@ -601,13 +608,16 @@ effects are these.
   the reset asserts is discarded.
 * The sequence number and the statistics of node 0 and of the engines return
   to 0.
-* The ring keeps passing frames. From no later than RING_SEES_CORE_RESET ring
-  cycles after ``rst_n`` falls until RING_SEES_CORE_READY ring cycles after it
-  rises, every access is refused except reads of ID. Accesses decided between
-  the fall of ``rst_n`` and that point, or between its rise and
-  RING_SEES_CORE_READY, are either refused or done. One done before the fall
-  is seen acts on the state before the reset, so a write done then has no
-  lasting effect. One done after the rise acts on the state after the reset.
+* The ring keeps passing frames. Let F be the first ``ring_clk`` edge at which
+  ``rst_n`` is low and G the first at which it is high again. An access
+  decided at F + k is never refused on account of the reset while k is below
+  the low end of RING_SEES_CORE_RESET, and every access except reads of ID is
+  refused once k reaches its high end. An access decided at G + k is refused
+  while k is below the low end of RING_SEES_CORE_READY and served again once k
+  reaches its high end. In between, either outcome is correct. One done
+  before the fall is seen acts on the state before the reset, so a write done
+  then has no lasting effect. One done after the rise acts on the state after
+  the reset.
 * ``in_ready`` is first high no later than CORE_OPEN ``clk`` cycles after
   ``rst_n`` rises. The first beat transferred after the reset is beat 0 of a
   codeword with sequence number 0. ``out_valid`` stays low until the first
@@ -628,7 +638,10 @@ statistics in the core domain go on untouched. Its effects are these.
   CONFIG_GENERATION and the register, read after the ring reopens, tell which.
 * The engine counters read 0 until each engine's next codeword end, and then
   the full counts. A codeword that ends while the ring is still in reset is
-  copied once the ring reopens. Node 0 reads return the core's values.
+  copied once the ring reopens, in time for the first frame that node 0 can
+  take. With Q the first ``ring_clk`` edge at which ``ring_rst_n`` is high,
+  every engine node serves the copy from decision edge Q + 6. Node 0 reads
+  return the core's values.
 * Node 0 samples ``ring_in`` again from RING_OPEN ring cycles after
   ``ring_rst_n`` rises. It starts framing at the first valid byte that follows
   a cycle with ``ring_in_valid`` low that it has sampled, and passes no byte
@@ -727,12 +740,14 @@ are assigned as follows.
 
 The reset synchronizers are not in any chain.
 
-9 Open values
-=============
+9 Named values
+==============
 
-The values below are fixed by the RTL or by the model. A value not entered
-yet is still open, and the bench treats it as a parameter with the bound
-that it states.
+The values below are fixed by the RTL or by the model. The ring timing is
+counted from the first ``ring_clk`` edge at which the pin or event has its new
+level, as RING_OPEN is, and section 9.1 derives it. Where the phase between
+the clocks matters, the value is a range, and every phase can give either
+end.
 
 .. list-table::
    :header-rows: 1
@@ -753,25 +768,26 @@ that it states.
      - Reset unit and ring nodes
      - 3
    * - RING_SEES_CORE_RESET
-     - ``ring_clk`` cycles after ``rst_n`` falls from which accesses are
+     - ``ring_clk`` cycles after F (``rst_n`` low) from which accesses are
        refused
-     - Ring nodes
-     - open, bench bound 4
+     - Reset unit and ring nodes
+     - 2 to 3
    * - RING_SEES_CORE_READY
-     - ``ring_clk`` cycles after ``rst_n`` rises from which accesses are no
-       longer refused on account of the core reset
-     - Ring nodes
-     - open, bench bound 6
+     - ``ring_clk`` cycles after G (``rst_n`` high) from which accesses are
+       served again
+     - Reset unit and ring nodes
+     - 2 to 5 (engine nodes 2 to 3, node 0 configuration 3 to 4, node 0
+       statistics 4 to 5)
    * - CONFIG_PENDING
-     - ``ring_clk`` cycles from a configuration write's decision to the end
-       of its handshake
-     - Configuration unit
-     - open, bench bound 16
+     - ``ring_clk`` cycles from a configuration write's decision edge to the
+       first decision at which 0x01 to 0x04 are served again
+     - Configuration unit and node 0
+     - 8
    * - STATISTICS_DELAY
-     - ``ring_clk`` cycles within which a node 0 statistics read reflects
-       the core's counter
-     - Statistics unit
-     - open, bench bound 16
+     - ``ring_clk`` cycles m by which the count that a node 0 statistics read
+       returns is older than its decision edge (section 5.4)
+     - Statistics unit and node 0
+     - 4 to 9
    * - CONFIG_DEFAULTS
      - Reset values of THRESHOLD[0] to THRESHOLD[7], WEIGHT_RELIABLE and
        WEIGHT_UNRELIABLE
@@ -781,3 +797,46 @@ that it states.
      - Number of the top's scan chains on ``ring_clk``
      - Scan insertion
      - 2 (chains 78 and 79)
+
+9.1 Derivation of the ring timing
+---------------------------------
+
+The ring timing is derived for the func-mode clocks, ``clk`` at 1.0 GHz and
+``ring_clk`` at 125 MHz, at any phase between them. It holds for any ratio of
+the ``ring_clk`` period to the ``clk`` period above six, and it does not apply
+in shift mode, where both clocks run at 100 MHz.
+
+The core reset reaches the ring through the core reset synchronizer, four
+``clk`` stages and a two-flop synchronizer on ``ring_clk`` in every node. The
+fourth stage (the top's ``core_south_rst_n`` at node 0, the engine's own reset
+register at nodes 1 to 4) falls within four ``clk`` cycles of the pin, so
+inside the ring cycle that follows it. The first synchronizer stage samples it
+low at F or F + 1, depending on the phase, and the second stage follows one
+edge later. A decision reads the synchronizer output from before its edge, so
+the first refused decision is at F + 2 or F + 3.
+
+On the rise the core synchronizer releases two ``clk`` edges after the pin,
+and the fourth stage rises within six ``clk`` cycles of it. The ring
+synchronizers sample it at G or G + 1, so an engine node serves its counters
+from G + 2 or G + 3. Node 0 first reloads its copy of the configuration, one
+edge later (G + 3 or G + 4). Its statistics wait for a fresh snapshot. The
+core side of the snapshot handshake leaves reset with the core and
+acknowledges within nine ``clk`` cycles of the pin, the ring samples that at
+G + 1 or G + 2 and loads the counters two edges later, so they are served
+from G + 4 or G + 5.
+
+A configuration write raises its request at its decision edge D. The core's
+synchronizer, the register write and the acknowledge take three ``clk``
+cycles, so the ring samples the acknowledge at D + 1, passes it at D + 2 and
+drops the request at D + 3. The acknowledge falls three ``clk`` cycles later,
+the ring passes that at D + 5, its handshake is idle from D + 6 and node 0
+reloads its copy of the configuration at D + 7. Each crossing lands well
+inside one ring cycle, so no phase enters and CONFIG_PENDING is exact.
+
+The statistics snapshot runs a four-phase handshake without a pause. Its
+request rises at a ring edge P, the core copies its counters at the second
+``clk`` edge after the first one that follows P, and node 0 loads the copy at
+P + 3. The next request rises at P + 6. A read decided at d takes the last
+copy loaded before d, whose P lies from d - 9 to d - 4. A status beat reaches
+the counters two ``clk`` cycles after its transfer, so a copy counts exactly
+the beats transferred up to the first ``clk`` edge after its P.

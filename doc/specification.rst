@@ -1187,9 +1187,6 @@ The items below are open.
 
    * - Item
      - Closed by
-   * - Open values of the Centaurus-BFD Interface, section 9
-     - The RTL of the reset unit, the ring nodes, configuration and
-       statistics
    * - Measured figures (throughput, iterations, engine cycles, timing,
        power, IR drop, SLVT share)
      - The workload run, sign-off and the project's own scripts

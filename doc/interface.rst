@@ -509,10 +509,17 @@ ingress, and for these two counters the window runs from that point.
 Nodes 1 to 4 each hold the registers below, and every one of them is read
 only. Counters are 32 bits wide and wrap. An engine copies its counters into
 its node when each of its codewords ends, framing errors included. Which
-engine holds a codeword is not visible, so only the sums over the four
-engines can be predicted. Once the block is quiet, those sums equal
-CODEWORDS_OUT, CODEWORDS_FAILED, ITERATIONS and ROLLBACKS of node 0, except
-after a ring reset until every engine has ended a codeword (section 6.3).
+engine holds a codeword is not visible at the data ports, so in general only
+the sums over the four engines can be predicted. Once the block is quiet,
+those sums equal CODEWORDS_OUT, CODEWORDS_FAILED, ITERATIONS and ROLLBACKS of
+node 0, except after a ring reset until every engine has ended a codeword
+(section 6.3).
+
+Dispatch chooses an empty engine first and otherwise goes round robin
+(Centaurus-BFD Specification, section 8.1), and both choices start from the
+engine after the last one chosen. A codeword offered to a quiet block
+therefore finds every engine empty, and of four such codewords in a row each
+engine takes exactly one.
 
 .. list-table::
    :header-rows: 1

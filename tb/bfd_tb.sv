@@ -44,13 +44,13 @@ module bfd_tb;
   localparam logic [31:0] TOP_ID_VALUE             = 32'h4246_4401;
   localparam logic [31:0] ENGINE_ID_VALUE          = 32'h4246_4445;
 
-  // Open values of the interface, as bounds until the RTL fixes them
+  // Interface values, the latest edge of a range where the RTL gives one
   localparam int CORE_OPEN            = 16;
   localparam int RING_OPEN            = 4;
-  localparam int RING_SEES_CORE_RESET = 4;
-  localparam int RING_SEES_CORE_READY = 6;
-  localparam int CONFIG_PENDING       = 16;
-  localparam int STATISTICS_DELAY     = 16;
+  localparam int RING_SEES_CORE_RESET = 3;
+  localparam int RING_SEES_CORE_READY = 5;
+  localparam int CONFIG_PENDING       = 8;
+  localparam int STATISTICS_DELAY     = 9;
 
   localparam logic [95:0] CONFIG_MASK = {32'h0000_000F, 32'h0000_0077, 32'hFFFF_FFFF};
 
@@ -1608,6 +1608,7 @@ module bfd_tb;
     for (int engine = 1; engine <= ENGINES; engine++)
       for (int field = 0; field < 4; field++)
         ring_read_expect(engine, 8'(ENGINE_CODEWORDS + field), RESPONSE_DONE, 0);
+    check_ring_timing(slot);
   endtask
 
   // ------------------------------------------------------------------
@@ -2021,6 +2022,8 @@ module bfd_tb;
       wait_quiet(4000);
     end
     note($sformatf("worst status latency from idle: %0d cycles", latency_worst));
+    check_engine_spread(zero, 2);
+    check_copy_after_ring_reset(zero);
 
     // Tag FIFO full: with out_ready low the block takes 16 whole codewords
     // and then stops, at most part of the next one inside, losing nothing
@@ -2048,6 +2051,300 @@ module bfd_tb;
     if (accepted_codewords <= 256)
       fail("bench error: the sequence number did not wrap");
     check_statistics(1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Ring timing, engine choice and status copies
+  // ------------------------------------------------------------------
+
+  localparam int RING_SEES_CORE_RESET_MIN = 2;
+  localparam int RING_SEES_CORE_READY_MIN = 2;
+  localparam int STATISTICS_DELAY_MIN     = 4;
+  localparam int EDGE_PROBES              = 6;
+  localparam real PIN_LEADS [EDGE_PROBES] = '{0.3, 7.4, 2.0, 5.5, 0.6, 6.6};
+  localparam int WINDOW_READS             = 24;
+
+  real status_beat_times [$];
+
+  always @(posedge clk) begin : status_beat_monitor
+    if (!rst_n)
+      status_beat_times.delete();
+    else if (out_valid && out_ready && out_last)
+      status_beat_times.push_back($realtime);
+  end
+
+  // Status beats transferred at clk edges before the first clk edge
+  // after ring edge edge_number
+  function automatic int status_beats_by(longint edge_number);
+    real limit;
+    int  count;
+    limit = ring_edge_at[edge_number % RING_HISTORY] + clock_period_ns - 0.0005;
+    count = 0;
+    foreach (status_beat_times[i])
+      if (status_beat_times[i] < limit)
+        count++;
+    return count;
+  endfunction
+
+  // Queue one frame so that its decision falls at ring edge decision:
+  // the address byte of a read, the response byte of a write
+  function automatic longint queue_decided_at(bit write, int hop, logic [7:0] address, logic [31:0] data,
+                                              longint decision);
+    longint start;
+    start = decision - (write ? FRAME_BYTES : 2) - hop;
+    if (start < ring_edge)
+      fail("bench error: a frame was planned for an edge that has passed");
+    plan_frame(write, hop, address, data);
+    ring_queue(FRAME_BYTES, start);
+    return start + 1;
+  endfunction
+
+  task automatic frame_result(longint command_edge, output logic [7:0] response, output logic [31:0] read_data);
+    while (ring_edge <= command_edge + RING_LATENCY + FRAME_BYTES)
+      @(posedge ring_clk);
+    for (int i = 0; i < FRAME_BYTES; i++)
+      frame_out[i] = ring_output_byte[(command_edge + RING_LATENCY + i) % RING_HISTORY];
+    response  = frame_out[6];
+    read_data = {frame_out[5], frame_out[4], frame_out[3], frame_out[2]};
+    ring_accesses++;
+  endtask
+
+  // Return lead ns before ring edge edge_number, moved off any clk edge.
+  // Only clk samples rst_n, so the ring edges need no clearance.
+  task automatic instant_before(longint edge_number, real lead);
+    real target;
+    real phase;
+    while (ring_edge < edge_number)
+      #(0.5);
+    target = ring_edge_at[(edge_number - 1) % RING_HISTORY] + ring_period() - lead;
+    if (ring_edge != edge_number || target < $realtime)
+      fail("bench error: a reset pin missed its ring cycle");
+    #(target - $realtime);
+    phase = $realtime - clock_period_ns * (0.5 + $floor($realtime / clock_period_ns - 0.5));
+    if (phase < 0.05 || phase > clock_period_ns - 0.05)
+      #(0.1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core reset seen by the ring
+  // ------------------------------------------------------------------
+
+  // rst_n falls lead ns before ring edge F. A read decided at F + offset
+  // must get the given response.
+  task automatic probe_reset_fall(int offset, int hop, logic [7:0] address, logic [7:0] expected, real lead);
+    longint      first_low;
+    longint      command_edge;
+    logic [7:0]  response;
+    logic [31:0] data;
+
+    first_low    = ring_edge + 12;
+    command_edge = queue_decided_at(0, hop, address, 0, first_low + offset);
+    instant_before(first_low, lead);
+    rst_n = 0;
+    discard_core_state();
+    frame_result(command_edge, response, data);
+    if (response !== expected)
+      fail($sformatf("read of node %0d register %h decided %0d ring edges after rst_n fell answered %h, expected %h",
+                     hop, address, offset, response, expected));
+    release_core_reset(CORE_RESET_CYCLES);
+    ring_wait(RING_SEES_CORE_READY + 2);
+  endtask
+
+  // rst_n rises lead ns before ring edge G
+  task automatic probe_reset_rise(int offset, int hop, logic [7:0] address, logic [7:0] expected, real lead);
+    longint      first_high;
+    longint      command_edge;
+    logic [7:0]  response;
+    logic [31:0] data;
+
+    assert_core_reset();
+    wait_cycles(CORE_RESET_CYCLES);
+    first_high   = ring_edge + 12;
+    command_edge = queue_decided_at(0, hop, address, 0, first_high + offset);
+    instant_before(first_high, lead);
+    rst_n = 1;
+    core_release_time  = $realtime;
+    core_release_cycle = cycle;
+    awaiting_open      = 1;
+    frame_result(command_edge, response, data);
+    if (response !== expected || (response === RESPONSE_DONE && data !== 0))
+      fail($sformatf("read of node %0d register %h decided %0d ring edges after rst_n rose answered %h with data %h, expected %h",
+                     hop, address, offset, response, data, expected));
+    ring_wait(RING_SEES_CORE_READY + 2);
+  endtask
+
+  // Engine nodes follow the core reset soonest and the node 0 statistics
+  // last, so those are the reads at the two ends. The pin leads reach
+  // both ends of each range: a pin late in the ring cycle gives the late
+  // end.
+  task automatic check_core_reset_edges();
+    int  hop;
+    real lead;
+    for (int probe = 0; probe < EDGE_PROBES; probe++) begin
+      hop  = probe % RING_NODES;
+      lead = PIN_LEADS[probe];
+      probe_reset_fall(RING_SEES_CORE_RESET_MIN - 1, hop, hop == 0 ? TOP_CODEWORDS_OUT : ENGINE_CODEWORDS, RESPONSE_DONE,
+                       lead);
+      probe_reset_fall(RING_SEES_CORE_RESET, hop, hop == 0 ? TOP_THRESHOLDS : ENGINE_CODEWORDS, RESPONSE_REFUSED, lead);
+      probe_reset_rise(RING_SEES_CORE_READY_MIN - 1, 1 + probe % ENGINES, ENGINE_CODEWORDS, RESPONSE_REFUSED, lead);
+      probe_reset_rise(RING_SEES_CORE_READY, 0, 8'(TOP_CODEWORDS_IN + probe % 7), RESPONSE_DONE, lead);
+    end
+    check_defaults();
+    note($sformatf("core reset seen by the ring: %0d reads at each end of both edges", EDGE_PROBES));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Configuration write pending
+  // ------------------------------------------------------------------
+
+  // A THRESHOLDS write decided at edge D, then a read of it decided at
+  // D + offset
+  task automatic probe_config_pending(int offset, logic [7:0] expected);
+    logic [95:0] values;
+    logic [31:0] written;
+    logic [7:0]  write_response;
+    logic [7:0]  response;
+    logic [31:0] data;
+    longint      decision;
+    longint      write_first;
+    longint      read_first;
+
+    written     = current_config()[31:0] ^ 32'h0000_1111;
+    decision    = ring_edge + 12;
+    write_first = queue_decided_at(1, 0, TOP_THRESHOLDS, written, decision);
+    read_first  = queue_decided_at(0, 0, TOP_THRESHOLDS, 0, decision + offset);
+    frame_result(write_first, write_response, data);
+    frame_result(read_first, response, data);
+    if (write_response !== RESPONSE_DONE)
+      fail($sformatf("THRESHOLDS write answered %h", write_response));
+    values = current_config();
+    values[31:0] = written;
+    record_generation(values, ring_edge_at[decision % RING_HISTORY],
+                      ring_edge_at[decision % RING_HISTORY] + CONFIG_PENDING * ring_period());
+    if (response !== expected || (response === RESPONSE_DONE && data !== written))
+      fail($sformatf("THRESHOLDS read decided %0d ring edges after a write of %h answered %h with data %h, expected %h",
+                     offset, written, response, data, expected));
+    ring_wait(CONFIG_PENDING);
+  endtask
+
+  task automatic check_config_pending();
+    for (int probe = 0; probe < 2; probe++) begin
+      probe_config_pending(CONFIG_PENDING - 1, RESPONSE_REFUSED);
+      probe_config_pending(CONFIG_PENDING, RESPONSE_DONE);
+    end
+    note("configuration write pending for exactly CONFIG_PENDING ring cycles");
+    apply_config(default_config);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Statistics window
+  // ------------------------------------------------------------------
+
+  // After each status beat that finds the ring free, one CODEWORDS_OUT
+  // read is placed so that the beat sits at one end of the window: just
+  // inside its old end, where it must be counted, or one ring cycle
+  // short of its new end, where it must not be.
+  task automatic check_statistics_window(int slot);
+    int          reads;
+    int          seen;
+    int          low;
+    int          high;
+    real         beat_time;
+    longint      beat_edge;
+    longint      decision;
+    longint      command_edge;
+    logic [7:0]  response;
+    logic [31:0] data;
+
+    ingress_density = 100;
+    egress_density  = 60;
+    for (int index = 0; index < WINDOW_READS + 8; index++)
+      offer(slot, index % case_codewords[slot]);
+    reads = 0;
+    while (reads < WINDOW_READS) begin
+      seen = status_beat_times.size();
+      while (status_beat_times.size() == seen) begin
+        @(posedge clk);
+        if (ingress_idle() && expected_queue.size() == 0)
+          fail($sformatf("statistics window: only %0d reads placed before the traffic ended", reads));
+      end
+      #(clock_period_ns * 0.25);
+      beat_time = status_beat_times[status_beat_times.size() - 1];
+      beat_edge = ring_edge;
+      if (ring_edge_at[(ring_edge - 1) % RING_HISTORY] > beat_time)
+        beat_edge = ring_edge - 1;
+      decision = beat_edge + (reads % 2 == 0 ? STATISTICS_DELAY : STATISTICS_DELAY_MIN - 1);
+      command_edge = queue_decided_at(0, 0, TOP_CODEWORDS_OUT, 0, decision);
+      frame_result(command_edge, response, data);
+      low  = status_beats_by(decision - STATISTICS_DELAY);
+      high = status_beats_by(decision - STATISTICS_DELAY_MIN);
+      if (response !== RESPONSE_DONE || data < low || data > high)
+        fail($sformatf("CODEWORDS_OUT read decided at ring edge %0d answered %h with %0d, expected between %0d and %0d",
+                       decision, response, data, low, high));
+      reads++;
+    end
+    note($sformatf("statistics window: %0d CODEWORDS_OUT reads at its ends", reads));
+    wait_quiet(40000);
+  endtask
+
+  task automatic check_ring_timing(int slot);
+    check_core_reset_edges();
+    check_config_pending();
+    check_statistics_window(slot);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Engine choice and status copies
+  // ------------------------------------------------------------------
+
+  // With the block quiet before each codeword every engine is empty, so
+  // round robin gives each engine one codeword in every four.
+  task automatic check_engine_spread(int zero, int rounds);
+    logic [31:0] start_count [ENGINES];
+    logic [31:0] after;
+
+    ring_wait(STATISTICS_DELAY);
+    for (int engine = 0; engine < ENGINES; engine++)
+      ring_read(engine + 1, ENGINE_CODEWORDS, start_count[engine]);
+    for (int index = 0; index < rounds * ENGINES; index++) begin
+      offer(zero, index % case_codewords[zero]);
+      wait_quiet(4000);
+      wait_cycles(16);
+    end
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      ring_read(engine + 1, ENGINE_CODEWORDS, after);
+      if (after - start_count[engine] != rounds)
+        fail($sformatf("engine %0d took %0d of %0d codewords offered one at a time to a quiet block", engine,
+                       after - start_count[engine], rounds * ENGINES));
+    end
+    note($sformatf("engine choice: %0d each of %0d codewords offered one at a time", rounds, rounds * ENGINES));
+  endtask
+
+  // One codeword ends in every engine while the ring is in reset, and
+  // the first frame that node 0 can take after it reads engine 0's copy
+  task automatic check_copy_after_ring_reset(int zero);
+    logic [31:0] start_value;
+    logic [31:0] first_value;
+    logic [31:0] value;
+    logic [7:0]  response;
+    longint      command_edge;
+
+    ring_read(1, ENGINE_CODEWORDS, start_value);
+    wait_clear_instant();
+    ring_rst_n = 0;
+    for (int index = 0; index < ENGINES; index++) begin
+      offer(zero, index % case_codewords[zero]);
+      wait_quiet(4000);
+      wait_cycles(16);
+    end
+    release_ring_reset(RING_RESET_CYCLES);
+    command_edge = queue_decided_at(0, 1, ENGINE_CODEWORDS, 0, ring_last_low_edge + RING_OPEN + 3);
+    frame_result(command_edge, response, first_value);
+    ring_read(1, ENGINE_CODEWORDS, value);
+    if (response !== RESPONSE_DONE || first_value !== value || value != start_value + 1)
+      fail($sformatf("engine 0 counted %0d codewords before the ring reset; the first read after it answered %h with %0d, a later one %0d",
+                     start_value, response, first_value, value));
+    note($sformatf("engine 0 copy of %0d codewords read in the first frame after the ring reset", value));
   endtask
 
   // ------------------------------------------------------------------

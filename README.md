@@ -63,7 +63,7 @@ typical-only models, so those figures are estimates.
 | Top cells | 22,000 | 11,816 synthesized | top-synth (armed checks) |
 | Scan chains | every chain shifts | 16 engine chains (3,885 flops) on engine-final-7; 80 top chains with the engines (19,365 flops) on top-final-7 | make scan-shift on engine-final-7 and top-final-7 |
 | Reset | no unknown control output | pass | make four-state |
-| Mutants | 26 of 30, 14 of 20 | pass, four survivors listed in runs/README.rst with the reason no port test can catch them | signoff mutants, bfd_top |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, two survivors listed in runs/mutants_top.rst with the reason no port test can catch them | signoff mutants, bfd_top |
 | Coverage | 90% of lines and branches | top 99.5% and 99.5%, engine 99.1% and 99.1% | signoff coverage at each level |
 
 ## Building

@@ -44,7 +44,9 @@ module bfd_tb;
   localparam logic [31:0] TOP_ID_VALUE             = 32'h4246_4401;
   localparam logic [31:0] ENGINE_ID_VALUE          = 32'h4246_4445;
 
-  // Interface values, the latest edge of a range where the RTL gives one
+  // Interface values, the late end where the RTL gives a range. CORE_OPEN
+  // is a looser bound, and RING_OPEN counts from the last edge with
+  // ring_rst_n low.
   localparam int CORE_OPEN            = 16;
   localparam int RING_OPEN            = 4;
   localparam int RING_SEES_CORE_RESET = 3;

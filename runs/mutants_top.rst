@@ -223,5 +223,7 @@ time, the shortest of three runs on a shared, loaded machine.
   by reading the dispatch RTL, and no bench run shows it.
 * The ring timing values hold for the func-mode clocks and for any clock
   ratio above six. Shift mode was not derived or run.
-* Coverage, gate-level simulation and the rest of the sign-off were not
-  part of these runs.
+* ``signoff run signoff/bfd_top.toml --only coverage -j 3`` on commit
+  522b827 passes with 99.5% of lines and 99.5% of branches, as before.
+  Gate-level simulation and the rest of the sign-off were not run. Commit
+  e6ed285 changes only a comment of the bench after these runs.

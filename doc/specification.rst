@@ -1180,14 +1180,5 @@ are estimates.
 16 Open items
 =============
 
-The items below are open.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Item
-     - Closed by
-   * - Open values of the Centaurus-BFD Interface, section 9
-     - The RTL of the reset unit, the ring nodes, configuration and
-       statistics
+No item of the frozen design is open. The zero-change undo ECO of section
+14 stays open until its layout and sign-off are complete.

@@ -134,7 +134,7 @@ two iterations on the workload and generates them into the RTL package. The
 values are THRESHOLD[0] to THRESHOLD[7] = 3, 2, 2, 2, 2, 1, 1, 1,
 WEIGHT_RELIABLE = 2 and WEIGHT_UNRELIABLE = 1 (register values THRESHOLDS =
 0x11122223, WEIGHTS = 0x00000012). On 10,000 codewords of the workload's
-channel the model gives a mean of 2.17 iterations, 0.48% failures and 495
+channel the model gives a mean of 2.17 iterations, 0.48% failures and 499
 engine cycles per codeword.
 
 The engine receives the snapshot on ``load_config`` with the first beat of
@@ -307,7 +307,8 @@ occupancy figures of section 5 rest on, are listed below.
      - Content
    * - Init pass and count
      - 156
-     - 144 columns and 12 for drain, recount and decision
+     - 144 columns, 1 for drain, 4 for the recount, 6 for the decision and
+       the idle cycle before the next codeword can start
    * - Iteration and its end
      - 158
      - 144 columns, 4 for drain, 4 for the recount and 6 for the decision
@@ -900,15 +901,15 @@ The budgets below are shared out between the levels.
 After sign-off one change is made to the engine as an ECO. From the third
 iteration on, a column whose flips leave the weight unchanged is undone, in
 addition to a column whose flips raise the weight. Every other rule of
-section 3 and the pipeline of section 4 stay as they are, and no pass takes
-another cycle.
+section 3 (Decoding) and the pipeline of section 4 (Engine pipeline) stay as
+they are, and no pass takes another cycle.
 
 14.1 Rule
 ---------
 
-The rule uses the two sums that stage W2 compares for the undo decision of
-section 3.3. Both are taken from the syndrome as read, and they are listed
-below.
+The rule uses the two sums that stage W2 (section 4, Engine pipeline)
+compares for the undo decision of section 3.3 (Iteration). Both are taken
+from the syndrome as read, and they are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -930,22 +931,25 @@ when 2F > U. With the ECO, a column read in iteration i is undone when
   2F > U, or i >= 3 and F >= 1 and 2F = U.
 
 Iteration i is counted as the Iterations field of the status beat counts it
-(Centaurus-BFD Interface, section 4.3). The first iteration after the init
+(Centaurus-BFD Interface, section 4.3, and section 3.5, Codeword
+statistics). The first iteration after the init
 pass is 1, a heavier iteration counts whether it is replayed or not, and a
 replay is not an iteration. The rule therefore acts in iterations 3 and
 later as the status beat's Iterations field counts them, which is every pass
 that the field would report as 3 or more if the codeword ended in it. It
-acts up to iteration 15, also in the iterations from 8 on that repeat the
-last threshold.
+acts up to iteration 15, the largest MAX_ITERATIONS of section 3.1
+(Configuration), also in the iterations from 8 on that repeat the last
+threshold.
 
 A column with no flipped bit has F = U = 0 and a weight change of zero, but
 it is not a zero-change column. It is not undone and not counted, and its
 flip log word and decision write stay as in the frozen engine.
 
 A column undone by the rule is handled exactly as one undone for a positive
-weight change. Its flips are toggled out of the syndrome in stage C, its
-flip log word is zero, its decision column is not written, it counts in the
-Undone columns field and its flips do not count in the Flipped bits field.
+weight change. Its flips are toggled out of the syndrome in stage C
+(section 4), its flip log word is zero, its decision column is not written,
+it counts in the Undone columns field and its flips do not count in the
+Flipped bits field (Centaurus-BFD Interface, section 4.3).
 
 The outcome of a column for some values of the sums is listed below.
 
@@ -999,8 +1003,14 @@ The outcome of a column for some values of the sums is listed below.
 14.2 Iteration end, rollback and replay
 ---------------------------------------
 
-The iteration-end rules of section 3.4 are not changed. The way they meet
-the rule is listed below.
+The iteration-end rules of section 3.4 (Iteration end) are not changed. Two
+terms are used in their sense there. A rollback is an iteration whose
+recount is heavier than its start (W > W_start). It counts in the Rollbacks
+field whether it is replayed or not. A replay is the 144-cycle pass that
+restores the state from the flip log after a rollback, and it is made only
+when the codeword goes on to another iteration. A rollback that fails at
+once, including every heavier iteration at MAX_ITERATIONS, has no replay.
+The way the rules meet the ECO is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1010,9 +1020,10 @@ the rule is listed below.
      - Behaviour with the ECO
    * - Exact recount
      - The recount follows the drain, so it sees every undo of the rule. It
-       stays the only exact weight. The rule tests the change as read, which
-       includes the speculative flips of columns c - 2 to c - 4, so a column
-       undone by the rule can have had a true change other than zero.
+       stays the only exact weight of an iteration. The rule tests the change
+       as read, which includes the speculative flips of columns c - 2 to
+       c - 4 (section 3.3), so a column undone by the rule can have had a
+       true change other than zero.
    * - Rollback and replay
      - The flip log holds zero for every column undone by the rule, so the
        replay restores the decisions and the syndrome exactly. The replay
@@ -1023,7 +1034,9 @@ the rule is listed below.
        state after iteration 1 and uses the rule.
    * - Last iteration
      - No exception. The rule acts in iteration MAX_ITERATIONS when that is
-       3 or more, and never acts when MAX_ITERATIONS is 1 or 2.
+       3 or more, and never acts when MAX_ITERATIONS is 1 or 2. A heavier
+       last iteration counts as an iteration and a rollback, fails at once
+       without a replay, and its commits stay in the Flipped bits field.
    * - Fail at once
      - The three conditions of section 3.4 are unchanged, and the threshold
        comparison does not look at the rule. A heavier iteration 2 followed
@@ -1031,10 +1044,12 @@ the rule is listed below.
        used the rule.
 
 The last case keeps the sequencer as frozen. Its reason in section 3.4, that
-the next iteration would end heavier again, is exact only from iteration 3
-on with the ECO, because iterations 2 and 3 differ in their undo rule. The
+the next iteration would end heavier again, stays exact with the ECO for a
+heavier iteration 1 and for every heavier iteration from 3 on, because the
+next iteration repeats it with the same undo rule. It is not exact for a
+heavier iteration 2 alone, whose next iteration takes the rule. The
 second-heavier rule, the number of replays and the failure time of section
-5.5 stay as they are.
+5.5 (Slots, return order and a slow codeword) stay as they are.
 
 14.3 Example
 ------------
@@ -1045,7 +1060,8 @@ shares one check with a (block row 10) and one with b (block row 4), so
 W0 = 8, x has two unsatisfied checks, a and b have four and every other bit
 at most one. Both weights are 0, and the threshold is 4 (no flip) before
 iteration s and 1 from iteration s on. Column 0 is read five columns before
-a, so its undo lands before a is read. The decoding is listed below.
+a, so its undo, which lands at the end of the fourth cycle after its read
+(section 4), is seen by the read of a. The decoding is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1054,12 +1070,17 @@ a, so its undo lands before a is read. The decoding is listed below.
    * - Case
      - Iteration s
      - Status beat
-   * - Frozen, or ECO with s = 1 or 2
+   * - Frozen, or ECO with s = 1 or 2, and s < MAX_ITERATIONS
      - x flips with F = 1 and U = 2 and is committed. Columns 5 and 6 then
        see U = 3 (delta = -2) and commit, and W = 4. In iteration s + 1, x
        sees four unsatisfied checks and flips back, and W = 0.
      - Corrected, s + 1 iterations, 0 undone columns, 4 flipped bits
-   * - ECO with s >= 3
+   * - Frozen, or ECO with s = 1 or 2, and s = MAX_ITERATIONS
+     - As above until W = 4, which is not heavier than W_start = 8, and the
+       codeword fails at MAX_ITERATIONS.
+     - Failed, s iterations, final W / 2 = 2, 0 undone columns, 3 flipped
+       bits
+   * - ECO with 3 <= s <= MAX_ITERATIONS
      - x is undone. Columns 5 and 6 see U = 4 (delta = -4) and commit, and
        W = 0.
      - Corrected, s iterations, 1 undone column, 2 flipped bits
@@ -1069,10 +1090,10 @@ a, so its undo lands before a is read. The decoding is listed below.
 
 The model takes the rule as an option (Centaurus-BFD model, section 3). On
 the 10,000 workload codewords of section 3.1 at the reset defaults it gives
-the figures below, from ``figures.py`` without and with ``--eco``. They come
-from the model alone, and no RTL or bench run with the rule has been made.
-Engine cycles are counted as the model counts them (156 per iteration and
-148 per replay).
+the figures below, from ``figures.py`` without and with ``--eco``. Engine
+cycles are counted as the sequencer spends them (section 4): 156 for the
+init pass and count, including the idle cycle before the next codeword, 158
+for each iteration with its end, and 144 for each replay.
 
 .. list-table::
    :header-rows: 1
@@ -1084,7 +1105,7 @@ Engine cycles are counted as the model counts them (156 per iteration and
    * - Mean iterations
      - 2.172
      - 2.245
-   * - Rollbacks per codeword
+   * - Rollbacks per codeword (heavier iterations)
      - 0.0017
      - 0.0001
    * - Replays per codeword
@@ -1097,23 +1118,26 @@ Engine cycles are counted as the model counts them (156 per iteration and
      - 0.09
      - 0.60
    * - Engine cycles per codeword
-     - 494.8
-     - 506.3
+     - 499.2
+     - 510.8
    * - Codewords ending in iterations 3, 4, 5 and 6
      - 1,984, 190, 41, 68
      - 1,801, 116, 4, 362
 
 The rule costs correction at the reset defaults. A codeword whose last
-errors have two unsatisfied checks each can be moved on only by zero-change
-flips. From iteration 3 such flips are undone, so the codeword makes no
+errors have two unsatisfied checks each can be moved on mostly by
+zero-change flips. From iteration 3 such flips are undone, so the codeword makes no
 further progress, runs to MAX_ITERATIONS and fails. The failure rate rises
 from 0.48% to 3.61%, and the mean iterations rise by 0.073, because those
 codewords now run six iterations instead of three to five. Rollbacks fall
 because, at the reset defaults, every rollback of the run comes in
 iteration 6, whose threshold of 1 flips mostly bits with two unsatisfied
-checks, and the rule now undoes those flips. The engine cycles stay under
-576 and the failure rate under the 9% of section 5.4, so the sustained rate
-holds, but the min-sum decoder receives about 7.5 times as many codewords.
+checks, and the rule now undoes those flips. Iteration 6 is MAX_ITERATIONS
+at the reset defaults, so each of these rollbacks fails at once and none is
+replayed, which is why the replay row stays at zero. The engine cycles stay
+under the 576 of section 5.1 (Rate) and the failure rate under the 9% of
+section 5.4 (Egress), so the sustained rate holds, but the min-sum decoder
+receives about 7.5 times as many codewords.
 The reset defaults of section 3.1 were chosen for the frozen rule, and the
 ECO does not change them.
 
@@ -1123,7 +1147,14 @@ ECO does not change them.
 The engine carries spare cells next to the commit and undo logic and the
 flip log interface, and keeps the iteration count and both compared sums
 available there. The iteration count is the one that the status beat
-reports, and it holds i during the pass of iteration i. The change is made
+reports, and it holds i during the pass of iteration i.
+
+The RTL change keeps the undo path short. The sequencer registers
+i >= 3 once per pass, and the column's any-flip bit from stage S is carried
+through stage W1 and combined with it there. Stage W2 then adds only an
+equality compare of 2F with U beside the existing magnitude compare and
+one gate before the commit register, so the decision still lands in
+stage C. The change is made
 on the routed engine with its outline, pins and macro placement unchanged,
 shown by a comparison of the two DEFs, and is then verified at the top in
 all four placements. The frozen RTL stays as it is, and the RTL change is a

@@ -10,8 +10,8 @@ from base_matrix import BLOCK_COLUMNS, CIRCULANT, DATA_COLUMNS
 from encoder import TO_COLUMN, TO_ROW, syndrome
 
 INIT_CYCLES      = 156
-ITERATION_CYCLES = 156
-REPLAY_CYCLES    = 148
+ITERATION_CYCLES = 158
+REPLAY_CYCLES    = 144
 UNDO_DISTANCE    = 5
 
 # first iteration of the zero-change undo ECO

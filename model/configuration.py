@@ -59,3 +59,32 @@ SLOW = Configuration(
     weight_unreliable = 0,
     max_iterations    = 15,
 )
+
+# Thresholds alternate between 1 and 2 from iteration 2 on, so heavier
+# iterations are replayed before the zero-change undo starts and under it.
+ZERO_CHANGE_REPLAY = Configuration(
+    thresholds        = (3, 1, 2, 1, 2, 1, 2, 1),
+    weight_reliable   = 3,
+    weight_unreliable = 0,
+    max_iterations    = 8,
+)
+
+
+# The same weights with threshold 1 from iteration 2 on, so a heavier
+# iteration 2 fails at once.
+ZERO_CHANGE_EQUAL = Configuration(
+    thresholds        = (3, 1, 1, 1, 1, 1, 1, 1),
+    weight_reliable   = 3,
+    weight_unreliable = 0,
+    max_iterations    = 8,
+)
+
+
+def first_flip_in(iteration, max_iterations=8):
+    """Nothing flips before iteration, then every bit with two unsatisfied checks."""
+    return Configuration(
+        thresholds        = tuple(4 if index + 1 < iteration else 1 for index in range(8)),
+        weight_reliable   = 0,
+        weight_unreliable = 0,
+        max_iterations    = max_iterations,
+    )

@@ -17,6 +17,9 @@ UNDO_DISTANCE    = 5
 # first iteration of the zero-change undo ECO
 ECO_ZERO_CHANGE_FROM = 3
 
+# columns with flips, by weight change and outcome
+COLUMN_KINDS = ("raised", "lowered", "unchanged_undone", "unchanged_kept")
+
 # status beat fields: name, least significant bit, width
 STATUS_FIELDS = (
     ("corrected",   0,  1),
@@ -64,6 +67,15 @@ class Outcome:
         return beat
 
 
+@dataclass
+class IterationTrace:
+    """Column kinds of one iteration for the codewords in active."""
+    iteration:    int
+    active:       np.ndarray
+    after_replay: np.ndarray
+    columns:      dict
+
+
 # The model is an exact event order, not a cycle-by-cycle simulation.
 # Column c is read in cycle t0 + c. Its flips land at the end of cycle
 # t0 + c + 1 and an undo at the end of t0 + c + 4, so the read of column c
@@ -75,11 +87,13 @@ class Outcome:
 # Iteration end drains the pipeline before the recount, so every iteration
 # starts from a settled syndrome.
 def iteration_pass(code, state, active, threshold, weights, undo_distance,
-                   zero_change_undo=False):
+                   zero_change_undo=False, columns=None):
     """One pass over the block columns for the codewords in active.
 
     zero_change_undo also undoes a column with at least one flip and a
-    weight change of exactly zero, as the ECO does.
+    weight change of exactly zero, as the ECO does. A dict given as
+    columns receives, per codeword, the number of columns of each kind
+    in COLUMN_KINDS.
     """
     rows, shifts = code
     check_rows = state["syndrome"][active]
@@ -91,6 +105,9 @@ def iteration_pass(code, state, active, threshold, weights, undo_distance,
     committed = np.zeros(count, dtype=np.int64)
     undone = np.zeros(count, dtype=np.int64)
     pending = {}
+    if columns is not None:
+        for kind in COLUMN_KINDS:
+            columns[kind] = np.zeros(count, dtype=np.int64)
 
     for column in range(BLOCK_COLUMNS + undo_distance):
 
@@ -121,8 +138,14 @@ def iteration_pass(code, state, active, threshold, weights, undo_distance,
         flips = flip.sum(axis=1, dtype=np.int64)
         delta = 4 * flips - 2 * (unsatisfied * flip).sum(axis=1, dtype=np.int64)
         undo = delta > 0
+        unchanged = (delta == 0) & (flips > 0)
         if zero_change_undo:
-            undo |= (delta == 0) & (flips > 0)
+            undo |= unchanged
+        if columns is not None:
+            columns["raised"] += delta > 0
+            columns["lowered"] += delta < 0
+            columns["unchanged_undone"] += unchanged & undo
+            columns["unchanged_kept"] += unchanged & ~undo
 
         # commit or undo
         if undo.any():
@@ -138,14 +161,15 @@ def iteration_pass(code, state, active, threshold, weights, undo_distance,
 
 
 def decode(code, hard, reliable, configuration, undo_distance=UNDO_DISTANCE,
-           undo_zero_change_from=None):
+           undo_zero_change_from=None, trace=None):
     """Decode a batch of channel words (N, 144, 64) under one configuration.
 
     undo_distance other than 5 models an engine whose undo is seen earlier,
     used only to find codewords where the pipeline's undo timing matters.
     undo_zero_change_from is None for the frozen engine, or the first
     iteration (ECO_ZERO_CHANGE_FROM for the ECO) from which a column with
-    flips and a weight change of zero is undone.
+    flips and a weight change of zero is undone. A list given as trace
+    receives one IterationTrace per iteration.
     """
     count = hard.shape[0]
     hard = hard.astype(np.uint8)
@@ -169,6 +193,7 @@ def decode(code, hard, reliable, configuration, undo_distance=UNDO_DISTANCE,
     undone = np.zeros(count, dtype=np.int64)
     w_start = w0.copy()
     running = ~corrected
+    after_replay = np.zeros(count, dtype=bool)
 
     for iteration in range(1, configuration.max_iterations + 1):
         active = np.flatnonzero(running)
@@ -181,9 +206,10 @@ def decode(code, hard, reliable, configuration, undo_distance=UNDO_DISTANCE,
         # the zero-change undo when that number is high enough.
         zero_change_undo = (undo_zero_change_from is not None
                             and iteration >= undo_zero_change_from)
+        columns = {} if trace is not None else None
         committed, column_undos = iteration_pass(
             code, state, active, configuration.threshold(iteration), weights, undo_distance,
-            zero_change_undo)
+            zero_change_undo, columns)
         weight = state["syndrome"][active].sum(axis=(1, 2), dtype=np.int64)
         iterations[active] = iteration
         undone[active] += column_undos
@@ -210,6 +236,9 @@ def decode(code, hard, reliable, configuration, undo_distance=UNDO_DISTANCE,
         replays[replayed] += 1
 
         running[active[done]] = False
+        if trace is not None:
+            trace.append(IterationTrace(iteration, active, after_replay[active].copy(), columns))
+        after_replay[active] = replay
 
     return Outcome(corrected=corrected, iterations=iterations, rollbacks=rollbacks,
                    replays=replays, w0=w0, final_w=final_w, flipped=flipped,

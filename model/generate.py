@@ -2,6 +2,7 @@
 # generate.py: rebuilds the code package and the bench cases
 # ------------------------------------------------------------------
 
+import argparse
 import os
 import shutil
 import sys
@@ -19,7 +20,8 @@ import encoder
 import vectors
 from base_matrix import BLOCK_COLUMNS, CIRCULANT
 from channel import WORKLOAD, Channel
-from configuration import ALTERNATE, DEFAULT, FLIP_ALL, SLOW
+from configuration import (ALTERNATE, DEFAULT, FLIP_ALL, SLOW, ZERO_CHANGE_EQUAL,
+                           ZERO_CHANGE_REPLAY, first_flip_in)
 from vectors import Word
 
 ROOT    = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -59,6 +61,29 @@ def views(code, *configurations, undo_distance=decoder.UNDO_DISTANCE):
     return [lambda hard, reliable, configuration=configuration:
             decoder.decode(code, hard, reliable, configuration, undo_distance)
             for configuration in configurations]
+
+
+def traced_view(code, configuration, undo_zero_change_from):
+    def view(hard, reliable):
+        trace = []
+        outcome = decoder.decode(code, hard, reliable, configuration,
+                                 undo_zero_change_from=undo_zero_change_from, trace=trace)
+        outcome.trace = trace
+        return outcome
+    return view
+
+
+def columns_of(view, index, kind, first=1, last=15, after_replay=None):
+    """Columns of one kind that codeword index had in iterations first to last."""
+    total = 0
+    for step in view.trace:
+        position = np.flatnonzero(step.active == index)
+        if position.size == 0 or not first <= step.iteration <= last:
+            continue
+        if after_replay is not None and step.after_replay[position[0]] != after_replay:
+            continue
+        total += int(step.columns[kind][position[0]])
+    return total
 
 
 # ------------------------------------------------------------------
@@ -178,6 +203,59 @@ def case_neighbour_undo(code, code_encoder):
     return selected(code_encoder, 9, NEIGHBOUR, decodes, roles), [DEFAULT]
 
 
+# Configurations of the zero-change case: the first flips in iteration
+# 1, 2, 3 and 4, the first in iteration 3 with MAX_ITERATIONS 3, a
+# replaying setting, equal thresholds from iteration 2 and the reset
+# defaults
+ZERO_CHANGE_CONFIGURATIONS = [first_flip_in(1), first_flip_in(2), first_flip_in(3),
+                              first_flip_in(4), first_flip_in(3, max_iterations=3),
+                              ZERO_CHANGE_REPLAY, ZERO_CHANGE_EQUAL, DEFAULT]
+
+
+def case_zero_change(code, code_encoder):
+    hard, column_x = vectors.zero_change_word(code)
+    directed = Word(hard[0], np.zeros_like(hard[0]),
+                    role="correct bit x in column %d with one check each of two errors" % column_x)
+
+    # views: the ECO, then the frozen engine, per configuration
+    eco = decoder.ECO_ZERO_CHANGE_FROM
+    decodes = ([traced_view(code, configuration, eco)
+                for configuration in ZERO_CHANGE_CONFIGURATIONS]
+               + [traced_view(code, configuration, None)
+                  for configuration in ZERO_CHANGE_CONFIGURATIONS])
+    count = len(ZERO_CHANGE_CONFIGURATIONS)
+    replaying = ZERO_CHANGE_CONFIGURATIONS.index(ZERO_CHANGE_REPLAY)
+    default = ZERO_CHANGE_CONFIGURATIONS.index(DEFAULT)
+    equal = ZERO_CHANGE_CONFIGURATIONS.index(ZERO_CHANGE_EQUAL)
+    last = 4
+
+    def differs(o, i, k):
+        return o[k].status(i) != o[count + k].status(i)
+
+    roles = [
+        ("zero-change column undone in iteration 3 after a replay of iteration 2",
+         lambda o, i: columns_of(o[replaying], i, "unchanged_undone", 3, 3, after_replay=True) > 0
+         and differs(o, i, replaying)),
+        ("zero-change column undone after a replay from iteration 4 on",
+         lambda o, i: columns_of(o[replaying], i, "unchanged_undone", 4, after_replay=True) > 0
+         and differs(o, i, replaying)),
+        ("raising and zero-change columns undone and lowering ones kept, iteration 3 on",
+         lambda o, i: all(columns_of(o[replaying], i, kind, 3) > 0
+                          for kind in ("raised", "unchanged_undone", "lowered"))
+         and columns_of(o[replaying], i, "unchanged_kept", 1, 2) > 0),
+        ("corrected by the frozen engine, failed with the ECO at the reset defaults",
+         lambda o, i: o[count + default].corrected[i] and not o[default].corrected[i]),
+        ("heavier iteration 2 before an equal threshold fails at once",
+         lambda o, i: not o[equal].corrected[i] and o[equal].iterations[i] == 2
+         and o[equal].rollbacks[i] == 1),
+        ("heavier last iteration 3 fails without replay",
+         lambda o, i: not o[last].corrected[i] and o[last].iterations[i] == 3
+         and o[last].rollbacks[i] == 1 and o[last].replays[i] == 0),
+    ]
+    words = [directed] + selected(code_encoder, 10, NEIGHBOUR, decodes, roles)
+    return words, ZERO_CHANGE_CONFIGURATIONS
+
+
 CASE_BUILDERS = [
     ("workload",       case_workload),
     ("failures",       case_failures),
@@ -187,7 +265,13 @@ CASE_BUILDERS = [
     ("zero",           case_zero),
     ("framing",        case_framing),
     ("neighbour_undo", case_neighbour_undo),
+    ("zero_change",    case_zero_change),
 ]
+
+# Files of these cases open with a line that names their generator
+BANNER = {
+    "zero_change": "Generated by python3 model/generate.py%s, not edited by hand",
+}
 
 
 # ------------------------------------------------------------------
@@ -195,6 +279,12 @@ CASE_BUILDERS = [
 # ------------------------------------------------------------------
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--eco", action="store_true",
+                        help="expectations with the zero-change undo ECO")
+    arguments = parser.parse_args()
+    undo_zero_change_from = decoder.ECO_ZERO_CHANGE_FROM if arguments.eco else None
+
     code = base_matrix.build()
     with open(PACKAGE, "w") as handle:
         handle.write(code_package.render(*code, DEFAULT))
@@ -207,12 +297,14 @@ def main():
         if os.path.isdir(folder):
             shutil.rmtree(folder)
         words, configurations = builder(code, code_encoder)
-        summary = vectors.write_case(folder, words, configurations, code)
+        banner = BANNER[name] % (" --eco" if arguments.eco else "") if name in BANNER else None
+        summary = vectors.write_case(folder, words, configurations, code,
+                                     undo_zero_change_from, banner)
         total += len(words)
         print("case %s: %d codewords, %d configurations"
               % (name, len(words), len(configurations)))
         if name == "workload":
-            print_workload(code, words)
+            print_workload(code, words, undo_zero_change_from)
         else:
             for number, index, text, role in summary:
                 print("  K%d #%d %s (%s)" % (number, index, text, role))
@@ -220,10 +312,11 @@ def main():
     return 0
 
 
-def print_workload(code, words):
+def print_workload(code, words, undo_zero_change_from):
     hard = np.stack([word.hard for word in words])
     reliable = np.stack([word.reliable for word in words])
-    outcome = decoder.decode(code, hard, reliable, DEFAULT)
+    outcome = decoder.decode(code, hard, reliable, DEFAULT,
+                             undo_zero_change_from=undo_zero_change_from)
     window = slice(16, len(words))
     for label, part in (("all", slice(None)), ("window 16..%d" % (len(words) - 1), window)):
         print("  %-14s mean_iterations %.3f rollbacks_per_codeword %.3f failures %d"

@@ -22,6 +22,7 @@ import vectors
 from base_matrix import BLOCK_COLUMNS, BLOCK_ROWS, CIRCULANT, DATA_COLUMNS
 from channel import Channel
 from configuration import ALTERNATE, DEFAULT, Configuration
+from vectors import checks_of, unsatisfied_counts, zero_change_word
 
 ROOT          = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PACKAGE       = os.path.join(ROOT, "rtl", "common", "bfd_code_pkg.sv")
@@ -235,22 +236,6 @@ def check_cycle_model(checks, code, code_encoder, name, configuration,
 PLAIN = dict(weight_reliable=0, weight_unreliable=0)
 
 
-def checks_of(code, column, lane):
-    """(row, check) pairs of one bit."""
-    rows, shifts = code
-    return [(row, (lane - shift) % CIRCULANT) for row, shift in zip(rows[column], shifts[column])]
-
-
-def unsatisfied_counts(code, syndrome):
-    """u of every bit (144, 64) for one syndrome (16, 64)."""
-    rows, shifts = code
-    counts = np.zeros((BLOCK_COLUMNS, CIRCULANT), dtype=np.int64)
-    for column in range(BLOCK_COLUMNS):
-        for row, shift in zip(rows[column], shifts[column]):
-            counts[column] += syndrome[row, encoder.TO_COLUMN[shift]]
-    return counts
-
-
 def check_zero_change_columns(checks, code):
     """One pass with a zero-change, a lowering, a raising and no-flip columns."""
     zero_column, lower_column, raise_column = 10, 40, 70
@@ -295,37 +280,6 @@ def check_zero_change_columns(checks, code):
         if (state["syndrome"][0] != syndrome ^ image).any():
             faults.append("rule %s: the syndrome moved by more than the committed flips" % rule)
     checks.report("zero-change, lowering, raising and no-flip columns in one pass", faults)
-
-
-def zero_change_word(code):
-    """Errors a and b and a correct bit x before them with one check of each.
-
-    x has two unsatisfied checks, a and b four, every other bit at most one.
-    Returns the hard word and the column of x.
-    """
-    rows, shifts = code
-    for column_x in range(BLOCK_COLUMNS):
-        for column_a in range(column_x + 5, BLOCK_COLUMNS):
-            for column_b in range(column_a + 1, BLOCK_COLUMNS):
-                if set(rows[column_a]) & set(rows[column_b]):
-                    continue
-                row_a = set(rows[column_x]) & set(rows[column_a])
-                row_b = set(rows[column_x]) & set(rows[column_b])
-                if not row_a or not row_b:
-                    continue
-                check_a = dict(checks_of(code, column_x, 0))[min(row_a)]
-                check_b = dict(checks_of(code, column_x, 0))[min(row_b)]
-                lane_a = (check_a + shifts[column_a][rows[column_a].index(min(row_a))]) % CIRCULANT
-                lane_b = (check_b + shifts[column_b][rows[column_b].index(min(row_b))]) % CIRCULANT
-                hard = np.zeros((1, BLOCK_COLUMNS, CIRCULANT), dtype=np.uint8)
-                hard[0, column_a, lane_a] = 1
-                hard[0, column_b, lane_b] = 1
-                syndrome = encoder.syndrome(code, hard)[0]
-                counts = unsatisfied_counts(code, syndrome)
-                if (syndrome.sum() == 8 and counts[column_x, 0] == 2
-                        and (counts >= 2).sum() == 3):
-                    return hard, column_x
-    raise RuntimeError("no word with a lone zero-change bit")
 
 
 def check_zero_change_iterations(checks, code):

@@ -7,6 +7,7 @@ import os
 import numpy as np
 
 import decoder
+import encoder
 from base_matrix import BLOCK_COLUMNS, CIRCULANT, DATA_COLUMNS
 
 DATA_BEATS = 2 * BLOCK_COLUMNS
@@ -84,12 +85,63 @@ def select(encoder, seed, channel, decodes, roles, batch=400, limit=16000):
 
 
 # ------------------------------------------------------------------
+# Directed words
+# ------------------------------------------------------------------
+
+def checks_of(code, column, lane):
+    """(row, check) pairs of one bit."""
+    rows, shifts = code
+    return [(row, (lane - shift) % CIRCULANT) for row, shift in zip(rows[column], shifts[column])]
+
+
+def unsatisfied_counts(code, syndrome):
+    """u of every bit (144, 64) for one syndrome (16, 64)."""
+    rows, shifts = code
+    counts = np.zeros((BLOCK_COLUMNS, CIRCULANT), dtype=np.int64)
+    for column in range(BLOCK_COLUMNS):
+        for row, shift in zip(rows[column], shifts[column]):
+            counts[column] += syndrome[row, encoder.TO_COLUMN[shift]]
+    return counts
+
+
+def zero_change_word(code):
+    """Errors a and b and a correct bit x before them with one check of each.
+
+    x has two unsatisfied checks, a and b four, every other bit at most one.
+    Returns the hard word and the column of x.
+    """
+    rows, shifts = code
+    for column_x in range(BLOCK_COLUMNS):
+        for column_a in range(column_x + 5, BLOCK_COLUMNS):
+            for column_b in range(column_a + 1, BLOCK_COLUMNS):
+                if set(rows[column_a]) & set(rows[column_b]):
+                    continue
+                row_a = set(rows[column_x]) & set(rows[column_a])
+                row_b = set(rows[column_x]) & set(rows[column_b])
+                if not row_a or not row_b:
+                    continue
+                check_a = dict(checks_of(code, column_x, 0))[min(row_a)]
+                check_b = dict(checks_of(code, column_x, 0))[min(row_b)]
+                lane_a = (check_a + shifts[column_a][rows[column_a].index(min(row_a))]) % CIRCULANT
+                lane_b = (check_b + shifts[column_b][rows[column_b].index(min(row_b))]) % CIRCULANT
+                hard = np.zeros((1, BLOCK_COLUMNS, CIRCULANT), dtype=np.uint8)
+                hard[0, column_a, lane_a] = 1
+                hard[0, column_b, lane_b] = 1
+                syndrome = encoder.syndrome(code, hard)[0]
+                counts = unsatisfied_counts(code, syndrome)
+                if (syndrome.sum() == 8 and counts[column_x, 0] == 2
+                        and (counts >= 2).sum() == 3):
+                    return hard, column_x
+    raise RuntimeError("no word with a lone zero-change bit")
+
+
+# ------------------------------------------------------------------
 # Case files
 # ------------------------------------------------------------------
 
-def _write_lines(path, lines):
+def _write_lines(path, lines, header=()):
     with open(path, "w") as handle:
-        handle.write("".join(line + "\n" for line in lines))
+        handle.write("".join(line + "\n" for line in list(header) + lines))
 
 
 def stored_columns(word):
@@ -108,20 +160,21 @@ def failed_beats(hard, reliable):
     return lines
 
 
-def write_case(folder, words, configurations, code):
+def write_case(folder, words, configurations, code, undo_zero_change_from=None, banner=None):
     """Write one case; return a summary line per configuration and codeword."""
     os.makedirs(folder, exist_ok=True)
+    header = ["// " + banner] if banner else []
     framed = any(word.beats is not None for word in words)
 
     # stimulus
     sent = []
     for word in words:
         sent += ["%032x" % beat for beat in word.sent()]
-    _write_lines(os.path.join(folder, "codewords.hex"), sent)
-    _write_lines(os.path.join(folder, "count.hex"), ["%08x" % len(words)])
+    _write_lines(os.path.join(folder, "codewords.hex"), sent, header)
+    _write_lines(os.path.join(folder, "count.hex"), ["%08x" % len(words)], header)
     if framed:
         _write_lines(os.path.join(folder, "beats.hex"),
-                     ["%08x" % len(word.sent()) for word in words])
+                     ["%08x" % len(word.sent()) for word in words], header)
 
     # expectations per configuration
     whole = [index for index, word in enumerate(words)
@@ -131,8 +184,10 @@ def write_case(folder, words, configurations, code):
     summary = []
     for number, configuration in enumerate(configurations):
         _write_lines(os.path.join(folder, "config_%d.hex" % number),
-                     ["%08x" % value for value in configuration.register_values()])
-        outcome = decoder.decode(code, hard, reliable, configuration) if whole else None
+                     ["%08x" % value for value in configuration.register_values()], header)
+        outcome = (decoder.decode(code, hard, reliable, configuration,
+                                  undo_zero_change_from=undo_zero_change_from)
+                   if whole else None)
         status_lines = []
         data_lines = []
         for index, word in enumerate(words):
@@ -152,8 +207,8 @@ def write_case(folder, words, configurations, code):
                     data_lines += failed_beats(word.hard, word.reliable)
                 summary.append((number, index, describe(outcome, position), word.role))
             status_lines.append("%016x" % status)
-        _write_lines(os.path.join(folder, "expect_%d_status.hex" % number), status_lines)
-        _write_lines(os.path.join(folder, "expect_%d_data.hex" % number), data_lines)
+        _write_lines(os.path.join(folder, "expect_%d_status.hex" % number), status_lines, header)
+        _write_lines(os.path.join(folder, "expect_%d_data.hex" % number), data_lines, header)
     return summary
 
 

@@ -24,8 +24,8 @@ clock slew (36.8 ps at TT), static IR drop (0.94%), gate-level simulation
 project's own checks pass on both levels: flat timing through both
 netlists (hold +4.6 ps at FF), boundary skew (21.3 ps at most, limit
 30 ps), port latency, floorplan totals, idle power (4.01%), scan shift and
-the four-state reset run. `signoff/pending` is empty, and runs/README.rst
-records how each earlier miss was closed.
+the four-state reset run. runs/README.rst records how each earlier miss
+was closed, and `signoff/pending` holds only the ECO's miss below.
 
 The RTL is frozen. From here an RTL change needs a reason from a report, a
 review or a failing test; the one since, which arms the engine's
@@ -33,6 +33,12 @@ assertions once the reset has acted, came from gate-level simulation at
 the top. The frozen engine outline is 112.32 um by
 172.8 um (19,409 um2, 50% utilization at synthesis), and the die is
 271.296 um by 371.52 um (100,792 um2).
+
+The zero-change undo ECO (Centaurus-BFD Specification, section 14) is an RTL patch in
+`eco/` that make applies to a copy. The patched design passes every bench
+run except the workload, whose rate falls to 6.94 GB/s against 7.1 at the
+reset defaults (runs/eco_rtl.rst). The ECO's layout change and its sign-off
+have not been run, so the ECO is not signed off.
 
 ## Targets and results
 
@@ -85,6 +91,7 @@ pictures come from `scripts/layout_picture.py` in KLayout.
 | `make engine-layout-views` | with `ENGINE_LAYOUT_SOURCE=groute`, the same views from the globally routed engine, so that the top can be laid out beside the engine's detailed route; `ENGINE_LAYOUT_SOURCE=trial` writes them from the placed engine with a trial tree, as CI does |
 | `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-fix`, `top-final` | the same stages for the top, its tree balanced to the engines and balanced again on the routed ECO, with its last hold pads and clock repeaters and its M8 grid change on the routed database before fill |
 | `make scan-shift`, `four-state`, `flat-timing`, `idle-power`, `boundary`, `port-latency`, `floorplan-totals` | the project's own checks, each with a `-fault` target that must fail on a damaged input |
+| `make eco-tree`, `eco-bench`, `eco-synth` | the zero-change undo ECO: a copy under `build/eco/tree` with `eco/zero_change_undo.patch` applied, every bench run of the patched design with the workload figures (and the frozen design on the zero-change run, which must pass on the frozen cases and fail on the ECO's), and the patched engine's synthesis as the ECO's equivalence reference |
 
 Each stage reruns when the content of its inputs changes, so a new engine
 run starts the top again from its floorplan. Thread counts are fixed
@@ -109,5 +116,6 @@ of its stages.
 | `flow/` | Tcl library and make settings per level |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `scripts/` | the project's own checks |
+| `eco/` | the zero-change undo ECO's patch of the RTL, bench, designs and cases, and `refresh_patch.sh`, which writes it |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table, records, report excerpts and layout pictures |

@@ -5,8 +5,10 @@ Centaurus-BFD Design Review
 The table below holds every fault that the reviews of the plan found, each
 with its failing case, its severity, the fix or the reason for none, and the
 bench run or flow check that covers it. Rows 1 to 13 come from the review of
-the first plan and rows 14 to 17 from the review of the plan as fixed. The
-specification carries every fix.
+the first plan and rows 14 to 17 from the review of the plan as fixed. Rows
+18 to 22 come from the review of section 14 of the specification, the
+zero-change undo ECO, and rows 23 to 29 hold the hazards of that change.
+The specification carries every fix.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +190,120 @@ specification carries every fix.
        refused while the core is in reset or an earlier write is pending,
        and a refused write has no effect.
      - ``test=ring``, ``test=reset``
+   * - 18
+     - Section 14.4 counted engine cycles as 156 per iteration and 148 per
+       replay, leaving out the 156-cycle init pass, while sections 4 and 5.6
+       and the bench use 158 and 144.
+     - Medium
+     - The sequencer's counts are stated once: 156 for the init pass with
+       the idle cycle before the next start, 158 per iteration and 144 per
+       replay. The model uses them (499.2 cycles per codeword frozen, 510.8
+       with the ECO).
+     - ``test=workload`` of the patched bench (``make eco-bench``),
+       ``figures.py``
+   * - 19
+     - The figures of section 14.4 show 0.0017 rollbacks per codeword and no
+       replay without defining either, so the rows read as inconsistent.
+     - Low
+     - A rollback is a heavier iteration, counted whether replayed or not,
+       and a replay is the restoring pass, made only when the codeword goes
+       on. A heavier last iteration fails at once without replay, and every
+       rollback at the reset defaults is in iteration 6, the last.
+     - ``test=zero_change`` (configuration 4, a heavier iteration 3 at
+       MAX_ITERATIONS)
+   * - 20
+     - Section 14.2 called the fail-at-once reason exact only from iteration
+       3 on, but a heavier iteration 1 is followed by an iteration with the
+       same undo rule, so only a heavier iteration 2 is inexact.
+     - Low
+     - The text says the reason is exact for every heavier iteration except
+       iteration 2.
+     - ``test=zero_change`` (configuration 6, a heavier iteration 2 before
+       an equal threshold)
+   * - 21
+     - The example of section 14.3 promised correction in s + 1 iterations
+       for any s, but at s = MAX_ITERATIONS the frozen engine fails with
+       W = 4.
+     - Low
+     - The rows are bounded by MAX_ITERATIONS, and a row for s =
+       MAX_ITERATIONS gives the failure.
+     - ``test=zero_change`` (the example word under configurations 0 to 4,
+       which include s = MAX_ITERATIONS = 3)
+   * - 22
+     - Section 14 did not cite the sections that define the undo timing, the
+       fail-at-once conditions, stages W2 and C, MAX_ITERATIONS, the
+       thresholds, the status fields and the 9% limit, and it said that only
+       zero-change flips could move a codeword on.
+     - Low
+     - Each is cited by section number and title, and "only" reads
+       "mostly", because a column can lower the weight with a mixture of
+       bits.
+     - None, a text fix
+   * - 23
+     - A column undone by the rule was tested against the change as read,
+       which holds the speculative flips of columns c - 2 to c - 4, so its
+       true change can be other than zero, and the recount must still see
+       every such undo.
+     - Medium
+     - The recount follows the drain as before, and a column undone by the
+       rule takes the same stage C undo, log word and counts as any undone
+       column, so the recount stays exact.
+     - ``test=zero_change``, ``test=failures`` (the neighbour_undo case with
+       the ECO's expectations)
+   * - 24
+     - A rollback meets the rule. The replay must restore a state in which
+       columns undone by the rule left no trace, and the iteration after
+       a replay of iteration 2 must take the rule by its own number 3.
+     - High
+     - An undone column writes a zero log word. The sequencer counts the
+       iteration up at the decision before the replay, and the rule's
+       enable is registered from that count, so the iteration after the
+       replay uses it.
+     - ``test=zero_change`` (configuration 5, codewords 1 and 2), model
+       self-test across rollbacks and replays
+   * - 25
+     - In the last iteration the rule could be skipped or a heavier last
+       iteration replayed.
+     - Medium
+     - No exception: the rule acts in iteration MAX_ITERATIONS when it is 3
+       or more, and a heavier last iteration fails at once.
+     - ``test=zero_change`` (configuration 4, MAX_ITERATIONS 3)
+   * - 26
+     - A heavier iteration 2 followed by an equal threshold fails at once,
+       although iteration 3 would have used the rule and might not end
+       heavier.
+     - Low
+     - None. The sequencer stays as frozen, so the failure time bound of
+       section 5.5 holds, and section 14.2 states the case.
+     - ``test=zero_change`` (configuration 6, codeword 5)
+   * - 27
+     - The rule lands on the undo path. Stage W2 decides the undo that gates
+       the undo selects, the decision write and the log write in stage C,
+       and another compare after the weight trees could break the 1 GHz
+       cycle.
+     - Medium
+     - i >= 3 is registered in the sequencer and combined with the column's
+       registered any-flip bit in stage W1, so stage W2 adds only an
+       equality compare beside the existing magnitude compare and one gate.
+     - The ECO's sign-off on its routed engine, not yet run. ``make
+       eco-synth`` gives the synthesized size.
+   * - 28
+     - With the ECO's expectations the saturation case's first codeword
+       stops at 14,458 flipped bits, so no bench case saturates the Flipped
+       bits field of the patched engine.
+     - Low
+     - None yet. The ECO's coverage run will show whether the saturating
+       branch is still reached, and a saturating codeword would be drawn
+       with the ECO if it is not.
+     - The ECO's sign-off coverage, not yet run
+   * - 29
+     - At the reset defaults the ECO fails more codewords (3.61% against
+       0.48% in the model). A failure keeps its channel slot until its
+       egress ends, so failures close together leave engines without a
+       free slot. On the bench's workload the ECO fails codewords 22, 62,
+       65 and 66 of the window, and ingress stops for 230 cycles.
+     - High
+     - None yet. The patched design's workload run gives 6.94 GB/s against
+       7.1 with 539 engine cycles per codeword, and the miss stands in
+       signoff/pending. The reset defaults were chosen for the frozen rule.
+     - ``test=workload`` of the patched bench (``make eco-bench``)

@@ -1134,10 +1134,19 @@ because, at the reset defaults, every rollback of the run comes in
 iteration 6, whose threshold of 1 flips mostly bits with two unsatisfied
 checks, and the rule now undoes those flips. Iteration 6 is MAX_ITERATIONS
 at the reset defaults, so each of these rollbacks fails at once and none is
-replayed, which is why the replay row stays at zero. The engine cycles stay
-under the 576 of section 5.1 (Rate) and the failure rate under the 9% of
-section 5.4 (Egress), so the sustained rate holds, but the min-sum decoder
+replayed, which is why the replay row stays at zero. The min-sum decoder
 receives about 7.5 times as many codewords.
+
+The engine cycles stay under the 576 of section 5.1 (Rate) and the failure
+rate under the 9% of section 5.4 (Egress), but only on average, and these
+averages do not hold the sustained rate. A failed codeword keeps its
+channel slot until its egress ends (section 5.5), and failures that come
+close together leave their engines without a free slot while their egress
+waits in order. On the bench's workload the ECO fails three of five
+consecutive codewords that the frozen engine corrects, and the patched
+design's workload run measures 6.94 GB/s against 7.1, with 539 engine
+cycles per codeword. At the reset defaults the ECO therefore misses the
+sustained rate.
 The reset defaults of section 3.1 were chosen for the frozen rule, and the
 ECO does not change them.
 

@@ -932,9 +932,9 @@ when 2F > U. With the ECO, a column read in iteration i is undone when
 
 Iteration i is counted as the Iterations field of the status beat counts it
 (Centaurus-BFD Interface, section 4.3, and section 3.5, Codeword
-statistics). The first iteration after the init
-pass is 1, a heavier iteration counts whether it is replayed or not, and a
-replay is not an iteration. The rule therefore acts in iterations 3 and
+statistics). The first iteration after the init pass is 1, a heavier
+iteration counts whether it is replayed or not, and a replay is not an
+iteration. The rule therefore acts in iterations 3 and
 later as the status beat's Iterations field counts them, which is every pass
 that the field would report as 3 or more if the codeword ended in it. It
 acts up to iteration 15, the largest MAX_ITERATIONS of section 3.1

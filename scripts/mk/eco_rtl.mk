@@ -80,7 +80,7 @@ define eco_run
 	    if [ $$listed = yes ]; then echo "FAIL $(1) $(3) passes, remove $$key from signoff/pending"; failed=1; \
 	    else echo "PASS $(1) $(3)"; fi; \
 	else \
-	    grep -E '^ERROR|BENCH FAIL|%Error' $$log | head -n 5; \
+	    grep -m 5 -E '^ERROR|BENCH FAIL|%Error' $$log || true; \
 	    if [ $$listed = yes ]; then echo "OPEN $(1) $(3), listed in signoff/pending"; \
 	    else echo "FAIL $(1) $(3)"; failed=1; fi; \
 	fi

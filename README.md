@@ -52,6 +52,7 @@ typical-only models, so those figures are estimates.
 | Sustained rate | 7.1 GB/s | 7.111 GB/s | bench test=workload |
 | Mean iterations of the workload | at least 2.0 | 2.28 | bench test=workload |
 | Engine cycles per codeword | at most 576 | 516.4 | bench test=workload |
+| Sustained rate and engine cycles with the ECO | 7.1 GB/s, at most 576 | 6.938 GB/s (missed, listed in signoff/pending), 538.7 | make eco-bench, test=workload of the patched design |
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +43.6 ps, engine +15.6 ps (estimates); flat through both netlists +15.5 ps | signoff-top-11, signoff-engine-10, make flat-timing on top-final-7 |
 | Hold at FF, 8 ps | met | top +5.1 ps, engine +5.5 ps; flat through both netlists +4.6 ps at FF and +8.5 ps at SS (estimates) | signoff-top-11, signoff-engine-10, make flat-timing on top-final-7 |
 | Port register skew at SS (sign-off) | 50 ps | top 36.6 ps, engine 19.3 ps | signoff-top-11, signoff-engine-10 |

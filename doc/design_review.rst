@@ -8,7 +8,8 @@ bench run or flow check that covers it. Rows 1 to 13 come from the review of
 the first plan and rows 14 to 17 from the review of the plan as fixed. Rows
 18 to 22 come from the review of section 14 of the specification, the
 zero-change undo ECO, and rows 23 to 29 hold the hazards of that change.
-The specification carries every fix.
+Rows 30 to 41 come from the review of the signed-off frozen design. The
+specification carries every fix.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +308,95 @@ The specification carries every fix.
        7.1 with 539 engine cycles per codeword, and the miss stands in
        signoff/pending. The reset defaults were chosen for the frozen rule.
      - ``test=workload`` of the patched bench (``make eco-bench``)
+   * - 30
+     - The sign-off limits did not hold the frozen outline or the engines'
+       pace, so a larger die or a slower engine could still pass.
+     - Medium
+     - The locked limits now hold die_area_um2 goals (engine at most 19,409
+       um2, top at most 100,792 um2) and a goal of at most 576 engine cycles
+       per codeword at the top.
+     - The lock and goals checks of both sign-off runs of clean-1
+   * - 31
+     - Both levels passed sign-off stage by stage, from build folders that
+       earlier runs had filled, and no single run from committed files had
+       reproduced the result.
+     - High
+     - One make signoff from a fresh clone with an empty build folder, at the
+       pinned thread counts, recorded with its stage times and commit.
+     - clean-1
+   * - 32
+     - make signoff took about six hours. The engine's first two ECO rounds
+       routed 6,435 and 2,288 nets again, largely because 223 memory input
+       hold pads were found only after detailed routing.
+     - Medium
+     - Memory input hold pads are placed at global route, after its repair,
+       to 25 ps at the fast corner. The idle-power model builds with eight
+       jobs, and the engine's sign-off runs beside the top's layout.
+     - Stage times of clean-1 against engine-eco-14 and the earlier stage
+       runs
+   * - 33
+     - Survivors of the mutant checks: engine 8, 10, 13, 20, 95 and 105, top
+       10, 17, 21 and 93.
+     - Medium
+     - Top 10 and 21 are caught by the engine counts of codewords offered one
+       at a time to a quiet block. The other survivors and the tests that
+       stand for them are listed in the mutant records.
+     - ``test=idle``, the mutant records of both levels
+   * - 34
+     - The README quoted mutant figures (26 of 30, 14 of 20) that no named
+       run had reported.
+     - Low
+     - The README quotes the figures of the sign-off runs that it names.
+     - The sign-off runs of clean-1
+   * - 35
+     - RING_SEES_CORE_RESET, RING_SEES_CORE_READY, CONFIG_PENDING and
+       STATISTICS_DELAY were open in the interface, and the bench checked
+       loose bounds.
+     - Medium
+     - Each value is derived from the reset pipeline and the handshakes and
+       entered exactly or as the range that the synchronizer phase allows.
+       The bench checks both ends of each range.
+     - ``test=ring``, ``test=idle``, ``test=reset``
+   * - 36
+     - The specification planned 25,000 cells per engine against about 34,500
+       at the first synthesis, so the outline's derivation did not follow
+       from the stated size.
+     - Low
+     - The budgets and the outline's derivation use 30,000 logic cells and
+       4,500 synthesis buffers per engine.
+     - Engine synthesis of clean-1
+   * - 37
+     - No path of the signed-off databases was recorded, so the margin of the
+       undo path, on which the ECO lands, was unknown.
+     - Medium
+     - make worst-paths lists the ten worst setup paths at SS and hold paths
+       at FF of each level in func mode, with extracted parasitics, grouped
+       by structure.
+     - make worst-paths on clean-1
+   * - 38
+     - The layout pictures showed fill and the power grid over everything, so
+       neither cells nor macros could be read.
+     - Low
+     - The pictures hide fill and the upper grid, shade standard cells by
+       unit and name macros and engines with their orientation.
+     - make pictures on clean-1
+   * - 39
+     - CI took 1,718 s and 2,056 s on clean clones against an aim of 20
+       minutes.
+     - Low
+     - CI lays the engine out only through global placement and runs the
+       top's early sign-off on its synthesized netlist, with the RTL sign-off
+       runs beside the layout checks.
+     - CI on a clean clone (1,183 s, section 19 of the runs record)
+   * - 40
+     - The top's ECO round logged every rebalance buffer as ahead of the
+       top's tree.
+     - Low
+     - The rebalance returns both counts and the round logs each.
+     - The top's ECO round of clean-1
+   * - 41
+     - The handling of cells that detailed routing cannot reach was repeated
+       in the top's fix stage and the ECO rounds.
+     - Low
+     - One procedure file holds it, sourced by both.
+     - The engine's ECO rounds and the top's fix stage of clean-1

@@ -481,6 +481,36 @@ ends when it fails. It keeps its decision slot from the init pass until its
 egress ends. An engine accepts a load whenever a channel slot is free, and
 so holds at most four codewords. It is busy while it holds any codeword.
 
+A decision memory is read only for a word that is used, so the reads of a
+codeword follow from its status beat. The init pass writes the decisions
+without reading them. The reads of one codeword are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Access
+     - Reads
+     - Words
+   * - Iteration
+     - 144
+     - Every column once, in stage A
+   * - Replay
+     - 144
+     - Every column once, beside the flip log read
+   * - Egress of a corrected codeword
+     - 129
+     - The 128 data columns and the status word
+   * - Egress of a failed codeword or a framing error
+     - 1
+     - The status word, because the data beats come from the channel memory
+
+A codeword is therefore read 144 times for each iteration and each replay,
+and 129 or 1 times at egress. A corrected codeword has replayed each of its
+rollbacks and a failure with two rollbacks has replayed one (section 3.4).
+A failure with one rollback has replayed it or not, and its status beat does
+not tell which, so its reads are known to within 144.
+
 The kit's regfile model has the wrong ports and its RAM model ORs writes, so
 the project writes its own models with the kit's module and pin names. In
 them a RAM write replaces the word, a RAM read returns its data on the edge
@@ -693,6 +723,15 @@ before its request passes the receiving synchronizer.
      - core to ring
      - Handshake at each codeword end, inside the engine
 
+Each engine counts its codewords, failures, iterations and rollbacks in 32-bit
+counters that wrap, and every codeword end asks for a copy of all four into
+the engine's ring node. The copy is loaded whole on the ``clk`` edge at which
+the copy request rises, from the counts before that edge, and it holds until
+the next copy is loaded, so the node samples settled values whenever it
+sees the request. A codeword end during a handshake asks for one more copy
+after it. Each copy therefore carries every codeword end before its request,
+and the engine stays busy until the handshake of the last copy has ended.
+
 Each engine's whole core tree sits behind one root clock gate inside the
 engine. Its enable is ``load_wake``, the busy flag or reset (``rst_n`` low),
 and its test enable is ``test_mode``. Busy means that the engine holds a
@@ -703,6 +742,14 @@ dispatch and return control, the reset pipeline and the ring domain are
 clocked. This serves the idle limit of section 13. The insertion delay that
 the gated engine tree adds lands on hold across the engine boundary, in both
 mirrored orientations, and the boundary budget of section 13 covers it.
+
+The block is at rest while both resets are high, ``in_valid`` is low and
+every codeword whose last beat was transferred has left with its status
+beat. From 256 ``clk`` cycles into a rest, every engine's root gate is
+closed and no engine memory sees a clock edge until the next wake. The 256
+cycles (32 ``ring_clk`` cycles) cover, twice over, the last status copy
+handshake when it had to wait for the ring to reopen after a ring reset. A
+ring access does not open the gate.
 
 10 Resets
 =========

@@ -27,6 +27,7 @@ PACKAGE = os.path.join(ROOT, "rtl", "common", "bfd_code_pkg.sv")
 CASES   = os.path.join(ROOT, "tests", "cases")
 
 WORKLOAD_CODEWORDS = 80
+COLUMN_TABLE       = os.path.join(CASES, "column_table")
 
 # ------------------------------------------------------------------
 # Channels of the selected cases
@@ -191,6 +192,25 @@ CASE_BUILDERS = [
 
 
 # ------------------------------------------------------------------
+# Column table case
+# ------------------------------------------------------------------
+
+def write_column_table(rows, shifts):
+    """One word per block column: four block rows, then four shifts, slot 3 first."""
+    lines = []
+    for column in range(BLOCK_COLUMNS):
+        word = 0
+        for row in reversed(rows[column]):
+            word = (word << 4) | row
+        for shift in reversed(shifts[column]):
+            word = (word << 6) | shift
+        lines.append("%010x" % word)
+    os.makedirs(COLUMN_TABLE, exist_ok=True)
+    with open(os.path.join(COLUMN_TABLE, "columns.hex"), "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+
+# ------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------
 
@@ -199,6 +219,8 @@ def main():
     with open(PACKAGE, "w") as handle:
         handle.write(code_package.render(*code, DEFAULT))
     print("wrote", os.path.relpath(PACKAGE, ROOT))
+    write_column_table(*code)
+    print("case column_table: %d block columns" % BLOCK_COLUMNS)
 
     code_encoder = encoder.Encoder(code)
     total = 0

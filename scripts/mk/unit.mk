@@ -2,7 +2,10 @@
 # unit.mk: unit benches and the engine memory activity check
 # ------------------------------------------------------------------
 
-.PHONY: memory-activity memory-activity-fault
+.PHONY: unit unit-fault memory-activity memory-activity-fault
+
+unit:
+	scripts/unit.sh
 
 memory-activity:
 	scripts/memory_activity.sh
@@ -16,7 +19,11 @@ memory-activity:
 ENGINE_MUTANTS := build/engine_mutants
 
 MUTANT_FILE_8   := rtl/engine/bfd_memory_select.sv
+MUTANT_FILE_10  := rtl/engine/bfd_engine_counters.sv
 MUTANT_FILE_13  := rtl/engine/bfd_engine.sv
+MUTANT_FILE_20  := rtl/engine/bfd_column_table.sv
+MUTANT_FILE_95  := rtl/engine/bfd_engine_counters.sv
+MUTANT_FILE_105 := rtl/engine/bfd_engine_counters.sv
 
 # mutant_run(number, check script, line): the check fails on the mutant,
 # with the line given among its findings
@@ -33,6 +40,14 @@ define mutant_run
 	grep -m 1 -E '$(3)' $(ENGINE_MUTANTS)/$(1)/check.log | sed 's/^/mutant $(1): /' \
 	    || { cat $(ENGINE_MUTANTS)/$(1)/check.log; echo "$@: mutant $(1) failed, but not on its fault"; exit 1; }
 endef
+
+unit-fault:
+	$(call mutant_run,10,scripts/unit.sh,^UNIT ERROR bfd_engine_counters .*: copy [0-9]+ holds .* iterations)
+	$(call mutant_run,95,scripts/unit.sh,^UNIT ERROR bfd_engine_counters .*: copy changed between copies)
+	$(call mutant_run,105,scripts/unit.sh,^UNIT ERROR bfd_engine_counters .*: copy [0-9]+ holds .* failed)
+	$(call mutant_run,20,scripts/unit.sh,^UNIT ERROR bfd_column_table column 0: )
+	grep -q "^unit bfd_column_table: " $(ENGINE_MUTANTS)/10/check.log
+	grep -q "^unit bfd_engine_counters: " $(ENGINE_MUTANTS)/20/check.log
 
 memory-activity-fault:
 	$(call mutant_run,8,scripts/memory_activity.sh,^MEMORY_ACTIVITY ERROR decision memories read)

@@ -1,0 +1,6 @@
+# ------------------------------------------------------------------
+# mutant_10.sed: engine mutant 10, a deliberate fault
+# ------------------------------------------------------------------
+
+# Applied to rtl/engine/bfd_engine_counters.sv: bit 22 of the copy_iterations load value stuck at 0
+/^      copy_rollbacks  <= rollbacks_q;$/{n;s/^    end$/    end\n    copy_iterations[22] <= 1'b0;/}

@@ -420,8 +420,8 @@ signoff-ci-early-engine: $(E)/global_place/bfd_engine.odb
 signoff-ci-early-top: $(T)/synth/bfd_top.v
 	$(SIGNOFF) run signoff/bfd_top.toml --early $<
 
-CI_LAYOUT_CHECKS := model-check four-state ci-flow ci-flow-fault check-floorplan \
-                    check-floorplan-fault vt-share vt-share-fault signoff-ci-early
+CI_LAYOUT_CHECKS := model-check four-state unit unit-fault memory-activity ci-flow ci-flow-fault \
+                    check-floorplan check-floorplan-fault vt-share vt-share-fault signoff-ci-early
 
 # The sign-off runs read only the sources and run beside the layout
 # checks, which take a low priority to leave the mutants' analysis its
@@ -445,8 +445,8 @@ ci:
 # sign-off runs beside the top's layout, and the own checks beside the
 # top's sign-off, three jobs at most, so that the cores stay within
 # the layout stages' pinned counts and the sign-off's four.
-OWN_CHECKS   := four-state scan-shift flat-timing idle-power boundary port-latency \
-                floorplan-totals
+OWN_CHECKS   := four-state unit memory-activity scan-shift flat-timing idle-power boundary \
+                port-latency floorplan-totals
 SIGNOFF_JOBS := 3
 
 .PHONY: all signoff layouts signoff-steps
@@ -566,6 +566,6 @@ help:
 	@echo "all (signoff) layouts pictures"
 	@echo "engine-synth engine-floorplan engine-place engine-cts engine-groute engine-route engine-final engine-abstract"
 	@echo "top-synth top-floorplan top-place top-cts top-groute top-route top-final"
-	@echo "four-state scan-shift flat-timing idle-power boundary port-latency floorplan-totals (each with -fault)"
+	@echo "four-state unit memory-activity scan-shift flat-timing idle-power boundary port-latency floorplan-totals (each with -fault)"
 	@echo "ci-flow ci-flow-fault check-floorplan check-floorplan-fault vt-share vt-share-fault"
 	@echo "signoff-ci ci"

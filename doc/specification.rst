@@ -1223,6 +1223,31 @@ sides, macro orientation, chains and routing layers). No run has been made
 yet. Every figure of this specification that a run will measure is an
 estimate until then.
 
+Two more of the project's own checks cover what the bench cannot observe at
+the ports within its run time. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Content
+   * - ``make memory-activity``
+     - The bench's eight runs, built with a watcher bound to the macro
+       models that counts every engine memory's clock edges and the decision
+       memories' reads. At each rest of section 9 no memory may be clocked
+       after 256 cycles, and the decision reads since the core reset must
+       lie within the counts that section 6 gives for the status beats
+       returned.
+   * - ``make unit``
+     - Unit benches. ``bfd_engine_counters`` is driven directly for about
+       1.75 million cycles, past bit 23 of the iteration sum and bit 19 of
+       the failed count, and every copy is checked against the counts and
+       for stillness between copies (section 9). ``bfd_column_table`` is
+       checked under Icarus, which gives an unknown value for an index
+       outside the table, against the base matrix that the model writes to
+       the test cases.
+
 16 Open items
 =============
 

@@ -49,6 +49,7 @@ unit-fault:
 	grep -q "^unit bfd_column_table: " $(ENGINE_MUTANTS)/10/check.log
 	grep -q "^unit bfd_engine_counters: " $(ENGINE_MUTANTS)/20/check.log
 
+# Two builds of the whole bench, so this one stays out of CI
 memory-activity-fault:
 	$(call mutant_run,8,scripts/memory_activity.sh,^MEMORY_ACTIVITY ERROR decision memories read)
 	$(call mutant_run,13,scripts/memory_activity.sh,^MEMORY_ACTIVITY ERROR engine memories clocked)

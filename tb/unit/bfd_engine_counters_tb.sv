@@ -17,6 +17,8 @@ module bfd_engine_counters_tb;
   localparam longint ITERATION_GOAL   = 64'd1 << 24;
   localparam int     RESET_CYCLES     = 4;
   localparam int     QUIET_CYCLES     = 200;
+  // A liveness bound of the bench, about four times the longest handshake
+  // that its own acknowledge delays allow
   localparam int     COPY_LATENCY     = 128;
   localparam int     ACKNOWLEDGE_MOST = 12;
   localparam int     END_HISTORY      = 1024;

@@ -24,8 +24,10 @@ clock slew (36.8 ps at TT), static IR drop (0.94%), gate-level simulation
 project's own checks pass on both levels: flat timing through both
 netlists (hold +4.6 ps at FF), boundary skew (21.3 ps at most, limit
 30 ps), port latency, floorplan totals, idle power (4.01%), scan shift and
-the four-state reset run. `signoff/pending` is empty, and runs/README.rst
-records how each earlier miss was closed.
+the four-state reset run. The engine's six sign-off mutant survivors, which
+the sign-off bench cannot reach, are each caught by the unit benches or the
+memory activity check (runs/mutants_engine.rst). `signoff/pending` is
+empty, and runs/README.rst records how each earlier miss was closed.
 
 The RTL is frozen. From here an RTL change needs a reason from a report, a
 review or a failing test; the one since, which arms the engine's
@@ -77,7 +79,7 @@ pictures come from `scripts/layout_picture.py` in KLayout.
 | Command | Result |
 |---|---|
 | `make` (`make signoff`) | both levels to GDS, the engine's views, the layout pictures, the full `signoff run` of each level and the project's own checks; hours, outside CI |
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, and beside it the model self-test, the four-state reset run, the engine flow to global placement with its constraint checks, the floorplan and scan check on the placed engine and on the top's settings and netlist, the SLVT count, the fault input of each of these checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, and beside it the model self-test, the four-state reset run, the unit benches with their fault run, the memory activity check (its fault run, two builds of the bench, stays outside CI), the engine flow to global placement with its constraint checks, the floorplan and scan check on the placed engine and on the top's settings and netlist, the SLVT count, the fault input of each of these checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist |
 | `make model` | base matrix package and bench vectors, from `model/generate.py` |
 | `make engine-place`, `make top-place` | placed databases under `build/` |
 | `make engine-cts`, `engine-groute`, `engine-route`, `engine-eco`, `engine-final` | the engine's clock tree, global and detailed route, timing ECO on the routed database, fill and GDS |
@@ -85,6 +87,7 @@ pictures come from `scripts/layout_picture.py` in KLayout.
 | `make engine-layout-views` | with `ENGINE_LAYOUT_SOURCE=groute`, the same views from the globally routed engine, so that the top can be laid out beside the engine's detailed route; `ENGINE_LAYOUT_SOURCE=trial` writes them from the placed engine with a trial tree, as CI does |
 | `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-fix`, `top-final` | the same stages for the top, its tree balanced to the engines and balanced again on the routed ECO, with its last hold pads and clock repeaters and its M8 grid change on the routed database before fill |
 | `make scan-shift`, `four-state`, `flat-timing`, `idle-power`, `boundary`, `port-latency`, `floorplan-totals` | the project's own checks, each with a `-fault` target that must fail on a damaged input |
+| `make unit`, `make memory-activity` | the project's own checks for the engine's sign-off mutant survivors: unit benches of the engine counters and the column table, and the bench's runs with a watcher on the engine memories; each `-fault` target runs its check on copies of the RTL with those mutants applied and must fail |
 
 Each stage reruns when the content of its inputs changes, so a new engine
 run starts the top again from its floorplan. Thread counts are fixed

@@ -126,9 +126,10 @@ bound:
            tb/bfd_tb.sv:2214 bind fakeram_256x128, tb/bfd_tb.sv:2215 bind fakeram_256x64,
            tb/bfd_tb.sv:2216 bind fakeregfile_128x64
 
-The watcher is therefore not in the bench, and the two rules are not added
-to the specification, because nothing in CI could check them. The root
-gate's effect is still measured on the final netlists by make idle-power.
+The watcher is therefore not in the bench. It runs as the project's own
+check beside the sign-off instead (section 6), and the two rules now stand
+in the Centaurus-BFD Specification, sections 6 and 9. The root gate's
+effect on power is still measured on the final netlists by make idle-power.
 
 4 Column table index
 ====================
@@ -194,3 +195,157 @@ The bench is the same in both runs, and its time differs only with the
 load of the other runs on the machine. The engine still meets its bar over
 all modules with no margin, so one more survivor there fails CI. Coverage
 and gate-level simulation were not run.
+
+6 Own checks
+============
+
+Every survivor is now caught by a check of the project's own, which runs
+beside the sign-off in ``make ci`` and ``make signoff``, as four-state and
+scan-shift do. The rules that the checks hold the design to were first
+written into the Centaurus-BFD Specification: the decision reads of a
+codeword in section 6, and the counters' copy and the rest of the root
+gates and memories in section 9. The frozen RTL passes both checks:
+
+.. code-block:: text
+
+   memory_activity: built in 49 s
+   memory_activity: 8 runs in 15 s
+   memory_activity test=workload       2 rests    80 codewords   36384 decision reads    343042 edges
+   memory_activity test=reset        591 rests    55 codewords   27971 decision reads    923447 edges
+   PASS memory_activity: 8 bench runs, no engine memory clocked at rest and decision reads as the status beats give
+   unit bfd_engine_counters: 8 s, 1752162 cycles 1459051 codewords 729853 failed 16780956 iterations 112836 copies
+   unit bfd_column_table: 0 s, 144 columns, rows and shifts as in the model
+   PASS unit: engine counters and column table
+
+``make memory-activity`` builds the unchanged bench with
+``tb/memory_activity/bfd_memory_activity.sv``, which binds a watcher to the
+three macro models and a checker to the bench's own ports, and runs the
+eight runs of the design file. The checker counts codewords in flight from
+``in_last`` and the status beats, and at each rest of more than 256 cycles
+it requires that no macro has been clocked and that the decision reads
+since the core reset lie within the counts of section 6. The bench file
+stays outside the sign-off's bench, so the sign-off's design check still
+passes at both levels (``PASS design 14 of 14 items passed``). The rule
+waits 256 cycles where the watcher of section 3 waited 128, because the
+specification derives it from the copy handshake after a ring reset.
+Verilator compiles the C++ without optimization. On the loaded machine that
+cut the build from 268 s to 49 s, and the eight runs, three at a time, take
+15 s where the optimized bench took 10 s one at a time.
+
+``make unit`` runs two benches under ``tb/unit/``. The counter bench drives
+``bfd_engine_counters`` alone, with a codeword end in seven cycles of eight,
+8 to 15 iterations, 0 to 2 rollbacks and random failures, and answers the
+copy request like the ring node with random delays of 1 to 12 cycles. It
+checks each copy against the counts before the edge at which the request
+rises, the copy's stillness until the next one, the value that the ring side
+samples, a copy for every codeword end within 128 cycles, and ``active``
+while a copy is owed. The column table bench reads
+``tests/cases/column_table/columns.hex``, which ``python3 model/generate.py``
+now writes from the model's base matrix, and compares all 144 columns under
+Icarus. Regenerating with the changed script left the package and every
+other case unchanged (``diff -r`` empty).
+
+Each check has a fault target that applies the mutant's change, as the
+sign-off report gives it, to a copy of ``rtl/`` under
+``build/engine_mutants/``, runs the check on the copy and requires it to
+fail with the expected line. The scripts are in
+``tests/cases/engine_mutants/``. The first failing line of each mutant is
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Mutant
+     - Check
+     - First failing line
+   * - 8
+     - memory-activity
+     - ``MEMORY_ACTIVITY ERROR decision memories read 24844 times since the
+       core reset, expected 22074 to 23082 (clk cycle 13603)``, in
+       test=failures. Six of the eight runs fail, all but test=workload and
+       test=idle.
+   * - 13
+     - memory-activity
+     - ``MEMORY_ACTIVITY ERROR engine memories clocked 28 times after the
+       block had rested for 256 cycles (clk cycle 384)``, in test=workload.
+       All eight runs fail.
+   * - 10
+     - unit
+     - ``UNIT ERROR bfd_engine_counters cycle 438544: copy 28217 holds
+       codewords 364732 failed 182069 iterations 61 rollbacks 365079,
+       expected codewords 364732 failed 182069 iterations 4194365 rollbacks
+       365079``
+   * - 95
+     - unit
+     - ``UNIT ERROR bfd_engine_counters cycle 205: copy changed between
+       copies, from codewords 2 failed 2 iterations 18 rollbacks 1 to
+       codewords 2 failed 2 iterations 18 rollbacks 3``
+   * - 105
+     - unit
+     - ``UNIT ERROR bfd_engine_counters cycle 9952: copy 637 holds codewords
+       8213 failed 0 iterations 94494 rollbacks 8170, expected codewords 8213
+       failed 4096 iterations 94494 rollbacks 8170``
+   * - 20
+     - unit
+     - ``UNIT ERROR bfd_column_table column 0: rows a874 shifts xxxxxx,
+       expected rows a874 shifts 27172a``. All 144 columns fail.
+
+The times of the checks, each run alone at ``nice -n 10`` on three cores of
+the shared machine, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Target
+     - Wall time
+     - Content
+   * - ``make unit``
+     - 7.7 s
+     - Verilator build and run of the counter bench, Icarus run of the
+       column table bench
+   * - ``make unit-fault``
+     - 25.5 s
+     - The unit benches on mutants 10, 95, 105 and 20
+   * - ``make memory-activity``
+     - 64 s
+     - Build 49 s, eight runs 15 s
+   * - ``make memory-activity-fault``
+     - 162 s
+     - Two builds and runs, on mutants 8 and 13
+
+7 Sign-off figure and CI
+========================
+
+The sign-off's mutant check was run again on the branch with the own checks
+in place, with the same command as in section 5 (``--out
+build/so_mut_own``). Its figures are unchanged, because the RTL and the
+sign-off bench are unchanged, and the own checks cannot be part of that
+bench (sections 2 and 3):
+
+.. code-block:: text
+
+   PASS  bench        12 of 12 items passed, 115 s
+   PASS  mutants      2 of 2 items passed, 316 s
+   all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+   control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The survivors are still 8, 10, 13, 20, 95 and 105, each with the same
+change as before.
+
+``make ci`` now runs ``unit``, ``unit-fault`` and ``memory-activity`` in its
+layout group, which runs at ``nice -n 10`` with three jobs beside the
+sign-off runs. Those three targets alone, run in the same way, took 76 s of
+wall time and 182 s of CPU time (``make -j 3 unit unit-fault
+memory-activity``, on a machine that had quietened). ``make signoff`` runs
+``unit`` and ``memory-activity`` among its own checks, and
+``memory-activity-fault`` stays outside CI because it builds the bench twice.
+
+A whole ``make ci`` was not run, because it needs the engine flow to global
+placement and both sign-off runs, more than the three cores that this work
+had. Whether the 76 s lengthen CI therefore depends on whether the layout
+group or the sign-off runs end last, which was not measured. Gate-level
+simulation and coverage were not run. The counters' wrap at 32 bits is not
+reached by the unit bench, which would need about 290 million codeword ends
+of 15 iterations.

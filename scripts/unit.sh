@@ -18,7 +18,7 @@ fail() {
 
 [ -n "$SOURCE" ] || fail "no source folder ${1:-}"
 
-for tool in verilator iverilog vvp timeout bc; do
+for tool in verilator iverilog vvp timeout; do
     command -v "$tool" >/dev/null || fail "$tool not found"
 done
 

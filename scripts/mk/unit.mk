@@ -1,0 +1,55 @@
+# ------------------------------------------------------------------
+# unit.mk: unit benches and the engine memory activity check
+# ------------------------------------------------------------------
+
+.PHONY: unit unit-fault memory-activity memory-activity-fault
+
+unit:
+	scripts/unit.sh
+
+memory-activity:
+	scripts/memory_activity.sh
+
+# ------------------------------------------------------------------
+# Engine mutants as fault inputs
+# ------------------------------------------------------------------
+
+# Each check must fail on the surviving mutants of the engine's
+# sign-off that it is written for, each applied to a copy of the RTL
+ENGINE_MUTANTS := build/engine_mutants
+
+MUTANT_FILE_8   := rtl/engine/bfd_memory_select.sv
+MUTANT_FILE_10  := rtl/engine/bfd_engine_counters.sv
+MUTANT_FILE_13  := rtl/engine/bfd_engine.sv
+MUTANT_FILE_20  := rtl/engine/bfd_column_table.sv
+MUTANT_FILE_95  := rtl/engine/bfd_engine_counters.sv
+MUTANT_FILE_105 := rtl/engine/bfd_engine_counters.sv
+
+# mutant_run(number, check script, line): the check fails on the mutant,
+# with the line given among its findings
+define mutant_run
+	rm -rf $(ENGINE_MUTANTS)/$(1)
+	mkdir -p $(ENGINE_MUTANTS)/$(1)
+	cp -r rtl $(ENGINE_MUTANTS)/$(1)/
+	sed -i -f tests/cases/engine_mutants/mutant_$(1).sed $(ENGINE_MUTANTS)/$(1)/$(MUTANT_FILE_$(1))
+	! cmp -s $(MUTANT_FILE_$(1)) $(ENGINE_MUTANTS)/$(1)/$(MUTANT_FILE_$(1))
+	if $(2) $(ENGINE_MUTANTS)/$(1) $(CURDIR)/$(ENGINE_MUTANTS)/$(1)/build \
+	       > $(ENGINE_MUTANTS)/$(1)/check.log 2>&1; then \
+	    echo "$@: the check passed mutant $(1)"; exit 1; \
+	fi
+	grep -m 1 -E '$(3)' $(ENGINE_MUTANTS)/$(1)/check.log | sed 's/^/mutant $(1): /' \
+	    || { cat $(ENGINE_MUTANTS)/$(1)/check.log; echo "$@: mutant $(1) failed, but not on its fault"; exit 1; }
+endef
+
+unit-fault:
+	$(call mutant_run,10,scripts/unit.sh,^UNIT ERROR bfd_engine_counters .*: copy [0-9]+ holds .* iterations)
+	$(call mutant_run,95,scripts/unit.sh,^UNIT ERROR bfd_engine_counters .*: copy changed between copies)
+	$(call mutant_run,105,scripts/unit.sh,^UNIT ERROR bfd_engine_counters .*: copy [0-9]+ holds .* failed)
+	$(call mutant_run,20,scripts/unit.sh,^UNIT ERROR bfd_column_table column 0: )
+	grep -q "^unit bfd_column_table: " $(ENGINE_MUTANTS)/10/check.log
+	grep -q "^unit bfd_engine_counters: " $(ENGINE_MUTANTS)/20/check.log
+
+# Two builds of the whole bench, so this one stays out of CI
+memory-activity-fault:
+	$(call mutant_run,8,scripts/memory_activity.sh,^MEMORY_ACTIVITY ERROR decision memories read)
+	$(call mutant_run,13,scripts/memory_activity.sh,^MEMORY_ACTIVITY ERROR engine memories clocked)

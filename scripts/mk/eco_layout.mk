@@ -1,0 +1,100 @@
+# ------------------------------------------------------------------
+# eco_layout.mk: zero-change undo ECO on the final engine
+# ------------------------------------------------------------------
+
+# The frozen engine's final database, its SPEF and flow constraints.
+# ECO_FROZEN names another folder of the same layout when the frozen
+# stages were built elsewhere.
+ECO_FROZEN      ?= $(E)
+ECO_FROZEN_ODB  := $(ECO_FROZEN)/final/bfd_engine.odb
+ECO_FROZEN_SPEF := $(ECO_FROZEN)/abstract/bfd_engine.spef
+ECO_FROZEN_SDC  := $(ECO_FROZEN)/cts/bfd_engine.sdc
+ECO_FROZEN_DEPS := $(ECO_FROZEN_ODB) $(if $(filter $(E),$(ECO_FROZEN)),$(ENGINE_VIEWS),$(ECO_FROZEN_SPEF))
+
+ECO_LAYOUT        := build/eco/layout
+ECO_LAYOUT_SCRIPT := flow/bfd_engine/eco_zero_change.tcl
+ECO_LAYOUT_CORES  ?= $(ENGINE_CORES)
+
+# Fill and decap cells within this reach (um) of a new cell's first
+# place are removed, so that legalization finds sites beside the
+# commit registers without moving a frozen cell
+ECO_FILL_REACH := 2
+
+eco_layout_env = $(call stage_env,bfd_engine) BFD_SDC=$(ECO_FROZEN_SDC) \
+                 BFD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) BFD_ECO_FILL_REACH=$(ECO_FILL_REACH)
+
+eco_orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=flow/bfd_engine/config.mk WORK_HOME=$(ECO_LAYOUT)/orfs \
+           NUM_CORES=$(ECO_LAYOUT_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+           OPENROAD_EXE=$(OPENROAD) OPENSTA_EXE=$(STA) YOSYS_EXE=$(YOSYS)
+ECO_RESULTS := $(ECO_LAYOUT)/orfs/results/asap7/bfd_engine/base
+
+.PHONY: eco-place eco-route eco-final eco-abstract eco-layout
+eco-place:    $(ECO_LAYOUT)/place/bfd_engine.odb
+eco-route:    $(ECO_LAYOUT)/route/bfd_engine.odb
+eco-final:    $(ECO_LAYOUT)/final/bfd_engine.gds
+eco-abstract: $(call view_files,$(ECO_LAYOUT)/abstract)
+eco-layout:   eco-final eco-abstract
+
+# ------------------------------------------------------------------
+# New logic and its placement
+# ------------------------------------------------------------------
+
+$(ECO_LAYOUT)/place/inputs.sha: $(ECO_FROZEN_DEPS) FORCE
+	@$(STAMP) $@ $(ECO_FROZEN_ODB) $(ECO_FROZEN_SPEF) $(ECO_FROZEN_SDC) $(ECO_LAYOUT_SCRIPT) $(STAGE_COMMON) \
+	    -t "$(DONT_USE) $(ECO_LAYOUT_CORES) $(ECO_SETUP_MARGIN) $(ECO_FILL_REACH) $(bfd_engine_LAYERS) $(bfd_engine_CLOCK_LAYERS)"
+
+$(ECO_LAYOUT)/place/bfd_engine.odb: $(ECO_LAYOUT)/place/inputs.sha
+	mkdir -p $(@D)
+	start=$$(date +%s); \
+	$(eco_layout_env) BFD_ECO_STEP=place BFD_ODB_IN=$(ECO_FROZEN_ODB) BFD_SPEF=$(ECO_FROZEN_SPEF) \
+	    BFD_ODB_OUT=$@.tmp BFD_REPORTS=$(@D) \
+	    $(OPENROAD) -no_init -threads $(ECO_LAYOUT_CORES) -exit $(ECO_LAYOUT_SCRIPT) > $(@D)/stage.log 2>&1 \
+	    || { tail -30 $(@D)/stage.log; exit 1; }; \
+	echo "run time $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt
+	mv $@.tmp $@
+	grep "^eco_zero_change.tcl" $(@D)/stage.log
+
+# ------------------------------------------------------------------
+# Route of the changed nets
+# ------------------------------------------------------------------
+
+# A session that stops on a pin without access (status 3) has listed
+# the cell, and the stage starts again, at most six times
+$(ECO_LAYOUT)/route/bfd_engine.odb: $(ECO_LAYOUT)/place/bfd_engine.odb
+	mkdir -p $(@D)
+	rm -f $(@D)/stuck.txt $(@D)/stage_attempt_*.log
+	start=$$(date +%s); for attempt in 1 2 3 4 5 6 7; do status=0; \
+	    $(eco_layout_env) BFD_ECO_STEP=route BFD_ODB_IN=$< BFD_SPEF=$(ECO_FROZEN_SPEF) \
+	    BFD_ODB_OUT=$@.tmp BFD_REPORTS=$(@D) BFD_ECO_LOG=$(@D)/stage.log BFD_ECO_STUCK=$(@D)/stuck.txt \
+	    $(OPENROAD) -no_init -threads $(ECO_LAYOUT_CORES) -exit $(ECO_LAYOUT_SCRIPT) > $(@D)/stage.log 2>&1 || status=$$?; \
+	    [ $$status -eq 3 ] || break; cp $(@D)/stage.log $(@D)/stage_attempt_$$attempt.log; done; \
+	    [ $$status -eq 0 ] || { tail -30 $(@D)/stage.log; exit 1; }; \
+	    echo "run time $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt
+	mv $@.tmp $@
+	grep "^eco_zero_change.tcl" $(@D)/stage.log
+	grep -E "^func " $(@D)/timing.rpt
+
+# ------------------------------------------------------------------
+# Fill, final report and GDS
+# ------------------------------------------------------------------
+
+# The same ORFS steps as the frozen engine's final stage, in a work
+# folder of the ECO's own
+$(ECO_LAYOUT)/final/bfd_engine.odb $(ECO_LAYOUT)/final/bfd_engine.gds &: $(ECO_LAYOUT)/route/bfd_engine.odb
+	mkdir -p $(ECO_LAYOUT)/final $(ECO_RESULTS)
+	cp $< $(ECO_RESULTS)/5_2_route.odb
+	cp $(ECO_FROZEN_SDC) $(ECO_RESULTS)/5_1_grt.sdc
+	rm -f $(ECO_RESULTS)/5_3_* $(ECO_RESULTS)/5_route* $(ECO_RESULTS)/6_*
+	$(eco_orfs) $(GDS_SETTINGS) ADDITIONAL_GDS='' SKIP_REPORT_METRICS=1 \
+	    do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_LAYOUT)/final/bfd_engine.odb
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_LAYOUT)/final/bfd_engine.gds
+	env BFD_ODB=$(ECO_LAYOUT)/final/bfd_engine.odb $(OPENROAD) -no_init -exit flow/common/port_nets.tcl
+	ls -l $(ECO_LAYOUT)/final
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+$(eval $(call engine_views,$(ECO_LAYOUT)/abstract,final,$(ECO_LAYOUT)/final/bfd_engine.odb,extract slow fast typ))

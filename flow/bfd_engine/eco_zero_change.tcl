@@ -32,10 +32,20 @@ proc read_parasitics {spef} {
     read_spef -corner fast $spef
 }
 
-# Setup at SS and hold at FF into the undo register, in ps
+# Setup at SS and hold at FF, in ps, into the undo register and the
+# registers that the ECO adds, once they exist
 set undo_pin u_decoder.commit_undo_reg/D
-proc undo_slacks {} {
-    set pin [get_pins $::undo_pin]
+set endpoints {
+    u_decoder.commit_undo_reg
+    u_decoder.sequencer.zero_change_undo_reg
+    u_decoder.first_any_flip_reg
+    u_decoder.second_zero_change_reg
+}
+proc endpoint_slacks {register} {
+    set pin [get_pins -quiet $register/D]
+    if {$pin eq ""} {
+        return {}
+    }
     set setup [[find_timing_paths -to $pin -path_delay max -scenes slow] slack]
     set hold  [[find_timing_paths -to $pin -path_delay min -scenes fast] slack]
     return [list [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
@@ -43,17 +53,22 @@ proc undo_slacks {} {
 
 proc report_undo {label} {
     global reports
-    lassign [undo_slacks] setup hold
-    set line [format "%-8s undo path  setup SS %7.1f ps  hold FF %7.1f ps" $label $setup $hold]
-    puts "eco_zero_change.tcl: $line"
     set handle [open $reports/undo_path.rpt a]
-    puts $handle $line
+    foreach register $::endpoints {
+        set slacks [endpoint_slacks $register]
+        if {$slacks eq ""} continue
+        lassign $slacks setup hold
+        set line [format "%-8s %-40s setup SS %7.1f ps  hold FF %7.1f ps" $label $register/D $setup $hold]
+        puts "eco_zero_change.tcl: $line"
+        puts $handle $line
+    }
     close $handle
     sta::redirect_file_append_begin $reports/undo_path_$label.rpt
     report_checks -to [get_pins $::undo_pin] -path_delay max -scenes slow -fields {fanout cap slew} -digits 1
     report_checks -to [get_pins $::undo_pin] -path_delay min -scenes fast -fields {fanout cap slew} -digits 1
     sta::redirect_file_end
-    return $setup
+    report_corner_slacks $label stdout
+    return [lindex [endpoint_slacks u_decoder.commit_undo_reg] 0]
 }
 
 # Cells of this ECO carry one prefix, so that the route step and the
@@ -67,7 +82,6 @@ set prefix eco_zero_change
 if {$step eq "place"} {
     file delete $reports/undo_path.rpt
     read_parasitics $::env(BFD_SPEF)
-    report_corner_slacks frozen stdout
     report_undo frozen
 
     # Frozen nets
@@ -493,9 +507,26 @@ if {[llength $created] == 0} {
 
 # The new cells' nets and the signal nets of the cells within reach of
 # them lose their wires. Clock nets and nets of more than eight pins
-# keep theirs. A cell that an earlier session found with a pin without
-# an access point loses the wires of all its nets, within a wider reach;
-# a new cell also moves off its neighbours, a frozen one never moves.
+# beside them keep theirs. The spares keep their place and their clock,
+# and only their signal nets go. A cell that an earlier session found
+# with a pin without an access point loses the wires of all its nets,
+# within a wider reach; a new cell also moves off its neighbours, a
+# frozen one never moves.
+set new_cells {}
+foreach inst $created {
+    if {[string match "${prefix}_*" [$inst getName]]} {
+        lappend new_cells $inst
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
 set stuck [read_stuck_cells $::env(BFD_ECO_STUCK)]
 set reach 1
 if {[llength $stuck]} {
@@ -511,9 +542,9 @@ if {[llength $stuck]} {
     }
     puts "eco_zero_change.tcl: [llength $stuck] cells with stuck pins, [llength $movable] of them moved"
 }
-lassign [clear_wires [concat $created $stuck] $reach $stuck] neighbours cleared kept
-puts "eco_zero_change.tcl: [llength $created] new cells, $neighbours beside them,\
-      $cleared nets to route again, $kept clock and large nets kept"
+lassign [clear_wires [concat $new_cells $stuck] $reach $stuck] neighbours cleared kept
+puts "eco_zero_change.tcl: [llength $new_cells] new cells and [expr {[llength $created] - [llength $new_cells]}]\
+      spares, $neighbours cells beside the new ones, $cleared nets of theirs to route again, $kept clock and large nets kept"
 
 global_route -allow_congestion
 route_or_stop $reports/drc.rpt $::env(BFD_ECO_LOG) $::env(BFD_ECO_STUCK) eco_zero_change.tcl

@@ -98,3 +98,17 @@ $(ECO_LAYOUT)/final/bfd_engine.odb $(ECO_LAYOUT)/final/bfd_engine.gds &: $(ECO_L
 # ------------------------------------------------------------------
 
 $(eval $(call engine_views,$(ECO_LAYOUT)/abstract,final,$(ECO_LAYOUT)/final/bfd_engine.odb,extract slow fast typ))
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# The patched tree and its synthesis come from the RTL patch's own
+# targets (eco-tree, eco-synth). The log is written on every run, as
+# for the frozen levels.
+.PHONY: eco-signoff
+eco-signoff: build/signoff_bfd_engine_eco.log
+
+build/signoff_bfd_engine_eco.log: $(ECO_LAYOUT)/final/bfd_engine.gds $(call view_files,$(ECO_LAYOUT)/abstract) \
+                                  build/eco/synth/bfd_engine.v FORCE
+	$(SIGNOFF) run signoff/bfd_engine_eco.toml -j $(SIGNOFF_CORES) > $@ 2>&1

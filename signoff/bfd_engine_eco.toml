@@ -2,23 +2,26 @@
 # bfd_engine_eco.toml: engine sign-off after the zero-change undo ECO
 # ------------------------------------------------------------------
 
+# The run starts in the patched copy (build/eco/tree), whose design,
+# bench and cases carry the change, so the layout files and the frozen
+# database are reached from there
 include  = "signoff/bfd_engine.limits.toml"
-design   = "build/eco/tree/designs/bfd_engine.json"
+design   = "designs/bfd_engine.json"
 patience = 3
 
 # The patched RTL's synthesis is the equivalence reference of the
 # changed layout
 [files]
-synth = "build/eco/synth/bfd_engine.v"
-odb   = "build/eco/layout/final/bfd_engine.odb"
-gds   = "build/eco/layout/final/bfd_engine.gds"
+synth = "../synth/bfd_engine.v"
+odb   = "../layout/final/bfd_engine.odb"
+gds   = "../layout/final/bfd_engine.gds"
 
 # ------------------------------------------------------------------
 # Frozen layout
 # ------------------------------------------------------------------
 
 [frozen]
-start  = "build/bfd_engine/final/bfd_engine.odb"
+start  = "../../bfd_engine/final/bfd_engine.odb"
 keep   = ["outline", "pins", "pin_order", "placement"]
 except = ["spare_commit_flop_0", "spare_commit_flop_1", "spare_commit_flop_2"]
 reason = "the three spare flops at the commit site take the names of the registers that the patch adds, so that equivalence pairs them by name"

@@ -103,12 +103,16 @@ $(eval $(call engine_views,$(ECO_LAYOUT)/abstract,final,$(ECO_LAYOUT)/final/bfd_
 # Sign-off
 # ------------------------------------------------------------------
 
-# The patched tree and its synthesis come from the RTL patch's own
+# The run starts in the patched copy, which holds the changed design,
+# bench and cases; the copy and its synthesis come from the RTL patch's
 # targets (eco-tree, eco-synth). The log is written on every run, as
 # for the frozen levels.
+ECO_SIGNOFF_OUT ?= $(abspath build/signoff/bfd_engine_eco)
+
 .PHONY: eco-signoff
 eco-signoff: build/signoff_bfd_engine_eco.log
 
 build/signoff_bfd_engine_eco.log: $(ECO_LAYOUT)/final/bfd_engine.gds $(call view_files,$(ECO_LAYOUT)/abstract) \
-                                  build/eco/synth/bfd_engine.v FORCE
-	$(SIGNOFF) run signoff/bfd_engine_eco.toml -j $(SIGNOFF_CORES) > $@ 2>&1
+                                  build/eco/tree/applied.sha build/eco/synth/bfd_engine.v FORCE
+	cd build/eco/tree && $(SIGNOFF) run signoff/bfd_engine_eco.toml -j $(SIGNOFF_CORES) \
+	    --out $(ECO_SIGNOFF_OUT) > $(CURDIR)/$@ 2>&1

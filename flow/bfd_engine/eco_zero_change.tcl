@@ -213,12 +213,24 @@ if {$step eq "place"} {
     foreach pin [cone_registers $flip_inputs] {
         lappend sources [get_pins $pin]
     }
+
+    # All zeros and all ones, then all ones with one to three registers
+    # low, which flips a few bits only, so that a net of one branch of
+    # the OR cannot pass
     expr {srand(3)}
+    set vectors [list [lrepeat [llength $sources] 0] [lrepeat [llength $sources] 1]]
+    for {set count 0} {$count < 24} {incr count} {
+        set vector [lrepeat [llength $sources] 1]
+        for {set low 0} {$low <= $count % 3} {incr low} {
+            lset vector [expr {int(rand() * [llength $sources])}] 0
+        }
+        lappend vectors $vector
+    }
     set any_values {}
     set results [dict create]
-    foreach vector {0 1 random random random random random random} {
-        foreach pin $sources {
-            set_case_analysis [expr {$vector eq "random" ? int(rand() * 2) : $vector}] $pin
+    foreach vector $vectors {
+        foreach pin $sources value $vector {
+            set_case_analysis $value $pin
         }
         set any 0
         foreach net $flip_inputs {
@@ -247,6 +259,7 @@ if {$step eq "place"} {
     lassign [$spare_site getLocation] site_x site_y
     set any_flip ""
     set best ""
+    set matches 0
     foreach net $candidates {
         set values [dict get $results [$net getName]]
         if {$values eq $any_values} {
@@ -256,6 +269,8 @@ if {$step eq "place"} {
         } else {
             continue
         }
+        if {[llength [cone_registers [list $net]]] != [llength $sources]} continue
+        incr matches
         lassign [[[$net getFirstOutput] getInst] getLocation] x y
         set distance [expr {abs($x - $site_x) + abs($y - $site_y)}]
         if {$best eq "" || $distance < $best} {
@@ -267,8 +282,8 @@ if {$step eq "place"} {
     if {$any_flip eq ""} {
         error "eco_zero_change.tcl: no net of the row gate enables matches the OR of the flip mask"
     }
-    puts "eco_zero_change.tcl: score any flip on net [$any_flip getName] ($any_polarity,\
-          [llength $candidates] candidates, [llength $sources] registers held)"
+    puts "eco_zero_change.tcl: score any flip on net [$any_flip getName] ($any_polarity),\
+          $matches of [llength $candidates] candidate nets match with [llength $sources] registers held"
 
     # Spare cells
     # Spares at the commit site take the logic that starts at registers:
@@ -418,26 +433,10 @@ if {$step eq "place"} {
         place_near [$block findInst ${prefix}_$name] 1
     }
 
-    set reach [expr {int($::env(BFD_ECO_FILL_REACH) * [$block getDbUnitsPerMicron])}]
-    set removed {}
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(FILLER|DECAP)} $master]} continue
-        set box [$inst getBBox]
-        foreach cell $created {
-            lassign [$cell getLocation] x y
-            if {[$box xMax] < $x - $reach || [$box xMin] > $x + $reach
-                || [$box yMax] < $y - $reach || [$box yMin] > $y + $reach} continue
-            lappend removed [$inst getName]
-            odb::dbInst_destroy $inst
-            break
-        }
+    set targets [dict create]
+    foreach cell $created {
+        dict set targets [$cell getName] [$cell getLocation]
     }
-    puts "eco_zero_change.tcl: [llength $removed] fill and decap cells removed"
-    set handle [open $reports/removed_fill.txt w]
-    puts $handle [join $removed "\n"]
-    close $handle
-
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $created $inst] < 0} {
@@ -445,14 +444,41 @@ if {$step eq "place"} {
             lappend locked $inst
         }
     }
-    foreach cell $created {
-        dpl::set_padding_inst $cell 1 1
+
+    # Where legalization finds too few free sites, the reach doubles
+    set removed {}
+    set reach_um $::env(BFD_ECO_FILL_REACH)
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        set reach [expr {int($reach_um * [$block getDbUnitsPerMicron])}]
+        foreach inst [$block getInsts] {
+            if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+            set box [$inst getBBox]
+            dict for {name target} $targets {
+                lassign $target x y
+                if {[$box xMax] < $x - $reach || [$box xMin] > $x + $reach
+                    || [$box yMax] < $y - $reach || [$box yMin] > $y + $reach} continue
+                lappend removed [$inst getName]
+                odb::dbInst_destroy $inst
+                break
+            }
+        }
+        foreach cell $created {
+            $cell setLocation {*}[dict get $targets [$cell getName]]
+            $cell setPlacementStatus PLACED
+            dpl::set_padding_inst $cell 1 1
+        }
+        if {![catch {detailed_placement} message]} break
+        puts "eco_zero_change.tcl: legalization within $reach_um um failed: $message"
+        set reach_um [expr {2 * $reach_um}]
     }
-    detailed_placement
     check_placement -verbose
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    puts "eco_zero_change.tcl: [llength $removed] fill and decap cells removed within $reach_um um"
+    set handle [open $reports/removed_fill.txt w]
+    puts $handle [join $removed "\n"]
+    close $handle
 
     # Timing of the new logic on placement estimates. A miss swaps the
     # new cells on the path to their SLVT twins, which keep footprint

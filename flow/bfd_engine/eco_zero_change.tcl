@@ -320,7 +320,7 @@ if {$step eq "place"} {
     proc spare_gate {name master inputs} {
         set cell [spare $master]
         connect_pins $cell $inputs
-        set output [odb::dbNet_create $::block ${::prefix}_$name]
+        set output [odb::dbNet_create $::block ${::prefix}_net_$name]
         [$cell findITerm Y] connect $output
         $cell setDoNotTouch 1
         return $output
@@ -331,7 +331,7 @@ if {$step eq "place"} {
         set cell [spare DFFHQNx1_ASAP7_75t_L]
         puts "eco_zero_change.tcl: [$cell getName] becomes $register"
         connect_pins $cell [list D $data]
-        set output [odb::dbNet_create $::block ${::prefix}_[string map {. _} $register]_n]
+        set output [odb::dbNet_create $::block ${::prefix}_net_[string map {. _} $register]_n]
         [$cell findITerm QN] connect $output
         $cell rename ${register}_reg
         return $output
@@ -369,7 +369,7 @@ if {$step eq "place"} {
         foreach {pin net} $inputs {
             [$cell findITerm $pin] connect $net
         }
-        set output [odb::dbNet_create $::block ${::prefix}_$name]
+        set output [odb::dbNet_create $::block ${::prefix}_net_$name]
         [$cell findITerm Y] connect $output
         lappend ::created $cell
         return $output

@@ -84,6 +84,7 @@ pictures come from `scripts/layout_picture.py` in KLayout.
 | `make engine-abstract` | LEF, Liberty per corner (one session each), netlist, SPEF, SDC and clock latency of the final engine, read by the top's layout, its ECO, sign-off and the boundary checks |
 | `make engine-layout-views` | with `ENGINE_LAYOUT_SOURCE=groute`, the same views from the globally routed engine, so that the top can be laid out beside the engine's detailed route; `ENGINE_LAYOUT_SOURCE=trial` writes them from the placed engine with a trial tree, as CI does |
 | `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-fix`, `top-final` | the same stages for the top, its tree balanced to the engines and balanced again on the routed ECO, with its last hold pads and clock repeaters and its M8 grid change on the routed database before fill |
+| `make eco-place`, `eco-route`, `eco-final`, `eco-abstract`, `eco-signoff` | the zero-change undo ECO on the final engine (spare cells and new cells at the commit registers, the touched nets routed again), its fill, GDS and views, and its sign-off, run in the patched copy |
 | `make scan-shift`, `four-state`, `flat-timing`, `idle-power`, `boundary`, `port-latency`, `floorplan-totals` | the project's own checks, each with a `-fault` target that must fail on a damaged input |
 
 Each stage reruns when the content of its inputs changes, so a new engine

@@ -105,8 +105,9 @@ $(eval $(call engine_views,$(ECO_LAYOUT)/abstract,final,$(ECO_LAYOUT)/final/bfd_
 
 # The run starts in the patched copy, which holds the changed design,
 # bench and cases; the copy and its synthesis come from the RTL patch's
-# targets (eco-tree, eco-synth). The log is written on every run, as
-# for the frozen levels.
+# targets (eco-tree, eco-synth). The copy leaves out doc/, whose
+# specification the design file names, so the documents join it here.
+# The log is written on every run, as for the frozen levels.
 ECO_SIGNOFF_OUT ?= $(abspath build/signoff/bfd_engine_eco)
 
 .PHONY: eco-signoff
@@ -114,5 +115,7 @@ eco-signoff: build/signoff_bfd_engine_eco.log
 
 build/signoff_bfd_engine_eco.log: $(ECO_LAYOUT)/final/bfd_engine.gds $(call view_files,$(ECO_LAYOUT)/abstract) \
                                   build/eco/tree/applied.sha build/eco/synth/bfd_engine.v FORCE
+	mkdir -p build/eco/tree/doc
+	cp doc/*.rst build/eco/tree/doc/
 	cd build/eco/tree && $(SIGNOFF) run signoff/bfd_engine_eco.toml -j $(SIGNOFF_CORES) \
 	    --out $(ECO_SIGNOFF_OUT) > $(CURDIR)/$@ 2>&1

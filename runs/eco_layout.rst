@@ -108,38 +108,58 @@ The cells of the change are listed below.
 
 Legalization placed the new cells with every frozen cell locked, after
 517 fill and decap cells within 2 um of their first places had been
-removed. No frozen cell moved. The final stage fills the gaps again.
+removed. No frozen cell moved. The route step cleared 396 nets (those of
+the 21 changed cells and of 269 cells beside the new ones, with 36 clock
+and large nets kept), and the detailed route kept every other wire. It
+went from 440 violations after its first pass to none after its sixth,
+in 3,092 s on four threads:
+
+.. code-block:: text
+
+   eco_zero_change.tcl: 11 new cells and 10 spares, 269 cells beside the new ones, 396 nets of theirs to route again, 36 clock and large nets kept
+   eco_zero_change.tcl: detailed route in 3092 s
+   eco_zero_change.tcl: 0 router violations
 
 3 Timing
 ========
 
 The table below gives the slack into the undo register and the new
 registers, at SS for setup and at FF for hold, in the flow constraints
-that the frozen ECO stage uses. The frozen figures come from the frozen
-final database with its own extraction
-(``build/bfd_engine/abstract/bfd_engine.spef``). The placed figures
-estimate the new and changed nets from placement and keep the frozen
-extraction for every other net.
+that the frozen ECO stage uses, and the whole engine's worst slack in
+func mode. The frozen figures come from the frozen final database with
+its own extraction (``build/bfd_engine/abstract/bfd_engine.spef``). The
+placed figures estimate the new and changed nets from placement and
+keep the frozen extraction for every other net. The routed figures come
+from the ECO's own extraction after its detailed route.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Endpoint (setup at SS / hold at FF, ps)
      - Frozen
      - ECO placed
+     - ECO routed
    * - ``u_decoder.commit_undo_reg/D``
      - +264.1 / +60.2
      - +212.9 / +22.4
+     - +172.2 / +56.6
    * - ``u_decoder.sequencer.zero_change_undo_reg/D``
      - not present
      - +768.0 / +25.7
+     - +690.4 / +63.9
    * - ``u_decoder.first_any_flip_reg/D``
      - not present
      - +354.1 / +125.3
+     - +325.5 / +149.7
    * - ``u_decoder.second_zero_change_reg/D``
      - not present
      - +884.8 / +14.8
+     - +881.0 / +15.9
+   * - Whole engine, func mode (stage report)
+     - +6.9 / +4.8
+     - +6.9 / +4.8
+     - +5.9 / +4.8
 
 The frozen worst path into the undo register runs from the last
 register stage of the 256-input weight tree through its final adder and
@@ -154,14 +174,13 @@ the comparator to the pin:
 
 With the ECO the worst path leaves the same adder through one XNOR2 and
 one AND4 into the AO31, and the frozen decision reaches the pin through
-the AO31's B input. The change costs 51.2 ps of the 264.1 ps that the
-path had, so no cell needed its SLVT twin (the script swaps the new cells
-of the path when the undo register's setup slack falls under the ECO's
-5 ps margin). Hold into the undo register falls from 60.2 to 22.4 ps,
-because the armed condition now leaves a register three gates from the
-pin. Both stay inside their margins. The routed figures on the ECO's own
-extraction are written by ``make eco-route`` to
-``build/eco/layout/route/undo_path.rpt`` and ``timing.rpt``.
+the AO31's B input. On the routed layout the change costs 91.9 ps of the
+264.1 ps that the path had, so no cell needed its SLVT twin (the script
+swaps the new cells of the path when the undo register's setup slack
+falls under the ECO's 5 ps margin). The shortest new path into the undo
+register starts at ``second_zero_change`` three gates from the pin, and
+its hold stays at +56.6 ps. The whole engine moves by 1.0 ps of setup,
+on a path that the route near the new cells touched, and keeps its hold.
 
 4 Sign-off
 ==========
@@ -213,23 +232,31 @@ defaults or the rate for the changed engine.
 5 Not run
 =========
 
-At the time of this record the route step (``make eco-route``) on the
-frozen final database was in the router's fourth pass, after 440, 65 and
-55 violations at the ends of the first three. Its timing on extracted
-parasitics, the fill and GDS (``make eco-final``), the views (``make
-eco-abstract``) and the full sign-off run of
-``signoff/bfd_engine_eco.toml`` (routing, drc, lvs, slack, gatesim on
-the final netlist, power, ir, frozen on the final database and the
-goals) had not been reached. Before the final database existed, the
-stage was tried on the clean run's detailed route database, which still
-held the frozen flow's 89 router violations. Its fill and GDS steps ran
-on the placed ECO in 3.5 minutes, and its route was stopped in the
-fourth pass with 238 violations, most of them the base's own. The make
-targets were run with ``ECO_FROZEN=build/frozen``, a link to a copy of
-the clean run's final engine, its views and its flow constraints, so
-that make did not examine the frozen stages. ``make eco-signoff`` needs
-the RTL patch's ``eco-tree`` and ``eco-synth``. ``make signoff`` does
-not yet include the ECO's run. The lock check is not applicable in the
-patched copy, which has no ``../shared/lock`` beside it. The top with
-the changed engine in its four placements, and the DEF comparison beyond
-sign-off's frozen check, were not run.
+``make eco-final`` failed. Its fill step placed 528 fill and decap cells
+in the gaps and wrote a database that OpenROAD cannot read back: the
+next step stopped in the database reader (signal 6 from odb::operator>>
+of _dbBlock, an index past the end of a dbMTerm vector). The routed
+database itself reads back. The same fault follows 600 instances created
+by script in the ECO's placed or routed database, while 600 created in
+the frozen final database, in that database after 517 fill cells were
+removed in an earlier session, or after a spare flop was renamed, read
+back. The cause therefore lies in another edit of the place session (new
+nets, pin moves, dont_touch changes or the legalization), and was not
+found before this record. Until it is, the ECO has no final database,
+GDS or views, and the full sign-off run of signoff/bfd_engine_eco.toml
+(routing, drc, lvs, slack and power on the final layout, gatesim on the
+final netlist, frozen on the final database, the goals and the record)
+was not made.
+
+The route step, fill and GDS had first been tried on the clean run's
+detailed route database, which still held the frozen flow's 89 router
+violations. Its fill and GDS steps ran on the placed ECO in 3.5 minutes
+and read back, and its route was stopped in the fourth pass with 238
+violations, most of them the base's own. The make targets were run with
+ECO_FROZEN=build/frozen, a link to a copy of the clean run's final
+engine, its views and its flow constraints, so that make did not examine
+the frozen stages. make eco-signoff needs the RTL patch's eco-tree and
+eco-synth, and make signoff does not yet include the ECO's run. The lock
+check is not applicable in the patched copy, which has no ../shared/lock
+beside it. The top with the changed engine in its four placements, and a
+DEF comparison beyond sign-off's frozen check, were not run.

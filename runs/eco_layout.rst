@@ -237,16 +237,17 @@ in the gaps and wrote a database that OpenROAD cannot read back: the
 next step stopped in the database reader (signal 6 from odb::operator>>
 of _dbBlock, an index past the end of a dbMTerm vector). The routed
 database itself reads back. The same fault follows 600 instances created
-by script in the ECO's placed or routed database, while 600 created in
-the frozen final database, in that database after 517 fill cells were
-removed in an earlier session, or after a spare flop was renamed, read
-back. The cause therefore lies in another edit of the place session (new
-nets, pin moves, dont_touch changes or the legalization), and was not
-found before this record. Until it is, the ECO has no final database,
-GDS or views, and the full sign-off run of signoff/bfd_engine_eco.toml
-(routing, drc, lvs, slack and power on the final layout, gatesim on the
-final netlist, frozen on the final database, the goals and the record)
-was not made.
+by script in the ECO's placed or routed database. In the frozen final
+database the same 600 read back, alone and after each of these edits of
+the place session: a spare flop renamed, 517 fill cells removed (in the
+same session as 11 new cells and in an earlier one), 20 new nets, a
+spare's pin moved to a new net and its dont_touch cleared and set. The
+legalization with padded new cells, or a combination of the edits,
+remains, and the cause was not found before this record. Until it is,
+the ECO has no final database, GDS or views, and the full sign-off run
+of signoff/bfd_engine_eco.toml (routing, drc, lvs, slack and power on
+the final layout, gatesim on the final netlist, frozen on the final
+database, the goals and the record) was not made.
 
 The route step, fill and GDS had first been tried on the clean run's
 detailed route database, which still held the frozen flow's 89 router

@@ -94,6 +94,7 @@ pictures come from `scripts/layout_picture.py` in KLayout.
 | `make engine-abstract` | LEF, Liberty per corner (one session each), netlist, SPEF, SDC and clock latency of the final engine, read by the top's layout, its ECO, sign-off and the boundary checks |
 | `make engine-layout-views` | with `ENGINE_LAYOUT_SOURCE=groute`, the same views from the globally routed engine, so that the top can be laid out beside the engine's detailed route; `ENGINE_LAYOUT_SOURCE=trial` writes them from the placed engine with a trial tree, as CI does |
 | `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-fix`, `top-final` | the same stages for the top, its tree balanced to the engines and balanced again on the routed ECO, with its last hold pads and clock repeaters and its M8 grid change on the routed database before fill |
+| `make eco-place`, `eco-route`, `eco-final`, `eco-abstract`, `eco-signoff` | the zero-change undo ECO on the final engine (spare cells and new cells at the commit registers, the touched nets routed again), its fill, GDS and views, and its sign-off, run in the patched copy |
 | `make scan-shift`, `four-state`, `flat-timing`, `idle-power`, `boundary`, `port-latency`, `floorplan-totals` | the project's own checks, each with a `-fault` target that must fail on a damaged input |
 | `make eco-tree`, `eco-bench`, `eco-synth` | the zero-change undo ECO: a copy under `build/eco/tree` with `eco/zero_change_undo.patch` applied, every bench run of the patched design with the workload figures (and the frozen design on the zero-change run, which must pass on the frozen cases and fail on the ECO's), and the patched engine's synthesis as the ECO's equivalence reference |
 | `make unit`, `make memory-activity` | the project's own checks for the engine's sign-off mutant survivors: unit benches of the engine counters and the column table, and the bench's runs with a watcher on the engine memories; each `-fault` target runs its check on copies of the RTL with those mutants applied and must fail |

@@ -111,12 +111,17 @@ set hold_limit 5.0
 set pad_master [$db findMaster BUFx2_ASAP7_75t_L]
 set pads 0
 # The endpoints are gathered before any edit, since an edit leaves the
-# timing paths found before it invalid
-set endpoints {}
+# timing paths found before it invalid. Their names are read out before
+# any slack query, because a query searches again and frees the paths
+# still to be read (top-fix-2 stopped on an OpenSTA assertion so).
+set names {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
                       -slack_max $hold_limit] {
-    set pin  [$path_end pin]
-    set name [get_full_name $pin]
+    lappend names [get_full_name [$path_end pin]]
+}
+set endpoints {}
+foreach name $names {
+    set pin [sta::find_pin $name]
     if {[catch {sta::sta_to_db_inst [$pin instance]} inst]} {
         set inst NULL
     }

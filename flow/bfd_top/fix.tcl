@@ -106,7 +106,11 @@ dict for {name net} $leaves {
 # own extraction (u_return_south.data_q[55]_reg/D, launched 62 ps
 # earlier in the tree), which sign-off confirmed. Each register input
 # under the limit (ps) gets one BUFx2 at the pin for each 10 ps that it
-# lacks, at most three, where setup leaves 40 ps a pad.
+# lacks, at most three, where setup leaves 40 ps a pad. Engine input
+# pins under the limit on the engine's timing view are padded the same
+# way on the top's side, since top-fix-3 left u_engine2/load_data[48]
+# at +1 ps on the view and flat timing then found -0.8 ps at the
+# engine's register.
 set hold_limit 5.0
 set pad_master [$db findMaster BUFx2_ASAP7_75t_L]
 set pads 0
@@ -125,9 +129,9 @@ foreach name $names {
     if {[catch {sta::sta_to_db_inst [$pin instance]} inst]} {
         set inst NULL
     }
-    if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock]
-        || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-        puts "fix.tcl: hold endpoint $name is no register input, left as it is"
+    if {$inst eq "NULL" || $inst eq ""
+        || !([[$inst getMaster] isBlock] || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]])} {
+        puts "fix.tcl: hold endpoint $name is no register or engine input, left as it is"
         continue
     }
     lappend endpoints [list $name [$inst findITerm [get_property $pin lib_pin_name]] \

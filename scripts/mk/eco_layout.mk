@@ -80,10 +80,23 @@ $(ECO_LAYOUT)/route/bfd_engine.odb: $(ECO_LAYOUT)/place/bfd_engine.odb
 # ------------------------------------------------------------------
 
 # The same ORFS steps as the frozen engine's final stage, in a work
-# folder of the ECO's own
-$(ECO_LAYOUT)/final/bfd_engine.odb $(ECO_LAYOUT)/final/bfd_engine.gds &: $(ECO_LAYOUT)/route/bfd_engine.odb
+# folder of the ECO's own.
+# The routed database enters fill as rebuilt from its DEF. The place
+# session set the status of the fill cells that it had destroyed through
+# their old handles, which left the instance table's free list pointing
+# at live cells, so a cell created later overwrote one and the database
+# no longer read back. The rebuilt tables have no free slots.
+ECO_REBUILD_SCRIPT := flow/bfd_engine/eco_rebuild.tcl
+
+$(ECO_LAYOUT)/final/bfd_engine.odb $(ECO_LAYOUT)/final/bfd_engine.gds &: $(ECO_LAYOUT)/route/bfd_engine.odb $(ECO_REBUILD_SCRIPT)
 	mkdir -p $(ECO_LAYOUT)/final $(ECO_RESULTS)
-	cp $< $(ECO_RESULTS)/5_2_route.odb
+	env BFD_ODB=$< BFD_DEF=$(ECO_LAYOUT)/final/bfd_engine_route.def \
+	    $(OPENROAD) -no_init -exit scripts/layout_def.tcl > $(ECO_LAYOUT)/final/rebuild.log 2>&1
+	env FLOW_HOME=$(FLOW_HOME) BFD_DEF=$(ECO_LAYOUT)/final/bfd_engine_route.def BFD_ODB_OUT=$(ECO_RESULTS)/5_2_route.odb \
+	    $(OPENROAD) -no_init -exit $(ECO_REBUILD_SCRIPT) >> $(ECO_LAYOUT)/final/rebuild.log 2>&1 \
+	    || { tail -30 $(ECO_LAYOUT)/final/rebuild.log; exit 1; }
+	grep -E "ODB-013[0-3]" $(ECO_LAYOUT)/final/rebuild.log
+	rm -f $(ECO_LAYOUT)/final/bfd_engine_route.def
 	cp $(ECO_FROZEN_SDC) $(ECO_RESULTS)/5_1_grt.sdc
 	rm -f $(ECO_RESULTS)/5_3_* $(ECO_RESULTS)/5_route* $(ECO_RESULTS)/6_*
 	$(eco_orfs) $(GDS_SETTINGS) ADDITIONAL_GDS='' SKIP_REPORT_METRICS=1 \

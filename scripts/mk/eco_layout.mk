@@ -81,6 +81,7 @@ $(ECO_LAYOUT)/route/bfd_engine.odb: $(ECO_LAYOUT)/place/bfd_engine.odb
 
 # The same ORFS steps as the frozen engine's final stage, in a work
 # folder of the ECO's own.
+#
 # The routed database enters fill as rebuilt from its DEF. The place
 # session set the status of the fill cells that it had destroyed through
 # their old handles, which left the instance table's free list pointing
@@ -88,15 +89,18 @@ $(ECO_LAYOUT)/route/bfd_engine.odb: $(ECO_LAYOUT)/place/bfd_engine.odb
 # no longer read back. The rebuilt tables have no free slots.
 ECO_REBUILD_SCRIPT := flow/bfd_engine/eco_rebuild.tcl
 
+eco_rebuild_env = $(eco_layout_env) BFD_DEF=$(ECO_LAYOUT)/final/route.def BFD_DONT_TOUCH=$(ECO_LAYOUT)/final/dont_touch.txt
+
 $(ECO_LAYOUT)/final/bfd_engine.odb $(ECO_LAYOUT)/final/bfd_engine.gds &: $(ECO_LAYOUT)/route/bfd_engine.odb $(ECO_REBUILD_SCRIPT)
 	mkdir -p $(ECO_LAYOUT)/final $(ECO_RESULTS)
-	env BFD_ODB=$< BFD_DEF=$(ECO_LAYOUT)/final/bfd_engine_route.def \
-	    $(OPENROAD) -no_init -exit scripts/layout_def.tcl > $(ECO_LAYOUT)/final/rebuild.log 2>&1
-	env FLOW_HOME=$(FLOW_HOME) BFD_DEF=$(ECO_LAYOUT)/final/bfd_engine_route.def BFD_ODB_OUT=$(ECO_RESULTS)/5_2_route.odb \
+	$(eco_rebuild_env) BFD_REBUILD_STEP=def BFD_ODB_IN=$< \
+	    $(OPENROAD) -no_init -exit $(ECO_REBUILD_SCRIPT) > $(ECO_LAYOUT)/final/rebuild.log 2>&1 \
+	    || { tail -30 $(ECO_LAYOUT)/final/rebuild.log; exit 1; }
+	$(eco_rebuild_env) BFD_REBUILD_STEP=odb BFD_ODB_OUT=$(ECO_RESULTS)/5_2_route.odb \
 	    $(OPENROAD) -no_init -exit $(ECO_REBUILD_SCRIPT) >> $(ECO_LAYOUT)/final/rebuild.log 2>&1 \
 	    || { tail -30 $(ECO_LAYOUT)/final/rebuild.log; exit 1; }
-	grep -E "ODB-013[0-3]" $(ECO_LAYOUT)/final/rebuild.log
-	rm -f $(ECO_LAYOUT)/final/bfd_engine_route.def
+	grep -E "ODB-013[0-3]|^eco_rebuild.tcl" $(ECO_LAYOUT)/final/rebuild.log
+	rm -f $(ECO_LAYOUT)/final/route.def
 	cp $(ECO_FROZEN_SDC) $(ECO_RESULTS)/5_1_grt.sdc
 	rm -f $(ECO_RESULTS)/5_3_* $(ECO_RESULTS)/5_route* $(ECO_RESULTS)/6_*
 	$(eco_orfs) $(GDS_SETTINGS) ADDITIONAL_GDS='' SKIP_REPORT_METRICS=1 \
@@ -119,7 +123,8 @@ $(eval $(call engine_views,$(ECO_LAYOUT)/abstract,final,$(ECO_LAYOUT)/final/bfd_
 # The run starts in the patched copy, which holds the changed design,
 # bench and cases; the copy and its synthesis come from the RTL patch's
 # targets (eco-tree, eco-synth). The copy leaves out doc/, whose
-# specification the design file names, so the documents join it here.
+# specification the design file names, and runs/, whose figures the
+# record check compares, so both join it here.
 # The log is written on every run, as for the frozen levels.
 ECO_SIGNOFF_OUT ?= $(abspath build/signoff/bfd_engine_eco)
 
@@ -128,7 +133,8 @@ eco-signoff: build/signoff_bfd_engine_eco.log
 
 build/signoff_bfd_engine_eco.log: $(ECO_LAYOUT)/final/bfd_engine.gds $(call view_files,$(ECO_LAYOUT)/abstract) \
                                   build/eco/tree/applied.sha build/eco/synth/bfd_engine.v FORCE
-	mkdir -p build/eco/tree/doc
+	mkdir -p build/eco/tree/doc build/eco/tree/runs
 	cp doc/*.rst build/eco/tree/doc/
+	cp runs/signoff.csv build/eco/tree/runs/
 	cd build/eco/tree && $(SIGNOFF) run signoff/bfd_engine_eco.toml -j $(SIGNOFF_CORES) \
 	    --out $(ECO_SIGNOFF_OUT) > $(CURDIR)/$@ 2>&1

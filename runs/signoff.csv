@@ -17,6 +17,18 @@ bfd_engine,setup_slack_ns,0.015609
 bfd_engine,synth_cells,34515
 bfd_engine,timed_endpoints,17108
 bfd_engine,wire_length_um,395469
+bfd_engine_eco,cell_area_um2,5072.59
+bfd_engine_eco,core_area_um2,19018.9
+bfd_engine_eco,die_area_um2,19408.9
+bfd_engine_eco,excepted_endpoints,524
+bfd_engine_eco,exceptions,12
+bfd_engine_eco,hold_slack_ns,0.004787
+bfd_engine_eco,max_delays_ns,1
+bfd_engine_eco,period_ns,1
+bfd_engine_eco,setup_slack_ns,0.005915
+bfd_engine_eco,synth_cells,34497
+bfd_engine_eco,timed_endpoints,17114
+bfd_engine_eco,wire_length_um,396904
 bfd_top,bench_cycles,13603
 bfd_top,bench_engine_cycles_per_codeword,516.44
 bfd_top,bench_gbytes_per_s,7.1111

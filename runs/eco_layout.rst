@@ -47,8 +47,9 @@ The second session (``make eco-route``) clears the wires of the changed
 nets and of the signal nets of every cell within 1 um of a new cell,
 routes again with a global route of the whole engine and a detailed
 route that keeps every other wire, writes the database and then extracts
-it. ``make eco-final`` runs the frozen final stage's fill, report and GDS
-steps in a work folder of its own, and ``make eco-abstract`` writes the
+it. ``make eco-final`` rebuilds the routed database from its DEF
+(section 5) and runs the frozen final stage's fill, report and GDS steps
+on it in a work folder of its own. ``make eco-abstract`` writes the
 engine's views as ``make engine-abstract`` does.
 
 2 Spare cells and new cells
@@ -229,35 +230,169 @@ their egress holds ingress (Centaurus-BFD Specification, section 14.4).
 The ECO is therefore not signed off until the specification settles the
 defaults or the rate for the changed engine.
 
-5 Not run
+5 Fill step
+===========
+
+``make eco-final`` first stopped in the step after fill, when OpenROAD
+read back the database that fill had written (528 fill and decap cells
+placed):
+
+.. code-block:: text
+
+   read_db build/eco/layout/orfs/results/asap7/bfd_engine/base/5_route.odb
+   stl_vector.h:1130: ... [with _Tp = odb::dbId<odb::_dbMTerm>; ...]: Assertion '__n < this->size()' failed.
+   Signal 6 received
+    7# odb::operator>>(odb::dbIStream&, odb::_dbBlock&) in /usr/local/bin/openroad.bin
+
+The libraries and cells of the routed ECO database were checked first.
+Its five libraries hold no master name or master number twice, each of
+its 98,894 cells has exactly as many pins as its master has terminals,
+and XNOR2x1_ASAP7_75t_L (the seven compare cells) is the only master
+that the frozen engine does not use. No LEF is read in the ECO sessions.
+The routed database reads back when it is written again unchanged, and
+its DEF reads into a new database. The fault comes with cells created
+after the database is read. One new cell reads back. With more, the
+database read back lacks some of them (one of two, five of ten) or stops
+the reader as above (five fill cells and more).
+
+The numbers that OpenROAD gave the new cells show the cause. The routed
+database holds 517 free cell slots, those of the fill cells that the
+place session removed. The first new cell took slot 54292, one of them,
+but the next ones took slots 54323, 18486, 54 and 48, which belong to
+live cells (FILLER_143_2015, _50406_, _31974_ and a tap cell). The free
+list of the instance table therefore runs from a free slot into live
+cells, and every cell created after the first overwrites one of them.
+
+The place session damages that list. Before legalization it marks every
+placed cell LOCKED and keeps their handles. It then destroys the fill
+cells near the new cells, and after legalization it sets every kept
+handle back to PLACED, the 517 destroyed cells among them. Those writes
+land in free slots, where the table keeps its free list. Both steps
+repeated on the frozen final database give the same result, as the
+table below shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Edit of the frozen final database, in one session
+     - 10 cells created in a later session
+   * - the 517 fill cells of ``removed_fill.txt`` destroyed
+     - slots 54292, 54291, 54207 and on, all free; 98,893 cells read
+       back
+   * - the same, then PLACED set through the 517 old handles
+     - slots 54292, 18486, 54 and 48 among them; the reader stops with
+       signal 6
+
+The place session was not changed, because a change to it runs the
+place and route steps again (about 55 minutes on four threads), and the
+routed database is sound apart from the free list. ``make eco-final``
+instead writes the routed database as DEF and reads it into a new
+database (``flow/bfd_engine/eco_rebuild.tcl``), whose tables have no
+free slots. DEF drops the supply connection rules, the routing layers
+and the dont_touch marks of the 36 spare and ECO cells, so the script
+sets them again. Without the rules, the final report's global_connect
+warned that none were set (ODB-0378) and joined nothing.
+
+A DEF written from a rebuild of the routed database is the same as the
+routed database's own DEF, except that VDD and VSS leave the NETS
+section because the rebuild marks the supply pins of the spare and ECO
+cells special. Every cell's name, master, library, place, orientation
+and status, every net's pins and every port's shapes agree. 600 cells
+created in that rebuild read back (99,494 cells). That check was made
+before the script set the block settings again, which do not change the
+DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``make eco-final``
+     - Before
+     - After
+   * - Fill
+     - 528 fill and decap cells; database not readable
+     - 528 fill and decap cells; database reads back
+   * - Final database
+     - none
+     - 99,422 cells (frozen 99,400), 58,544 of them fill
+   * - GDS and views
+     - none
+     - GDS, LEF, Liberty (slow, fast, typical), SPEF, netlist
+
+6 Full sign-off
+===============
+
+The whole configuration was run in the patched copy on the final
+database, GDS and views, twice with four threads. The first run ended
+SIGNOFF FAIL on three checks. The power and ir checks take their
+activity from the workload run on the final netlist, which misses its
+rate as the bench's workload run does, so they made no figure. Both are
+now listed in ``signoff/pending`` with that cause. The record check
+found no row for the ECO in ``runs/signoff.csv``, which the patched copy
+did not hold. ``make eco-signoff`` now copies it in, and the second run
+(``--record``) wrote the ECO's row, which is committed.
+
+The second run ended SIGNOFF OPEN in 19 minutes. 22 checks pass, every
+check of the layout among them, and the six open ones all rest on the
+workload miss. The verdict lines are kept in
+``runs/excerpts/signoff-engine-eco-2.txt``, with the frozen check's
+items from a run of that check alone (``-v``). The results are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - frozen
+     - PASS: outline, pins, pin_order and placement unchanged against
+       the frozen final database; cells_added 14, cells_removed 3,
+       cells_moved 0, nets_rerouted 407
+   * - goals
+     - PASS: 14 cells added (at most 14), 407 nets routed again (at
+       most 600), die 112.32 by 172.8 um
+   * - equiv, rtl, structure
+     - PASS, with scan_en and test_mode held at 0
+   * - slack, corners, parasitics, electrical
+     - PASS: setup +5.9 ps (func, SS), hold +4.8 ps (FF)
+   * - drc, lvs, routing
+     - PASS: no violation in the 44 windows that the deck ran, beside
+       16,270 markers of the rules that stock blocks break; the metal
+       and vias traced to the cells' pins
+   * - placement, grid, size, macros, crossings, clocks, sdc,
+       constrained, exceptions, design
+     - PASS
+   * - bench, gatesim, coverage, mutants, power, ir
+     - OPEN: the workload run misses its rate (6.938 GB/s against 7.1)
+       on the RTL and on both netlists, and every other bench and
+       gate-level run passes
+
+The setup and hold figures equal those of the route step's own
+extraction (section 3), so fill and the rebuild changed neither.
+
+7 Not run
 =========
 
-``make eco-final`` failed. Its fill step placed 528 fill and decap cells
-in the gaps and wrote a database that OpenROAD cannot read back: the
-next step stopped in the database reader (signal 6 from odb::operator>>
-of _dbBlock, an index past the end of a dbMTerm vector). The routed
-database itself reads back. The same fault follows 600 instances created
-by script in the ECO's placed or routed database. In the frozen final
-database the same 600 read back, alone and after each of these edits of
-the place session: a spare flop renamed, 517 fill cells removed (in the
-same session as 11 new cells and in an earlier one), 20 new nets, a
-spare's pin moved to a new net and its dont_touch cleared and set. The
-legalization with padded new cells, or a combination of the edits,
-remains, and the cause was not found before this record. Until it is,
-the ECO has no final database, GDS or views, and the full sign-off run
-of signoff/bfd_engine_eco.toml (routing, drc, lvs, slack and power on
-the final layout, gatesim on the final netlist, frozen on the final
-database, the goals and the record) was not made.
+The place session's writes through the handles of destroyed cells are
+still in ``eco_zero_change.tcl``. After the rebuild before fill they no
+longer matter, and mending them in the script costs a new place and
+route.
 
 The route step, fill and GDS had first been tried on the clean run's
 detailed route database, which still held the frozen flow's 89 router
 violations. Its fill and GDS steps ran on the placed ECO in 3.5 minutes
 and read back, and its route was stopped in the fourth pass with 238
-violations, most of them the base's own. The make targets were run with
-ECO_FROZEN=build/frozen, a link to a copy of the clean run's final
-engine, its views and its flow constraints, so that make did not examine
-the frozen stages. make eco-signoff needs the RTL patch's eco-tree and
-eco-synth, and make signoff does not yet include the ECO's run. The lock
-check is not applicable in the patched copy, which has no ../shared/lock
-beside it. The top with the changed engine in its four placements, and a
-DEF comparison beyond sign-off's frozen check, were not run.
+violations, most of them the base's own.
+
+The make targets were run with ECO_FROZEN=build/frozen, a link to a copy
+of the clean run's final engine, its views and its flow constraints, so
+that make did not examine the frozen stages. The sign-off runs were
+started by hand in the patched copy with the steps of ``make
+eco-signoff``, the second with ``--record``, and ``make signoff`` does
+not yet include the ECO's run. The lock check is not applicable in the
+patched copy, which has no lock folder beside it. The ECO has no power
+or IR figure while the workload run misses its rate. The top with the
+changed engine in its four placements, and a DEF comparison beyond
+sign-off's frozen check, were not run.

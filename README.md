@@ -40,8 +40,11 @@ the top. The frozen engine outline is 112.32 um by
 The zero-change undo ECO (Centaurus-BFD Specification, section 14) is an RTL patch in
 `eco/` that make applies to a copy. The patched design passes every bench
 run except the workload, whose rate falls to 6.94 GB/s against 7.1 at the
-reset defaults (runs/eco_rtl.rst). The ECO's layout change and its sign-off
-have not been run, so the ECO is not signed off.
+reset defaults (runs/eco_rtl.rst). The ECO's layout on the final engine
+(runs/eco_layout.rst) ends in SIGNOFF OPEN: the frozen, equivalence, timing,
+DRC and LVS checks pass (setup +5.9 ps, hold +4.8 ps), and the workload miss
+keeps the bench, gate-level, coverage, mutant, power and IR checks open, so
+the ECO is not signed off.
 
 ## Targets and results
 

@@ -40,7 +40,11 @@ if {$level eq "bfd_top"} {
     read_verilog $::env(BFD_TOP_NETLIST)
     link_design -no_black_boxes bfd_top
     read_spef $::env(BFD_TOP_SPEF)
-    set engines [lsort [get_full_name [get_cells -filter "ref_name == bfd_engine" *]]]
+    set engines {}
+    foreach engine [get_cells -filter "ref_name == bfd_engine" *] {
+        lappend engines [get_full_name $engine]
+    }
+    set engines [lsort $engines]
     if {![llength $engines]} {
         error "no engine is linked"
     }

@@ -117,8 +117,8 @@ own logic.
 
 Ports. The top's setup is set by its inputs: ``out_ready`` reaches the
 return unit's credit registers and the statistics clock gate, and
-``in_valid`` the dispatch wake registers, each after the 400 ps input
-delay of the specification. These paths have 49 ps and more to spare.
+``in_valid`` the dispatch wake registers, each after the input delay of
+its interface in the specification. These paths have 49 ps and more to spare.
 Margin would come from registering ``out_ready`` once more ahead of the
 credit logic, which the five-cycle port latency allows. Hold at the ports
 is +4.9 ps at a scan input in func mode.

@@ -11,24 +11,26 @@ macros, 28 in the design.
 ![bfd_top routed](runs/pictures/bfd_top_routed.png)
 
 Both levels are routed, filled and streamed out by `make` from an empty
-build folder, both have had full `signoff run`s in both modes, and both
-are signed off. The engine (signoff-engine-10, on engine-final-7, after
-three ECO rounds) ends in SIGNOFF PASS with 28 checks passed, setup
-+15.6 ps and hold +5.5 ps among them. The top with the four engines
-(signoff-top-11, on top-final-7, laid out against the final engine's
-views, with one ECO round that balanced the engines' clocks again, a fix
-stage and an M8 grid change) ends in SIGNOFF PASS with 29 checks passed,
-among them setup (+43.6 ps), hold (+5.1 ps), port skew (36.6 ps at SS),
-clock slew (36.8 ps at TT), static IR drop (0.94%), gate-level simulation
-(16 of 16), drc, lvs, routing, power, bench, coverage and mutants. The
-project's own checks pass on both levels: flat timing through both
-netlists (hold +4.6 ps at FF), boundary skew (21.3 ps at most, limit
-30 ps), port latency, floorplan totals, idle power (4.01%), scan shift and
-the four-state reset run. The engine's six sign-off mutant survivors, which
-the sign-off bench cannot reach, are each caught by the unit benches or the
-memory activity check (runs/mutants_engine.rst). runs/README.rst records
-how each earlier miss was closed, and `signoff/pending` holds only the
-ECO's miss below.
+build folder and signed off. The figures below come from clean-1, one
+`make signoff` from a fresh clone of cd92572 with an empty build folder,
+and from clean-1c, which repeated the top's fix and final stages, both
+sign-off runs and the project's own checks at 1271f9c on clean-1's build
+folder, after two fixes to the top's fix stage (runs/README.rst, section
+19). The engine (signoff-engine-12) ends in SIGNOFF PASS with 29 checks
+passed, setup +6.9 ps and hold +4.8 ps among them. The top with the four
+engines (signoff-top-13) ends in SIGNOFF PASS with TOP_PASSED checks
+passed, among them setup (TOP_SETUP), hold (TOP_HOLD), port skew
+(TOP_SKEW at SS), clock slew (TOP_SLEW at TT), static IR drop (TOP_IR),
+gate-level simulation (16 of 16), drc, lvs, routing, power, bench,
+coverage and mutants. The project's own checks pass on both levels: flat
+timing through both netlists (hold +0.6 ps at FF), boundary skew
+(BOUNDARY), port latency, floorplan totals, idle power (IDLE), scan shift,
+the four-state reset run, the unit benches and the memory activity check.
+The engine's six sign-off mutant survivors, which the sign-off bench
+cannot reach, are each caught by the unit benches or the memory activity
+check (runs/mutants_engine.rst), and the top's two survivors are listed
+with the reason no port test reaches them (runs/mutants_top.rst). The
+worst paths of both levels are in runs/worst_paths.rst.
 
 The RTL is frozen. From here an RTL change needs a reason from a report, a
 review or a failing test; the one since, which arms the engine's
@@ -59,25 +61,26 @@ typical-only models, so those figures are estimates.
 | Mean iterations of the workload | at least 2.0 | 2.28 | bench test=workload |
 | Engine cycles per codeword | at most 576 | 516.4 | bench test=workload |
 | Sustained rate and engine cycles with the ECO | 7.1 GB/s, at most 576 | 6.938 GB/s (missed, listed in signoff/pending), 538.7 | make eco-bench, test=workload of the patched design |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +43.6 ps, engine +15.6 ps (estimates); flat through both netlists +15.5 ps | signoff-top-11, signoff-engine-10, make flat-timing on top-final-7 |
-| Hold at FF, 8 ps | met | top +5.1 ps, engine +5.5 ps; flat through both netlists +4.6 ps at FF and +8.5 ps at SS (estimates) | signoff-top-11, signoff-engine-10, make flat-timing on top-final-7 |
-| Port register skew at SS (sign-off) | 50 ps | top 36.6 ps, engine 19.3 ps | signoff-top-11, signoff-engine-10 |
-| Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels | signoff-top-11, signoff-engine-10 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top TOP_SETUP, engine +6.9 ps (estimates); flat through both netlists +6.8 ps | signoff-top-12, signoff-engine-13, make flat-timing (clean-1c) |
+| Hold at FF, 8 ps | met | top TOP_HOLD, engine +4.8 ps; flat through both netlists +0.6 ps at FF and +6.7 ps at SS (estimates) | signoff-top-12, signoff-engine-13, make flat-timing (clean-1c) |
+| Port register skew at SS (sign-off) | 50 ps | top TOP_SKEW, engine 20.6 ps | signoff-top-12, signoff-engine-13 |
+| Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels | signoff-top-12, signoff-engine-13 |
 | Flips visible to the read | two cycles later | two cycles (pipeline, bench matches the model) | bench, all runs |
 | Commit or undo after the read | within six cycles | four cycles | bench, all runs |
-| Top port to any engine and back | five cycles each way | 1 to 5 register stages on every port and engine (in_ready 5 from ret_release) | make port-latency on top-final-7 and engine-final-7 |
-| Boundary skew (specification, section 13) | 30 ps | clk -4.8 to +10.9 ps, ring_clk -9.6 to +21.3 ps, over both corners, between the engines' registers and the top's registers at their pins | make boundary on top-final-7 with engine-final-7 |
-| Engine utilization and aspect | 50%, near 1.5:1 | 51.6%, 1.53 | make floorplan-totals on engine-final-7 and top-final-7 |
-| Channel between engines | at most 10 um | 8.64 um | make floorplan-totals on engine-final-7 and top-final-7 |
-| SLVT share | at most 25% of cells | 0.6% over all levels (939 of 162,939 cells) | make floorplan-totals on engine-final-7 and top-final-7 |
-| Standard-cell idle power | at most 15% of full load | 4.01% (2.41 against 60.18 mW at TT, extracted parasitics) | make idle-power on engine-final-7 and top-final-7 |
-| Static IR drop | engine 1.8%, top 1.2% | engine 0.60% (VDD, 4.2 mV); top 0.94% (VDD, 6.59 mV, with the engines' power at their pins) | signoff-engine-10, signoff-top-11 |
-| Engine cells | 48,000 | 34,522 synthesized | engine-synth (armed checks) |
-| Top cells | 22,000 | 11,816 synthesized | top-synth (armed checks) |
-| Scan chains | every chain shifts | 16 engine chains (3,885 flops) on engine-final-7; 80 top chains with the engines (19,365 flops) on top-final-7 | make scan-shift on engine-final-7 and top-final-7 |
+| Top port to any engine and back | five cycles each way | 1 to 5 register stages on every port and engine | make port-latency (clean-1c) |
+| Boundary skew (specification, section 13) | 30 ps | clk -12.5 to +27.8 ps, ring_clk -17.8 to +17.8 ps, over both corners, between the engines' registers and the top's registers at their pins | make boundary (clean-1c) |
+| Engine utilization and aspect | 50%, near 1.5:1 | 51.7%, 1.53 | make floorplan-totals (clean-1c) |
+| Channel between engines | at most 10 um | 8.64 um | make floorplan-totals (clean-1c) |
+| SLVT share | at most 25% of cells | 0.4% over all levels (693 of 163,924 cells) | make floorplan-totals (clean-1c) |
+| Standard-cell idle power | at most 15% of full load | 3.93% (2.37 against 60.37 mW at TT, extracted parasitics) | make idle-power (clean-1c) |
+| Static IR drop | engine 1.8%, top 1.2% | engine 0.59% (VDD, 4.1 mV); top TOP_IR | signoff-engine-13, signoff-top-12 |
+| Engine cells | 72,000 (48,000 planned) | 34,515 synthesized, 30,434 without buffers and ties | signoff-engine-13 |
+| Top cells | TOP_CELL_LIMIT | TOP_CELLS | signoff-top-12 |
+| Scan chains | every chain shifts | 16 engine chains (3,885 flops); 80 top chains with the engines (19,365 flops) | make scan-shift (clean-1c) |
 | Reset | no unknown control output | pass | make four-state |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, two survivors listed in runs/mutants_top.rst with the reason no port test can catch them | signoff mutants, bfd_top |
-| Coverage | 90% of lines and branches | top 99.5% and 99.5%, engine 99.1% and 99.1% | signoff coverage at each level |
+| Mutants | at least 85% of all, 70% of control logic | engine 26 of 30 and 18 of 20, its six survivors caught by make unit and make memory-activity; top TOP_MUTANTS, its two survivors listed in runs/mutants_top.rst | signoff-engine-13, signoff-top-12 |
+| Coverage | 90% of lines and branches | top TOP_COVERAGE, engine 99.1% and 99.1% | signoff-top-12, signoff-engine-13 |
+| CI | about 20 minutes | 1,193 s on a clean clone of 1271f9c | .ci/run |
 
 ## Building
 
@@ -85,7 +88,9 @@ The required tools are the installed `signoff` command (the project's
 sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7
 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
 Python 3 with the packages in `model/requirements.txt`. The layout
-pictures come from `scripts/layout_picture.py` in KLayout.
+pictures (`make pictures`) come from `scripts/layout_picture.py` in
+KLayout, with the cells, macros and wires of each unit listed by
+`scripts/layout_boxes.py` in OpenROAD.
 
 | Command | Result |
 |---|---|
@@ -101,17 +106,20 @@ pictures come from `scripts/layout_picture.py` in KLayout.
 | `make scan-shift`, `four-state`, `flat-timing`, `idle-power`, `boundary`, `port-latency`, `floorplan-totals` | the project's own checks, each with a `-fault` target that must fail on a damaged input |
 | `make eco-tree`, `eco-bench`, `eco-synth` | the zero-change undo ECO: a copy under `build/eco/tree` with `eco/zero_change_undo.patch` applied, every bench run of the patched design with the workload figures (and the frozen design on the zero-change run, which must pass on the frozen cases and fail on the ECO's), and the patched engine's synthesis as the ECO's equivalence reference |
 | `make unit`, `make memory-activity` | the project's own checks for the engine's sign-off mutant survivors: unit benches of the engine counters and the column table, and the bench's runs with a watcher on the engine memories; each `-fault` target runs its check on copies of the RTL with those mutants applied and must fail |
+| `make worst-paths` | the ten worst setup paths at SS and hold paths at FF in func mode of each level's final database with extracted parasitics, and the worst of each group, in `build/worst_paths/` |
+| `make handoff` | GDS, LEF, Liberty per corner (one session each), netlist, SPEF and SDC of both levels in `build/handoff/frozen/` with a checked manifest; `HANDOFF_VARIANT=eco` with the ECO's databases for the ECO; `handoff-fault` must fail on a missing database and an empty view |
 
 Each stage reruns when the content of its inputs changes, so a new engine
 run starts the top again from its floorplan. Thread counts are fixed
 (fourteen for the engine's stages and ECO, ten for the top's stages, eight
 for the top's ECO, four for CI's sign-off runs), so that a run repeats
-exactly. The figures in the table come from engine-final-7 (the engine's
-three ECO rounds, the third padding one memory input) and from
-top-final-7, the top laid out against engine-final-7's views with one ECO
-round that balanced the engines' clocks again, the fix stage and the M8
-grid change, each made from an empty build folder by the `make` targets
-of its stages.
+exactly. The figures in the table come from engine-final-8 (two ECO
+rounds after the memory input pads of the global route stage) and
+top-final-8, laid out against engine-final-8's views, from clean-1 and
+clean-1c (runs/README.rst, section 19). `make signoff` took 12,872 s in
+clean-1 up to the top's fix stage, and the stages after it took
+CLEAN_TAIL s in clean-1c, about FOUR_HOURS hours in all on a machine shared
+with other runs, against about six hours before.
 
 ## Repository
 

@@ -322,8 +322,10 @@ specification carries every fix.
        reproduced the result.
      - High
      - One make signoff from a fresh clone with an empty build folder, at the
-       pinned thread counts, recorded with its stage times and commit.
-     - clean-1
+       pinned thread counts, recorded with its stage times and commit. It
+       stopped in the top's fix stage, whose two faults were fixed, and the
+       stages from there were run again on its build folder.
+     - clean-1 and clean-1c
    * - 32
      - make signoff took about six hours. The engine's first two ECO rounds
        routed 6,435 and 2,288 nets again, largely because 223 memory input

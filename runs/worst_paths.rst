@@ -1,6 +1,6 @@
-===================================
+====================================
 Centaurus-BFD worst signed-off paths
-===================================
+====================================
 
 1 Run
 =====

@@ -16,16 +16,17 @@ build folder and signed off. The figures below come from clean-1, one
 and from clean-1c, which repeated the top's fix and final stages, both
 sign-off runs and the project's own checks at 1271f9c on clean-1's build
 folder, after two fixes to the top's fix stage (runs/README.rst, section
-19). The engine (signoff-engine-12) ends in SIGNOFF PASS with 29 checks
+19). The engine (signoff-engine-13) ends in SIGNOFF PASS with 29 checks
 passed, setup +6.9 ps and hold +4.8 ps among them. The top with the four
-engines (signoff-top-13) ends in SIGNOFF PASS with TOP_PASSED checks
-passed, among them setup (TOP_SETUP), hold (TOP_HOLD), port skew
-(TOP_SKEW at SS), clock slew (TOP_SLEW at TT), static IR drop (TOP_IR),
+engines (signoff-top-12) ends in SIGNOFF PASS with 30 checks
+passed, among them setup (+37.9 ps), hold (+4.2 ps), port skew
+(22.4 ps at SS), clock slew (35.4 ps at TT), static IR drop (0.94%),
 gate-level simulation (16 of 16), drc, lvs, routing, power, bench,
 coverage and mutants. The project's own checks pass on both levels: flat
-timing through both netlists (hold +0.6 ps at FF), boundary skew
-(BOUNDARY), port latency, floorplan totals, idle power (IDLE), scan shift,
-the four-state reset run, the unit benches and the memory activity check.
+timing through both netlists (hold +0.6 ps at FF), boundary skew (27.8 ps
+at most, limit 30 ps), port latency, floorplan totals, idle power (3.93%),
+scan shift, the four-state reset run, the unit benches and the memory
+activity check.
 The engine's six sign-off mutant survivors, which the sign-off bench
 cannot reach, are each caught by the unit benches or the memory activity
 check (runs/mutants_engine.rst), and the top's two survivors are listed
@@ -46,7 +47,15 @@ reset defaults (runs/eco_rtl.rst). The ECO's layout on the final engine
 (runs/eco_layout.rst) ends in SIGNOFF OPEN: the frozen, equivalence, timing,
 DRC and LVS checks pass (setup +5.9 ps, hold +4.8 ps), and the workload miss
 keeps the bench, gate-level, coverage, mutant, power and IR checks open, so
-the ECO is not signed off.
+the ECO is not signed off. The reset defaults cannot restore both the
+correction and the rate with the ECO's rule: in the model the failure rate
+stays above 3.4% with every default in range, and MAX_ITERATIONS = 4
+would bring the rate back at a 3.66% failure rate, a change to the top's
+configuration register that has not been made.
+
+Still open: the top with the changed engine in its four placements, the
+ECO in `make signoff`, the ECO's hand-off views, release 1.0, and a whole
+`make signoff` from one clean checkout of the final commit.
 
 ## Targets and results
 
@@ -61,9 +70,9 @@ typical-only models, so those figures are estimates.
 | Mean iterations of the workload | at least 2.0 | 2.28 | bench test=workload |
 | Engine cycles per codeword | at most 576 | 516.4 | bench test=workload |
 | Sustained rate and engine cycles with the ECO | 7.1 GB/s, at most 576 | 6.938 GB/s (missed, listed in signoff/pending), 538.7 | make eco-bench, test=workload of the patched design |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top TOP_SETUP, engine +6.9 ps (estimates); flat through both netlists +6.8 ps | signoff-top-12, signoff-engine-13, make flat-timing (clean-1c) |
-| Hold at FF, 8 ps | met | top TOP_HOLD, engine +4.8 ps; flat through both netlists +0.6 ps at FF and +6.7 ps at SS (estimates) | signoff-top-12, signoff-engine-13, make flat-timing (clean-1c) |
-| Port register skew at SS (sign-off) | 50 ps | top TOP_SKEW, engine 20.6 ps | signoff-top-12, signoff-engine-13 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +37.9 ps, engine +6.9 ps (estimates); flat through both netlists +6.8 ps | signoff-top-12, signoff-engine-13, make flat-timing (clean-1c) |
+| Hold at FF, 8 ps | met | top +4.2 ps, engine +4.8 ps; flat through both netlists +0.6 ps at FF and +6.7 ps at SS (estimates) | signoff-top-12, signoff-engine-13, make flat-timing (clean-1c) |
+| Port register skew at SS (sign-off) | 50 ps | top 22.4 ps, engine 20.6 ps | signoff-top-12, signoff-engine-13 |
 | Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels | signoff-top-12, signoff-engine-13 |
 | Flips visible to the read | two cycles later | two cycles (pipeline, bench matches the model) | bench, all runs |
 | Commit or undo after the read | within six cycles | four cycles | bench, all runs |
@@ -73,13 +82,13 @@ typical-only models, so those figures are estimates.
 | Channel between engines | at most 10 um | 8.64 um | make floorplan-totals (clean-1c) |
 | SLVT share | at most 25% of cells | 0.4% over all levels (693 of 163,924 cells) | make floorplan-totals (clean-1c) |
 | Standard-cell idle power | at most 15% of full load | 3.93% (2.37 against 60.37 mW at TT, extracted parasitics) | make idle-power (clean-1c) |
-| Static IR drop | engine 1.8%, top 1.2% | engine 0.59% (VDD, 4.1 mV); top TOP_IR | signoff-engine-13, signoff-top-12 |
+| Static IR drop | engine 1.8%, top 1.2% | engine 0.59% (VDD, 4.1 mV); top 0.94% (VDD, 6.61 mV, with the engines' power at their pins) | signoff-engine-13, signoff-top-12 |
 | Engine cells | 72,000 (48,000 planned) | 34,515 synthesized, 30,434 without buffers and ties | signoff-engine-13 |
-| Top cells | TOP_CELL_LIMIT | TOP_CELLS | signoff-top-12 |
+| Top cells | 33,000 (22,000 planned) | 11,812 synthesized, 11,046 without buffers and ties | signoff-top-12 |
 | Scan chains | every chain shifts | 16 engine chains (3,885 flops); 80 top chains with the engines (19,365 flops) | make scan-shift (clean-1c) |
 | Reset | no unknown control output | pass | make four-state |
-| Mutants | at least 85% of all, 70% of control logic | engine 26 of 30 and 18 of 20, its six survivors caught by make unit and make memory-activity; top TOP_MUTANTS, its two survivors listed in runs/mutants_top.rst | signoff-engine-13, signoff-top-12 |
-| Coverage | 90% of lines and branches | top TOP_COVERAGE, engine 99.1% and 99.1% | signoff-top-12, signoff-engine-13 |
+| Mutants | at least 85% of all, 70% of control logic | engine 26 of 30 and 18 of 20, its six survivors caught by make unit and make memory-activity; top 29 of 30 and 19 of 20, its two survivors listed in runs/mutants_top.rst | signoff-engine-13, signoff-top-12 |
+| Coverage | 90% of lines and branches | top 99.5% and 99.5%, engine 99.1% and 99.1% | signoff-top-12, signoff-engine-13 |
 | CI | about 20 minutes | 1,193 s on a clean clone of 1271f9c | .ci/run |
 
 ## Building
@@ -115,10 +124,10 @@ run starts the top again from its floorplan. Thread counts are fixed
 for the top's ECO, four for CI's sign-off runs), so that a run repeats
 exactly. The figures in the table come from engine-final-8 (two ECO
 rounds after the memory input pads of the global route stage) and
-top-final-8, laid out against engine-final-8's views, from clean-1 and
+top-final-9, laid out against engine-final-8's views, from clean-1 and
 clean-1c (runs/README.rst, section 19). `make signoff` took 12,872 s in
 clean-1 up to the top's fix stage, and the stages after it took
-CLEAN_TAIL s in clean-1c, about FOUR_HOURS hours in all on a machine shared
+4,363 s in clean-1c, about 4.8 hours in all on a machine shared
 with other runs, against about six hours before.
 
 ## Repository

@@ -24,13 +24,13 @@ are listed below.
      - Outline
      - Sign-off
    * - ``bfd_engine``
-     - engine-final-7
+     - engine-final-8
      - 112.32 um by 172.8 um
-     - signoff-engine-10, SIGNOFF PASS
+     - signoff-engine-13, SIGNOFF PASS
    * - ``bfd_top``
-     - top-final-7
+     - top-final-9
      - 271.296 um by 371.52 um
-     - signoff-top-11, SIGNOFF PASS
+     - signoff-top-12, SIGNOFF PASS
 
 2 Hand-off views
 ================
@@ -120,7 +120,8 @@ of ``make engine-abstract`` that the top was laid out and signed off against.
 ``MANIFEST`` lists the sha256 and size of both source databases and of every
 view, and the commit of the checkout. It is written afresh on every run and
 only when every view is present and not empty. The frozen hand-off was made
-by ``make handoff`` on engine-final-7 and top-final-7 in 153 s. The views
+by ``make handoff`` on engine-final-8 and top-final-9 at commit 1271f9c in
+181 s (20 views, manifest checked). The views
 were not read back into a chip-level flow, and the top's models were
 not compared with flat timing of its netlist.
 
@@ -161,8 +162,8 @@ pin, and capture ``ring_out`` with it.
 The mean register latency from each clock pin is given below in ps. It is
 also carried in the Liberty models' arcs, and the chip balances its own tree
 against the top's figures. The engine's figures come from ``make
-engine-abstract`` on engine-final-7 and the top's, which count only the top's
-own registers, from ``make handoff`` on top-final-7.
+engine-abstract`` on engine-final-8 and the top's, which count only the top's
+own registers, from ``make handoff`` on top-final-9.
 
 .. list-table::
    :header-rows: 1
@@ -175,32 +176,32 @@ own registers, from ``make handoff`` on top-final-7.
      - TT
    * - ``bfd_engine``
      - ``clk``
-     - 245.7
-     - 149.9
-     - 184.6
+     - 245.3
+     - 149.7
+     - 184.3
    * - ``bfd_engine``
      - ``ring_clk``
-     - 93.1
-     - 59.6
-     - 71.5
+     - 92.3
+     - 58.8
+     - 70.7
    * - ``bfd_top``
      - ``clk``
-     - 488.8
-     - 293.9
-     - 365.3
+     - 479.2
+     - 287.8
+     - 357.9
    * - ``bfd_top``
      - ``ring_clk``
-     - 310.6
-     - 174.3
-     - 223.9
+     - 304.4
+     - 169.5
+     - 218.7
 
 3.3 Boundary skew
 -----------------
 
 The top's tree is balanced to the engines' latency. The skew between the
 engines' port registers and the top's registers at the engine pins, over SS
-and FF and all four engines, is given below (``make boundary`` on top-final-7
-with engine-final-7).
+and FF and all four engines, is given below (``make boundary`` on top-final-9
+with engine-final-8).
 
 .. list-table::
    :header-rows: 1
@@ -210,10 +211,10 @@ with engine-final-7).
      - Skew
      - Limit
    * - ``clk``
-     - -4.8 ps to +10.9 ps
+     - -12.5 ps to +27.8 ps
      - 30 ps
    * - ``ring_clk``
-     - -9.6 ps to +21.3 ps
+     - -17.8 ps to +17.8 ps
      - 30 ps
 
 4 Resets
@@ -376,7 +377,7 @@ The block has 80 chains, each with its own ``scan_in`` and ``scan_out`` pin.
 Every chain holds flops of one clock domain and one partition, at most 320 of
 them, and the reset synchronizers are in no chain. The chain map is in the
 Centaurus-BFD Interface, section 8. The chains as built are summarized below
-(``make scan-shift`` on engine-final-7 and top-final-7, every chain shifted).
+(``make scan-shift`` on engine-final-8 and top-final-9, every chain shifted).
 
 .. list-table::
    :header-rows: 1
@@ -421,17 +422,17 @@ pins comes on top and is the chip's own budget. The figures are given below.
      - Run
    * - ``bfd_engine``
      - 1.8%
-     - 0.60% (4.2 mV)
-     - signoff-engine-10
+     - 0.59% (4.14 mV)
+     - signoff-engine-13
    * - ``bfd_top``
      - 1.2%
-     - 0.94% (6.59 mV), with the engines' power at their pins
-     - signoff-top-11
+     - 0.94% (6.61 mV), with the engines' power at their pins
+     - signoff-top-12
 
 Standard-cell idle power, with the engines empty and the top's control
-clocked, is 4.01% of full load (2.41 mW against 60.18 mW at TT, with
+clocked, is 3.93% of full load (2.37 mW against 60.37 mW at TT, with
 extracted parasitics) against a limit of 15%, from ``make idle-power`` on
-engine-final-7 and top-final-7. The SRAMs add an estimated 92 mW at full
+engine-final-8 and top-final-9. The SRAMs add an estimated 92 mW at full
 load (Centaurus-BFD Specification, section 13).
 
 9 Estimates

@@ -209,7 +209,61 @@ held more than five error lines. The error lines are now taken with
 workload run of this bad input read OPEN too, with its data errors
 printed above that line.
 
-6 Not run
+6 Reset defaults
+================
+
+The reference model was run with the ECO's rule on 10,000 codewords of its
+channel and on the 80 workload codewords, with reset defaults chosen from
+the mechanism rather than swept. Each workload codeword that the ECO fails
+(22, 62, 65 and 66) ends its second iteration in a small trapping set at
+W = 6: three wrong bits on shared checks, each with two unsatisfied
+checks. The frozen rule leaves it in iteration 3 by flipping one of them
+back, a column with one flipped bit and no change of weight, which the
+ECO's rule undoes. The weights do not enter the change of weight, so they
+cannot help, and every threshold table leaves some wrong flip whose
+revert is such a column. The figures are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Rule and defaults
+     - Failure rate
+     - Mean iterations
+     - Window failures
+   * - Frozen rule, frozen defaults
+     - 0.48%
+     - 2.172
+     - none
+   * - ECO rule, frozen defaults
+     - 3.61%
+     - 2.245
+     - 22, 62, 65, 66
+   * - ECO rule, thresholds 3,2,2,1,1,1,1,1
+     - 3.49%
+     - not kept
+     - the same four
+   * - ECO rule, MAX_ITERATIONS 8
+     - 3.45%
+     - not kept
+     - the same four
+   * - ECO rule, MAX_ITERATIONS 4
+     - 3.66%
+     - 2.173
+     - the same four
+
+No default in range brings the failure rate near the frozen 0.48%. With
+MAX_ITERATIONS = 4 the four failures leave after 788 decode cycles instead
+of 1,104, and an event model of the workload window, which matches the
+bench at both the frozen design's and the ECO's defaults (9,216 and 9,443
+cycles against 9,446), puts the rate back at 7.111 GB/s with 518.9 engine
+cycles per codeword. That is an estimate, not a bench run. It would change
+the reset value of MAX_ITERATIONS in the top's configuration register (bit
+1 of ``max_iterations_q``), so the ECO would reach both levels, and the
+min-sum decoder's load would stay about 7.6 times the frozen design's. The
+decision is left open, and the ECO keeps the frozen defaults.
+
+7 Not run
 =========
 
 The layout ECO on the routed engine, its DEF comparison, the top with the

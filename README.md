@@ -15,8 +15,8 @@ build folder and signed off. The figures below come from clean-1, one
 `make signoff` from a fresh clone of cd92572 with an empty build folder,
 and from clean-1c, which repeated the top's fix and final stages, both
 sign-off runs and the project's own checks at 1271f9c on clean-1's build
-folder, after two fixes to the top's fix stage (runs/README.rst, section
-19). The engine (signoff-engine-13) ends in SIGNOFF PASS with 29 checks
+folder, after two fixes to the top's fix stage (Centaurus-BFD runs,
+section 19). The engine (signoff-engine-13) ends in SIGNOFF PASS with 29 checks
 passed, setup +6.9 ps and hold +4.8 ps among them. The top with the four
 engines (signoff-top-12) ends in SIGNOFF PASS with 30 checks
 passed, among them setup (+37.9 ps), hold (+4.2 ps), port skew
@@ -29,9 +29,9 @@ scan shift, the four-state reset run, the unit benches and the memory
 activity check.
 The engine's six sign-off mutant survivors, which the sign-off bench
 cannot reach, are each caught by the unit benches or the memory activity
-check (runs/mutants_engine.rst), and the top's two survivors are listed
-with the reason no port test reaches them (runs/mutants_top.rst). The
-worst paths of both levels are in runs/worst_paths.rst.
+check (Centaurus-BFD engine mutant survivors), and the top's two survivors are listed
+with the reason no port test reaches them (Top mutant survivors and the ring timing values). The
+worst paths of both levels are in the Centaurus-BFD worst signed-off paths record.
 
 The RTL is frozen. From here an RTL change needs a reason from a report, a
 review or a failing test; the one since, which arms the engine's
@@ -43,8 +43,8 @@ the top. The frozen engine outline is 112.32 um by
 The zero-change undo ECO (Centaurus-BFD Specification, section 14) is an RTL patch in
 `eco/` that make applies to a copy. The patched design passes every bench
 run except the workload, whose rate falls to 6.94 GB/s against 7.1 at the
-reset defaults (runs/eco_rtl.rst). The ECO's layout on the final engine
-(runs/eco_layout.rst) ends in SIGNOFF OPEN: the frozen, equivalence, timing,
+reset defaults (Centaurus-BFD zero-change undo RTL). The ECO's layout on the final engine
+(Centaurus-BFD zero-change undo layout) ends in SIGNOFF OPEN: the frozen, equivalence, timing,
 DRC and LVS checks pass (setup +5.9 ps, hold +4.8 ps), and the workload miss
 keeps the bench, gate-level, coverage, mutant, power and IR checks open, so
 the ECO is not signed off. The reset defaults cannot restore both the
@@ -87,7 +87,7 @@ typical-only models, so those figures are estimates.
 | Top cells | 33,000 (22,000 planned) | 11,812 synthesized, 11,046 without buffers and ties | signoff-top-12 |
 | Scan chains | every chain shifts | 16 engine chains (3,885 flops); 80 top chains with the engines (19,365 flops) | make scan-shift (clean-1c) |
 | Reset | no unknown control output | pass | make four-state |
-| Mutants | at least 85% of all, 70% of control logic | engine 26 of 30 and 18 of 20, its six survivors caught by make unit and make memory-activity; top 29 of 30 and 19 of 20, its two survivors listed in runs/mutants_top.rst | signoff-engine-13, signoff-top-12 |
+| Mutants | at least 85% of all, 70% of control logic | engine 26 of 30 and 18 of 20, its six survivors caught by make unit and make memory-activity; top 29 of 30 and 19 of 20, its two survivors listed in the top mutant record | signoff-engine-13, signoff-top-12 |
 | Coverage | 90% of lines and branches | top 99.5% and 99.5%, engine 99.1% and 99.1% | signoff-top-12, signoff-engine-13 |
 | CI | about 20 minutes | 1,193 s on a clean clone of 1271f9c | .ci/run |
 
@@ -125,7 +125,7 @@ for the top's ECO, four for CI's sign-off runs), so that a run repeats
 exactly. The figures in the table come from engine-final-8 (two ECO
 rounds after the memory input pads of the global route stage) and
 top-final-9, laid out against engine-final-8's views, from clean-1 and
-clean-1c (runs/README.rst, section 19). `make signoff` took 12,872 s in
+clean-1c (Centaurus-BFD runs, section 19). `make signoff` took 12,872 s in
 clean-1 up to the top's fix stage, and the stages after it took
 4,363 s in clean-1c, about 4.8 hours in all on a machine shared
 with other runs, against about six hours before.

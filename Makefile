@@ -440,14 +440,17 @@ ci:
 # ------------------------------------------------------------------
 
 # Both levels to GDS, the full sign-off of each and the project's own
-# checks on the routed design. Every step runs even when one before it
-# fails, and the target fails at the end if any did. The engine's
-# sign-off runs beside the top's layout, and the own checks beside the
-# top's sign-off, three jobs at most, so that the cores stay within
-# the layout stages' pinned counts and the sign-off's four.
+# checks on the routed design, then the same for the zero-change undo
+# ECO, which starts from the frozen engine's final database. Every step
+# runs even when one before it fails, and the target fails at the end
+# if any did. The engine's sign-off and the ECO's layout run beside the
+# top's layout, and the own checks beside the sign-off runs, four jobs
+# at most: the top's layout stages (ten threads) with two sessions of
+# four, or three sign-off runs of four with a check.
 OWN_CHECKS   := four-state unit memory-activity scan-shift flat-timing idle-power boundary \
                 port-latency floorplan-totals
-SIGNOFF_JOBS := 3
+SIGNOFF_JOBS := 4
+SIGNOFF_LOGS := bfd_engine bfd_top bfd_engine_eco bfd_top_eco
 
 .PHONY: all signoff layouts signoff-steps
 all: signoff
@@ -458,16 +461,17 @@ signoff:
 	mkdir -p build
 	status=0; start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-steps || status=1; \
-	for config in bfd_engine bfd_top; do \
+	for config in $(SIGNOFF_LOGS); do \
 	    tail -n 1 build/signoff_$$config.log 2>/dev/null || echo "SIGNOFF $$config: not run"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	    grep -E "^(PASS|FAIL)" build/$$check.log 2>/dev/null | tail -1 || echo "FAIL $$check: no verdict"; \
 	done; \
+	sed 's/^/eco: /' build/eco_checks.log 2>/dev/null || echo "FAIL eco-checks: no verdict"; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-signoff-steps: build/signoff_bfd_engine.log build/signoff_bfd_top.log build/own_checks.log
+signoff-steps: $(addprefix build/signoff_,$(addsuffix .log,$(SIGNOFF_LOGS))) build/own_checks.log build/eco_checks.log
 
 # The logs are written on every run, since a sign-off run reads inputs
 # that make does not track

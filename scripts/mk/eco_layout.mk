@@ -13,7 +13,10 @@ ECO_FROZEN_DEPS := $(ECO_FROZEN_ODB) $(if $(filter $(E),$(ECO_FROZEN)),$(ENGINE_
 
 ECO_LAYOUT        := build/eco/layout
 ECO_LAYOUT_SCRIPT := flow/bfd_engine/eco_zero_change.tcl
-ECO_LAYOUT_CORES  ?= $(ENGINE_CORES)
+
+# Four threads, since make signoff runs the ECO beside the top's layout
+# and the engine's sign-off
+ECO_LAYOUT_CORES  := 4
 
 # Fill and decap cells within this reach (um) of a new cell's first
 # place are removed, so that legalization finds sites beside the
@@ -91,9 +94,12 @@ ECO_REBUILD_SCRIPT := flow/bfd_engine/eco_rebuild.tcl
 
 eco_rebuild_env = $(eco_layout_env) BFD_DEF=$(ECO_LAYOUT)/final/route.def BFD_DONT_TOUCH=$(ECO_LAYOUT)/final/dont_touch.txt
 
-$(ECO_LAYOUT)/final/bfd_engine.odb $(ECO_LAYOUT)/final/bfd_engine.gds &: $(ECO_LAYOUT)/route/bfd_engine.odb $(ECO_REBUILD_SCRIPT)
+$(ECO_LAYOUT)/final/inputs.sha: $(ECO_LAYOUT)/route/bfd_engine.odb FORCE
+	@$(STAMP) $@ $< $(ECO_REBUILD_SCRIPT) $(ECO_FROZEN_SDC) flow/bfd_engine/config.mk -t "$(DONT_USE) $(ECO_LAYOUT_CORES) $(GDS_SETTINGS)"
+
+$(ECO_LAYOUT)/final/bfd_engine.odb $(ECO_LAYOUT)/final/bfd_engine.gds &: $(ECO_LAYOUT)/final/inputs.sha
 	mkdir -p $(ECO_LAYOUT)/final $(ECO_RESULTS)
-	$(eco_rebuild_env) BFD_REBUILD_STEP=def BFD_ODB_IN=$< \
+	$(eco_rebuild_env) BFD_REBUILD_STEP=def BFD_ODB_IN=$(ECO_LAYOUT)/route/bfd_engine.odb \
 	    $(OPENROAD) -no_init -exit $(ECO_REBUILD_SCRIPT) > $(ECO_LAYOUT)/final/rebuild.log 2>&1 \
 	    || { tail -30 $(ECO_LAYOUT)/final/rebuild.log; exit 1; }
 	$(eco_rebuild_env) BFD_REBUILD_STEP=odb BFD_ODB_OUT=$(ECO_RESULTS)/5_2_route.odb \

@@ -539,6 +539,14 @@ codeword's configuration, issues memory reads and writes by column, and ends
 with a one-cycle ``done`` and its status. The shell maps the column to the
 slot's macros, and read data returns one cycle after the request.
 
+The slot manager keeps the engine's codewords in a queue of four entries in
+load order. A codeword ends at its decode end, or, with a framing error, once
+it is next in turn and a decision slot is free. Codewords end and leave in
+load order. Each entry holds its codeword's result, written only at that
+codeword's own end: the decoder's failed flag at a decode end, and failed at
+a framing end. The result then holds until the entry's next codeword ends,
+so egress reads the result of the codeword that it returns.
+
 7.2 Ports
 ---------
 
@@ -732,6 +740,14 @@ the next copy is loaded, so the node samples settled values whenever it
 sees the request. A codeword end during a handshake asks for one more copy
 after it. Each copy therefore carries every codeword end before its request,
 and the engine stays busy until the handshake of the last copy has ended.
+
+The ring node samples the request on every ``ring_clk`` edge through a
+two-flop synchronizer, so the third edge that samples it high is the first
+at which the synchronizer's output is high. On that edge the node loads all
+four registers and raises its acknowledge, and it drops the acknowledge on
+the third edge that samples the request low. A read decided on the load edge
+still returns the previous copy, and one decided on any later edge returns
+the new one.
 
 Each engine's whole core tree sits behind one root clock gate inside the
 engine. Its enable is ``load_wake``, the busy flag or reset (``rst_n`` low),

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# unit.sh: unit benches of the engine counters and column table
+# unit.sh: unit benches of engine units
 # ------------------------------------------------------------------
 
 set -uo pipefail
@@ -24,8 +24,10 @@ done
 
 COLUMNS="$ROOT/tests/cases/column_table/columns.hex"
 for file in "$ROOT/tb/unit/bfd_engine_counters_tb.sv" "$ROOT/tb/unit/bfd_column_table_tb.sv" "$COLUMNS" \
+            "$ROOT/tb/unit/bfd_engine_ring_node_tb.sv" \
             "$SOURCE/rtl/common/bfd_pkg.sv" "$SOURCE/rtl/common/bfd_code_pkg.sv" "$SOURCE/rtl/common/bfd_sync.sv" \
-            "$SOURCE/rtl/engine/bfd_engine_counters.sv" "$SOURCE/rtl/engine/bfd_column_table.sv"; do
+            "$SOURCE/rtl/engine/bfd_engine_counters.sv" "$SOURCE/rtl/engine/bfd_column_table.sv" \
+            "$SOURCE/rtl/engine/bfd_engine_ring_node.sv"; do
     [ -f "$file" ] || fail "missing $file"
 done
 
@@ -93,5 +95,24 @@ else
     judge bfd_column_table "$BUILD/column_table.log" $?
 fi
 
+# ------------------------------------------------------------------
+# Engine ring node, on Icarus
+# ------------------------------------------------------------------
+
+start=$(date +%s)
+timeout "$STEP_SECONDS" iverilog -g2012 -s bfd_engine_ring_node_tb -o "$BUILD/ring_node.vvp" \
+    "$ROOT/tb/unit/bfd_engine_ring_node_tb.sv" "$SOURCE/rtl/common/bfd_sync.sv" \
+    "$SOURCE/rtl/engine/bfd_engine_ring_node.sv" \
+    > "$BUILD/ring_node_build.log" 2>&1
+status=$?
+if [ "$status" -ne 0 ] || grep -q "error" "$BUILD/ring_node_build.log"; then
+    head -n 10 "$BUILD/ring_node_build.log"
+    echo "unit bfd_engine_ring_node: build failed (status $status)"
+    failed=1
+else
+    timeout "$STEP_SECONDS" vvp -n "$BUILD/ring_node.vvp" > "$BUILD/ring_node.log" 2>&1
+    judge bfd_engine_ring_node "$BUILD/ring_node.log" $?
+fi
+
 [ "$failed" -eq 0 ] || fail "see ${BUILD#$ROOT/}/*.log"
-echo "PASS unit: engine counters and column table"
+echo "PASS unit: engine counters, column table and ring node"

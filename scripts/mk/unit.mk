@@ -14,18 +14,20 @@ memory-activity:
 # Engine mutants as fault inputs
 # ------------------------------------------------------------------
 
-# Each check must fail on the surviving mutants of the engine's
-# sign-off that it is written for, each applied to a copy of the RTL
+# Each check must fail on the surviving mutants that it is written
+# for, each applied to a copy of the RTL. The top_ mutants are the
+# survivors of the top's sign-off, which all sit in engine files.
 ENGINE_MUTANTS := build/engine_mutants
 
-MUTANT_FILE_8   := rtl/engine/bfd_memory_select.sv
-MUTANT_FILE_10  := rtl/engine/bfd_engine_counters.sv
-MUTANT_FILE_13  := rtl/engine/bfd_engine.sv
-MUTANT_FILE_20  := rtl/engine/bfd_column_table.sv
-MUTANT_FILE_95  := rtl/engine/bfd_engine_counters.sv
-MUTANT_FILE_105 := rtl/engine/bfd_engine_counters.sv
+MUTANT_FILE_8      := rtl/engine/bfd_memory_select.sv
+MUTANT_FILE_10     := rtl/engine/bfd_engine_counters.sv
+MUTANT_FILE_13     := rtl/engine/bfd_engine.sv
+MUTANT_FILE_20     := rtl/engine/bfd_column_table.sv
+MUTANT_FILE_95     := rtl/engine/bfd_engine_counters.sv
+MUTANT_FILE_105    := rtl/engine/bfd_engine_counters.sv
+MUTANT_FILE_top_17 := rtl/engine/bfd_engine_ring_node.sv
 
-# mutant_run(number, check script, line): the check fails on the mutant,
+# mutant_run(name, check script, line): the check fails on the mutant,
 # with the line given among its findings
 define mutant_run
 	rm -rf $(ENGINE_MUTANTS)/$(1)
@@ -46,8 +48,10 @@ unit-fault:
 	$(call mutant_run,95,scripts/unit.sh,^UNIT ERROR bfd_engine_counters .*: copy changed between copies)
 	$(call mutant_run,105,scripts/unit.sh,^UNIT ERROR bfd_engine_counters .*: copy [0-9]+ holds .* failed)
 	$(call mutant_run,20,scripts/unit.sh,^UNIT ERROR bfd_column_table column 0: )
+	$(call mutant_run,top_17,scripts/unit.sh,^UNIT ERROR bfd_engine_ring_node .*: copy [0-9]+: CODEWORDS holds .* at the acknowledge edge)
 	grep -q "^unit bfd_column_table: " $(ENGINE_MUTANTS)/10/check.log
 	grep -q "^unit bfd_engine_counters: " $(ENGINE_MUTANTS)/20/check.log
+	grep -q "^unit bfd_engine_counters: " $(ENGINE_MUTANTS)/top_17/check.log
 
 # Two builds of the whole bench, so this one stays out of CI
 memory-activity-fault:

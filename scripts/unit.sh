@@ -24,10 +24,11 @@ done
 
 COLUMNS="$ROOT/tests/cases/column_table/columns.hex"
 for file in "$ROOT/tb/unit/bfd_engine_counters_tb.sv" "$ROOT/tb/unit/bfd_column_table_tb.sv" "$COLUMNS" \
-            "$ROOT/tb/unit/bfd_engine_ring_node_tb.sv" \
+            "$ROOT/tb/unit/bfd_engine_ring_node_tb.sv" "$ROOT/tb/unit/bfd_slot_manager_tb.sv" \
             "$SOURCE/rtl/common/bfd_pkg.sv" "$SOURCE/rtl/common/bfd_code_pkg.sv" "$SOURCE/rtl/common/bfd_sync.sv" \
             "$SOURCE/rtl/engine/bfd_engine_counters.sv" "$SOURCE/rtl/engine/bfd_column_table.sv" \
-            "$SOURCE/rtl/engine/bfd_engine_ring_node.sv"; do
+            "$SOURCE/rtl/engine/bfd_engine_ring_node.sv" "$SOURCE/rtl/engine/bfd_slot_manager.sv" \
+            "$SOURCE/rtl/engine/bfd_check_arm.sv"; do
     [ -f "$file" ] || fail "missing $file"
 done
 
@@ -114,5 +115,25 @@ else
     judge bfd_engine_ring_node "$BUILD/ring_node.log" $?
 fi
 
+# ------------------------------------------------------------------
+# Slot manager, on Verilator, which keeps the module's assertions
+# ------------------------------------------------------------------
+
+start=$(date +%s)
+timeout "$STEP_SECONDS" verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$JOBS" \
+    --top-module bfd_slot_manager_tb --Mdir "$BUILD/slot_manager" -o bench \
+    "$SOURCE/rtl/common/bfd_pkg.sv" "$ROOT/tb/unit/bfd_slot_manager_tb.sv" \
+    "$SOURCE/rtl/engine/bfd_check_arm.sv" "$SOURCE/rtl/engine/bfd_slot_manager.sv" \
+    > "$BUILD/slot_manager_build.log" 2>&1
+status=$?
+if [ "$status" -ne 0 ] || [ ! -x "$BUILD/slot_manager/bench" ]; then
+    grep -m 10 "%Error" "$BUILD/slot_manager_build.log"
+    echo "unit bfd_slot_manager: build failed (status $status)"
+    failed=1
+else
+    timeout "$STEP_SECONDS" "$BUILD/slot_manager/bench" > "$BUILD/slot_manager.log" 2>&1
+    judge bfd_slot_manager "$BUILD/slot_manager.log" $?
+fi
+
 [ "$failed" -eq 0 ] || fail "see ${BUILD#$ROOT/}/*.log"
-echo "PASS unit: engine counters, column table and ring node"
+echo "PASS unit: engine counters, column table, ring node and slot manager"

@@ -26,6 +26,7 @@ MUTANT_FILE_20     := rtl/engine/bfd_column_table.sv
 MUTANT_FILE_95     := rtl/engine/bfd_engine_counters.sv
 MUTANT_FILE_105    := rtl/engine/bfd_engine_counters.sv
 MUTANT_FILE_top_17 := rtl/engine/bfd_engine_ring_node.sv
+MUTANT_FILE_top_93 := rtl/engine/bfd_slot_manager.sv
 
 # mutant_run(name, check script, line): the check fails on the mutant,
 # with the line given among its findings
@@ -49,9 +50,11 @@ unit-fault:
 	$(call mutant_run,105,scripts/unit.sh,^UNIT ERROR bfd_engine_counters .*: copy [0-9]+ holds .* failed)
 	$(call mutant_run,20,scripts/unit.sh,^UNIT ERROR bfd_column_table column 0: )
 	$(call mutant_run,top_17,scripts/unit.sh,^UNIT ERROR bfd_engine_ring_node .*: copy [0-9]+: CODEWORDS holds .* at the acknowledge edge)
+	$(call mutant_run,top_93,scripts/unit.sh,^UNIT ERROR bfd_slot_manager .*: entry [0-3] failed flag changed .* outside its own end)
 	grep -q "^unit bfd_column_table: " $(ENGINE_MUTANTS)/10/check.log
 	grep -q "^unit bfd_engine_counters: " $(ENGINE_MUTANTS)/20/check.log
-	grep -q "^unit bfd_engine_counters: " $(ENGINE_MUTANTS)/top_17/check.log
+	grep -q "^unit bfd_slot_manager: " $(ENGINE_MUTANTS)/top_17/check.log
+	grep -q "^unit bfd_engine_ring_node: " $(ENGINE_MUTANTS)/top_93/check.log
 
 # Two builds of the whole bench, so this one stays out of CI
 memory-activity-fault:

@@ -341,9 +341,11 @@ specification carries every fix.
        10, 17, 21 and 93.
      - Medium
      - Top 10 and 21 are caught by the engine counts of codewords offered one
-       at a time to a quiet block. The other survivors and the tests that
-       stand for them are listed in the mutant records.
-     - ``test=idle``, the mutant records of both levels
+       at a time to a quiet block, and top 17 and 93 by the unit benches of
+       the ring node and the slot manager. The engine's survivors and the
+       tests that stand for them are listed in its mutant record.
+     - ``test=idle``, ``make unit`` and ``make unit-fault``, the mutant
+       records of both levels
    * - 34
      - The README quoted mutant figures (26 of 30, 14 of 20) that no named
        run had reported.

@@ -1303,7 +1303,9 @@ the ports within its run time. They are listed below.
        for stillness between copies (section 9). ``bfd_column_table`` is
        checked under Icarus, which gives an unknown value for an index
        outside the table, against the base matrix that the model writes to
-       the test cases.
+       the test cases. ``bfd_engine_ring_node`` is checked for the edge on
+       which its four copies load (section 9), and ``bfd_slot_manager`` for
+       its entries' results (section 7.1), each compared after every edge.
 
 16 Open items
 =============

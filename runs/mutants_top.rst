@@ -74,9 +74,35 @@ The mutant drawn sits in engine 3, whose node decides the first frame after
 a reset at Q + 9 at the earliest, when the late copy has landed. In traffic
 the copy follows the engine's decode end, which the ports show only through
 the credit loop before the first egress beat. The interface leaves that
-delay free, so no port test can tell the late copy from a longer credit
-loop. The mutant stays a survivor. It changes a register's load cycle, so it
-is not a case for an equivalence proof.
+delay free, so no port test of the block can tell the late copy from a
+longer credit loop. It changes a register's load cycle, so it is not a case
+for an equivalence proof either.
+
+The unit bench ``tb/unit/bfd_engine_ring_node_tb.sv`` of ``make unit``
+catches it. The bench drives the node's copy handshake from the core side
+with four new counter values at every request, and after every ``ring_clk``
+edge it checks that all four copy registers change on the edge that raises
+the acknowledge and on no other (Centaurus-BFD Specification, section 9).
+The registers are read by hierarchical reference. In each handshake one
+register is also read at the ring ports, by a frame decided on the load edge
+or on the edge after it. ``make unit-fault`` applies the mutant to a copy of
+the RTL with ``tests/cases/engine_mutants/mutant_top_17.sed`` and requires
+the bench to fail on it. It fails on the first copy::
+
+    mutant top_17: UNIT ERROR bfd_engine_ring_node ring edge 15: copy 1: CODEWORDS holds
+        00000000 at the acknowledge edge, expected c3593986 (was 00000000)
+
+The port reads alone also catch it. With the error limit raised, every one
+of the 50 reads of CODEWORDS decided on the edge after the load fails, for
+example::
+
+    UNIT ERROR bfd_engine_ring_node ring edge 61: read of CODEWORDS decided at
+        acknowledge edge + 1 returned 2fac205f, expected 33254c66
+
+The sign-off's own figures (29 of 30 over all modules, 19 of 20 in control
+logic) do not change, because its mutant run uses the block bench alone.
+The mutant still survives there and is caught by ``make unit``, one of the
+project's own checks, which runs in ``make ci`` and ``make signoff``.
 
 4 Slot manager, failed flag
 ===========================
@@ -89,7 +115,26 @@ credit, and a credit comes only while the head is ready, when the head and
 finish pointers differ. At most two finished codewords wait in an engine,
 one per decision slot, so the finish entry is never the head entry while the
 head is ready. The entry register itself changes, so this is not an
-equivalence case either, and no proof was run. The mutant stays a survivor.
+equivalence case either, and no proof was run.
+
+The unit bench ``tb/unit/bfd_slot_manager_tb.sv`` of ``make unit`` catches
+it. It drives the slot manager alone on Verilator, with the module's
+assertions on, through loads, decodes that pass and fail, framing errors,
+egress and four resets in mid-traffic. Each of these lasts only a few cycles,
+so decode ends, framing ends and egress ends meet in many orders. After every
+edge the bench compares each entry's failed flag with a reference of the
+rule in the Centaurus-BFD Specification, section 7.1: a flag changes only at
+its own codeword's end, to the decoder's result at a decode end and to 1 at
+a framing end. The flags are read by hierarchical reference. With
+``tests/cases/engine_mutants/mutant_top_93.sed`` applied, ``make
+unit-fault`` gives::
+
+    mutant top_93: UNIT ERROR bfd_slot_manager cycle 73: entry 0 failed flag changed
+        from 1 to 0 outside its own end (finish entry 0, head entry 3)
+
+The flag of an earlier failure is overwritten by the idle decoder's 0 as
+soon as the finish pointer comes back to its entry. As for mutant 17, the
+sign-off's figures do not change and the mutant is caught by ``make unit``.
 
 5 Ring timing values
 ====================
@@ -211,10 +256,62 @@ time, the shortest of three runs on a shared, loaded machine.
      - 7.91
      - 5.95
 
-7 Open and unchecked
+7 Unit benches
+==============
+
+``make unit`` on the branch with both benches passes on the frozen RTL::
+
+    unit bfd_engine_counters: 7 s, 1752162 cycles 1459051 codewords 729853 failed 16780956 iterations 112836 copies
+    unit bfd_column_table: 0 s, 144 columns, rows and shifts as in the model
+    unit bfd_engine_ring_node: 1 s, 4274 ring edges 400 copies 400 reads at and after the load
+    unit bfd_slot_manager: 5 s, 103436 cycles 2219 corrected 2288 failed 1494 framing ends 4 resets,
+        flags rise 344 and fall 344 times in each entry at least
+    PASS unit: engine counters, column table, ring node and slot manager
+
+``make unit-fault`` passes as well, with mutants 10, 95, 105 and 20 of the
+engine still failing on their lines (Centaurus-BFD engine mutant survivors,
+section 6) and the two new mutants on theirs. Both benches also passed with
+seeds 2 to 9. A copy of the slot manager bench that ends egress with no
+ready head stopped on the module's assertion at cycle 29 with no verdict,
+which ``unit.sh`` counts as a failure. The bench fails unless it reaches
+each of its cases at least 20 times, and with seed 1 it reached framing ends
+behind a waiting codeword 1,336 times, framing ends right after a decode end
+581 times, ends in the same cycle as an egress end 223 times and two
+finished codewords waiting 2,743 times.
+
+The times below are the shortest wall times of the targets on three cores
+at ``nice -n 10`` (at least three runs of ``make unit`` and two of ``make
+unit-fault`` each), on the shared machine with other runs going on. Before is an export
+of commit 052a224, after is this branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Target
+     - Before
+     - After
+     - Change
+   * - ``make unit``
+     - 5.9 s
+     - 11.0 s
+     - +5.1 s
+   * - ``make unit-fault``
+     - 23.7 s
+     - 67.2 s
+     - +43.5 s
+
+Each mutant run of ``unit-fault`` runs all four benches, so it now builds
+the Verilator bench of the slot manager six times. Both targets run in CI's
+layout group beside the sign-off runs, and a whole ``make ci`` was not run.
+
+8 Open and unchecked
 ====================
 
-* Mutants 17 and 93 survive, for the reasons of sections 3 and 4.
+* Mutants 17 and 93 still survive the sign-off's mutant check, which runs
+  the block bench alone (sections 3 and 4). ``make unit`` catches both.
+  The sign-off's mutant check was not run again for the unit benches,
+  because the RTL and the block bench are unchanged.
 * CODEWORDS_IN and FRAMING_ERRORS are counted when dispatch passes the
   beat on to an engine, not at the ingress transfer. While no engine has a
   free channel slot a first beat can wait in the ingress buffer for

@@ -29,8 +29,9 @@ scan shift, the four-state reset run, the unit benches and the memory
 activity check.
 The engine's six sign-off mutant survivors, which the sign-off bench
 cannot reach, are each caught by the unit benches or the memory activity
-check (Centaurus-BFD engine mutant survivors), and the top's two survivors are listed
-with the reason no port test reaches them (Top mutant survivors and the ring timing values). The
+check (Centaurus-BFD engine mutant survivors). The top's two survivors, which no port
+test of the block reaches, are caught by the unit benches of the engine's ring
+node and slot manager (Top mutant survivors and the ring timing values). The
 worst paths of both levels are in the Centaurus-BFD worst signed-off paths record.
 
 The RTL is frozen. From here an RTL change needs a reason from a report, a
@@ -87,7 +88,7 @@ typical-only models, so those figures are estimates.
 | Top cells | 33,000 (22,000 planned) | 11,812 synthesized, 11,046 without buffers and ties | signoff-top-12 |
 | Scan chains | every chain shifts | 16 engine chains (3,885 flops); 80 top chains with the engines (19,365 flops) | make scan-shift (clean-1c) |
 | Reset | no unknown control output | pass | make four-state |
-| Mutants | at least 85% of all, 70% of control logic | engine 26 of 30 and 18 of 20, its six survivors caught by make unit and make memory-activity; top 29 of 30 and 19 of 20, its two survivors listed in the top mutant record | signoff-engine-13, signoff-top-12 |
+| Mutants | at least 85% of all, 70% of control logic | engine 26 of 30 and 18 of 20, its six survivors caught by make unit and make memory-activity; top 29 of 30 and 19 of 20, its two survivors caught by make unit | signoff-engine-13, signoff-top-12 |
 | Coverage | 90% of lines and branches | top 99.5% and 99.5%, engine 99.1% and 99.1% | signoff-top-12, signoff-engine-13 |
 | CI | about 20 minutes | 687 s on a clean clone of 3b94068 with no other run on the machine (1,193 s at 1271f9c beside clean-1c) | .ci/run |
 
@@ -114,7 +115,7 @@ KLayout, with the cells, macros and wires of each unit listed by
 | `make eco-place`, `eco-route`, `eco-final`, `eco-abstract`, `eco-signoff` | the zero-change undo ECO on the final engine (spare cells and new cells at the commit registers, the touched nets routed again), its fill, GDS and views, and its sign-off, run in the patched copy |
 | `make scan-shift`, `four-state`, `flat-timing`, `idle-power`, `boundary`, `port-latency`, `floorplan-totals` | the project's own checks, each with a `-fault` target that must fail on a damaged input |
 | `make eco-tree`, `eco-bench`, `eco-synth` | the zero-change undo ECO: a copy under `build/eco/tree` with `eco/zero_change_undo.patch` applied, every bench run of the patched design with the workload figures (and the frozen design on the zero-change run, which must pass on the frozen cases and fail on the ECO's), and the patched engine's synthesis as the ECO's equivalence reference |
-| `make unit`, `make memory-activity` | the project's own checks for the engine's sign-off mutant survivors: unit benches of the engine counters and the column table, and the bench's runs with a watcher on the engine memories; each `-fault` target runs its check on copies of the RTL with those mutants applied and must fail |
+| `make unit`, `make memory-activity` | the project's own checks for the sign-off mutant survivors of both levels: unit benches of the engine counters, the column table, the ring node and the slot manager, and the bench's runs with a watcher on the engine memories; each `-fault` target runs its check on copies of the RTL with those mutants applied and must fail |
 | `make worst-paths` | the ten worst setup paths at SS and hold paths at FF in func mode of each level's final database with extracted parasitics, and the worst of each group, in `build/worst_paths/` |
 | `make handoff` | GDS, LEF, Liberty per corner (one session each), netlist, SPEF and SDC of both levels in `build/handoff/frozen/` with a checked manifest; `HANDOFF_VARIANT=eco` with the ECO's databases for the ECO; `handoff-fault` must fail on a missing database and an empty view |
 

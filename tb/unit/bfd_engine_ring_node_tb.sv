@@ -2,10 +2,10 @@
 // bfd_engine_ring_node_tb.sv: ring node counter copy load
 // ------------------------------------------------------------------
 
-// The four copy registers are read by hierarchical reference. A node
-// decides one read in seven ring edges, so its ports cannot show all
-// four copies at the edge of every load; the ring reads below check
-// one register per copy at the ports as well.
+// The four copy registers are read by hierarchical reference, because
+// a node decides one read in seven ring edges and its ports cannot show
+// all four copies at every load. The ring reads below check one
+// register per copy at the ports as well.
 
 `timescale 1ns / 1ps
 
@@ -15,15 +15,15 @@ module bfd_engine_ring_node_tb;
   // Settings
   // ----------------------------------------------------------------
 
-  localparam int     COPIES        = 400;
-  localparam int     RESET_EDGES   = 8;
-  localparam int     CORE_SEES_MOST = 8;
-  localparam int     GAP_MOST      = 40;
-  localparam int     ERROR_LIMIT   = 10;
-  localparam longint EDGE_LIMIT    = 100_000;
+  localparam int         COPIES         = 400;
+  localparam int         RESET_EDGES    = 8;
+  localparam int         CORE_SEES_MOST = 8;
+  localparam int         GAP_MOST       = 40;
+  localparam int         ERROR_LIMIT    = 10;
+  localparam longint     EDGE_LIMIT     = 100_000;
 
-  localparam logic [7:0] READ_HOP_0 = 8'h00;
-  localparam logic [7:0] DONE       = 8'h01;
+  localparam logic [7:0] READ_HOP_0     = 8'h00;
+  localparam logic [7:0] DONE           = 8'h01;
 
   // ----------------------------------------------------------------
   // Design
@@ -57,7 +57,7 @@ module bfd_engine_ring_node_tb;
     .copy_acknowledge (copy_acknowledge)
   );
 
-  // The ring edges fall 0.3 ns after a clk edge, so the request pin
+  // Ring edges fall 0.3 ns before clk edges, so the request pin
   // never changes at a ring edge and the synchronizer's count is exact
   always #0.5 clk = !clk;
 
@@ -148,19 +148,17 @@ module bfd_engine_ring_node_tb;
   // Ring side, checked after every ring edge
   // ----------------------------------------------------------------
 
-  // Rule: the request passes a two-flop synchronizer, and the node
-  // loads all four copies and raises the acknowledge on the third edge
-  // that samples the request high. The acknowledge falls on the third
-  // edge that samples it low.
+  // The request passes a two-flop synchronizer, so the node loads all
+  // four copies and raises the acknowledge on the third edge that
+  // samples the request high. The acknowledge falls on the third edge
+  // that samples it low.
   always @(posedge ring_clk) begin
     logic request_sampled;
+    logic valid_sampled;
     logic loading;
-    logic [7:0] byte_sampled;
-    logic       valid_sampled;
 
     ring_edge++;
     request_sampled = copy_request;
-    byte_sampled    = ring_in;
     valid_sampled   = ring_in_valid;
     before_edge     = {dut.rollbacks_q, dut.iterations_q, dut.failed_q, dut.codewords_q};
     high_run = request_sampled ? high_run + 1 : 0;

@@ -143,7 +143,6 @@ module bfd_slot_manager_tb;
 
   // Outputs sampled before the edge
   logic            end_seen;
-  logic            end_failed_seen;
   logic            end_decoded;
   logic            start_seen;
 
@@ -253,14 +252,13 @@ module bfd_slot_manager_tb;
   // ----------------------------------------------------------------
 
   task automatic check_outputs();
-    int  finish_entry;
-    int  head_entry;
+    int   finish_entry;
+    int   head_entry;
     logic expected;
 
     finish_entry    = finish_count % ENTRIES;
     head_entry      = head_count % ENTRIES;
     end_seen        = codeword_end;
-    end_failed_seen = codeword_failed;
     end_decoded     = decoder_done;
     start_seen      = decoder_start;
 

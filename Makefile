@@ -524,6 +524,10 @@ build/pictures/%.png: build/pictures/%.txt scripts/layout_picture.py
 # Model and reset checks
 # ------------------------------------------------------------------
 
+# The RTL is read from FOUR_STATE_SOURCE, the repository when empty
+FOUR_STATE_SOURCE ?=
+FOUR_STATE_DIR    ?= build/four_state
+
 .PHONY: model model-check four-state
 model:
 	python3 model/generate.py
@@ -532,7 +536,7 @@ model-check:
 	python3 model/selftest.py
 
 four-state:
-	scripts/four_state.sh
+	env FOUR_STATE_BUILD=$(FOUR_STATE_DIR) scripts/four_state.sh $(FOUR_STATE_SOURCE)
 
 # The check must fail on RTL whose return buffer count keeps its
 # unknown start value through reset

@@ -7,7 +7,7 @@ set -uo pipefail
 
 ROOT="$(cd "$(dirname "$0")/.." && pwd)"
 SOURCE="$(cd "${1:-$ROOT}" 2>/dev/null && pwd)"
-BUILD="$ROOT/build/four_state"
+BUILD="$(realpath -ms "${FOUR_STATE_BUILD:-$ROOT/build/four_state}")"
 BENCH="$ROOT/scripts/four_state"
 DESIGN="$ROOT/designs/bfd_top.json"
 CODEWORDS="$ROOT/tests/cases/zero/codewords.hex"
@@ -72,7 +72,7 @@ status=$?
 [ "$status" -eq 124 ] && fail "compile time-out after $STEP_SECONDS s"
 if [ "$status" -ne 0 ] || grep -q ": error" "$BUILD/compile.log"; then
     grep -v "constant selects in always_" "$BUILD/compile.log" | head -10
-    fail "compile error (build/four_state/compile.log)"
+    fail "compile error ($BUILD/compile.log)"
 fi
 
 # ------------------------------------------------------------------
@@ -83,7 +83,7 @@ timeout "$STEP_SECONDS" vvp -n "$BUILD/tb_four_state.vvp" "+codewords=$CODEWORDS
     > "$BUILD/run.log" 2>&1
 status=$?
 [ "$status" -eq 124 ] && fail "simulation time-out after $STEP_SECONDS s"
-[ "$status" -eq 0 ] || fail "simulation exit status $status (build/four_state/run.log)"
+[ "$status" -eq 0 ] || fail "simulation exit status $status ($BUILD/run.log)"
 
 grep "^FOUR_STATE ERROR" "$BUILD/run.log"
 
@@ -91,11 +91,11 @@ grep "^FOUR_STATE ERROR" "$BUILD/run.log"
 unknown=$(grep -v -e "^FOUR_STATE \(ERROR\|PASS\|FAIL\) " -e ": \$finish called at " "$BUILD/run.log")
 if [ -n "$unknown" ]; then
     echo "$unknown" | head -10
-    fail "unexpected simulator output (build/four_state/run.log)"
+    fail "unexpected simulator output ($BUILD/run.log)"
 fi
 
 result=$(grep -c "^FOUR_STATE \(PASS\|FAIL\) " "$BUILD/run.log")
-[ "$result" -eq 1 ] || fail "no single result line in build/four_state/run.log"
+[ "$result" -eq 1 ] || fail "no single result line in $BUILD/run.log"
 
 if grep -q "^FOUR_STATE FAIL " "$BUILD/run.log"; then
     fail "$(grep "^FOUR_STATE FAIL " "$BUILD/run.log" | cut -d' ' -f3-)"

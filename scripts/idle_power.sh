@@ -7,7 +7,8 @@ set -uo pipefail
 
 ROOT="$(cd "$(dirname "$0")/.." && pwd)"
 SCRIPTS="$ROOT/scripts/idle_power"
-BUILD="${IDLE_POWER_BUILD:-$ROOT/build/idle_power}"
+SOURCE="$(realpath -ms "${IDLE_POWER_SOURCE:-$ROOT}")"
+BUILD="$(realpath -ms "${IDLE_POWER_BUILD:-$ROOT/build/idle_power}")"
 ENGINE_ODB="$(realpath -ms "${IDLE_POWER_ENGINE_ODB:-$ROOT/build/bfd_engine/final/bfd_engine.odb}")"
 TOP_ODB="$(realpath -ms "${IDLE_POWER_TOP_ODB:-$ROOT/build/bfd_top/final/bfd_top.odb}")"
 ENGINE_VIEW="$(realpath -ms "${IDLE_POWER_ENGINE_VIEW:-$ROOT/build/bfd_engine/abstract/bfd_engine_typ.lib}")"
@@ -69,15 +70,15 @@ for tool in openroad verilator python3 timeout sha256sum; do
     command -v "$tool" >/dev/null || fail "$tool not found"
 done
 
-for file in "$ENGINE_ODB" "$TOP_ODB" "$ENGINE_VIEW" "$ROOT/tb/bfd_tb.sv" \
-            "$ROOT/constraints/bfd_engine_func.sdc" "$ROOT/constraints/bfd_top_func.sdc" \
+for file in "$ENGINE_ODB" "$TOP_ODB" "$ENGINE_VIEW" "$SOURCE/tb/bfd_tb.sv" \
+            "$SOURCE/constraints/bfd_engine_func.sdc" "$SOURCE/constraints/bfd_top_func.sdc" \
             "$ROOT/flow/common/corners.tcl" "$SCRIPTS/main.cpp" "$SCRIPTS/window.sv" \
             "$SCRIPTS/sequential_cells.v" "$SCRIPTS/write_netlist.tcl" \
             "$SCRIPTS/parasitics.tcl" "$SCRIPTS/power.tcl" "$SCRIPTS/summary.py"; do
     [ -f "$file" ] || fail "missing $file"
 done
 for macro in $MACROS; do
-    [ -f "$ROOT/rtl/macros/$macro.sv" ] || fail "missing rtl/macros/$macro.sv"
+    [ -f "$SOURCE/rtl/macros/$macro.sv" ] || fail "missing $SOURCE/rtl/macros/$macro.sv"
     [ -f "$KIT_LIB/$macro.lib" ] || fail "missing $KIT_LIB/$macro.lib"
 done
 
@@ -102,6 +103,8 @@ fi
 
 note "engine_odb" "$ENGINE_ODB"
 note "top_odb" "$TOP_ODB"
+note "engine_view" "$ENGINE_VIEW"
+note "bench" "$SOURCE/tb/bfd_tb.sv"
 
 # Every step reads copies, so that a flow run that rewrites a database
 # meanwhile cannot mix two versions
@@ -158,9 +161,9 @@ done
 # ------------------------------------------------------------------
 
 SIM="$BUILD/sim"
-SOURCES=("$SCRIPTS/main.cpp" "$ROOT/tb/bfd_tb.sv" "$SCRIPTS/window.sv")
+SOURCES=("$SCRIPTS/main.cpp" "$SOURCE/tb/bfd_tb.sv" "$SCRIPTS/window.sv")
 for macro in $MACROS; do
-    SOURCES+=("$ROOT/rtl/macros/$macro.sv")
+    SOURCES+=("$SOURCE/rtl/macros/$macro.sv")
 done
 SOURCES+=("$BUILD/netlist/bfd_top.v" "$BUILD/netlist/bfd_engine.v" "$BUILD"/cells/*.v
           "$SCRIPTS/sequential_cells.v")
@@ -170,7 +173,7 @@ mkdir -p "$SIM" || fail "cannot create $SIM"
 cat > "$SIM/tracing.vlt" <<EOF
 \`verilator_config
 tracing_off -file "$SCRIPTS/window.sv"
-tracing_off -file "$ROOT/rtl/macros/*"
+tracing_off -file "$SOURCE/rtl/macros/*"
 EOF
 
 # Gate optimization is off because Verilator 5.046 stops with an
@@ -196,11 +199,11 @@ fi
 # Activity
 # ------------------------------------------------------------------
 
-# bench(name, plusargs...): one run of the bench from the project's root
+# bench(name, plusargs...): one run of the bench beside its cases
 bench() {
     local name="$1"
     shift
-    step "$RUN_SECONDS" "$RUN/$name.log" env -C "$ROOT" "$SIM/obj/vsim" "$@"
+    step "$RUN_SECONDS" "$RUN/$name.log" env -C "$SOURCE" "$SIM/obj/vsim" "$@"
 }
 
 # Run errors of the bench; a run cut at the end of its window has no
@@ -284,7 +287,7 @@ power() {
             libs="$libs $KIT_LIB/$macro.lib"
         done
     fi
-    IDLE_POWER_ODB="$odb" IDLE_POWER_SDC="$ROOT/constraints/${level}_func.sdc" \
+    IDLE_POWER_ODB="$odb" IDLE_POWER_SDC="$SOURCE/constraints/${level}_func.sdc" \
         IDLE_POWER_SPEF="$BUILD/spef/$level.spef" IDLE_POWER_BLOCK_LIBS="$libs" \
         IDLE_POWER_SAIF="$saif" IDLE_POWER_SCOPE="$scope" IDLE_POWER_OUT="$result" \
         step "$RUN_SECONDS" "${result%.txt}.log" \

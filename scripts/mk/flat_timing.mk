@@ -5,13 +5,17 @@
 # Included by the Makefile, whose tools, kit settings and MACRO_LIBS
 # it uses
 
-FLAT := build/flat_timing
+FLAT ?= build/flat_timing
 
 # Database stage of each level. Any stage but final is a scratch run,
 # which can never pass, and only route and final have parasitics.
 FLAT_STAGE        ?= final
 FLAT_ENGINE_STAGE ?= $(FLAT_STAGE)
 FLAT_TOP_STAGE    ?= $(FLAT_STAGE)
+
+# Databases of both levels, by default those of the stages above
+FLAT_ENGINE_ODB ?= $(E)/$(FLAT_ENGINE_STAGE)/bfd_engine.odb
+FLAT_TOP_ODB    ?= $(T)/$(FLAT_TOP_STAGE)/bfd_top.odb
 
 # Loaded drivers that may stay without parasitics
 FLAT_UNANNOTATED := 10
@@ -29,15 +33,15 @@ flat_spef = $(if $(filter route final,$(2)),$(FLAT)/views/$(1)_$(2).spef)
 
 # The databases are stamped by content and never made here, so that
 # this target cannot start the flow.
-# flat_views(level, stage)
+# flat_views(level, stage, database)
 define flat_views
 
 $(FLAT)/views/$(1)_$(2).sha: FORCE
-	@$$(STAMP) $$@ build/$(1)/$(2)/$(1).odb scripts/flat_timing.tcl
+	@$$(STAMP) $$@ $(3) scripts/flat_timing.tcl
 
 $(FLAT)/views/$(1)_$(2).v $(FLAT)/views/$(1)_$(2).blocks $(call flat_spef,$(1),$(2)) &: \
         $(FLAT)/views/$(1)_$(2).sha
-	env FLOW_HOME=$(FLOW_HOME) BFD_STEP=extract BFD_ODB=build/$(1)/$(2)/$(1).odb \
+	env FLOW_HOME=$(FLOW_HOME) BFD_STEP=extract BFD_ODB=$(3) \
 	    BFD_NETLIST=$(FLAT)/views/$(1)_$(2).v.tmp BFD_BLOCKS=$(FLAT)/views/$(1)_$(2).blocks \
 	    BFD_SPEF=$(if $(call flat_spef,$(1),$(2)),$(call flat_spef,$(1),$(2)).tmp) \
 	    $(OPENROAD) -no_init -threads 2 -exit scripts/flat_timing.tcl \
@@ -47,8 +51,8 @@ $(FLAT)/views/$(1)_$(2).v $(FLAT)/views/$(1)_$(2).blocks $(call flat_spef,$(1),$
 
 endef
 
-$(eval $(call flat_views,bfd_engine,$(FLAT_ENGINE_STAGE)))
-$(eval $(call flat_views,bfd_top,$(FLAT_TOP_STAGE)))
+$(eval $(call flat_views,bfd_engine,$(FLAT_ENGINE_STAGE),$(FLAT_ENGINE_ODB)))
+$(eval $(call flat_views,bfd_top,$(FLAT_TOP_STAGE),$(FLAT_TOP_ODB)))
 
 FLAT_ENGINE_VIEW := $(FLAT)/views/bfd_engine_$(FLAT_ENGINE_STAGE)
 FLAT_TOP_VIEW    := $(FLAT)/views/bfd_top_$(FLAT_TOP_STAGE)

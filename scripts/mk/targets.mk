@@ -11,13 +11,14 @@
 # Settings
 # ------------------------------------------------------------------
 
-TARGETS_DIR     := build/targets
+TARGETS_DIR     ?= build/targets
 TARGETS_THREADS := 2
 TARGETS_TIMEOUT := 1800
 
 BOUNDARY_ODB       ?= $(T)/final/bfd_top.odb
 BOUNDARY_SPEF      ?= $(T)/eco/bfd_top.spef
-BOUNDARY_LATENCY   ?= $(E)/abstract/bfd_engine_latency.txt
+BOUNDARY_VIEWS     ?= $(E)/abstract
+BOUNDARY_LATENCY   ?= $(BOUNDARY_VIEWS)/bfd_engine_latency.txt
 LATENCY_TOP_ODB    ?= $(T)/final/bfd_top.odb
 LATENCY_ENGINE_ODB ?= $(E)/final/bfd_engine.odb
 TOTALS_TOP_ODB     ?= $(T)/final/bfd_top.odb
@@ -55,12 +56,12 @@ endef
 # ------------------------------------------------------------------
 
 # boundary_session(corner, fault): one corner of the skew at the
-# engine pins into build/targets/boundary[_fault]_CORNER.rpt
+# engine pins into TARGETS_DIR/boundary[_fault]_CORNER.rpt
 boundary_report = $(TARGETS_DIR)/boundary$(if $(2),_fault)_$(1).rpt
 define boundary_session
 	$(call target_session,$(call boundary_report,$(1),$(2)), \
 	    env FLOW_HOME=$(FLOW_HOME) BFD_CORNER=$(1) BFD_ODB=$(BOUNDARY_ODB) BFD_SPEF=$(BOUNDARY_SPEF) \
-	        BFD_SDC=constraints/bfd_top_func.sdc BFD_ENGINE_VIEWS=$(E)/abstract \
+	        BFD_SDC=constraints/bfd_top_func.sdc BFD_ENGINE_VIEWS=$(BOUNDARY_VIEWS) \
 	        BFD_ENGINE_CLOCKS=$(BOUNDARY_LATENCY) BFD_FAULT=$(2) \
 	        BFD_REPORT=$(call boundary_report,$(1),$(2)) \
 	    $(OPENROAD) -no_init -threads $(TARGETS_THREADS) -exit scripts/boundary.tcl)

@@ -7,9 +7,10 @@ set -uo pipefail
 
 ROOT="$(cd "$(dirname "$0")/.." && pwd)"
 SOURCE="$(cd "${1:-$ROOT}" 2>/dev/null && pwd)"
-BUILD="${2:-$ROOT/build/memory_activity}"
-DESIGN="$ROOT/designs/bfd_top.json"
-BENCH="$ROOT/tb/bfd_tb.sv"
+BUILD="$(realpath -ms "${2:-$ROOT/build/memory_activity}")"
+CASES="$(cd "${MEMORY_ACTIVITY_CASES:-$ROOT}" 2>/dev/null && pwd)"
+DESIGN="$CASES/designs/bfd_top.json"
+BENCH="$CASES/tb/bfd_tb.sv"
 WATCH="$ROOT/tb/memory_activity/bfd_memory_activity.sv"
 CELLS_DIR="$ROOT/scripts/four_state"
 BUILD_SECONDS="${MEMORY_ACTIVITY_BUILD_SECONDS:-600}"
@@ -22,6 +23,7 @@ fail() {
 }
 
 [ -n "$SOURCE" ] || fail "no source folder ${1:-}"
+[ -n "$CASES" ] || fail "no folder of bench and cases ${MEMORY_ACTIVITY_CASES:-}"
 
 # ------------------------------------------------------------------
 # Tools and files
@@ -95,8 +97,8 @@ echo "memory_activity: built in $(( $(date +%s) - start )) s"
 # Runs
 # ------------------------------------------------------------------
 
-# The bench reads its cases from the project's root
-cd "$ROOT" || fail "cannot enter $ROOT"
+# The bench reads its cases from the folder that holds it
+cd "$CASES" || fail "cannot enter $CASES"
 
 # Runs go JOBS at a time, each into its own log
 run_name() {

@@ -10,22 +10,32 @@
 # ------------------------------------------------------------------
 
 # The changed engine stands in all four placements of the frozen top,
-# whose database and SPEF are each check's defaults. Floorplan totals,
-# the unit benches and the memory activity check read nothing that the
-# ECO changes.
-ECO_CHECKS       := flat-timing boundary port-latency idle-power scan-shift four-state
+# whose database and SPEF are each check's defaults. The unit benches
+# are left out, because the patch changes none of the units they test.
+ECO_CHECKS       := flat-timing boundary port-latency floorplan-totals idle-power scan-shift \
+                    four-state memory-activity
 ECO_CHECKS_DIR    = $(ECO)/checks
 ECO_CHECKS_LOG   := build/eco_checks.log
 ECO_ENGINE_ODB    = $(ECO_LAYOUT)/final/bfd_engine.odb
 ECO_ENGINE_VIEWS  = $(ECO_LAYOUT)/abstract
 
-eco_check_flat-timing  = FLAT=$(ECO_CHECKS_DIR)/flat_timing FLAT_ENGINE_ODB=$(ECO_ENGINE_ODB)
-eco_check_boundary     = TARGETS_DIR=$(ECO_CHECKS_DIR)/targets BOUNDARY_VIEWS=$(ECO_ENGINE_VIEWS)
-eco_check_port-latency = TARGETS_DIR=$(ECO_CHECKS_DIR)/targets LATENCY_ENGINE_ODB=$(ECO_ENGINE_ODB)
-eco_check_idle-power   = IDLE_POWER_LOGS=$(ECO_CHECKS_DIR)/idle_power IDLE_POWER_ENGINE_ODB=$(ECO_ENGINE_ODB) \
-                         IDLE_POWER_ENGINE_VIEW=$(ECO_ENGINE_VIEWS)/bfd_engine_typ.lib IDLE_POWER_SOURCE=$(ECO_TREE)
-eco_check_scan-shift   = SCAN_SHIFT_DIR=$(ECO_CHECKS_DIR)/scan_shift SCAN_ENGINE_ODB=$(ECO_ENGINE_ODB)
-eco_check_four-state   = FOUR_STATE_DIR=$(ECO_CHECKS_DIR)/four_state FOUR_STATE_SOURCE=$(ECO_TREE)
+eco_check_flat-timing      = FLAT=$(ECO_CHECKS_DIR)/flat_timing FLAT_ENGINE_ODB=$(ECO_ENGINE_ODB)
+eco_check_boundary         = TARGETS_DIR=$(ECO_CHECKS_DIR)/targets \
+                             BOUNDARY_VIEWS=$(ECO_ENGINE_VIEWS)
+eco_check_port-latency     = TARGETS_DIR=$(ECO_CHECKS_DIR)/targets \
+                             LATENCY_ENGINE_ODB=$(ECO_ENGINE_ODB)
+eco_check_floorplan-totals = TARGETS_DIR=$(ECO_CHECKS_DIR)/targets \
+                             TOTALS_ENGINE_ODB=$(ECO_ENGINE_ODB)
+eco_check_idle-power       = IDLE_POWER_LOGS=$(ECO_CHECKS_DIR)/idle_power \
+                             IDLE_POWER_ENGINE_ODB=$(ECO_ENGINE_ODB) \
+                             IDLE_POWER_ENGINE_VIEW=$(ECO_ENGINE_VIEWS)/bfd_engine_typ.lib \
+                             IDLE_POWER_SOURCE=$(ECO_TREE)
+eco_check_scan-shift       = SCAN_SHIFT_DIR=$(ECO_CHECKS_DIR)/scan_shift \
+                             SCAN_ENGINE_ODB=$(ECO_ENGINE_ODB)
+eco_check_four-state       = FOUR_STATE_DIR=$(ECO_CHECKS_DIR)/four_state \
+                             FOUR_STATE_SOURCE=$(ECO_TREE)
+eco_check_memory-activity  = MEMORY_ACTIVITY_DIR=$(ECO_CHECKS_DIR)/memory_activity \
+                             MEMORY_ACTIVITY_SOURCE=$(ECO_TREE) MEMORY_ACTIVITY_CASES=$(ECO_TREE)
 
 # The ECO's database and views are named by path and stamped by
 # content, never made. Their own rules date-check the route stage, so

@@ -2,13 +2,19 @@
 # unit.mk: unit benches and the engine memory activity check
 # ------------------------------------------------------------------
 
+# RTL, and bench with its cases, of the memory activity check
+MEMORY_ACTIVITY_SOURCE ?= .
+MEMORY_ACTIVITY_CASES  ?= .
+MEMORY_ACTIVITY_DIR    ?= build/memory_activity
+
 .PHONY: unit unit-fault memory-activity memory-activity-fault
 
 unit:
 	scripts/unit.sh
 
 memory-activity:
-	scripts/memory_activity.sh
+	env MEMORY_ACTIVITY_CASES=$(MEMORY_ACTIVITY_CASES) \
+	    scripts/memory_activity.sh $(MEMORY_ACTIVITY_SOURCE) $(MEMORY_ACTIVITY_DIR)
 
 # ------------------------------------------------------------------
 # Engine mutants as fault inputs

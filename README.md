@@ -54,9 +54,10 @@ would bring the rate back at a 3.66% failure rate, a change to the top's
 configuration register that has not been made.
 The project's own checks on the changed engine in the frozen top
 (Centaurus-BFD zero-change undo own checks) pass flat timing (setup +5.8 ps
-at SS, hold +0.7 ps at FF), boundary skew (27.8 ps at most, limit 30 ps), port latency, scan
-shift and the four-state run. Idle power makes no figure, because its
-workload run misses the same rate on the ECO's netlist.
+at SS, hold +0.7 ps at FF), boundary skew (27.8 ps at most, limit 30 ps),
+port latency, floorplan totals, scan shift and the four-state run. Idle
+power makes no figure and the memory activity check fails, because the
+workload run of each misses the same rate.
 
 Still open: the top with the changed engine in its four placements, the
 ECO in `make signoff`, the ECO's hand-off views, release 1.0, and a whole
@@ -119,7 +120,7 @@ KLayout, with the cells, macros and wires of each unit listed by
 | `make eco-place`, `eco-route`, `eco-final`, `eco-abstract`, `eco-signoff` | the zero-change undo ECO on the final engine (spare cells and new cells at the commit registers, the touched nets routed again), its fill, GDS and views, and its sign-off, run in the patched copy |
 | `make scan-shift`, `four-state`, `flat-timing`, `idle-power`, `boundary`, `port-latency`, `floorplan-totals` | the project's own checks, each with a `-fault` target that must fail on a damaged input |
 | `make eco-tree`, `eco-bench`, `eco-synth` | the zero-change undo ECO: a copy under `build/eco/tree` with `eco/zero_change_undo.patch` applied, every bench run of the patched design with the workload figures (and the frozen design on the zero-change run, which must pass on the frozen cases and fail on the ECO's), and the patched engine's synthesis as the ECO's equivalence reference |
-| `make eco-checks` | flat timing, boundary skew, port latency, idle power, scan shift and the four-state run on the ECO's final engine in the frozen top (the four-state run and the idle power bench on the patched copy), each into `build/eco/checks/`, with one verdict line per check in `build/eco_checks.log`. The ECO's database and views are read and never made. |
+| `make eco-checks` | flat timing, boundary skew, port latency, floorplan totals, idle power, scan shift, the four-state run and the memory activity check on the ECO's final engine in the frozen top (the RTL and bench runs on the patched copy), each into `build/eco/checks/`, with one verdict line per check in `build/eco_checks.log`. The ECO's database and views are read and never made. |
 | `make unit`, `make memory-activity` | the project's own checks for the engine's sign-off mutant survivors: unit benches of the engine counters and the column table, and the bench's runs with a watcher on the engine memories; each `-fault` target runs its check on copies of the RTL with those mutants applied and must fail |
 | `make worst-paths` | the ten worst setup paths at SS and hold paths at FF in func mode of each level's final database with extracted parasitics, and the worst of each group, in `build/worst_paths/` |
 | `make handoff` | GDS, LEF, Liberty per corner (one session each), netlist, SPEF and SDC of both levels in `build/handoff/frozen/` with a checked manifest; `HANDOFF_VARIANT=eco` with the ECO's databases for the ECO; `handoff-fault` must fail on a missing database and an empty view |

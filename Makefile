@@ -528,6 +528,10 @@ build/pictures/%.png: build/pictures/%.txt scripts/layout_picture.py
 # Model and reset checks
 # ------------------------------------------------------------------
 
+# The RTL is read from FOUR_STATE_SOURCE, the repository when empty
+FOUR_STATE_SOURCE ?=
+FOUR_STATE_DIR    ?= build/four_state
+
 .PHONY: model model-check four-state
 model:
 	python3 model/generate.py
@@ -536,7 +540,7 @@ model-check:
 	python3 model/selftest.py
 
 four-state:
-	scripts/four_state.sh
+	env FOUR_STATE_BUILD=$(FOUR_STATE_DIR) scripts/four_state.sh $(FOUR_STATE_SOURCE)
 
 # The check must fail on RTL whose return buffer count keeps its
 # unknown start value through reset
@@ -573,3 +577,4 @@ help:
 	@echo "four-state unit memory-activity scan-shift flat-timing idle-power boundary port-latency floorplan-totals (each with -fault)"
 	@echo "ci-flow ci-flow-fault check-floorplan check-floorplan-fault vt-share vt-share-fault"
 	@echo "signoff-ci ci"
+	@echo "eco-tree eco-bench eco-synth eco-place eco-route eco-final eco-abstract eco-signoff eco-checks"

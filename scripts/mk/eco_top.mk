@@ -55,3 +55,14 @@ build/signoff_bfd_top_eco.log: $(ECO_TOP)/final/bfd_top.gds $(ECO_LAYOUT)/final/
 	cp runs/signoff.csv build/eco/tree/runs/
 	cd build/eco/tree && $(SIGNOFF) run signoff/bfd_top_eco.toml -j $(SIGNOFF_CORES) \
 	    --out $(ECO_TOP_SIGNOFF_OUT) > $(CURDIR)/$@ 2>&1
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# The frozen hand-off's target, aimed at the ECO's databases
+.PHONY: handoff-eco
+handoff-eco:
+	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=eco \
+	    HANDOFF_ENGINE_ODB=$(ECO_LAYOUT)/final/bfd_engine.odb HANDOFF_ENGINE_GDS=$(ECO_LAYOUT)/final/bfd_engine.gds \
+	    HANDOFF_TOP_ODB=$(ECO_TOP)/final/bfd_top.odb HANDOFF_TOP_GDS=$(ECO_TOP)/final/bfd_top.gds

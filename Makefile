@@ -462,7 +462,12 @@ signoff:
 	status=0; start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-steps || status=1; \
 	for config in $(SIGNOFF_LOGS); do \
-	    tail -n 1 build/signoff_$$config.log 2>/dev/null || echo "SIGNOFF $$config: not run"; \
+	    verdict=$$(tail -n 1 build/signoff_$$config.log 2>/dev/null); \
+	    echo "$${verdict:-SIGNOFF $$config: not run}"; \
+	    case "$$config $$verdict" in \
+	        *" SIGNOFF PASS"*|*_eco" SIGNOFF OPEN"*) ;; \
+	        *) status=1 ;; \
+	    esac; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	    grep -E "^(PASS|FAIL)" build/$$check.log 2>/dev/null | tail -1 || echo "FAIL $$check: no verdict"; \
@@ -474,12 +479,15 @@ signoff:
 signoff-steps: $(addprefix build/signoff_,$(addsuffix .log,$(SIGNOFF_LOGS))) build/own_checks.log build/eco_checks.log
 
 # The logs are written on every run, since a sign-off run reads inputs
-# that make does not track
+# that make does not track. A run's verdict is judged from the last
+# line of its log by the signoff target, so a failed run keeps its log.
+# Nothing is pending for the frozen levels, so their runs hold the
+# release bars; the ECO's runs have open items and cannot.
 build/signoff_bfd_engine.log: $(E)/final/bfd_engine.gds $(ENGINE_VIEWS) FORCE
-	$(SIGNOFF) run signoff/bfd_engine.toml -j $(SIGNOFF_CORES) > $@ 2>&1
+	$(SIGNOFF) run signoff/bfd_engine.toml -j $(SIGNOFF_CORES) --release > $@ 2>&1 || true
 
 build/signoff_bfd_top.log: layouts FORCE
-	$(SIGNOFF) run signoff/bfd_top.toml -j $(SIGNOFF_CORES) > $@ 2>&1
+	$(SIGNOFF) run signoff/bfd_top.toml -j $(SIGNOFF_CORES) --release > $@ 2>&1 || true
 
 build/own_checks.log: layouts FORCE
 	status=0; : > $@; \

@@ -78,12 +78,14 @@ name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 # Hardened engine partition after the ECO, views written from its
-# final database
+# final database. The engine's ECO sign-off writes its report outside
+# the patched copy.
 [[macro]]
-name = "bfd_engine"
-lef  = "../layout/abstract/bfd_engine.lef"
-gds  = "../layout/final/bfd_engine.gds"
-lib  = { slow = "../layout/abstract/bfd_engine_slow.lib", typical = "../layout/abstract/bfd_engine_typ.lib", fast = "../layout/abstract/bfd_engine_fast.lib" }
+name   = "bfd_engine"
+report = "../../signoff/bfd_engine_eco/report.json"
+lef    = "../layout/abstract/bfd_engine.lef"
+gds    = "../layout/final/bfd_engine.gds"
+lib    = { slow = "../layout/abstract/bfd_engine_slow.lib", typical = "../layout/abstract/bfd_engine_typ.lib", fast = "../layout/abstract/bfd_engine_fast.lib" }
 
 # ------------------------------------------------------------------
 # Crossings

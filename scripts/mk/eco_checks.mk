@@ -65,7 +65,10 @@ eco-checks:
 
 # eco-check-NAME: one check by a sub-make with the ECO's settings. The
 # last PASS or FAIL line of its log is its verdict. A log without one,
-# or a make that stops after a PASS line, counts as a failure.
+# or a make that stops after a PASS line, counts as a failure. A check
+# that fails while signoff/pending lists it as eco-checks-NAME is OPEN
+# and does not fail the target, and one that passes while listed fails,
+# so that the row is removed.
 eco-check-%:
 	$(if $(eco_check_$*),,$(error no ECO settings for the check $*))
 	mkdir -p $(ECO_CHECKS_DIR)
@@ -76,6 +79,16 @@ eco-check-%:
 	if [ $$code -ne 0 ] && [ "$${verdict%% *}" = PASS ]; then \
 	    verdict="FAIL $*: make stopped with status $$code after its PASS line"; \
 	fi; \
+	if grep -q "^eco-checks-$* " signoff/pending; then \
+	    if [ "$${verdict%% *}" = PASS ]; then verdict="FAIL $*: passes, remove eco-checks-$* from signoff/pending"; \
+	    else verdict="OPEN $*: listed in signoff/pending, $$verdict"; fi; \
+	fi; \
 	echo "$$verdict" >> $(ECO_CHECKS_LOG); \
 	echo "$*: $$verdict ($$(( $$(date +%s) - start )) s)"; \
-	[ "$${verdict%% *}" = PASS ]
+	[ "$${verdict%% *}" != FAIL ]
+
+# make signoff runs the checks once the ECO's layout and views and the
+# frozen top are built
+build/eco_checks.log: $(ECO_LAYOUT)/final/bfd_engine.gds $(call view_files,$(ECO_LAYOUT)/abstract) \
+                      $(T)/final/bfd_top.gds FORCE
+	$(MAKE) --no-print-directory eco-checks

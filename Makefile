@@ -486,7 +486,9 @@ signoff-steps: $(addprefix build/signoff_,$(addsuffix .log,$(SIGNOFF_LOGS))) bui
 build/signoff_bfd_engine.log: $(E)/final/bfd_engine.gds $(ENGINE_VIEWS) FORCE
 	$(SIGNOFF) run signoff/bfd_engine.toml -j $(SIGNOFF_CORES) --release > $@ 2>&1 || true
 
-build/signoff_bfd_top.log: layouts FORCE
+# The top's levels check reads the engine's report, which a run of the
+# engine empties while it runs, so the top's run waits for it
+build/signoff_bfd_top.log: layouts build/signoff_bfd_engine.log FORCE
 	$(SIGNOFF) run signoff/bfd_top.toml -j $(SIGNOFF_CORES) --release > $@ 2>&1 || true
 
 build/own_checks.log: layouts FORCE

@@ -87,8 +87,3 @@ eco-check-%:
 	echo "$*: $$verdict ($$(( $$(date +%s) - start )) s)"; \
 	[ "$${verdict%% *}" != FAIL ]
 
-# make signoff runs the checks once the ECO's layout and views and the
-# frozen top are built
-build/eco_checks.log: $(ECO_LAYOUT)/final/bfd_engine.gds $(call view_files,$(ECO_LAYOUT)/abstract) \
-                      $(T)/final/bfd_top.gds FORCE
-	$(MAKE) --no-print-directory eco-checks

@@ -48,13 +48,24 @@ ECO_TOP_SIGNOFF_OUT ?= $(abspath build/signoff/bfd_top_eco)
 .PHONY: eco-top-signoff
 eco-top-signoff: build/signoff_bfd_top_eco.log
 
+# After the engine's ECO run, whose report the levels check reads
 build/signoff_bfd_top_eco.log: $(ECO_TOP)/final/bfd_top.gds $(ECO_LAYOUT)/final/bfd_engine.gds $(ECO_ENGINE_VIEWS) \
-                               build/eco/tree/applied.sha FORCE
+                               build/eco/tree/applied.sha build/signoff_bfd_engine_eco.log FORCE
 	mkdir -p build/eco/tree/doc build/eco/tree/runs
 	cp doc/*.rst build/eco/tree/doc/
 	cp runs/signoff.csv build/eco/tree/runs/
 	cd build/eco/tree && $(SIGNOFF) run signoff/bfd_top_eco.toml -j $(SIGNOFF_CORES) \
 	    --out $(ECO_TOP_SIGNOFF_OUT) > $(CURDIR)/$@ 2>&1 || true
+
+# ------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------
+
+# make signoff runs the checks of eco_checks.mk once the ECO's layout
+# and views and the frozen top are built. The rule stands here, after
+# eco_layout.mk has named the ECO's folders.
+build/eco_checks.log: $(ECO_LAYOUT)/final/bfd_engine.gds $(ECO_ENGINE_VIEWS) $(T)/final/bfd_top.gds FORCE
+	$(MAKE) --no-print-directory eco-checks
 
 # ------------------------------------------------------------------
 # Hand-off views

@@ -440,14 +440,17 @@ ci:
 # ------------------------------------------------------------------
 
 # Both levels to GDS, the full sign-off of each and the project's own
-# checks on the routed design. Every step runs even when one before it
-# fails, and the target fails at the end if any did. The engine's
-# sign-off runs beside the top's layout, and the own checks beside the
-# top's sign-off, three jobs at most, so that the cores stay within
-# the layout stages' pinned counts and the sign-off's four.
+# checks on the routed design, then the same for the zero-change undo
+# ECO, which starts from the frozen engine's final database. Every step
+# runs even when one before it fails, and the target fails at the end
+# if any did. The engine's sign-off and the ECO's layout run beside the
+# top's layout, and the own checks beside the sign-off runs, four jobs
+# at most: the top's layout stages (ten threads) with two sessions of
+# four, or three sign-off runs of four with a check.
 OWN_CHECKS   := four-state unit memory-activity scan-shift flat-timing idle-power boundary \
                 port-latency floorplan-totals
-SIGNOFF_JOBS := 3
+SIGNOFF_JOBS := 4
+SIGNOFF_LOGS := bfd_engine bfd_top bfd_engine_eco bfd_top_eco
 
 .PHONY: all signoff layouts signoff-steps
 all: signoff
@@ -458,24 +461,35 @@ signoff:
 	mkdir -p build
 	status=0; start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-steps || status=1; \
-	for config in bfd_engine bfd_top; do \
-	    tail -n 1 build/signoff_$$config.log 2>/dev/null || echo "SIGNOFF $$config: not run"; \
+	for config in $(SIGNOFF_LOGS); do \
+	    verdict=$$(tail -n 1 build/signoff_$$config.log 2>/dev/null); \
+	    echo "$${verdict:-SIGNOFF $$config: not run}"; \
+	    case "$$config $$verdict" in \
+	        *" SIGNOFF PASS"*|*_eco" SIGNOFF OPEN"*) ;; \
+	        *) status=1 ;; \
+	    esac; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	    grep -E "^(PASS|FAIL)" build/$$check.log 2>/dev/null | tail -1 || echo "FAIL $$check: no verdict"; \
 	done; \
+	sed 's/^/eco: /' build/eco_checks.log 2>/dev/null || echo "FAIL eco-checks: no verdict"; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-signoff-steps: build/signoff_bfd_engine.log build/signoff_bfd_top.log build/own_checks.log
+signoff-steps: $(addprefix build/signoff_,$(addsuffix .log,$(SIGNOFF_LOGS))) build/own_checks.log build/eco_checks.log
 
 # The logs are written on every run, since a sign-off run reads inputs
-# that make does not track
+# that make does not track. A run's verdict is judged from the last
+# line of its log by the signoff target, so a failed run keeps its log.
+# Nothing is pending for the frozen levels, so their runs hold the
+# release bars; the ECO's runs have open items and cannot.
 build/signoff_bfd_engine.log: $(E)/final/bfd_engine.gds $(ENGINE_VIEWS) FORCE
-	$(SIGNOFF) run signoff/bfd_engine.toml -j $(SIGNOFF_CORES) > $@ 2>&1
+	$(SIGNOFF) run signoff/bfd_engine.toml -j $(SIGNOFF_CORES) --release > $@ 2>&1 || true
 
-build/signoff_bfd_top.log: layouts FORCE
-	$(SIGNOFF) run signoff/bfd_top.toml -j $(SIGNOFF_CORES) > $@ 2>&1
+# The top's levels check reads the engine's report, which a run of the
+# engine empties while it runs, so the top's run waits for it
+build/signoff_bfd_top.log: layouts build/signoff_bfd_engine.log FORCE
+	$(SIGNOFF) run signoff/bfd_top.toml -j $(SIGNOFF_CORES) --release > $@ 2>&1 || true
 
 build/own_checks.log: layouts FORCE
 	status=0; : > $@; \
@@ -524,6 +538,10 @@ build/pictures/%.png: build/pictures/%.txt scripts/layout_picture.py
 # Model and reset checks
 # ------------------------------------------------------------------
 
+# The RTL is read from FOUR_STATE_SOURCE, the repository when empty
+FOUR_STATE_SOURCE ?=
+FOUR_STATE_DIR    ?= build/four_state
+
 .PHONY: model model-check four-state
 model:
 	python3 model/generate.py
@@ -532,7 +550,7 @@ model-check:
 	python3 model/selftest.py
 
 four-state:
-	scripts/four_state.sh
+	env FOUR_STATE_BUILD=$(FOUR_STATE_DIR) scripts/four_state.sh $(FOUR_STATE_SOURCE)
 
 # The check must fail on RTL whose return buffer count keeps its
 # unknown start value through reset
@@ -569,3 +587,4 @@ help:
 	@echo "four-state unit memory-activity scan-shift flat-timing idle-power boundary port-latency floorplan-totals (each with -fault)"
 	@echo "ci-flow ci-flow-fault check-floorplan check-floorplan-fault vt-share vt-share-fault"
 	@echo "signoff-ci ci"
+	@echo "eco-tree eco-bench eco-synth eco-place eco-route eco-final eco-abstract eco-signoff eco-checks"

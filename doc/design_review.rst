@@ -404,3 +404,27 @@ specification carries every fix.
      - Low
      - One procedure file holds it, sourced by both.
      - The engine's ECO rounds and the top's fix stage of clean-1
+   * - 42
+     - The ECO sign-off at the top could not start from the frozen top's
+       database, which the ECO takes over unchanged, because the frozen
+       check refuses a start that is the final database itself.
+     - Low
+     - The frozen check starts from the frozen top's DEF, written by its
+       final stage from that database, and keeps every layer.
+     - signoff-top-eco-2
+   * - 43
+     - A sign-off run that failed lost its log, since the Makefile deletes
+       the target of a failed recipe, and make signoff then printed the run
+       as not run.
+     - Medium
+     - Each run writes its log whatever its status, and the signoff target
+       judges the run by the log's last line.
+     - The top's ECO sign-off after signoff-top-eco-1
+   * - 44
+     - With every layout stage up to date, make signoff started each level's
+       engine and top sign-off together, and the top's levels check could
+       read the engine's report while the engine's run had emptied it.
+     - Medium
+     - Each top run waits for its engine run, for the frozen design and for
+       the ECO.
+     - The release run of make signoff

@@ -32,6 +32,31 @@ are listed below.
      - 271.296 um by 371.52 um
      - signoff-top-12, SIGNOFF PASS
 
+The zero-change undo ECO of the Centaurus-BFD Specification, section 14,
+changes only the engine, in all four placements. Its engine keeps the frozen
+outline, pins and abstract, and the top's database is taken over unchanged
+with only its GDS merged again. The ECO is not signed off: its workload run
+misses the rate (6.938 GB/s against 7.1 GB/s), which leaves the bench,
+gate-level, coverage, mutant, power and IR checks open at both levels, as
+listed in ``signoff/pending``. Its databases are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Level
+     - Database
+     - Outline
+     - Sign-off
+   * - ``bfd_engine``
+     - engine-zero-change-final-1
+     - 112.32 um by 172.8 um
+     - signoff-engine-eco-3, SIGNOFF OPEN
+   * - ``bfd_top``
+     - top-zero-change-1 (top-final-9 with the changed engine's GDS)
+     - 271.296 um by 371.52 um
+     - no whole run yet (signoff-top-eco-2 was stopped before its end)
+
 2 Hand-off views
 ================
 
@@ -40,8 +65,9 @@ are listed below.
 
 ``make handoff`` writes the views of both levels into one folder and ends
 with a manifest. It reads the final databases and GDS as they stand and never
-starts the flow. The variables below select the sources, so that the ECO of
-the Centaurus-BFD Specification, section 14, is handed off by the same target.
+starts the flow. The variables below select the sources. ``make
+handoff-eco`` runs the same target with ``HANDOFF_VARIANT=eco`` and the
+ECO's databases and GDS, into ``build/handoff/eco``.
 
 .. list-table::
    :header-rows: 1
@@ -121,9 +147,17 @@ of ``make engine-abstract`` that the top was laid out and signed off against.
 view, and the commit of the checkout. It is written afresh on every run and
 only when every view is present and not empty. The frozen hand-off was made
 by ``make handoff`` on engine-final-8 and top-final-9 at commit 1271f9c in
-181 s (20 views, manifest checked). The views
+181 s (20 views, manifest checked). The ECO's hand-off was made by
+``make handoff-eco`` (the target of commit d07a1f3) on
+engine-zero-change-final-1 and top-zero-change-1 in 173 s (20 views, manifest checked). The views
 were not read back into a chip-level flow, and the top's models were
 not compared with flat timing of its netlist.
+
+The ECO's LEF abstracts hold the same lines as the frozen ones at both
+levels, in a different order, so the chip's floorplan and routing need no
+change. Its Liberty models differ inside the engine's arcs. The engine's
+``ring_clk`` latency is 0.6 ps longer at every corner (92.9, 59.4 and 71.3 ps
+at SS, FF and TT), and its ``clk`` latency is unchanged within 0.1 ps.
 
 3 Clocks
 ========
@@ -446,7 +480,7 @@ and every SRAM power figure, is an estimate.
 10 Open items
 =============
 
-The ECO of the Centaurus-BFD Specification, section 14, has no hand-off
-views yet. Once its databases exist, ``make handoff`` with
-``HANDOFF_VARIANT=eco`` and the ECO's databases and GDS builds them into
-``build/handoff/eco``.
+The ECO of the Centaurus-BFD Specification, section 14, is not signed off.
+Its workload run misses the rate at the reset defaults, and it has no power,
+IR or idle-power figure for that reason. Restoring the rate needs a change
+of the defaults or of the rule, which the specification leaves open.

@@ -1,0 +1,114 @@
+=============================================
+Centaurus-BFD zero-change undo at the top
+=============================================
+
+1 Change at the top
+===================
+
+The zero-change undo ECO changes only the engine (Centaurus-BFD
+Specification, section 14). The changed engine keeps the frozen outline,
+pins, pin order and abstract, so the top takes it in all four placements
+(R0 and MY) without a change to its own database. The LEF abstract of the
+changed engine holds the same lines as the frozen one. Only their order
+differs, because the ECO's routed database was rebuilt from its DEF before
+fill (Centaurus-BFD zero-change undo layout, section 5). The top's Liberty
+and LEF views of the hand-off compare the same way.
+
+``make eco-top`` (``scripts/mk/eco_top.mk``) copies the frozen top's final
+database and DEF into a work folder of its own and runs the flow's GDS
+step there with the changed engine's GDS as the merged layout. The top's
+database is taken over byte for byte, and only its GDS is new. The step
+took 11 s (top-zero-change-1, on a copy of clean-1c's build folder with
+engine-zero-change-final-1). ``make signoff`` runs it, the top's ECO
+sign-off and the own checks on the ECO design (Centaurus-BFD zero-change
+undo own checks) after the frozen levels.
+
+2 Sign-off configuration
+========================
+
+``signoff/bfd_top_eco.toml`` includes the top's locked limits and runs in
+the patched copy (``build/eco/tree``), as the engine's ECO configuration
+does. Its macro entry for ``bfd_engine`` names the changed engine's LEF,
+GDS and Liberty views, and the report of the engine's ECO sign-off, which
+the levels check reads. The top's RTL is unchanged, so the top's own
+synthesis stays the equivalence reference. The table below lists the
+settings that differ from the frozen top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Setting
+     - Value
+   * - ``[frozen] start``
+     - the frozen top's DEF, written by its final stage from the same
+       database
+   * - ``[frozen] keep``
+     - netlist, clock tree, placement, base layers, pins, pin order and
+       outline, with every metal and via layer under ``layers``
+   * - goals
+     - at most 0 cells added and 0 nets routed again
+
+3 Runs
+======
+
+signoff-top-eco-1 (from ``make eco-top-signoff`` at bc4aac2, four threads)
+ended SIGNOFF FAIL. Timing, DRC, LVS, routing, grid, equivalence and the
+other layout checks passed, with 36 of 36 slack items. The causes of the
+failure are listed below with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Check
+     - Finding
+     - Fix
+   * - frozen
+     - ``frozen.start is the final layout itself``, since the start was
+       the frozen top's database, which the ECO takes over unchanged
+     - The start is now the frozen top's DEF. A run of the frozen check
+       alone then passed 24 of 24 items.
+   * - levels
+     - no run of the engine's own had judged the changed engine's GDS,
+       since the engine's ECO run writes its report outside the patched
+       copy
+     - The macro entry names that report, and ``make signoff`` runs the
+       top's ECO sign-off after the engine's
+   * - goals, record
+     - the bench's figures and the frozen check's counts were missing, and
+       ``runs/signoff.csv`` had no row for ``bfd_top_eco``
+     - Pending rows for the bench goals (below); a run with ``--record``
+   * - bench, gatesim, coverage, mutants, power, ir
+     - the workload run misses its rate, 6.938 GB/s against 7.1, on the
+       RTL and on both netlists, which also leaves power and IR without a
+       figure
+     - Listed in ``signoff/pending``. The engine's ECO has the same rows.
+
+The make rule had deleted the failed run's log, because the Makefile
+deletes the target of a failed recipe. Each sign-off log rule of ``make
+signoff`` now ends with the run's status ignored, and the ``signoff``
+target judges each run by its log's last line: SIGNOFF PASS for the
+frozen levels, and PASS or OPEN for the ECO's.
+
+signoff-engine-eco-3 (``make eco-signoff`` at 9bb6838) ended SIGNOFF OPEN
+with 23 checks passed, on the same database as signoff-engine-eco-2, with
+setup +5.9 ps and hold +4.8 ps. signoff-top-eco-2 then ran the whole top
+configuration with ``--record``. Placement, grid, LVS, electrical,
+parasitics, corners, slack (36 of 36 items), routing, exceptions,
+constraints, clocks, SDC, macros and RTL equivalence had passed, and bench,
+coverage, power, IR, mutants and gate-level simulation were OPEN on the
+workload miss, when the machine was replaced and the run stopped before
+its DRC and the checks after it. It wrote no report and no row of
+``runs/signoff.csv``, so the record item of ``bfd_top_eco`` is listed in
+``signoff/pending`` until a whole run records it.
+
+4 Not run
+=========
+
+The top's layout was not changed, so no top stage ran on the ECO, and the
+top's timing with the changed engine rests on the engine's Liberty views,
+as for the frozen design, and on the flat timing of the own checks. The
+lock check is not applicable in the patched copy, which has no lock folder
+beside it. Power and IR have no figure for the ECO while its workload run
+misses the rate.

@@ -60,9 +60,14 @@ port latency, floorplan totals, scan shift and the four-state run. Idle
 power makes no figure and the memory activity check fails, because the
 workload run of each misses the same rate.
 
-Still open: the top with the changed engine in its four placements, the
-ECO in `make signoff`, the ECO's hand-off views, release 1.0, and a whole
-`make signoff` from one clean checkout of the final commit.
+The top takes the changed engine in all four placements with its own
+database unchanged (`make eco-top`, Centaurus-BFD zero-change undo at the
+top), `make signoff` runs the frozen and the ECO sign-off at both levels
+and the own checks on both designs, and `make handoff-eco` writes the
+ECO's hand-off views (Centaurus-BFD Integration Notes, section 2).
+
+Still open: release 1.0, which waits for a whole `make signoff` from one
+clean checkout that includes the ECO, and the ECO's workload miss above.
 
 ## Targets and results
 
@@ -121,10 +126,11 @@ KLayout, with the cells, macros and wires of each unit listed by
 | `make eco-place`, `eco-route`, `eco-final`, `eco-abstract`, `eco-signoff` | the zero-change undo ECO on the final engine (spare cells and new cells at the commit registers, the touched nets routed again), its fill, GDS and views, and its sign-off, run in the patched copy |
 | `make scan-shift`, `four-state`, `flat-timing`, `idle-power`, `boundary`, `port-latency`, `floorplan-totals` | the project's own checks, each with a `-fault` target that must fail on a damaged input |
 | `make eco-tree`, `eco-bench`, `eco-synth` | the zero-change undo ECO: a copy under `build/eco/tree` with `eco/zero_change_undo.patch` applied, every bench run of the patched design with the workload figures (and the frozen design on the zero-change run, which must pass on the frozen cases and fail on the ECO's), and the patched engine's synthesis as the ECO's equivalence reference |
+| `make eco-top`, `eco-top-signoff` | the frozen top's final database and DEF taken over with the changed engine's GDS merged again, and the top's ECO sign-off (`signoff/bfd_top_eco.toml`) in the patched copy |
 | `make eco-checks` | flat timing, boundary skew, port latency, floorplan totals, idle power, scan shift, the four-state run and the memory activity check on the ECO's final engine in the frozen top (the RTL and bench runs on the patched copy), each into `build/eco/checks/`, with one verdict line per check in `build/eco_checks.log`. The ECO's database and views are read and never made. |
 | `make unit`, `make memory-activity` | the project's own checks for the sign-off mutant survivors of both levels: unit benches of the engine counters, the column table, the ring node and the slot manager, and the bench's runs with a watcher on the engine memories; each `-fault` target runs its check on copies of the RTL with those mutants applied and must fail |
 | `make worst-paths` | the ten worst setup paths at SS and hold paths at FF in func mode of each level's final database with extracted parasitics, and the worst of each group, in `build/worst_paths/` |
-| `make handoff` | GDS, LEF, Liberty per corner (one session each), netlist, SPEF and SDC of both levels in `build/handoff/frozen/` with a checked manifest; `HANDOFF_VARIANT=eco` with the ECO's databases for the ECO; `handoff-fault` must fail on a missing database and an empty view |
+| `make handoff` | GDS, LEF, Liberty per corner (one session each), netlist, SPEF and SDC of both levels in `build/handoff/frozen/` with a checked manifest; `make handoff-eco` (`HANDOFF_VARIANT=eco`) the same from the ECO's databases into `build/handoff/eco/`; `handoff-fault` must fail on a missing database and an empty view |
 
 Each stage reruns when the content of its inputs changes, so a new engine
 run starts the top again from its floorplan. Thread counts are fixed

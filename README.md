@@ -101,7 +101,7 @@ typical-only models, so those figures are estimates.
 | Reset | no unknown control output | pass | make four-state |
 | Mutants | at least 85% of all, 70% of control logic | engine 26 of 30 and 18 of 20, its six survivors caught by make unit and make memory-activity; top 29 of 30 and 19 of 20, its two survivors caught by make unit | signoff-engine-13, signoff-top-12 |
 | Coverage | 90% of lines and branches | top 99.5% and 99.5%, engine 99.1% and 99.1% | signoff-top-12, signoff-engine-13 |
-| CI | about 20 minutes | 687 s on a clean clone of 3b94068 with no other run on the machine (1,193 s at 1271f9c beside clean-1c) | .ci/run |
+| CI | about 20 minutes | 731 s on a clean clone of d6e8bd7 beside the engine stages of a make signoff; 687 s on a clean clone of 3b94068 with no other run on the machine | .ci/run |
 
 ## Building
 

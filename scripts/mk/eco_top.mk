@@ -8,7 +8,7 @@
 # against the changed engine's views in all four placements.
 ECO_TOP          := $(ECO)/top
 ECO_TOP_RESULTS  := $(ECO_TOP)/orfs/results/asap7/bfd_top/base
-ECO_ENGINE_VIEWS := $(call view_files,$(ECO_LAYOUT)/abstract)
+ECO_ENGINE_VIEW_FILES := $(call view_files,$(ECO_LAYOUT)/abstract)
 
 eco_top_orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=flow/bfd_top/config.mk WORK_HOME=$(ECO_TOP)/orfs \
@@ -22,7 +22,7 @@ eco-top: $(ECO_TOP)/final/bfd_top.gds
 # GDS with the changed engine
 # ------------------------------------------------------------------
 
-$(ECO_TOP)/final/inputs.sha: $(T)/final/bfd_top.odb $(ECO_LAYOUT)/final/bfd_engine.gds $(ECO_ENGINE_VIEWS) FORCE
+$(ECO_TOP)/final/inputs.sha: $(T)/final/bfd_top.odb $(ECO_LAYOUT)/final/bfd_engine.gds $(ECO_ENGINE_VIEW_FILES) FORCE
 	@$(STAMP) $@ $(T)/final/bfd_top.odb $(call results,bfd_top)/6_final.def $(ECO_LAYOUT)/final/bfd_engine.gds \
 	    $(ECO_LAYOUT)/abstract/bfd_engine.lef flow/bfd_top/config.mk -t "$(GDS_SETTINGS)"
 
@@ -49,7 +49,7 @@ ECO_TOP_SIGNOFF_OUT ?= $(abspath build/signoff/bfd_top_eco)
 eco-top-signoff: build/signoff_bfd_top_eco.log
 
 # After the engine's ECO run, whose report the levels check reads
-build/signoff_bfd_top_eco.log: $(ECO_TOP)/final/bfd_top.gds $(ECO_LAYOUT)/final/bfd_engine.gds $(ECO_ENGINE_VIEWS) \
+build/signoff_bfd_top_eco.log: $(ECO_TOP)/final/bfd_top.gds $(ECO_LAYOUT)/final/bfd_engine.gds $(ECO_ENGINE_VIEW_FILES) \
                                build/eco/tree/applied.sha build/signoff_bfd_engine_eco.log FORCE
 	mkdir -p build/eco/tree/doc build/eco/tree/runs
 	cp doc/*.rst build/eco/tree/doc/
@@ -64,7 +64,7 @@ build/signoff_bfd_top_eco.log: $(ECO_TOP)/final/bfd_top.gds $(ECO_LAYOUT)/final/
 # make signoff runs the checks of eco_checks.mk once the ECO's layout
 # and views and the frozen top are built. The rule stands here, after
 # eco_layout.mk has named the ECO's folders.
-build/eco_checks.log: $(ECO_LAYOUT)/final/bfd_engine.gds $(ECO_ENGINE_VIEWS) $(T)/final/bfd_top.gds FORCE
+build/eco_checks.log: $(ECO_LAYOUT)/final/bfd_engine.gds $(ECO_ENGINE_VIEW_FILES) $(T)/final/bfd_top.gds FORCE
 	$(MAKE) --no-print-directory eco-checks
 
 # ------------------------------------------------------------------

@@ -427,4 +427,13 @@ specification carries every fix.
      - Medium
      - Each top run waits for its engine run, for the frozen design and for
        the ECO.
-     - The release run of make signoff
+     - release-1 and release-1b (runs record, section 20)
+   * - 45
+     - Two make files defined the same variable, ``ECO_ENGINE_VIEWS``: the
+       ECO top's list of the changed engine's view files overrode the ECO
+       checks' folder of that name, so ``make eco-checks`` stopped at its
+       input stamp and make signoff failed on the ECO's own checks.
+     - Medium
+     - The list has a name of its own, and no variable is defined in two
+       make files.
+     - release-1 (the failure) and release-1b (runs record, section 20)

@@ -12,8 +12,14 @@ and reset behaviour are specified in the Centaurus-BFD Interface, and its
 design in the Centaurus-BFD Specification. Every port enters at the south end
 of the spine, beside the flash channel datapath.
 
-The hand-off is the frozen design, signed off at both levels. Its databases
-are listed below.
+The hand-off is release 1.0: the frozen design, signed off at both levels,
+and the zero-change undo ECO, laid out and not signed off. The databases
+come from release-1, one ``make signoff`` from a fresh clone of 03dc9d3,
+and their sign-off from release-1b at aa9f40d on the same layouts
+(Centaurus-BFD runs, section 20). release-1 built the same layouts as
+engine-final-8 and top-final-9, with equal timing figures and equal
+layout pictures, so the figures below that name those databases hold for
+release 1.0. The frozen databases are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -24,13 +30,13 @@ are listed below.
      - Outline
      - Sign-off
    * - ``bfd_engine``
-     - engine-final-8
+     - engine-final-9 (release-1; the layout of engine-final-8 built again)
      - 112.32 um by 172.8 um
-     - signoff-engine-13, SIGNOFF PASS
+     - release-1b, SIGNOFF PASS with ``--release``
    * - ``bfd_top``
-     - top-final-9
+     - top-final-10 (release-1; the layout of top-final-9 built again)
      - 271.296 um by 371.52 um
-     - signoff-top-12, SIGNOFF PASS
+     - release-1b, SIGNOFF PASS with ``--release``
 
 The zero-change undo ECO of the Centaurus-BFD Specification, section 14,
 changes only the engine, in all four placements. Its engine keeps the frozen
@@ -49,13 +55,14 @@ listed in ``signoff/pending``. Its databases are given below.
      - Outline
      - Sign-off
    * - ``bfd_engine``
-     - engine-zero-change-final-1
+     - engine-zero-change-final-2 (release-1)
      - 112.32 um by 172.8 um
-     - signoff-engine-eco-3, SIGNOFF OPEN
+     - release-1b, SIGNOFF OPEN
    * - ``bfd_top``
-     - top-zero-change-1 (top-final-9 with the changed engine's GDS)
+     - top-zero-change-2 (top-final-10 with the changed engine's GDS,
+       release-1)
      - 271.296 um by 371.52 um
-     - no whole run yet (signoff-top-eco-2 was stopped before its end)
+     - release-1b, SIGNOFF OPEN
 
 2 Hand-off views
 ================
@@ -456,12 +463,12 @@ pins comes on top and is the chip's own budget. The figures are given below.
      - Run
    * - ``bfd_engine``
      - 1.8%
-     - 0.59% (4.14 mV)
-     - signoff-engine-13
+     - 0.59% (4.15 mV in release-1b)
+     - signoff-engine-13, release-1b
    * - ``bfd_top``
      - 1.2%
      - 0.94% (6.61 mV), with the engines' power at their pins
-     - signoff-top-12
+     - signoff-top-12, release-1b
 
 Standard-cell idle power, with the engines empty and the top's control
 clocked, is 3.93% of full load (2.37 mW against 60.37 mW at TT, with

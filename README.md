@@ -10,23 +10,43 @@ macros, 28 in the design.
 
 ![bfd_top routed](runs/pictures/bfd_top_routed.png)
 
-Both levels are routed, filled and streamed out by `make` from an empty
-build folder and signed off. The figures below come from clean-1, one
-`make signoff` from a fresh clone of cd92572 with an empty build folder,
-and from clean-1c, which repeated the top's fix and final stages, both
-sign-off runs and the project's own checks at 1271f9c on clean-1's build
-folder, after two fixes to the top's fix stage (Centaurus-BFD runs,
-section 19). The engine (signoff-engine-13) ends in SIGNOFF PASS with 29 checks
-passed, setup +6.9 ps and hold +4.8 ps among them. The top with the four
-engines (signoff-top-12) ends in SIGNOFF PASS with 30 checks
-passed, among them setup (+37.9 ps), hold (+4.2 ps), port skew
-(22.4 ps at SS), clock slew (35.4 ps at TT), static IR drop (0.94%),
-gate-level simulation (16 of 16), drc, lvs, routing, power, bench,
-coverage and mutants. The project's own checks pass on both levels: flat
-timing through both netlists (hold +0.6 ps at FF), boundary skew (27.8 ps
-at most, limit 30 ps), port latency, floorplan totals, idle power (3.93%),
-scan shift, the four-state reset run, the unit benches and the memory
-activity check.
+## Release 1.0
+
+Release 1.0 is the frozen design of both levels, signed off, and the
+zero-change undo ECO (Centaurus-BFD Specification, section 14), laid out
+on the signed-off databases in all four engine placements and not signed
+off. Its figures come from release-1, one `make signoff` from a fresh
+clone of 03dc9d3 with an empty build folder, which built every stage of
+both levels and of the ECO in 13,547 s, and from release-1b, `make signoff`
+run again in the same checkout at aa9f40d after a fix to the make files,
+with every layout stage kept by its content stamp and every sign-off run
+and check made afresh (Centaurus-BFD runs, section 20).
+
+- The engine ends in SIGNOFF PASS with `--release`, 29 checks passed,
+  setup +6.9 ps and hold +4.8 ps among them.
+- The top with the four engines ends in SIGNOFF PASS with `--release`, 30
+  checks passed, among them setup (+37.9 ps), hold (+4.2 ps), port skew
+  (22.4 ps at SS), clock slew (35.4 ps at TT), static IR drop (0.94%),
+  gate-level simulation (16 of 16), drc, lvs, routing, power, bench,
+  coverage and mutants.
+- The project's own checks pass on the frozen design: flat timing through
+  both netlists (setup +6.8 ps at SS, hold +0.6 ps at FF), boundary skew
+  (27.8 ps at most, limit 30 ps), port latency, floorplan totals, idle
+  power (3.93%), scan shift, the four-state reset run, the unit benches
+  and the memory activity check.
+- The ECO ends in SIGNOFF OPEN at both levels. Its frozen checks show the
+  outline, pins, pin order and placement of the engine unchanged (14 cells
+  added, 3 removed, 407 nets routed again) and the top's netlist, tree,
+  placement, pins and every layer unchanged; timing (engine setup +5.9 ps,
+  hold +4.8 ps), equivalence, DRC and LVS pass. Its workload run misses
+  the rate (6.938 GB/s against 7.1) at the reset defaults, which keeps
+  the bench, gate-level, coverage, mutant, power and IR checks open at
+  both levels, and with them the top's levels and bench goals, as listed
+  in `signoff/pending`. The own checks on the ECO pass flat timing (setup
+  +5.8 ps, hold +0.7 ps), boundary skew, port latency, floorplan totals,
+  scan shift and the four-state run; idle power and memory activity are
+  open on the same miss.
+
 The engine's six sign-off mutant survivors, which the sign-off bench
 cannot reach, are each caught by the unit benches or the memory activity
 check (Centaurus-BFD engine mutant survivors). The top's two survivors, which no port
@@ -41,38 +61,29 @@ the top. The frozen engine outline is 112.32 um by
 172.8 um (19,409 um2, 50% utilization at synthesis), and the die is
 271.296 um by 371.52 um (100,792 um2).
 
-The zero-change undo ECO (Centaurus-BFD Specification, section 14) is an RTL patch in
-`eco/` that make applies to a copy. The patched design passes every bench
-run except the workload, whose rate falls to 6.94 GB/s against 7.1 at the
-reset defaults (Centaurus-BFD zero-change undo RTL). The ECO's layout on the final engine
-(Centaurus-BFD zero-change undo layout) ends in SIGNOFF OPEN: the frozen, equivalence, timing,
-DRC and LVS checks pass (setup +5.9 ps, hold +4.8 ps), and the workload miss
-keeps the bench, gate-level, coverage, mutant, power and IR checks open, so
-the ECO is not signed off. The reset defaults cannot restore both the
-correction and the rate with the ECO's rule: in the model the failure rate
-stays above 3.4% with every default in range, and MAX_ITERATIONS = 4
-would bring the rate back at a 3.66% failure rate, a change to the top's
-configuration register that has not been made.
-The project's own checks on the changed engine in the frozen top
-(Centaurus-BFD zero-change undo own checks) pass flat timing (setup +5.8 ps
-at SS, hold +0.7 ps at FF), boundary skew (27.8 ps at most, limit 30 ps),
-port latency, floorplan totals, scan shift and the four-state run. Idle
-power makes no figure and the memory activity check fails, because the
-workload run of each misses the same rate.
+The zero-change undo ECO is an RTL patch in `eco/` that make applies to a
+copy (Centaurus-BFD zero-change undo RTL), laid out on the final engine
+(Centaurus-BFD zero-change undo layout) and taken by the top in all four
+placements with its own database unchanged (`make eco-top`,
+Centaurus-BFD zero-change undo at the top); `make handoff-eco` writes its
+hand-off views (Centaurus-BFD Integration Notes, section 2). The reset
+defaults cannot restore both the correction and the rate with the ECO's
+rule: in the model the failure rate stays above 3.4% with every default
+in range, and MAX_ITERATIONS = 4 would bring the rate back at a 3.66%
+failure rate, a change to the top's configuration register that has not
+been made.
 
-The top takes the changed engine in all four placements with its own
-database unchanged (`make eco-top`, Centaurus-BFD zero-change undo at the
-top), `make signoff` runs the frozen and the ECO sign-off at both levels
-and the own checks on both designs, and `make handoff-eco` writes the
-ECO's hand-off views (Centaurus-BFD Integration Notes, section 2).
-
-Still open: release 1.0, which waits for a whole `make signoff` from one
-clean checkout that includes the ECO, and the ECO's workload miss above.
+Open in release 1.0: the ECO's workload miss and what rests on it; the
+top ECO's record row, which no whole run with `--record` has written; a
+flat hold margin of 0.6 ps at FF (engine 1's egress into its return
+station); and every timing, power and IR figure rests on the kit's
+typical-only SRAM models, so they are estimates.
 
 ## Targets and results
 
-The table holds each target of the requirements against the latest
-measured figure and the run that gave it. Runs are recorded in
+The table holds each target of the requirements against the figure of
+release-1b (from commit aa9f40d, on release-1's layouts from a fresh clone
+of 03dc9d3) and the check that gave it. Runs are recorded in
 `runs/README.rst`. Every SRAM timing figure rests on the kit's
 typical-only models, so those figures are estimates.
 
@@ -82,25 +93,26 @@ typical-only models, so those figures are estimates.
 | Mean iterations of the workload | at least 2.0 | 2.28 | bench test=workload |
 | Engine cycles per codeword | at most 576 | 516.4 | bench test=workload |
 | Sustained rate and engine cycles with the ECO | 7.1 GB/s, at most 576 | 6.938 GB/s (missed, listed in signoff/pending), 538.7 | make eco-bench, test=workload of the patched design |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +37.9 ps, engine +6.9 ps (estimates); flat through both netlists +6.8 ps | signoff-top-12, signoff-engine-13, make flat-timing (clean-1c) |
-| Hold at FF, 8 ps | met | top +4.2 ps, engine +4.8 ps; flat through both netlists +0.6 ps at FF and +6.7 ps at SS (estimates) | signoff-top-12, signoff-engine-13, make flat-timing (clean-1c) |
-| Port register skew at SS (sign-off) | 50 ps | top 22.4 ps, engine 20.6 ps | signoff-top-12, signoff-engine-13 |
-| Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels | signoff-top-12, signoff-engine-13 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +37.9 ps, engine +6.9 ps (estimates); flat through both netlists +6.8 ps | release-1b sign-off of both levels, make flat-timing (release-1b) |
+| Core clock and hold with the ECO | as above | engine setup +5.9 ps, hold +4.8 ps; top +37.9 ps, +4.2 ps; flat through both netlists +5.8 ps at SS, +0.7 ps of hold at FF (estimates) | release-1b ECO sign-off, make eco-checks |
+| Hold at FF, 8 ps | met | top +4.2 ps, engine +4.8 ps; flat through both netlists +0.6 ps at FF and +6.7 ps at SS (estimates) | release-1b sign-off of both levels, make flat-timing (release-1b) |
+| Port register skew at SS (sign-off) | 50 ps | top 22.4 ps, engine 20.6 ps | release-1b sign-off of both levels |
+| Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels | release-1b sign-off of both levels |
 | Flips visible to the read | two cycles later | two cycles (pipeline, bench matches the model) | bench, all runs |
 | Commit or undo after the read | within six cycles | four cycles | bench, all runs |
-| Top port to any engine and back | five cycles each way | 1 to 5 register stages on every port and engine | make port-latency (clean-1c) |
-| Boundary skew (specification, section 13) | 30 ps | clk -12.5 to +27.8 ps, ring_clk -17.8 to +17.8 ps, over both corners, between the engines' registers and the top's registers at their pins | make boundary (clean-1c) |
-| Engine utilization and aspect | 50%, near 1.5:1 | 51.7%, 1.53 | make floorplan-totals (clean-1c) |
-| Channel between engines | at most 10 um | 8.64 um | make floorplan-totals (clean-1c) |
-| SLVT share | at most 25% of cells | 0.4% over all levels (693 of 163,924 cells) | make floorplan-totals (clean-1c) |
-| Standard-cell idle power | at most 15% of full load | 3.93% (2.37 against 60.37 mW at TT, extracted parasitics) | make idle-power (clean-1c) |
-| Static IR drop | engine 1.8%, top 1.2% | engine 0.59% (VDD, 4.1 mV); top 0.94% (VDD, 6.61 mV, with the engines' power at their pins) | signoff-engine-13, signoff-top-12 |
-| Engine cells | 72,000 (48,000 planned) | 34,515 synthesized, 30,434 without buffers and ties | signoff-engine-13 |
-| Top cells | 33,000 (22,000 planned) | 11,812 synthesized, 11,046 without buffers and ties | signoff-top-12 |
-| Scan chains | every chain shifts | 16 engine chains (3,885 flops); 80 top chains with the engines (19,365 flops) | make scan-shift (clean-1c) |
+| Top port to any engine and back | five cycles each way | 1 to 5 register stages on every port and engine | make port-latency (release-1b) |
+| Boundary skew (specification, section 13) | 30 ps | clk -12.5 to +27.8 ps, ring_clk -17.8 to +17.8 ps, over both corners, between the engines' registers and the top's registers at their pins | make boundary (release-1b) |
+| Engine utilization and aspect | 50%, near 1.5:1 | 51.7%, 1.53 | make floorplan-totals (release-1b) |
+| Channel between engines | at most 10 um | 8.64 um | make floorplan-totals (release-1b) |
+| SLVT share | at most 25% of cells | 0.4% over all levels (693 of 163,924 cells) | make floorplan-totals (release-1b) |
+| Standard-cell idle power | at most 15% of full load | 3.93% (2.37 against 60.37 mW at TT, extracted parasitics) | make idle-power (release-1b) |
+| Static IR drop | engine 1.8%, top 1.2% | engine 0.59% (VDD, 4.1 mV); top 0.94% (VDD, 6.61 mV, with the engines' power at their pins) | release-1b sign-off of both levels |
+| Engine cells | 72,000 (48,000 planned) | 34,515 synthesized, 30,434 without buffers and ties | release-1b engine sign-off |
+| Top cells | 33,000 (22,000 planned) | 11,812 synthesized, 11,046 without buffers and ties | release-1b top sign-off |
+| Scan chains | every chain shifts | 16 engine chains (3,885 flops); 80 top chains with the engines (19,365 flops) | make scan-shift (release-1b) |
 | Reset | no unknown control output | pass | make four-state |
-| Mutants | at least 85% of all, 70% of control logic | engine 26 of 30 and 18 of 20, its six survivors caught by make unit and make memory-activity; top 29 of 30 and 19 of 20, its two survivors caught by make unit | signoff-engine-13, signoff-top-12 |
-| Coverage | 90% of lines and branches | top 99.5% and 99.5%, engine 99.1% and 99.1% | signoff-top-12, signoff-engine-13 |
+| Mutants | at least 85% of all, 70% of control logic | engine 26 of 30 and 18 of 20, its six survivors caught by make unit and make memory-activity; top 29 of 30 and 19 of 20, its two survivors caught by make unit | release-1b sign-off of both levels |
+| Coverage | 90% of lines and branches | top 99.5% and 99.5%, engine 99.1% and 99.1% | release-1b sign-off of both levels |
 | CI | about 20 minutes | 731 s on a clean clone of d6e8bd7 beside the engine stages of a make signoff; 687 s on a clean clone of 3b94068 with no other run on the machine | .ci/run |
 
 ## Building
@@ -134,15 +146,21 @@ KLayout, with the cells, macros and wires of each unit listed by
 
 Each stage reruns when the content of its inputs changes, so a new engine
 run starts the top again from its floorplan. Thread counts are fixed
-(fourteen for the engine's stages and ECO, ten for the top's stages, eight
-for the top's ECO, four for CI's sign-off runs), so that a run repeats
-exactly. The figures in the table come from engine-final-8 (two ECO
-rounds after the memory input pads of the global route stage) and
-top-final-9, laid out against engine-final-8's views, from clean-1 and
-clean-1c (Centaurus-BFD runs, section 19). `make signoff` took 12,872 s in
-clean-1 up to the top's fix stage, and the stages after it took
-4,363 s in clean-1c, about 4.8 hours in all on a machine shared
-with other runs, against about six hours before.
+(fourteen for the engine's stages and ECO rounds, ten for the top's
+stages, eight for the top's ECO round, four for the zero-change undo
+ECO's layout and for every sign-off run), so that a run repeats exactly:
+release-1 rebuilt engine-final-8, top-final-9 and the four layout
+pictures with equal timing figures and byte-equal pictures. The figures in the
+table come from engine-final-9 and top-final-10 of release-1 (Centaurus-BFD
+runs, section 20). `make signoff` took 13,547 s (3 h 46 min) in release-1
+from an empty build folder, frozen design and ECO, on a machine with no
+other run but CI's first 12 minutes. The ECO's layout and sign-off ran
+beside the frozen top's stages and sign-off; its own checks, which stopped
+at their first step in release-1, took 1,281 s in release-1b beside the
+engine's sign-off runs, and in a whole run they start with the top's
+sign-off, which takes 2,809 s. The same stages took about 4.8 hours in
+clean-1 and clean-1c on a machine shared with other runs, so the four-hour
+aim holds only on an unshared machine.
 
 ## Repository
 

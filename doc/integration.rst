@@ -156,12 +156,15 @@ only when every view is present and not empty. The frozen hand-off was made
 by ``make handoff`` on engine-final-8 and top-final-9 at commit 1271f9c in
 181 s (20 views, manifest checked). The ECO's hand-off was made by
 ``make handoff-eco`` (the target of commit d07a1f3) on
-engine-zero-change-final-1 and top-zero-change-1 in 173 s (20 views, manifest checked). The views
+engine-zero-change-final-1 and top-zero-change-1 in 173 s (20 views, manifest checked).
+For release 1.0 both were made again at aa9f40d on release-1's databases:
+``make handoff`` in 174 s and ``make handoff-eco`` in 192 s, 20 views each,
+manifests checked. The views
 were not read back into a chip-level flow, and the top's models were
 not compared with flat timing of its netlist.
 
 The ECO's LEF abstracts hold the same lines as the frozen ones at both
-levels, in a different order, so the chip's floorplan and routing need no
+levels, in a different order (in release 1.0's hand-off too), so the chip's floorplan and routing need no
 change. Its Liberty models differ inside the engine's arcs. The engine's
 ``ring_clk`` latency is 0.6 ps longer at every corner (92.9, 59.4 and 71.3 ps
 at SS, FF and TT), and its ``clk`` latency is unchanged within 0.1 ps.

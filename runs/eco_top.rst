@@ -103,6 +103,12 @@ its DRC and the checks after it. It wrote no report and no row of
 ``runs/signoff.csv``, so the record item of ``bfd_top_eco`` is listed in
 ``signoff/pending`` until a whole run records it.
 
+release-1 and release-1b (Centaurus-BFD runs, section 20) ran the top's
+ECO sign-off in ``make signoff``: SIGNOFF OPEN, 21 passed, with the frozen
+check at 24 of 24 items and only the pending items open. signoff-top-eco-3
+then recorded the row of ``bfd_top_eco`` in ``runs/signoff.csv`` on the
+same databases, and its pending row was removed.
+
 4 Not run
 =========
 

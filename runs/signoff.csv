@@ -47,3 +47,15 @@ bfd_top,setup_slack_ns,0.043591
 bfd_top,synth_cells,11812
 bfd_top,timed_endpoints,17432
 bfd_top,wire_length_um,188995
+bfd_top_eco,cell_area_um2,2610.27
+bfd_top_eco,core_area_um2,99886.8
+bfd_top_eco,die_area_um2,100792
+bfd_top_eco,excepted_endpoints,1272
+bfd_top_eco,exceptions,16
+bfd_top_eco,hold_slack_ns,0.004222
+bfd_top_eco,max_delays_ns,1
+bfd_top_eco,period_ns,1
+bfd_top_eco,setup_slack_ns,0.037856
+bfd_top_eco,synth_cells,11812
+bfd_top_eco,timed_endpoints,17432
+bfd_top_eco,wire_length_um,188671

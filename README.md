@@ -69,12 +69,12 @@ Centaurus-BFD zero-change undo at the top); `make handoff-eco` writes its
 hand-off views (Centaurus-BFD Integration Notes, section 2). The reset
 defaults cannot restore both the correction and the rate with the ECO's
 rule: in the model the failure rate stays above 3.4% with every default
-in range, and MAX_ITERATIONS = 4 would bring the rate back at a 3.66%
-failure rate, a change to the top's configuration register that has not
-been made.
+in range, and MAX_ITERATIONS = 4 would bring the rate back, by an event
+model's estimate of 7.111 GB/s and not by a bench run, at a 3.66% failure
+rate: a change to the top's configuration register and to the min-sum
+decoder's load that has not been made.
 
-Open in release 1.0: the ECO's workload miss and what rests on it; the
-top ECO's record row, which no whole run with `--record` has written; a
+Open in release 1.0: the ECO's workload miss and what rests on it; a
 flat hold margin of 0.6 ps at FF (engine 1's egress into its return
 station); and every timing, power and IR figure rests on the kit's
 typical-only SRAM models, so they are estimates.

@@ -31,6 +31,16 @@ DEFAULT = Configuration(
     max_iterations    = 6,
 )
 
+# The zero-change undo ECO stops at iteration 4. Iterations 5 and 6 then
+# correct few codewords, and a failure that runs to 6 holds its slot
+# long enough to stop ingress.
+ECO_DEFAULT = Configuration(
+    thresholds        = DEFAULT.thresholds,
+    weight_reliable   = DEFAULT.weight_reliable,
+    weight_unreliable = DEFAULT.weight_unreliable,
+    max_iterations    = 4,
+)
+
 # ------------------------------------------------------------------
 # Bench configurations
 # ------------------------------------------------------------------

@@ -17,7 +17,9 @@ import decoder
 import encoder
 import vectors
 from channel import WORKLOAD
-from configuration import DEFAULT
+from dataclasses import replace
+
+from configuration import DEFAULT, ECO_DEFAULT
 
 FIGURES_SEED = 100
 BATCH        = 500
@@ -27,9 +29,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--codewords", type=int, default=10000)
     parser.add_argument("--eco", action="store_true",
-                        help="decode with the zero-change undo ECO")
+                        help="decode with the zero-change undo ECO at its reset defaults")
+    parser.add_argument("--max-iterations", type=int,
+                        help="MAX_ITERATIONS in place of the reset default")
     arguments = parser.parse_args()
     undo_zero_change_from = decoder.ECO_ZERO_CHANGE_FROM if arguments.eco else None
+    defaults = ECO_DEFAULT if arguments.eco else DEFAULT
+    if arguments.max_iterations is not None:
+        defaults = replace(defaults, max_iterations=arguments.max_iterations)
 
     code = base_matrix.build()
     code_encoder = encoder.Encoder(code)
@@ -38,7 +45,7 @@ def main():
     for start in range(0, arguments.codewords, BATCH):
         indices = range(start, min(start + BATCH, arguments.codewords))
         hard, reliable, _ = vectors.draw(code_encoder, FIGURES_SEED, indices, WORKLOAD)
-        outcome = decoder.decode(code, hard, reliable, DEFAULT,
+        outcome = decoder.decode(code, hard, reliable, defaults,
                                  undo_zero_change_from=undo_zero_change_from)
         columns["iterations"].append(outcome.iterations)
         columns["rollbacks"].append(outcome.rollbacks)
@@ -48,8 +55,8 @@ def main():
         columns["undone"].append(outcome.undone)
     result = {name: np.concatenate(parts) for name, parts in columns.items()}
 
-    thresholds, weights, maximum = DEFAULT.register_values()
-    histogram = np.bincount(result["iterations"], minlength=DEFAULT.max_iterations + 1)
+    thresholds, weights, maximum = defaults.register_values()
+    histogram = np.bincount(result["iterations"], minlength=defaults.max_iterations + 1)
     print("channel        error rate %.4f, unreliable if error %.2f, if correct %.2f"
           % (WORKLOAD.error_rate, WORKLOAD.unreliable_if_error, WORKLOAD.unreliable_if_correct))
     print("defaults       THRESHOLDS %08x WEIGHTS %08x MAX_ITERATIONS %08x"

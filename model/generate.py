@@ -20,8 +20,8 @@ import encoder
 import vectors
 from base_matrix import BLOCK_COLUMNS, CIRCULANT
 from channel import WORKLOAD, Channel
-from configuration import (ALTERNATE, DEFAULT, FLIP_ALL, SLOW, ZERO_CHANGE_EQUAL,
-                           ZERO_CHANGE_REPLAY, first_flip_in)
+from configuration import (ALTERNATE, DEFAULT, ECO_DEFAULT, FLIP_ALL, SLOW,
+                           ZERO_CHANGE_EQUAL, ZERO_CHANGE_REPLAY, first_flip_in)
 from vectors import Word
 
 ROOT    = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -218,9 +218,10 @@ def case_zero_change(code, code_encoder):
     directed = Word(hard[0], np.zeros_like(hard[0]),
                     role="correct bit x in column %d with one check each of two errors" % column_x)
 
-    # views: the ECO, then the frozen engine, per configuration
+    # views: the ECO at its own reset defaults, then the frozen engine,
+    # per configuration
     eco = decoder.ECO_ZERO_CHANGE_FROM
-    decodes = ([traced_view(code, configuration, eco)
+    decodes = ([traced_view(code, ECO_DEFAULT if configuration == DEFAULT else configuration, eco)
                 for configuration in ZERO_CHANGE_CONFIGURATIONS]
                + [traced_view(code, configuration, None)
                   for configuration in ZERO_CHANGE_CONFIGURATIONS])
@@ -305,9 +306,13 @@ def main():
     arguments = parser.parse_args()
     undo_zero_change_from = decoder.ECO_ZERO_CHANGE_FROM if arguments.eco else None
 
+    # Codewords are chosen by the frozen engine's outcomes at DEFAULT, so
+    # the ECO's cases hold the same words at the ECO's reset defaults
+    reset_default = ECO_DEFAULT if arguments.eco else DEFAULT
+
     code = base_matrix.build()
     with open(PACKAGE, "w") as handle:
-        handle.write(code_package.render(*code, DEFAULT))
+        handle.write(code_package.render(*code, reset_default))
     print("wrote", os.path.relpath(PACKAGE, ROOT))
     write_column_table(*code)
     print("case column_table: %d block columns" % BLOCK_COLUMNS)
@@ -319,6 +324,8 @@ def main():
         if os.path.isdir(folder):
             shutil.rmtree(folder)
         words, configurations = builder(code, code_encoder)
+        configurations = [reset_default if configuration == DEFAULT else configuration
+                          for configuration in configurations]
         banner = BANNER[name] % (" --eco" if arguments.eco else "") if name in BANNER else None
         summary = vectors.write_case(folder, words, configurations, code,
                                      undo_zero_change_from, banner)
@@ -326,7 +333,7 @@ def main():
         print("case %s: %d codewords, %d configurations"
               % (name, len(words), len(configurations)))
         if name == "workload":
-            print_workload(code, words, undo_zero_change_from)
+            print_workload(code, words, configurations[0], undo_zero_change_from)
         else:
             for number, index, text, role in summary:
                 print("  K%d #%d %s (%s)" % (number, index, text, role))
@@ -334,10 +341,10 @@ def main():
     return 0
 
 
-def print_workload(code, words, undo_zero_change_from):
+def print_workload(code, words, configuration, undo_zero_change_from):
     hard = np.stack([word.hard for word in words])
     reliable = np.stack([word.reliable for word in words])
-    outcome = decoder.decode(code, hard, reliable, DEFAULT,
+    outcome = decoder.decode(code, hard, reliable, configuration,
                              undo_zero_change_from=undo_zero_change_from)
     window = slice(16, len(words))
     for label, part in (("all", slice(None)), ("window 16..%d" % (len(words) - 1), window)):

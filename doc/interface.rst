@@ -444,7 +444,7 @@ reset value applies after a core reset.
    * - 0x03
      - MAX_ITERATIONS
      - RW
-     - 6
+     - 6, and 4 with the zero-change undo ECO
      - MAX_ITERATIONS in [3:0], 1 to 15
    * - 0x04
      - CONFIG_GENERATION

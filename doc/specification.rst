@@ -965,7 +965,10 @@ After sign-off one change is made to the engine as an ECO. From the third
 iteration on, a column whose flips leave the weight unchanged is undone, in
 addition to a column whose flips raise the weight. Every other rule of
 section 3 (Decoding) and the pipeline of section 4 (Engine pipeline) stay as
-they are, and no pass takes another cycle.
+they are, and no pass takes another cycle. The rule costs the sustained
+rate at the frozen reset defaults, so the ECO also lowers the reset value
+of MAX_ITERATIONS from 6 to 4 (section 14.5), which is its only change at
+the top.
 
 14.1 Rule
 ---------
@@ -1152,45 +1155,54 @@ a, so its undo, which lands at the end of the fourth cycle after its read
 ------------------
 
 The model takes the rule as an option (Centaurus-BFD model, section 3). On
-the 10,000 workload codewords of section 3.1 at the reset defaults it gives
-the figures below, from ``figures.py`` without and with ``--eco``. Engine
+the 10,000 workload codewords of section 3.1 it gives the figures below,
+from ``figures.py``, ``figures.py --eco --max-iterations 6`` and
+``figures.py --eco``, which takes the ECO's reset defaults. Engine
 cycles are counted as the sequencer spends them (section 4): 156 for the
 init pass and count, including the idle cycle before the next codeword, 158
 for each iteration with its end, and 144 for each replay.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Figure
      - Frozen
-     - ECO
+     - ECO, MAX_ITERATIONS 6
+     - ECO, MAX_ITERATIONS 4
    * - Mean iterations
      - 2.172
      - 2.245
+     - 2.172
    * - Rollbacks per codeword (heavier iterations)
      - 0.0017
      - 0.0001
+     - 0
    * - Replays per codeword
+     - 0
      - 0
      - 0
    * - Failure rate
      - 0.48%
      - 3.61%
+     - 3.66%
    * - Undone columns per codeword
      - 0.09
      - 0.60
+     - 0.13
    * - Engine cycles per codeword
      - 499.2
      - 510.8
+     - 499.3
    * - Codewords ending in iterations 3, 4, 5 and 6
      - 1,984, 190, 41, 68
      - 1,801, 116, 4, 362
+     - 1,801, 482, none, none
 
-The rule costs correction at the reset defaults. A codeword whose last
-errors have two unsatisfied checks each can be moved on mostly by
-zero-change flips. From iteration 3 such flips are undone, so the codeword makes no
-further progress, runs to MAX_ITERATIONS and fails. The failure rate rises
+The rule costs correction. A codeword whose last errors have two
+unsatisfied checks each can be moved on mostly by zero-change flips. From
+iteration 3 such flips are undone, so the codeword makes no further
+progress, runs to MAX_ITERATIONS and fails. The failure rate rises
 from 0.48% to 3.61%, and the mean iterations rise by 0.073, because those
 codewords now run six iterations instead of three to five. Rollbacks fall
 because, at the reset defaults, every rollback of the run comes in
@@ -1200,20 +1212,56 @@ at the reset defaults, so each of these rollbacks fails at once and none is
 replayed, which is why the replay row stays at zero. The min-sum decoder
 receives about 7.5 times as many codewords.
 
-The engine cycles stay under the 576 of section 5.1 (Rate) and the failure
-rate under the 9% of section 5.4 (Egress), but only on average, and these
-averages do not hold the sustained rate. A failed codeword keeps its
-channel slot until its egress ends (section 5.5), and failures that come
-close together leave their engines without a free slot while their egress
-waits in order. On the bench's workload the ECO fails three of five
-consecutive codewords that the frozen engine corrects, and the patched
-design's workload run measures 6.94 GB/s against 7.1, with 539 engine
-cycles per codeword. At the reset defaults the ECO therefore misses the
-sustained rate.
-The reset defaults of section 3.1 were chosen for the frozen rule, and the
-ECO does not change them.
+At MAX_ITERATIONS 6 the engine cycles stay under the 576 of section 5.1
+(Rate) and the failure rate under the 9% of section 5.4 (Egress), but only
+on average, and these averages do not hold the sustained rate. A failed
+codeword keeps its channel slot until its egress ends (section 5.5), and
+failures that come close together leave their engines without a free slot
+while their egress waits in order. On the bench's workload the rule fails
+three of five consecutive codewords that the frozen engine corrects, and
+with the frozen reset defaults the patched design's workload run measures
+6.94 GB/s against 7.1, with 539 engine cycles per codeword.
 
-14.5 Implementation
+14.5 Reset value of MAX_ITERATIONS
+----------------------------------
+
+With the rule, iterations 5 and 6 correct 5 codewords in 10,000, while a
+codeword that fails at MAX_ITERATIONS 6 decodes for 1,104 cycles against
+788 at 4. The ECO therefore lowers the reset value of MAX_ITERATIONS from 6
+to 4. The failure rate rises from 3.61% to 3.66%, the mean iterations fall
+to those of the frozen engine, and the patched design's workload run
+measures 7.11 GB/s with 519 engine cycles per codeword, which holds the
+sustained rate. The thresholds and weights keep their reset values, since
+no table of them brings the failure rate with the rule near the frozen
+0.48%. MAX_ITERATIONS stays writable from 1 to 15, and every other
+configuration behaves as in section 3.
+
+The reset values that were measured on the patched design's workload run
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - Reset defaults
+     - Rate (GB/s)
+     - Engine cycles
+   * - MAX_ITERATIONS 6 (frozen)
+     - 6.94
+     - 538.7
+   * - MAX_ITERATIONS 5
+     - 7.06
+     - 528.8
+   * - MAX_ITERATIONS 4
+     - 7.11
+     - 518.9
+
+The reset value is bit 1 of MAX_ITERATIONS in the top's configuration
+register, which now resets to 0. The RTL change is the generated reset
+value in the package. On the layout one AND gate of the register's D input
+with the core reset is added beside the register (section 14.6).
+
+14.6 Implementation
 -------------------
 
 The engine carries spare cells next to the commit and undo logic and the
@@ -1229,8 +1277,11 @@ one gate before the commit register, so the decision still lands in
 stage C. The change is made
 on the routed engine with its outline, pins and macro placement unchanged,
 shown by a comparison of the two DEFs, and is then verified at the top in
-all four placements. The frozen RTL stays as it is, and the RTL change is a
-patch that the build applies to a copy.
+all four placements. At the top the register of MAX_ITERATIONS bit 1 takes
+its D input through one new AND gate with the core reset, placed in free
+space beside it with every frozen cell, the clock tree and the pins kept.
+The frozen RTL stays as it is, and the RTL change is a patch that the build
+applies to a copy.
 
 15 Verification
 ===============

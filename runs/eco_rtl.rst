@@ -8,7 +8,9 @@ Centaurus-BFD zero-change undo RTL
 The zero-change undo ECO of the Centaurus-BFD Specification, section 14,
 was applied as an RTL patch to a copy of the frozen sources, run on the
 patched bench and synthesized. The commands below were run from the
-repository root on three cores at low priority.
+repository root on three cores at low priority. Sections 1 to 6 cover the
+first patch, which kept the frozen reset defaults, and section 7 the reset
+value of MAX_ITERATIONS that the patch now lowers to 4.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +265,90 @@ the reset value of MAX_ITERATIONS in the top's configuration register (bit
 min-sum decoder's load would stay about 7.6 times the frozen design's. The
 decision is left open, and the ECO keeps the frozen defaults.
 
-7 Not run
+7 Reset value of MAX_ITERATIONS
+===============================
+
+The workload miss of section 3 comes from failures that hold their slots
+for six iterations. Three changes that shorten them were tried on the
+patched bench's workload run. The first two were trial patches in scratch
+copies, built with the patch's bench command and not kept.
+
+1. An exact skip in the engine's sequencer. From iteration 3 on, an
+   iteration that commits no flip leaves the state as it found it, so a
+   following iteration with the same threshold would repeat it exactly.
+   The trial counted such an iteration without its pass. Codewords 62, 65
+   and 66 commit flips in iteration 3 and skip only iteration 5, so they
+   still decode for 947 cycles.
+2. MAX_ITERATIONS reset to 5, which ends every failure after 946 cycles.
+3. MAX_ITERATIONS reset to 4, which ends every failure after 788 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Patched design
+     - Rate (GB/s)
+     - Window (cycles)
+     - Engine cycles
+   * - Rule, MAX_ITERATIONS 6 (section 3)
+     - 6.9380
+     - 9,446
+     - 538.66
+   * - Rule and skip, MAX_ITERATIONS 6
+     - 7.0552
+     - 9,289
+     - 538.66
+   * - Rule, MAX_ITERATIONS 5
+     - 7.0560
+     - 9,288
+     - 528.78
+   * - Rule and skip, MAX_ITERATIONS 5
+     - 7.1111
+     - 9,216
+     - 528.78
+   * - Rule, MAX_ITERATIONS 4
+     - 7.1111
+     - 9,216
+     - 518.91
+
+The bench counts engine cycles from the status beats, so the skip leaves
+that figure unchanged. Only a failure time of 788 cycles, or the skip
+together with MAX_ITERATIONS 5, keeps ingress running. The reset value 4
+was kept, because it needs no change in the engine and the skip would add
+sequencer logic to the engine's ECO. In the model it raises the failure
+rate from 3.61% to 3.66% (Centaurus-BFD Specification, section 14.5).
+
+The model takes the ECO's reset defaults as ``ECO_DEFAULT``, and
+``generate.py --eco`` writes them into the patched package and into every
+case that runs at the reset defaults. Codewords are still chosen by the
+frozen engine's outcomes, so both sets of cases hold the same words, and
+the frozen cases are unchanged byte for byte. Some roles of the failures
+and rollback cases no longer hold at MAX_ITERATIONS 4 (a replay at the
+reset defaults, for example). Their second configuration still covers
+replays and second rollbacks. ``make eco-bench`` on the new patch (43a92b8)
+gave:
+
+.. code-block:: text
+
+   PASS build/eco/bench/eco test=workload
+   PASS build/eco/bench/eco test=failures
+   PASS build/eco/bench/eco test=config
+   PASS build/eco/bench/eco test=ring
+   PASS build/eco/bench/eco test=random
+   PASS build/eco/bench/eco test=reset
+   PASS build/eco/bench/eco test=framing
+   PASS build/eco/bench/eco test=idle
+   PASS build/eco/bench/eco test=zero_change
+   PASS build/eco/bench/frozen test=zero_change
+   PASS the frozen design fails the ECO's zero-change expectations
+   PASS build/eco/bench/frozen test=workload
+   eco    FIGURE gbytes_per_s 7.1111
+   eco    FIGURE mean_iterations 2.2969
+   eco    FIGURE engine_cycles_per_codeword 518.91
+
+The row ``eco-bench-eco-test_workload`` left ``signoff/pending``.
+
+8 Not run
 =========
 
 The layout ECO on the routed engine, its DEF comparison, the top with the

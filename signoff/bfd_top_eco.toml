@@ -3,14 +3,15 @@
 # ------------------------------------------------------------------
 
 # The run starts in the patched copy (build/eco/tree), whose design,
-# bench and cases carry the change. The top's RTL is unchanged, so its
-# own synthesis stays the equivalence reference.
+# bench and cases carry the change. The patch lowers the reset value of
+# MAX_ITERATIONS, so the patched top's synthesis is the equivalence
+# reference.
 include  = "signoff/bfd_top.limits.toml"
 design   = "designs/bfd_top.json"
 patience = 3
 
 [files]
-synth = "../../bfd_top/synth/bfd_top.v"
+synth = "../top_synth/bfd_top.v"
 odb   = "../top/final/bfd_top.odb"
 gds   = "../top/final/bfd_top.gds"
 
@@ -18,15 +19,15 @@ gds   = "../top/final/bfd_top.gds"
 # Frozen layout
 # ------------------------------------------------------------------
 
-# The change stays inside the engines, whose outline, pins and
-# abstract are unchanged, so the top's own layout is taken over whole.
-# The start is the frozen top's DEF, written by its final stage from
-# the same database, since the tool refuses a start that is the final
+# The engines' outline, pins and abstract are unchanged. The top gains
+# one gate in front of the configuration register, placed in free
+# space, so every frozen cell, the clock tree and the pins stay. The
+# start is the frozen top's DEF, written by its final stage from the
+# same database, since the tool refuses a start that is the final
 # database file itself.
 [frozen]
 start  = "../../bfd_top/orfs/results/asap7/bfd_top/base/6_final.def"
-keep   = ["netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+keep   = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------
 # Modes
@@ -159,10 +160,13 @@ max    = 371.52
 # Size of the change
 # ------------------------------------------------------------------
 
+# The reset value gate; fill is not counted
 [[goal]]
 figure = "cells_added"
-max    = 0
+max    = 1
 
+# The gate's three nets and the small nets of the cells within 1 um of
+# it, and those that the router moves beside them
 [[goal]]
 figure = "nets_rerouted"
-max    = 0
+max    = 100

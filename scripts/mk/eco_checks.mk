@@ -9,29 +9,34 @@
 # Settings
 # ------------------------------------------------------------------
 
-# The changed engine stands in all four placements of the frozen top,
-# whose database and SPEF are each check's defaults. The unit benches
-# are left out, because the patch changes none of the units they test.
+# The changed engine stands in all four placements of the changed top,
+# whose database and SPEF take the place of the frozen top's in every
+# check. The unit benches are left out, because the patch changes none
+# of the units they test.
 ECO_CHECKS       := flat-timing boundary port-latency floorplan-totals idle-power scan-shift \
                     four-state memory-activity
 ECO_CHECKS_DIR    = $(ECO)/checks
 ECO_CHECKS_LOG   := build/eco_checks.log
 ECO_ENGINE_ODB    = $(ECO_LAYOUT)/final/bfd_engine.odb
 ECO_ENGINE_VIEWS  = $(ECO_LAYOUT)/abstract
+ECO_TOP_ODB       = $(ECO_TOP)/final/bfd_top.odb
+ECO_TOP_SPEF      = $(ECO_TOP)/route/bfd_top.spef
 
-eco_check_flat-timing      = FLAT=$(ECO_CHECKS_DIR)/flat_timing FLAT_ENGINE_ODB=$(ECO_ENGINE_ODB)
+eco_check_flat-timing      = FLAT=$(ECO_CHECKS_DIR)/flat_timing FLAT_ENGINE_ODB=$(ECO_ENGINE_ODB) \
+                             FLAT_TOP_ODB=$(ECO_TOP_ODB)
 eco_check_boundary         = TARGETS_DIR=$(ECO_CHECKS_DIR)/targets \
-                             BOUNDARY_VIEWS=$(ECO_ENGINE_VIEWS)
+                             BOUNDARY_VIEWS=$(ECO_ENGINE_VIEWS) \
+                             BOUNDARY_ODB=$(ECO_TOP_ODB) BOUNDARY_SPEF=$(ECO_TOP_SPEF)
 eco_check_port-latency     = TARGETS_DIR=$(ECO_CHECKS_DIR)/targets \
-                             LATENCY_ENGINE_ODB=$(ECO_ENGINE_ODB)
+                             LATENCY_ENGINE_ODB=$(ECO_ENGINE_ODB) LATENCY_TOP_ODB=$(ECO_TOP_ODB)
 eco_check_floorplan-totals = TARGETS_DIR=$(ECO_CHECKS_DIR)/targets \
-                             TOTALS_ENGINE_ODB=$(ECO_ENGINE_ODB)
+                             TOTALS_ENGINE_ODB=$(ECO_ENGINE_ODB) TOTALS_TOP_ODB=$(ECO_TOP_ODB)
 eco_check_idle-power       = IDLE_POWER_LOGS=$(ECO_CHECKS_DIR)/idle_power \
-                             IDLE_POWER_ENGINE_ODB=$(ECO_ENGINE_ODB) \
+                             IDLE_POWER_ENGINE_ODB=$(ECO_ENGINE_ODB) IDLE_POWER_TOP_ODB=$(ECO_TOP_ODB) \
                              IDLE_POWER_ENGINE_VIEW=$(ECO_ENGINE_VIEWS)/bfd_engine_typ.lib \
                              IDLE_POWER_SOURCE=$(ECO_TREE)
 eco_check_scan-shift       = SCAN_SHIFT_DIR=$(ECO_CHECKS_DIR)/scan_shift \
-                             SCAN_ENGINE_ODB=$(ECO_ENGINE_ODB)
+                             SCAN_ENGINE_ODB=$(ECO_ENGINE_ODB) SCAN_TOP_ODB=$(ECO_TOP_ODB)
 eco_check_four-state       = FOUR_STATE_DIR=$(ECO_CHECKS_DIR)/four_state \
                              FOUR_STATE_SOURCE=$(ECO_TREE)
 eco_check_memory-activity  = MEMORY_ACTIVITY_DIR=$(ECO_CHECKS_DIR)/memory_activity \
@@ -41,7 +46,7 @@ eco_check_memory-activity  = MEMORY_ACTIVITY_DIR=$(ECO_CHECKS_DIR)/memory_activi
 # content, never made. Their own rules date-check the route stage, so
 # naming them as prerequisites could start the ECO layout again.
 ECO_CHECK_INPUTS = $(ECO_ENGINE_ODB) $(call view_files,$(ECO_ENGINE_VIEWS)) \
-                   $(T)/final/bfd_top.odb $(T)/eco/bfd_top.spef \
+                   $(ECO_TOP_ODB) $(ECO_TOP_SPEF) \
                    $(E)/place/scan_chains.txt $(T)/place/scan_chains.txt
 
 # ------------------------------------------------------------------

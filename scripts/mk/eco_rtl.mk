@@ -146,3 +146,16 @@ $(ECO)/synth/inputs.sha: $(ECO_TREE)/applied.sha FORCE
 
 $(ECO)/synth/bfd_engine.v: $(ECO)/synth/inputs.sha $(E)/synth/bfd_engine.v
 	$(call synthesize,bfd_engine,$(ECO_ENGINE_RTL),$(MACRO_LIBS),)
+
+# The top's reference, by the frozen top's own synthesis with the engine
+# as a black box. The patch changes the reset value of MAX_ITERATIONS.
+ECO_TOP_RTL := $(addprefix $(ECO_TREE)/,$(TOP_RTL))
+
+.PHONY: eco-top-synth
+eco-top-synth: $(ECO)/top_synth/bfd_top.v
+
+$(ECO)/top_synth/inputs.sha: $(ECO_TREE)/applied.sha FORCE
+	@$(STAMP) $@ $(ECO_TOP_RTL) flow/common/synth.tcl -t "$(SYNTH_SETTINGS) $(MACRO_LIBS)"
+
+$(ECO)/top_synth/bfd_top.v: $(ECO)/top_synth/inputs.sha $(T)/synth/bfd_top.v
+	$(call synthesize,bfd_top,$(ECO_TOP_RTL),$(MACRO_LIBS),bfd_engine)

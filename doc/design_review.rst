@@ -8,8 +8,9 @@ bench run or flow check that covers it. Rows 1 to 13 come from the review of
 the first plan and rows 14 to 17 from the review of the plan as fixed. Rows
 18 to 22 come from the review of section 14 of the specification, the
 zero-change undo ECO, and rows 23 to 29 hold the hazards of that change.
-Rows 30 to 41 come from the review of the signed-off frozen design. The
-specification carries every fix.
+Rows 30 to 41 come from the review of the signed-off frozen design. Rows 46
+to 50 come from the review of section 14 after the ECO lowered the reset
+value of MAX_ITERATIONS. The specification carries every fix.
 
 .. list-table::
    :header-rows: 1
@@ -304,9 +305,11 @@ specification carries every fix.
        free slot. On the bench's workload the ECO fails codewords 22, 62,
        65 and 66 of the window, and ingress stops for 230 cycles.
      - High
-     - None yet. The patched design's workload run gives 6.94 GB/s against
-       7.1 with 539 engine cycles per codeword, and the miss stands in
-       signoff/pending. The reset defaults were chosen for the frozen rule.
+     - The ECO lowers the reset value of MAX_ITERATIONS from 6 to 4, so a
+       failure ends after 788 cycles instead of 1,104. The patched design's
+       workload run gives 7.11 GB/s with 519 engine cycles per codeword
+       (6.94 GB/s and 539 before). An exact skip of repeated iterations and
+       a reset value of 5 each fell short (runs record, section 7).
      - ``test=workload`` of the patched bench (``make eco-bench``)
    * - 30
      - The sign-off limits did not hold the frozen outline or the engines'
@@ -437,3 +440,52 @@ specification carries every fix.
      - The list has a name of its own, and no variable is defined in two
        make files.
      - release-1 (the failure) and release-1b (runs record, section 20)
+   * - 46
+     - With the ECO the sustained rate holds only at MAX_ITERATIONS 4 or
+       less. Software that writes 5, or the frozen 6, gets 7.06 or 6.94
+       GB/s on the workload, and the register still accepts 1 to 15.
+     - High
+     - Section 14.5 and the register table of the interface state the
+       limit. The register keeps its range, since the frozen design's
+       configurations must still decode as before.
+     - ``test=workload`` of the patched bench at the reset value, and the
+       trial runs at 5 and 6 (runs record, section 7)
+   * - 47
+     - One AND gate gives bit 1 a reset value of 0 only if the register
+       resets synchronously on the core clock from the active-low
+       synchronized core reset. An asynchronous set, the ring clock or the
+       active-high reset would keep 6, cross clocks or lose every write.
+     - Medium
+     - The register is on the core clock, behind a gate that is open in
+       reset, with a synchronous reset from the synchronized active-low core
+       reset, and section 14.5 says so. The ECO script stops unless the
+       reset forces the D input to 1 and D follows the data otherwise.
+     - ``flow/bfd_top/eco_reset_default.tcl``, equivalence of the ECO's top
+       against the patched top's synthesis, ``test=reset`` (reset values
+       read after a core reset alone)
+   * - 48
+     - The reset value change was not asked for and changes what is seen at
+       the defaults: 3.66% failures against 0.48%, 7.6 times the min-sum
+       decoder's load, and a changed top with no DEF comparison.
+     - Medium
+     - Section 14.5 gives the reason and the figures at MAX_ITERATIONS 4 and
+       6, and the top's ECO sign-off compares its layout with the frozen
+       top's DEF (clock tree, placement, pins and outline).
+     - The top's ECO sign-off, frozen check
+   * - 49
+     - The model's and the bench's engine cycles differ at the same
+       settings (499.3 and 518.9 at MAX_ITERATIONS 4), so they cannot come
+       from the same codewords.
+     - Low
+     - Section 14.5 names the bench's window of 64 codewords, in which the
+       rule fails 4 (6.3%) against 3.66% in the model.
+     - None, a text fix
+   * - 50
+     - From iteration 3 on an iteration whose flips are all undone is
+       repeated exactly while the threshold stays equal, up to
+       MAX_ITERATIONS, which costs engine time that the rate depends on.
+     - Low
+     - None. The sequencer stays as frozen, the failure time stays within
+       section 5.5's bound, and section 14.2 states the case. A skip of such
+       iterations was tried and not kept (runs record, section 7).
+     - ``test=zero_change``, ``test=failures`` of the patched bench

@@ -445,7 +445,8 @@ reset value applies after a core reset.
      - MAX_ITERATIONS
      - RW
      - 6, and 4 with the zero-change undo ECO
-     - MAX_ITERATIONS in [3:0], 1 to 15
+     - MAX_ITERATIONS in [3:0], 1 to 15. With the ECO the sustained rate
+       holds only for 4 or less.
    * - 0x04
      - CONFIG_GENERATION
      - RO

@@ -1108,6 +1108,13 @@ The way the rules meet the ECO is listed below.
        comparison does not look at the rule. A heavier iteration 2 followed
        by an equal threshold fails at once, although iteration 3 would have
        used the rule.
+   * - Iteration that commits nothing
+     - From iteration 3 on, an iteration whose flips are all undone leaves
+       the state as it found it, so a following iteration with an equal
+       threshold repeats it exactly. The sequencer runs it, as the frozen
+       sequencer runs an iteration whose flips all raise the weight, and
+       the failure time stays within the bound of section 5.5 (2,526
+       cycles at MAX_ITERATIONS 15).
 
 The last case keeps the sequencer as frozen. Its reason in section 3.4, that
 the next iteration would end heavier again, stays exact with the ECO for a
@@ -1207,10 +1214,11 @@ from 0.48% to 3.61%, and the mean iterations rise by 0.073, because those
 codewords now run six iterations instead of three to five. Rollbacks fall
 because, at the reset defaults, every rollback of the run comes in
 iteration 6, whose threshold of 1 flips mostly bits with two unsatisfied
-checks, and the rule now undoes those flips. Iteration 6 is MAX_ITERATIONS
-at the reset defaults, so each of these rollbacks fails at once and none is
-replayed, which is why the replay row stays at zero. The min-sum decoder
-receives about 7.5 times as many codewords.
+checks, and the rule now undoes those flips. Iteration 6 is
+MAX_ITERATIONS at the frozen reset defaults, so each of these rollbacks
+fails at once and none is replayed, which is why the replay row stays at
+zero. The min-sum decoder receives about 7.5 times as many codewords at
+MAX_ITERATIONS 6, and 7.6 times at 4.
 
 At MAX_ITERATIONS 6 the engine cycles stay under the 576 of section 5.1
 (Rate) and the failure rate under the 9% of section 5.4 (Egress), but only
@@ -1233,8 +1241,16 @@ to those of the frozen engine, and the patched design's workload run
 measures 7.11 GB/s with 519 engine cycles per codeword, which holds the
 sustained rate. The thresholds and weights keep their reset values, since
 no table of them brings the failure rate with the rule near the frozen
-0.48%. MAX_ITERATIONS stays writable from 1 to 15, and every other
-configuration behaves as in section 3.
+0.48%. MAX_ITERATIONS stays writable from 1 to 15, and every configuration
+decodes as in section 3. With the rule the sustained rate holds only for
+MAX_ITERATIONS 4 or less. A write of 5 or of the frozen 6 gives the lower
+rates of the table below, so software written for the frozen design must
+not restore 6.
+
+The bench's figures are those of its workload window, 64 codewords after
+the first 16 of 80 (section 5.6). The rule fails 4 of them (6.3%), against
+3.66% of the model's 10,000 codewords, so the bench's engine cycles lie
+above the model's.
 
 The reset values that were measured on the patched design's workload run
 are listed below.
@@ -1257,9 +1273,14 @@ are listed below.
      - 518.9
 
 The reset value is bit 1 of MAX_ITERATIONS in the top's configuration
-register, which now resets to 0. The RTL change is the generated reset
-value in the package. On the layout one AND gate of the register's D input
-with the core reset is added beside the register (section 14.6).
+register, which now resets to 0. The register is on the core clock behind
+a clock gate that is open during the core reset, and it resets
+synchronously from the synchronized active-low core reset, so a core reset
+alone sets the whole register to its reset values. The RTL change is the
+generated reset value in the package. On the layout one AND gate of the
+register's D input with the synchronized core reset is added beside the
+register (section 14.6), which gives 0 in reset and the written value
+otherwise.
 
 14.6 Implementation
 -------------------
@@ -1279,7 +1300,8 @@ on the routed engine with its outline, pins and macro placement unchanged,
 shown by a comparison of the two DEFs, and is then verified at the top in
 all four placements. At the top the register of MAX_ITERATIONS bit 1 takes
 its D input through one new AND gate with the core reset, placed in free
-space beside it with every frozen cell, the clock tree and the pins kept.
+space beside it. A comparison with the frozen top's DEF shows every frozen
+cell, the clock tree, the pins and the outline kept.
 The frozen RTL stays as it is, and the RTL change is a patch that the build
 applies to a copy.
 

@@ -464,8 +464,8 @@ signoff:
 	for config in $(SIGNOFF_LOGS); do \
 	    verdict=$$(tail -n 1 build/signoff_$$config.log 2>/dev/null); \
 	    echo "$${verdict:-SIGNOFF $$config: not run}"; \
-	    case "$$config $$verdict" in \
-	        *" SIGNOFF PASS"*|*_eco" SIGNOFF OPEN"*) ;; \
+	    case "$$verdict" in \
+	        "SIGNOFF PASS"*) ;; \
 	        *) status=1 ;; \
 	    esac; \
 	done; \
@@ -481,8 +481,7 @@ signoff-steps: $(addprefix build/signoff_,$(addsuffix .log,$(SIGNOFF_LOGS))) bui
 # The logs are written on every run, since a sign-off run reads inputs
 # that make does not track. A run's verdict is judged from the last
 # line of its log by the signoff target, so a failed run keeps its log.
-# Nothing is pending for the frozen levels, so their runs hold the
-# release bars; the ECO's runs have open items and cannot.
+# Nothing is pending, so every run holds the release bars.
 build/signoff_bfd_engine.log: $(E)/final/bfd_engine.gds $(ENGINE_VIEWS) FORCE
 	$(SIGNOFF) run signoff/bfd_engine.toml -j $(SIGNOFF_CORES) --release > $@ 2>&1 || true
 

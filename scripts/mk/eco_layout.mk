@@ -142,5 +142,5 @@ build/signoff_bfd_engine_eco.log: $(ECO_LAYOUT)/final/bfd_engine.gds $(call view
 	mkdir -p build/eco/tree/doc build/eco/tree/runs
 	cp doc/*.rst build/eco/tree/doc/
 	cp runs/signoff.csv build/eco/tree/runs/
-	cd build/eco/tree && $(SIGNOFF) run signoff/bfd_engine_eco.toml -j $(SIGNOFF_CORES) \
+	cd build/eco/tree && $(SIGNOFF) run signoff/bfd_engine_eco.toml -j $(SIGNOFF_CORES) --release \
 	    --out $(ECO_SIGNOFF_OUT) > $(CURDIR)/$@ 2>&1 || true

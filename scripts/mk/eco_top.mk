@@ -111,7 +111,7 @@ build/signoff_bfd_top_eco.log: $(ECO_TOP)/final/bfd_top.gds $(ECO_LAYOUT)/final/
 	mkdir -p build/eco/tree/doc build/eco/tree/runs
 	cp doc/*.rst build/eco/tree/doc/
 	cp runs/signoff.csv build/eco/tree/runs/
-	cd build/eco/tree && $(SIGNOFF) run signoff/bfd_top_eco.toml -j $(SIGNOFF_CORES) \
+	cd build/eco/tree && $(SIGNOFF) run signoff/bfd_top_eco.toml -j $(SIGNOFF_CORES) --release \
 	    --out $(ECO_TOP_SIGNOFF_OUT) > $(CURDIR)/$@ 2>&1 || true
 
 # ------------------------------------------------------------------

@@ -17,6 +17,11 @@ bfd_engine,setup_slack_ns,0.015609
 bfd_engine,synth_cells,34515
 bfd_engine,timed_endpoints,17108
 bfd_engine,wire_length_um,395469
+bfd_engine_eco,bench_cycles,13691
+bfd_engine_eco,bench_engine_cycles_per_codeword,518.91
+bfd_engine_eco,bench_gbytes_per_s,7.1111
+bfd_engine_eco,bench_mean_iterations,2.2969
+bfd_engine_eco,bench_rollbacks_per_codeword,0
 bfd_engine_eco,cell_area_um2,5072.59
 bfd_engine_eco,core_area_um2,19018.9
 bfd_engine_eco,die_area_um2,19408.9
@@ -47,6 +52,11 @@ bfd_top,setup_slack_ns,0.043591
 bfd_top,synth_cells,11812
 bfd_top,timed_endpoints,17432
 bfd_top,wire_length_um,188995
+bfd_top_eco,bench_cycles,13691
+bfd_top_eco,bench_engine_cycles_per_codeword,518.91
+bfd_top_eco,bench_gbytes_per_s,7.1111
+bfd_top_eco,bench_mean_iterations,2.2969
+bfd_top_eco,bench_rollbacks_per_codeword,0
 bfd_top_eco,cell_area_um2,2610.27
 bfd_top_eco,core_area_um2,99886.8
 bfd_top_eco,die_area_um2,100792

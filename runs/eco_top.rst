@@ -47,7 +47,8 @@ settings that differ from the frozen top's.
      - netlist, clock tree, placement, base layers, pins, pin order and
        outline, with every metal and via layer under ``layers``
    * - goals
-     - at most 0 cells added and 0 nets routed again
+     - at most 0 cells added and 0 nets routed again (1 and 100 since the
+       reset value change, section 4)
 
 3 Runs
 ======
@@ -109,12 +110,39 @@ check at 24 of 24 items and only the pending items open. signoff-top-eco-3
 then recorded the row of ``bfd_top_eco`` in ``runs/signoff.csv`` on the
 same databases, and its pending row was removed.
 
-4 Not run
+4 Reset value of MAX_ITERATIONS
+===============================
+
+Sections 1 to 3 describe the ECO before its reset value change, when the
+top's database was taken over unchanged. The patch now also lowers the
+reset value of MAX_ITERATIONS from 6 to 4 (Centaurus-BFD Specification,
+section 14.5), which changes bit 1 of the top's configuration register.
+In the frozen netlist that register's D input is a NAND of the core reset
+and the next value, so it holds 1 in reset. ``flow/bfd_top/eco_reset_default.tcl``
+makes the change on the frozen top's final database in two sessions.
+
+- place: the script finds the register and the copy of the synchronized
+  core reset that its D driver takes, traced back through buffers to
+  ``core_middle_rst_n``. It stops unless the reset at 0 forces D to 1 and
+  D follows the data with the reset at 1, by the timer's constant
+  propagation. One AND2 of the old D net and that reset net then drives
+  D, so the register takes 0 in reset and the written value otherwise. The
+  gate starts midway between the D driver and the register, the fill and
+  decap cells within 2 um are removed, every other cell is locked, and
+  detailed placement legalizes the gate alone.
+- route: the gate's nets and the small nets of the cells within 1 um lose
+  their wires and are routed again, the freed sites are filled with the
+  frozen top's fill and decap masters, and the database, DEF and SPEF are
+  written.
+
+The GDS step then merges the changed engine's GDS as before. The
+sign-off configuration now takes the patched top's synthesis as the
+equivalence reference, keeps the clock tree, placement, pins, pin order
+and outline against the frozen top's DEF, and allows one added cell and
+at most 100 nets routed again.
+
+5 Not run
 =========
 
-The top's layout was not changed, so no top stage ran on the ECO, and the
-top's timing with the changed engine rests on the engine's Liberty views,
-as for the frozen design, and on the flat timing of the own checks. The
-lock check is not applicable in the patched copy, which has no lock folder
-beside it. Power and IR have no figure for the ECO while its workload run
-misses the rate.
+The lock check is not applicable in the patched copy, which has no lock
+folder beside it.

@@ -32,8 +32,8 @@ set register "u_config.max_iterations_q\\\[1\\\]_reg"
 proc register_slacks {label} {
     global reports register
     set pin [get_pins $register/D]
-    set setup [expr {[[find_timing_paths -to $pin -path_delay max -scenes slow] slack] * 1e12}]
-    set hold  [expr {[[find_timing_paths -to $pin -path_delay min -scenes fast] slack] * 1e12}]
+    set setup [expr {[[lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0] slack] * 1e12}]
+    set hold  [expr {[[lindex [find_timing_paths -to $pin -path_delay min -scenes fast] 0] slack] * 1e12}]
     set line [format "%-8s %-36s setup SS %7.1f ps  hold FF %7.1f ps" $label $register/D $setup $hold]
     puts "eco_reset_default.tcl: $line"
     set handle [open $reports/register_path.rpt a]
@@ -60,35 +60,41 @@ if {$step eq "place"} {
     set d_pin [get_pins "[[$d_driver getInst] getName]/[[$d_driver getMTerm] getName]"]
 
     # Core reset
-    # The reset input of the D net's driver is the copy of the
-    # synchronized core reset nearest the register. It is found by its
-    # buffers back to core_middle_rst_n.
-    set root [$block findNet core_middle_rst_n]
-    if {$root eq "NULL"} {
-        error "eco_reset_default.tcl: net core_middle_rst_n not found"
-    }
-    proc reaches_root {net root} {
+    # The reset input of the D net's driver is the copy of the middle
+    # station's synchronized core reset nearest the register. It is found
+    # through its buffers and inverters back to the synchronizer's last
+    # flop (u_reset.core_middle_*), since synthesis keeps no net of the
+    # reset's RTL name.
+    proc reset_source {net} {
         for {set level 0} {$level < 12} {incr level} {
-            if {$net eq $root} {
-                return 1
-            }
             set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-                return 0
+            if {$driver eq "NULL"} {
+                return ""
             }
-            set net [[[$driver getInst] findITerm A] getNet]
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match u_reset.core_middle_* [$inst getName]]} {
+                return [$inst getName]
+            }
+            if {![regexp {^(BUF|INV)} $master]} {
+                return ""
+            }
+            set net [[$inst findITerm A] getNet]
         }
-        return 0
+        return ""
     }
     set reset_net ""
     foreach iterm [[$d_driver getInst] getITerms] {
         set net [$iterm getNet]
-        if {[$iterm isInputSignal] && $net ne "NULL" && [reaches_root $net $root]} {
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        set source [reset_source $net]
+        if {$source ne ""} {
             set reset_net $net
+            set reset_flop $source
         }
     }
     if {$reset_net eq ""} {
-        error "eco_reset_default.tcl: no input of [[$d_driver getInst] getName] comes from core_middle_rst_n"
+        error "eco_reset_default.tcl: no input of [[$d_driver getInst] getName] comes from the core reset"
     }
     set reset_driver [$reset_net getFirstOutput]
     set reset_pin [get_pins "[[$reset_driver getInst] getName]/[[$reset_driver getMTerm] getName]"]
@@ -103,7 +109,7 @@ if {$step eq "place"} {
     set running [sta::pin_sim_logic_value $d_pin]
     unset_case_analysis $reset_pin
     puts "eco_reset_default.tcl: D of $register is $in_reset in reset and $running out of it,\
-          reset from net [$reset_net getName]"
+          reset from net [$reset_net getName] of $reset_flop"
     if {$in_reset ne "1" || $running in {0 1}} {
         error "eco_reset_default.tcl: D of $register does not take 1 from the reset"
     }
@@ -233,6 +239,9 @@ foreach inst [$block getInsts] {
     if {[regexp {^(FILLER|DECAP)} $master]} {
         dict set masters $master 1
     }
+}
+if {[dict size $masters] == 0} {
+    error "eco_reset_default.tcl: the database holds no fill or decap cell"
 }
 filler_placement [lsort [dict keys $masters]]
 check_placement -verbose

@@ -47,7 +47,7 @@ settings that differ from the frozen top's.
      - netlist, clock tree, placement, base layers, pins, pin order and
        outline, with every metal and via layer under ``layers``
    * - goals
-     - at most 0 cells added and 0 nets routed again (1 and 100 since the
+     - at most 0 cells added and 0 nets routed again (1 and 600 since the
        reset value change, section 4)
 
 3 Runs
@@ -139,7 +139,7 @@ The GDS step then merges the changed engine's GDS as before. The
 sign-off configuration now takes the patched top's synthesis as the
 equivalence reference, keeps the clock tree, placement, pins, pin order
 and outline against the frozen top's DEF, and allows one added cell and
-at most 100 nets routed again.
+at most 600 nets routed again.
 
 5 Not run
 =========

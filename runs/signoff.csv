@@ -30,6 +30,7 @@ bfd_engine_eco,exceptions,12
 bfd_engine_eco,hold_slack_ns,0.004787
 bfd_engine_eco,max_delays_ns,1
 bfd_engine_eco,period_ns,1
+bfd_engine_eco,power_mw,56.1496
 bfd_engine_eco,setup_slack_ns,0.005915
 bfd_engine_eco,synth_cells,34497
 bfd_engine_eco,timed_endpoints,17114

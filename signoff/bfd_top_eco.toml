@@ -166,7 +166,9 @@ figure = "cells_added"
 max    = 1
 
 # The gate's three nets and the small nets of the cells within 1 um of
-# it, and those that the router moves beside them
+# it (39 in a trial on the routed frozen top), every net within 4 um of
+# a cell whose pin the router found without an access point (467 in the
+# trial's second session), and those that the router moves beside them
 [[goal]]
 figure = "nets_rerouted"
-max    = 100
+max    = 600

@@ -14,9 +14,11 @@ ECO_TOP_RESULTS  := $(ECO_TOP)/orfs/results/asap7/bfd_top/base
 ECO_ENGINE_VIEW_FILES := $(call view_files,$(ECO_LAYOUT)/abstract)
 ECO_TOP_SCRIPT   := flow/bfd_top/eco_reset_default.tcl
 
-# Four threads, since make signoff runs it beside the engine's ECO and
-# the frozen levels' sign-off
-ECO_TOP_CORES    := 4
+# Eight threads, since make signoff runs it beside two sign-off runs of
+# four. Its detailed route works over the whole top: a trial on the
+# routed frozen top with three threads took 21 minutes for its first
+# pass after a pin without an access point had widened the cleared area.
+ECO_TOP_CORES    := 8
 
 eco_top_orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=flow/bfd_top/config.mk WORK_HOME=$(ECO_TOP)/orfs \

@@ -66,6 +66,7 @@ bfd_top_eco,exceptions,16
 bfd_top_eco,hold_slack_ns,0.004222
 bfd_top_eco,max_delays_ns,1
 bfd_top_eco,period_ns,1
+bfd_top_eco,power_mw,229.77
 bfd_top_eco,setup_slack_ns,0.037856
 bfd_top_eco,synth_cells,11812
 bfd_top_eco,timed_endpoints,17432

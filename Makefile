@@ -7,6 +7,10 @@ SHELL       := /usr/bin/env bash
 MAKEFLAGS   += --no-builtin-rules
 .SUFFIXES:
 .DELETE_ON_ERROR:
+
+# The check logs of make signoff are the targets of recipes that fail
+# when a check fails, and are read afterwards for their verdicts
+.PRECIOUS: build/own_checks.log build/eco_checks.log
 .DEFAULT_GOAL := all
 
 # ------------------------------------------------------------------

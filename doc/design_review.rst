@@ -10,7 +10,7 @@ the first plan and rows 14 to 17 from the review of the plan as fixed. Rows
 zero-change undo ECO, and rows 23 to 29 hold the hazards of that change.
 Rows 30 to 41 come from the review of the signed-off frozen design. Rows 46
 to 50 come from the review of section 14 after the ECO lowered the reset
-value of MAX_ITERATIONS. The specification carries every fix.
+value of MAX_ITERATIONS, and rows 51 and 52 from release-2. The specification carries every fix.
 
 .. list-table::
    :header-rows: 1
@@ -287,17 +287,18 @@ value of MAX_ITERATIONS. The specification carries every fix.
      - i >= 3 is registered in the sequencer and combined with the column's
        registered any-flip bit in stage W1, so stage W2 adds only an
        equality compare beside the existing magnitude compare and one gate.
-     - The ECO's sign-off on its routed engine, not yet run. ``make
-       eco-synth`` gives the synthesized size.
+     - The ECO's sign-off on its routed engine (release-2: setup +5.9 ps,
+       hold +4.8 ps)
    * - 28
      - With the ECO's expectations the saturation case's first codeword
        stops at 14,458 flipped bits, so no bench case saturates the Flipped
        bits field of the patched engine.
      - Low
-     - None yet. The ECO's coverage run will show whether the saturating
-       branch is still reached, and a saturating codeword would be drawn
-       with the ECO if it is not.
-     - The ECO's sign-off coverage, not yet run
+     - None yet. The ECO's coverage run of release-2 leaves that branch
+       (the saturating sum of the Flipped bits count) uncovered and passes
+       at 98.7% of branches. A codeword that saturates with the rule is
+       still to be drawn.
+     - The ECO's sign-off coverage (release-2)
    * - 29
      - At the reset defaults the ECO fails more codewords (3.61% against
        0.48% in the model). A failure keeps its channel slot until its
@@ -489,3 +490,22 @@ value of MAX_ITERATIONS. The specification carries every fix.
        section 5.5's bound, and section 14.2 states the case. A skip of such
        iterations was tried and not kept (runs record, section 7).
      - ``test=zero_change``, ``test=failures`` of the patched bench
+   * - 51
+     - The ECO's gate at the top is routed by a detailed route over the
+       whole top, which also reworks wires that the ECO did not touch.
+       The flat hold of engine 1's egress into its return station, +0.6 ps
+       in the frozen design, fell to -0.0 ps, since the capture clock
+       arrives 0.7 ps later.
+     - Medium
+     - None yet. The miss stands in signoff/pending. A hold pad on that
+       path in the top's ECO stage, or routing the gate's nets with every
+       other wire held, would restore the margin.
+     - ``make eco-checks`` (flat timing) of release-2
+   * - 52
+     - ``build/eco_checks.log`` and ``build/own_checks.log`` are the
+       targets of recipes that fail when a check fails, so make deletes
+       them, and make signoff then prints the checks as having no
+       verdict.
+     - Low
+     - Both logs are kept on a failed recipe (``.PRECIOUS``).
+     - release-2 (the failure)

@@ -1384,4 +1384,6 @@ the ports within its run time. They are listed below.
 =============
 
 No item of the frozen design is open. The zero-change undo ECO of section
-14 stays open until its layout and sign-off are complete.
+14 is laid out at both levels and passes the sign-off of both, but its
+flat hold at FF through both netlists is -0.0 ps on engine 1's egress
+into its return station, so it stays open until that margin is restored.

@@ -141,6 +141,41 @@ equivalence reference, keeps the clock tree, placement, pins, pin order
 and outline against the frozen top's DEF, and allows one added cell and
 at most 600 nets routed again.
 
+4.1 Trial and run
+-----------------
+
+The place session was first tried on the frozen top's routed database
+before its ECO round (top-route of release-2), where synthesis had kept no
+net named ``core_middle_rst_n``. The reset copy at the D driver is
+``net2483``, a buffer of an inverter of the synchronizer flop
+``u_reset.core_middle_fourth_q_reg``, so the script now traces buffers and
+inverters back to that flop. The route session of the same trial stopped
+on DRT-1231 at ``u_return_south.data_q[34]_reg/SE``, a frozen flop beside
+the gate whose scan enable net kept its wires. Its second session cleared
+467 nets within 4 um and went from 1,191 violations after the first pass
+(21 minutes on three threads) to 392 after the second, and was stopped
+when the frozen top's final database was ready.
+
+top-zero-change-3 is ``make eco-top`` on the frozen top's final database
+of release-2 (top-final-11), on eight threads. Its lines were:
+
+.. code-block:: text
+
+   eco_reset_default.tcl: frozen   u_config.max_iterations_q\[1\]_reg/D setup SS   640.4 ps  hold FF    35.7 ps
+   eco_reset_default.tcl: D of u_config.max_iterations_q\[1\]_reg is 1 in reset and X out of it, reset from net net2483 of u_reset.core_middle_fourth_q_reg
+   eco_reset_default.tcl: eco_reset_default_and placed at 123.660 113.670 um, 87 fill and decap cells removed within 2 um
+   eco_reset_default.tcl: placed   u_config.max_iterations_q\[1\]_reg/D setup SS   621.6 ps  hold FF    46.1 ps
+   eco_reset_default.tcl: 21 cells beside the gate, 39 nets to route again, 11 clock and large nets kept
+   eco_reset_default.tcl: detailed route in 1710 s
+   eco_reset_default.tcl: 0 router violations
+   eco_reset_default.tcl: routed   u_config.max_iterations_q\[1\]_reg/D setup SS   619.8 ps  hold FF    46.0 ps
+
+The route needed one session. The detailed router works over the whole
+top even for 39 nets, which is why it took 1,710 s. The stage report on
+the extracted routes against the frozen engine's views gave setup +37.2
+ps at SS and hold +4.3 ps at FF, the frozen top's figures. Place, route
+and GDS took 31, 1,761 and 18 s.
+
 5 Not run
 =========
 

@@ -81,7 +81,7 @@ $(ECO_TOP)/route/bfd_top.odb: $(ECO_TOP)/place/bfd_top.odb
 
 $(ECO_TOP)/final/inputs.sha: $(ECO_TOP)/route/bfd_top.odb $(ECO_LAYOUT)/final/bfd_engine.gds $(ECO_ENGINE_VIEW_FILES) FORCE
 	@$(STAMP) $@ $(ECO_TOP)/route/bfd_top.odb $(ECO_TOP)/route/bfd_top.def $(ECO_LAYOUT)/final/bfd_engine.gds \
-	    $(ECO_LAYOUT)/abstract/bfd_engine.lef flow/bfd_top/config.mk -t "$(GDS_SETTINGS)"
+	    $(ECO_LAYOUT)/abstract/bfd_engine.lef flow/bfd_top/config.mk flow/bfd_top/eco_supplies.tcl -t "$(GDS_SETTINGS)"
 
 $(ECO_TOP)/final/bfd_top.odb $(ECO_TOP)/final/bfd_top.gds &: $(ECO_TOP)/final/inputs.sha
 	rm -rf $(ECO_TOP)/orfs $(ECO_TOP)/final/bfd_top.*
@@ -93,6 +93,9 @@ $(ECO_TOP)/final/bfd_top.odb $(ECO_TOP)/final/bfd_top.gds &: $(ECO_TOP)/final/in
 	    > $(ECO_TOP)/final/gds.log 2>&1 || { tail -30 $(ECO_TOP)/final/gds.log; exit 1; }; \
 	echo "run time $$(( $$(date +%s) - start )) s" > $(ECO_TOP)/final/runtime.txt
 	cp $(ECO_TOP)/route/bfd_top.odb $(ECO_TOP)/final/bfd_top.odb
+	env BFD_ODB=$(ECO_TOP)/final/bfd_top.odb $(OPENROAD) -no_init -exit flow/bfd_top/eco_supplies.tcl \
+	    > $(ECO_TOP)/final/supplies.log 2>&1 || { tail -20 $(ECO_TOP)/final/supplies.log; exit 1; }
+	grep "^eco_supplies.tcl" $(ECO_TOP)/final/supplies.log
 	env BFD_ODB=$(ECO_TOP)/final/bfd_top.odb $(OPENROAD) -no_init -exit flow/common/port_nets.tcl
 	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP)/final/bfd_top.gds
 	ls -l $(ECO_TOP)/final

@@ -13,13 +13,13 @@ design in the Centaurus-BFD Specification. Every port enters at the south end
 of the spine, beside the flash channel datapath.
 
 The hand-off is release 1.0: the frozen design, signed off at both levels,
-and the zero-change undo ECO, laid out and not signed off. The databases
-come from release-1, one ``make signoff`` from a fresh clone of 03dc9d3,
-and their sign-off from release-1b at aa9f40d on the same layouts
-(Centaurus-BFD runs, section 20). release-1 built the same layouts as
-engine-final-8 and top-final-9, with equal timing figures and equal
-layout pictures, so the figures below that name those databases hold for
-release 1.0. The frozen databases are listed below.
+and the zero-change undo ECO with the reset value of MAX_ITERATIONS
+lowered to 4, which passes the sign-off at both levels but not yet the
+project's flat timing check (section 10). The databases come from
+release-2 (Centaurus-BFD runs, section 21), whose frozen layouts equal
+release-1's and engine-final-8 and top-final-9 before them, so the
+figures below that name those databases hold for release 1.0. The frozen
+databases are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -30,21 +30,23 @@ release 1.0. The frozen databases are listed below.
      - Outline
      - Sign-off
    * - ``bfd_engine``
-     - engine-final-9 (release-1; the layout of engine-final-8 built again)
+     - engine-final-10 (release-2; the layout of engine-final-8 built again)
      - 112.32 um by 172.8 um
-     - release-1b, SIGNOFF PASS with ``--release``
+     - release-2, SIGNOFF PASS with ``--release``
    * - ``bfd_top``
-     - top-final-10 (release-1; the layout of top-final-9 built again)
+     - top-final-11 (release-2; the layout of top-final-9 built again)
      - 271.296 um by 371.52 um
-     - release-1b, SIGNOFF PASS with ``--release``
+     - release-1b, SIGNOFF PASS with ``--release``; release-2 unfinished
 
 The zero-change undo ECO of the Centaurus-BFD Specification, section 14,
-changes only the engine, in all four placements. Its engine keeps the frozen
-outline, pins and abstract, and the top's database is taken over unchanged
-with only its GDS merged again. The ECO is not signed off: its workload run
-misses the rate (6.938 GB/s against 7.1 GB/s), which leaves the bench,
-gate-level, coverage, mutant, power and IR checks open at both levels, as
-listed in ``signoff/pending``. Its databases are given below.
+changes the engine in all four placements and the reset value of
+MAX_ITERATIONS at the top. Its engine keeps the frozen outline, pins and
+abstract. The top keeps every frozen cell, its clock tree, pins and
+outline, and gains one AND gate before the register of MAX_ITERATIONS bit
+1, so that register resets to 0 and MAX_ITERATIONS reads 4 after a core
+reset. Software that restores the frozen value 6 loses the sustained
+rate with the ECO (Centaurus-BFD Specification, section 14.5). Its
+databases are given below.
 
 .. list-table::
    :header-rows: 1
@@ -55,14 +57,14 @@ listed in ``signoff/pending``. Its databases are given below.
      - Outline
      - Sign-off
    * - ``bfd_engine``
-     - engine-zero-change-final-2 (release-1)
+     - engine-zero-change-final-3 (release-2)
      - 112.32 um by 172.8 um
-     - release-1b, SIGNOFF OPEN
+     - release-2, SIGNOFF PASS with ``--release``
    * - ``bfd_top``
-     - top-zero-change-2 (top-final-10 with the changed engine's GDS,
-       release-1)
+     - top-zero-change-3 (top-final-11 with the reset value gate and the
+       changed engine's GDS, release-2)
      - 271.296 um by 371.52 um
-     - release-1b, SIGNOFF OPEN
+     - release-2, unfinished (23 checks passed)
 
 2 Hand-off views
 ================
@@ -159,13 +161,17 @@ by ``make handoff`` on engine-final-8 and top-final-9 at commit 1271f9c in
 engine-zero-change-final-1 and top-zero-change-1 in 173 s (20 views, manifest checked).
 For release 1.0 both were made again at aa9f40d on release-1's databases:
 ``make handoff`` in 174 s and ``make handoff-eco`` in 192 s, 20 views each,
-manifests checked. The views
+manifests checked. The ECO's hand-off was made once more at e6cc9f7 on
+release-2's ECO databases, with the top's reset value gate, by ``make
+handoff-eco`` in 260 s (20 views, manifest checked). The frozen hand-off
+was not made again, since release-2's frozen layouts equal release-1's. The views
 were not read back into a chip-level flow, and the top's models were
 not compared with flat timing of its netlist.
 
 The ECO's LEF abstracts hold the same lines as the frozen ones at both
 levels, in a different order (in release 1.0's hand-off too), so the chip's floorplan and routing need no
-change. Its Liberty models differ inside the engine's arcs. The engine's
+change. The top's LEF of e6cc9f7, with the reset value gate, was not
+compared. Its Liberty models differ inside the engine's arcs. The engine's
 ``ring_clk`` latency is 0.6 ps longer at every corner (92.9, 59.4 and 71.3 ps
 at SS, FF and TT), and its ``clk`` latency is unchanged within 0.1 ps.
 
@@ -491,6 +497,9 @@ and every SRAM power figure, is an estimate.
 =============
 
 The ECO of the Centaurus-BFD Specification, section 14, is not signed off.
-Its workload run misses the rate at the reset defaults, and it has no power,
-IR or idle-power figure for that reason. Restoring the rate needs a change
-of the defaults or of the rule, which the specification leaves open.
+Both of its sign-off runs pass, but the project's flat timing through both
+netlists gives a hold of -0.0 ps at FF on engine 1's egress into its
+return station, where the frozen design has +0.6 ps, since the capture
+clock arrives 0.7 ps later after the route of the top's gate. The ECO's
+power is 56.15 mW per engine and 229.77 mW for the top, its idle power
+3.91% of full load (release-2).

@@ -14,38 +14,47 @@ macros, 28 in the design.
 
 Release 1.0 is the frozen design of both levels, signed off, and the
 zero-change undo ECO (Centaurus-BFD Specification, section 14), laid out
-on the signed-off databases in all four engine placements and not signed
-off. Its figures come from release-1, one `make signoff` from a fresh
-clone of 03dc9d3 with an empty build folder, which built every stage of
-both levels and of the ECO in 13,547 s, and from release-1b, `make signoff`
-run again in the same checkout at aa9f40d after a fix to the make files,
-with every layout stage kept by its content stamp and every sign-off run
-and check made afresh (Centaurus-BFD runs, section 20).
+on the signed-off databases in all four engine placements. The ECO also
+lowers the reset value of MAX_ITERATIONS from 6 to 4 (section 14.5),
+which restores the sustained rate that the rule had cost. Its figures
+come from release-2 (Centaurus-BFD runs, section 21): a `make signoff`
+begun from a fresh clone of d831268 with an empty build folder and,
+after the engine's layout, continued in the same build folder at the
+later commits, with every stage kept or made by its content stamps, and
+ended by `make signoff` at 39a4d5b, which ran the four sign-off runs with
+`--release` and every own check. The frozen layouts came out equal to
+release-1's (byte-equal layout pictures).
 
 - The engine ends in SIGNOFF PASS with `--release`, 29 checks passed,
   setup +6.9 ps and hold +4.8 ps among them.
-- The top with the four engines ends in SIGNOFF PASS with `--release`, 30
-  checks passed, among them setup (+37.9 ps), hold (+4.2 ps), port skew
-  (22.4 ps at SS), clock slew (35.4 ps at TT), static IR drop (0.94%),
-  gate-level simulation (16 of 16), drc, lvs, routing, power, bench,
-  coverage and mutants.
+- The top with the four engines ends in SIGNOFF PASS with `--release`
+  in release-1b on the same layout (30 checks passed, setup +37.9 ps,
+  hold +4.2 ps, IR drop 0.94%). Its release-2 run had passed 26 checks,
+  with its DRC still running, when this was written.
 - The project's own checks pass on the frozen design: flat timing through
   both netlists (setup +6.8 ps at SS, hold +0.6 ps at FF), boundary skew
   (27.8 ps at most, limit 30 ps), port latency, floorplan totals, idle
   power (3.93%), scan shift, the four-state reset run, the unit benches
   and the memory activity check.
-- The ECO ends in SIGNOFF OPEN at both levels. Its frozen checks show the
-  outline, pins, pin order and placement of the engine unchanged (14 cells
-  added, 3 removed, 407 nets routed again) and the top's netlist, tree,
-  placement, pins and every layer unchanged; timing (engine setup +5.9 ps,
-  hold +4.8 ps), equivalence, DRC and LVS pass. Its workload run misses
-  the rate (6.938 GB/s against 7.1) at the reset defaults, which keeps
-  the bench, gate-level, coverage, mutant, power and IR checks open at
-  both levels, and with them the top's levels and bench goals, as listed
-  in `signoff/pending`. The own checks on the ECO pass flat timing (setup
-  +5.8 ps, hold +0.7 ps), boundary skew, port latency, floorplan totals,
-  scan shift and the four-state run; idle power and memory activity are
-  open on the same miss.
+- The ECO's engine ends in SIGNOFF PASS with `--release`, 29 checks
+  passed: setup +5.9 ps, hold +4.8 ps, 7.111 GB/s on the workload, power
+  56.15 mW, IR drop 0.58%, coverage 99.1% of lines and 98.7% of branches,
+  mutants 26 of 30 and 18 of 20. Its frozen check shows outline, pins,
+  pin order and placement unchanged (14 cells added, 3 spare flops
+  renamed, 407 nets routed again).
+- The ECO's top had passed 23 checks of its release-2 run, among them
+  frozen (clock tree, placement, pins, pin order and outline unchanged),
+  grid, equivalence against the patched top's synthesis, LVS, slack,
+  bench (7.111 GB/s), power (229.77 mW), IR and coverage, with its RTL
+  equivalence, gate-level, mutant and DRC checks still running, when this
+  was written.
+- The own checks on the ECO pass boundary skew, port latency, floorplan
+  totals, idle power (3.91%), scan shift, the four-state run and the
+  memory activity check. Flat timing fails by a hair: hold at FF is -0.0
+  ps on engine 1's egress into its return station, where the frozen
+  design has +0.6 ps, because the capture clock arrives 0.7 ps later
+  after the ECO's route at the top. It stands in `signoff/pending`, so
+  the ECO is not signed off.
 
 The engine's six sign-off mutant survivors, which the sign-off bench
 cannot reach, are each caught by the unit benches or the memory activity
@@ -64,20 +73,25 @@ the top. The frozen engine outline is 112.32 um by
 The zero-change undo ECO is an RTL patch in `eco/` that make applies to a
 copy (Centaurus-BFD zero-change undo RTL), laid out on the final engine
 (Centaurus-BFD zero-change undo layout) and taken by the top in all four
-placements with its own database unchanged (`make eco-top`,
-Centaurus-BFD zero-change undo at the top); `make handoff-eco` writes its
-hand-off views (Centaurus-BFD Integration Notes, section 2). The reset
-defaults cannot restore both the correction and the rate with the ECO's
-rule: in the model the failure rate stays above 3.4% with every default
-in range, and MAX_ITERATIONS = 4 would bring the rate back, by an event
-model's estimate of 7.111 GB/s and not by a bench run, at a 3.66% failure
-rate: a change to the top's configuration register and to the min-sum
-decoder's load that has not been made.
+placements (Centaurus-BFD zero-change undo at the top); `make
+handoff-eco` writes its hand-off views (Centaurus-BFD Integration Notes,
+section 2). With the frozen reset defaults the rule fails codewords that
+hold their slots for six iterations, and the workload ran at 6.938 GB/s.
+A reset value of 4 for MAX_ITERATIONS gives 7.111 GB/s at a failure rate
+of 3.66% in the model (3.61% at 6, 0.48% for the frozen design), and it
+holds the rate only while MAX_ITERATIONS stays at 4 or less. At the top
+it is one AND gate before the register of MAX_ITERATIONS bit 1, placed
+in free space on the frozen top's final database with its nets routed
+again (`flow/bfd_top/eco_reset_default.tcl`).
 
-Open in release 1.0: the ECO's workload miss and what rests on it; a
-flat hold margin of 0.6 ps at FF (engine 1's egress into its return
-station); and every timing, power and IR figure rests on the kit's
-typical-only SRAM models, so they are estimates.
+Open in release 1.0: the ECO's flat hold at FF (-0.0 ps, listed in
+`signoff/pending`) and the frozen design's thin flat hold margin of 0.6
+ps on the same path (engine 1's egress into its return station); no
+uninterrupted `make signoff` from a fresh clone has been run at the
+final commit; the ECO's bench no longer reaches the saturating branch of
+the Flipped bits count (coverage passes at 98.7% of branches); and every
+timing, power and IR figure rests on the kit's typical-only SRAM models,
+so they are estimates.
 
 ## Targets and results
 

@@ -97,7 +97,9 @@ so they are estimates.
 
 The table holds each target of the requirements against the figure of
 release-1b (from commit aa9f40d, on release-1's layouts from a fresh clone
-of 03dc9d3) and the check that gave it. Runs are recorded in
+of 03dc9d3), whose frozen layouts release-2 built again unchanged, and
+the ECO's figures of release-2 (39a4d5b and e6cc9f7), with the check
+that gave each. Runs are recorded in
 `runs/README.rst`. Every SRAM timing figure rests on the kit's
 typical-only models, so those figures are estimates.
 
@@ -106,9 +108,9 @@ typical-only models, so those figures are estimates.
 | Sustained rate | 7.1 GB/s | 7.111 GB/s | bench test=workload |
 | Mean iterations of the workload | at least 2.0 | 2.28 | bench test=workload |
 | Engine cycles per codeword | at most 576 | 516.4 | bench test=workload |
-| Sustained rate and engine cycles with the ECO | 7.1 GB/s, at most 576 | 6.938 GB/s (missed, listed in signoff/pending), 538.7 | make eco-bench, test=workload of the patched design |
+| Sustained rate and engine cycles with the ECO | 7.1 GB/s, at most 576 | 7.111 GB/s, 518.9 (MAX_ITERATIONS reset value 4; 6.938 GB/s and 538.7 at 6) | release-2 ECO sign-off of the engine, make eco-bench |
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +37.9 ps, engine +6.9 ps (estimates); flat through both netlists +6.8 ps | release-1b sign-off of both levels, make flat-timing (release-1b) |
-| Core clock and hold with the ECO | as above | engine setup +5.9 ps, hold +4.8 ps; top +37.9 ps, +4.2 ps; flat through both netlists +5.8 ps at SS, +0.7 ps of hold at FF (estimates) | release-1b ECO sign-off, make eco-checks |
+| Core clock and hold with the ECO | as above | engine setup +5.9 ps, hold +4.8 ps; top +38.1 ps, +4.3 ps; flat through both netlists +5.8 ps at SS, hold -0.0 ps at FF (missed, listed in signoff/pending) (estimates) | release-2 ECO sign-off, make eco-checks (release-2) |
 | Hold at FF, 8 ps | met | top +4.2 ps, engine +4.8 ps; flat through both netlists +0.6 ps at FF and +6.7 ps at SS (estimates) | release-1b sign-off of both levels, make flat-timing (release-1b) |
 | Port register skew at SS (sign-off) | 50 ps | top 22.4 ps, engine 20.6 ps | release-1b sign-off of both levels |
 | Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels | release-1b sign-off of both levels |

@@ -36,7 +36,7 @@ databases are listed below.
    * - ``bfd_top``
      - top-final-11 (release-2; the layout of top-final-9 built again)
      - 271.296 um by 371.52 um
-     - release-1b, SIGNOFF PASS with ``--release``; release-2 unfinished
+     - release-2, SIGNOFF PASS with ``--release``
 
 The zero-change undo ECO of the Centaurus-BFD Specification, section 14,
 changes the engine in all four placements and the reset value of

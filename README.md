@@ -27,10 +27,10 @@ release-1's (byte-equal layout pictures).
 
 - The engine ends in SIGNOFF PASS with `--release`, 29 checks passed,
   setup +6.9 ps and hold +4.8 ps among them.
-- The top with the four engines ends in SIGNOFF PASS with `--release`
-  in release-1b on the same layout (30 checks passed, setup +37.9 ps,
-  hold +4.2 ps, IR drop 0.94%). Its release-2 run had passed 26 checks,
-  with its DRC still running, when this was written.
+- The top with the four engines ends in SIGNOFF PASS with `--release`,
+  30 checks passed, among them setup (+37.9 ps), hold (+4.2 ps), static
+  IR drop (0.94%), gate-level simulation (16 of 16), DRC, LVS, routing,
+  power, bench, coverage and mutants.
 - The project's own checks pass on the frozen design: flat timing through
   both netlists (setup +6.8 ps at SS, hold +0.6 ps at FF), boundary skew
   (27.8 ps at most, limit 30 ps), port latency, floorplan totals, idle

@@ -129,7 +129,7 @@ typical-only models, so those figures are estimates.
 | Reset | no unknown control output | pass | make four-state |
 | Mutants | at least 85% of all, 70% of control logic | engine 26 of 30 and 18 of 20, its six survivors caught by make unit and make memory-activity; top 29 of 30 and 19 of 20, its two survivors caught by make unit | release-1b sign-off of both levels |
 | Coverage | 90% of lines and branches | top 99.5% and 99.5%, engine 99.1% and 99.1% | release-1b sign-off of both levels |
-| CI | about 20 minutes | 824 s on a clean clone of c67b54a beside a sign-off run of four threads; 731 s on a clean clone of d6e8bd7 beside the engine stages of a make signoff; 687 s on a clean clone of 3b94068 with no other run on the machine | .ci/run |
+| CI | about 20 minutes | 993 s on a clean clone of a8a67da beside two sign-off runs of four threads; 824 s on a clean clone of c67b54a beside a sign-off run of four threads; 731 s on a clean clone of d6e8bd7 beside the engine stages of a make signoff; 687 s on a clean clone of 3b94068 with no other run on the machine | .ci/run |
 
 ## Building
 

@@ -64,7 +64,7 @@ databases are given below.
      - top-zero-change-3 (top-final-11 with the reset value gate and the
        changed engine's GDS, release-2)
      - 271.296 um by 371.52 um
-     - release-2, unfinished (23 checks passed)
+     - release-2, SIGNOFF PASS with ``--release``
 
 2 Hand-off views
 ================

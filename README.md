@@ -42,12 +42,12 @@ release-1's (byte-equal layout pictures).
   mutants 26 of 30 and 18 of 20. Its frozen check shows outline, pins,
   pin order and placement unchanged (14 cells added, 3 spare flops
   renamed, 407 nets routed again).
-- The ECO's top had passed 23 checks of its release-2 run, among them
-  frozen (clock tree, placement, pins, pin order and outline unchanged),
-  grid, equivalence against the patched top's synthesis, LVS, slack,
-  bench (7.111 GB/s), power (229.77 mW), IR and coverage, with its RTL
-  equivalence, gate-level, mutant and DRC checks still running, when this
-  was written.
+- The ECO's top ends in SIGNOFF PASS with `--release`, 30 checks
+  passed: frozen (clock tree, placement, pins, pin order and outline
+  unchanged, 1 cell added, 144 nets routed again), equivalence against the
+  patched top's synthesis, setup +38.1 ps, hold +4.3 ps, bench (7.111
+  GB/s), power (229.77 mW), IR, gate-level simulation, coverage, mutants,
+  DRC and LVS.
 - The own checks on the ECO pass boundary skew, port latency, floorplan
   totals, idle power (3.91%), scan shift, the four-state run and the
   memory activity check. Flat timing fails by a hair: hold at FF is -0.0

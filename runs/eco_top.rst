@@ -171,7 +171,9 @@ of release-2 (top-final-11), on eight threads. Its lines were:
    eco_reset_default.tcl: routed   u_config.max_iterations_q\[1\]_reg/D setup SS   619.8 ps  hold FF    46.0 ps
 
 The route needed one session. The detailed router works over the whole
-top even for 39 nets, which is why it took 1,710 s. The stage report on
+top even for 39 nets, which is why it took 1,710 s, and the top's ECO
+sign-off counts 144 nets routed again, so it also reworked wires that the
+script had not cleared. The stage report on
 the extracted routes against the frozen engine's views gave setup +37.2
 ps at SS and hold +4.3 ps at FF, the frozen top's figures. Place, route
 and GDS took 31, 1,761 and 18 s.

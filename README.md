@@ -22,8 +22,10 @@ begun from a fresh clone of d831268 with an empty build folder and,
 after the engine's layout, continued in the same build folder at the
 later commits, with every stage kept or made by its content stamps, and
 ended by `make signoff` at 39a4d5b, which ran the four sign-off runs with
-`--release` and every own check. The frozen layouts came out equal to
-release-1's (byte-equal layout pictures).
+`--release` and every own check. The ECO top's run was stopped there on
+open fill supply pins, which its final stage now ties, and ran again at
+e6cc9f7. The frozen layouts came out equal to release-1's (byte-equal
+layout pictures).
 
 - The engine ends in SIGNOFF PASS with `--release`, 29 checks passed,
   setup +6.9 ps and hold +4.8 ps among them.

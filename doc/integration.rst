@@ -284,7 +284,7 @@ Interface, section 6.1).
      - Minimum low time
      - Port closed
    * - ``rst_n``
-     - 32 ``clk`` cycles
+     - The larger of 32 ``clk`` cycles and four ``ring_clk`` cycles
      - Ingress and egress, from the first ``clk`` edge with the pin low
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles

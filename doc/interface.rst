@@ -494,10 +494,12 @@ fields is given in the Centaurus-BFD Specification, section 3.1.
 Reads of 0x01 to 0x04 return the values in force in the core domain. The
 statistics at 0x08 to 0x0E are copied from the core domain every six ring
 cycles. A read decided at ring edge d returns a whole value, the count as it
-stood at the first ``clk`` edge after ring edge d - m, where m lies in the
-range STATISTICS_DELAY and depends on the phase of the copy. Against traffic
-its order is therefore free, and a read decided more than STATISTICS_DELAY
-ring cycles after the block has gone quiet returns the exact count.
+stood at the first ``clk`` edge after ring edge d - m, including the status
+beats transferred at that edge. Here m lies in the range STATISTICS_DELAY
+and depends on the phase of the copy. Against traffic its order is therefore
+free, and a read decided more than STATISTICS_DELAY ring cycles after the
+block has gone quiet returns the exact count. Section 6.3 gives the
+exception after a ring reset.
 
 CODEWORDS_IN and FRAMING_ERRORS count a codeword when dispatch passes its
 first beat, or the beat that shows the framing error, on to an engine. While
@@ -588,7 +590,7 @@ run during every reset. The minimum lengths are listed below.
      - Minimum low time
      - What it must cover
    * - ``rst_n``
-     - 32 ``clk`` cycles
+     - The larger of 32 ``clk`` cycles and four ``ring_clk`` cycles
      - The reset synchronizer and the reset pipeline to the engines (at most
        five cycles), and four ``ring_clk`` cycles so that the ring domain
        sees every core reset through its own synchronizer
@@ -649,7 +651,10 @@ statistics in the core domain go on untouched. Its effects are these.
   copied once the ring reopens, in time for the first frame that node 0 can
   take. With Q the first ``ring_clk`` edge at which ``ring_rst_n`` is high,
   every engine node serves the copy from decision edge Q + 6. Node 0 reads
-  return the core's values.
+  return the core's values. Node 0 loads a fresh statistics copy at Q + 6.
+  A statistics read decided before Q + 7 returns the last copy from before
+  the ring reset, or is refused when a core reset has asserted since that
+  copy.
 * Node 0 samples ``ring_in`` again from RING_OPEN ring cycles after
   ``ring_rst_n`` rises. It starts framing at the first valid byte that follows
   a cycle with ``ring_in_valid`` low that it has sampled, and passes no byte
@@ -661,7 +666,8 @@ statistics in the core domain go on untouched. Its effects are these.
 -------------------------
 
 With both pins low every rule of sections 6.2 and 6.3 applies. The two resets
-may overlap in any way and end in either order.
+may overlap in any way and end in either order. Node 0 statistics are served
+from the later of G + 5 and Q + 7.
 
 7 Requests that meet
 ====================
@@ -754,8 +760,8 @@ The reset synchronizers are not in any chain.
 The values below are fixed by the RTL or by the model. The ring timing is
 counted from the first ``ring_clk`` edge at which the pin or event has its new
 level, as RING_OPEN is, and section 9.1 derives it. Where the phase between
-the clocks matters, the value is a range, and every phase can give either
-end.
+the clocks or their ratio matters, the value is a range, and either end can
+occur.
 
 .. list-table::
    :header-rows: 1
@@ -769,7 +775,9 @@ end.
      - ``clk`` cycles after ``rst_n`` rises by which ``in_ready`` is first
        high
      - Reset unit and dispatch
-     - 6 (the first beat is taken at the seventh edge)
+     - 6. ``in_ready`` is high from edge R + 6 (R the first ``clk`` edge at
+       which ``rst_n`` is high), so the first beat can be transferred at
+       R + 7.
    * - RING_OPEN
      - ``ring_clk`` cycles after ``ring_rst_n`` rises from which node 0
        samples ``ring_in``
@@ -785,7 +793,8 @@ end.
        served again
      - Reset unit and ring nodes
      - 2 to 5 (engine nodes 2 to 3, node 0 configuration 3 to 4, node 0
-       statistics 4 to 5)
+       statistics 3 to 5). With a ring reset as well, node 0 statistics are
+       served from the later of G + 5 and Q + 7 (section 6.4).
    * - CONFIG_PENDING
      - ``ring_clk`` cycles from a configuration write's decision edge to the
        first decision at which 0x01 to 0x04 are served again
@@ -829,9 +838,14 @@ synchronizers sample it at G or G + 1, so an engine node serves its counters
 from G + 2 or G + 3. Node 0 first reloads its copy of the configuration, one
 edge later (G + 3 or G + 4). Its statistics wait for a fresh snapshot. The
 core side of the snapshot handshake leaves reset with the core and
-acknowledges within nine ``clk`` cycles of the pin, the ring samples that at
-G + 1 or G + 2 and loads the counters two edges later, so they are served
-from G + 4 or G + 5.
+acknowledges eight to nine ``clk`` cycles after the pin. The ring samples the
+acknowledge at the first edge that follows it and loads the counters two
+edges later, so they are served three edges after that sample. The pin rises
+less than one ring cycle before G. Up to a ratio of eight the acknowledge
+therefore comes after G and is sampled at G + 1 or G + 2, which gives G + 4
+or G + 5. At a slower ring clock it can come before G and be sampled at G,
+which gives G + 3, and from a ratio of nine it is sampled by G + 1. For
+node 0 statistics RING_SEES_CORE_READY is therefore 3 to 5.
 
 A configuration write raises its request at its decision edge D. The core's
 synchronizer, the register write and the acknowledge take three ``clk``
@@ -847,4 +861,5 @@ request rises at a ring edge P, the core copies its counters at the second
 P + 3. The next request rises at P + 6. A read decided at d takes the last
 copy loaded before d, whose P lies from d - 9 to d - 4. A status beat reaches
 the counters two ``clk`` cycles after its transfer, so a copy counts exactly
-the beats transferred up to the first ``clk`` edge after its P.
+the beats transferred up to the first ``clk`` edge after its P, including
+the status beats transferred at that edge.

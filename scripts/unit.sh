@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# unit.sh: unit benches of engine units
+# unit.sh: unit benches of engine and top units
 # ------------------------------------------------------------------
 
 set -uo pipefail
@@ -28,7 +28,11 @@ for file in "$ROOT/tb/unit/bfd_engine_counters_tb.sv" "$ROOT/tb/unit/bfd_column_
             "$SOURCE/rtl/common/bfd_pkg.sv" "$SOURCE/rtl/common/bfd_code_pkg.sv" "$SOURCE/rtl/common/bfd_sync.sv" \
             "$SOURCE/rtl/engine/bfd_engine_counters.sv" "$SOURCE/rtl/engine/bfd_column_table.sv" \
             "$SOURCE/rtl/engine/bfd_engine_ring_node.sv" "$SOURCE/rtl/engine/bfd_slot_manager.sv" \
-            "$SOURCE/rtl/engine/bfd_check_arm.sv"; do
+            "$SOURCE/rtl/engine/bfd_check_arm.sv" \
+            "$ROOT/tb/unit/bfd_ring_master_tb.sv" "$ROOT/scripts/four_state/ICGx1_ASAP7_75t_L.sv" \
+            "$SOURCE/rtl/common/bfd_reset_sync.sv" "$SOURCE/rtl/common/bfd_clock_gate.sv" \
+            "$SOURCE/rtl/top/bfd_config.sv" "$SOURCE/rtl/top/bfd_ring_master.sv" \
+            "$SOURCE/rtl/top/bfd_top_reset.sv"; do
     [ -f "$file" ] || fail "missing $file"
 done
 
@@ -135,5 +139,26 @@ else
     judge bfd_slot_manager "$BUILD/slot_manager.log" $?
 fi
 
+# ------------------------------------------------------------------
+# Ring master, on Icarus, whose release keeps a forced value
+# ------------------------------------------------------------------
+
+start=$(date +%s)
+timeout "$STEP_SECONDS" iverilog -g2012 -s bfd_ring_master_tb -o "$BUILD/ring_master.vvp" \
+    "$SOURCE/rtl/common/bfd_pkg.sv" "$SOURCE/rtl/common/bfd_code_pkg.sv" "$ROOT/tb/unit/bfd_ring_master_tb.sv" \
+    "$SOURCE/rtl/common/bfd_sync.sv" "$SOURCE/rtl/common/bfd_reset_sync.sv" \
+    "$SOURCE/rtl/common/bfd_clock_gate.sv" "$ROOT/scripts/four_state/ICGx1_ASAP7_75t_L.sv" \
+    "$SOURCE/rtl/top/bfd_config.sv" "$SOURCE/rtl/top/bfd_ring_master.sv" "$SOURCE/rtl/top/bfd_top_reset.sv" \
+    > "$BUILD/ring_master_build.log" 2>&1
+status=$?
+if [ "$status" -ne 0 ] || grep -q "error" "$BUILD/ring_master_build.log"; then
+    head -n 10 "$BUILD/ring_master_build.log"
+    echo "unit bfd_ring_master: build failed (status $status)"
+    failed=1
+else
+    timeout "$STEP_SECONDS" vvp -n "$BUILD/ring_master.vvp" > "$BUILD/ring_master.log" 2>&1
+    judge bfd_ring_master "$BUILD/ring_master.log" $?
+fi
+
 [ "$failed" -eq 0 ] || fail "see ${BUILD#$ROOT/}/*.log"
-echo "PASS unit: engine counters, column table, ring node and slot manager"
+echo "PASS unit: engine counters, column table, ring node, slot manager and ring master"

@@ -75,7 +75,7 @@ lib  = { slow = "build/bfd_engine/abstract/bfd_engine_slow.lib", typical = "buil
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "outside reset pins, asserted asynchronously and released through synchronizers"
+reason = "outside reset pins, asserted asynchronously and released through the two reset synchronizers. Besides the first stages of the reset pipelines, a synchronizer output reaches the valid and ready flops of the ports and of node 0, node 0's frame entry and its write request. The write request (u_ring_master.request_q) is the only one of them with an effect after the reset, and the rest are cleared by their domain's reset pipeline or written again before they are read"
 
 # Configuration writes, statistics snapshots and the ring's copies of
 # the configuration cross between the core and ring clocks by

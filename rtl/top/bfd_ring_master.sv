@@ -55,6 +55,7 @@ module bfd_ring_master
   logic                             snapshot_acknowledge_sync;
 
   logic                             framing_q;
+  logic                             frame_valid;
   logic                             entry_valid;
   logic [2:0]                       index_q;
   logic                             taken_q;
@@ -70,6 +71,7 @@ module bfd_ring_master
   logic [31:0]                      read_value;
   logic [1:0]                       write_response;
   logic [1:0]                       response;
+  logic                             write_decision;
   logic                             write_start;
   logic [7:0]                       node_byte;
 
@@ -170,9 +172,14 @@ module bfd_ring_master
     end
   end
 
-  assign response    = write_q ? write_response : read_response_q;
-  assign write_start = entry_valid & (index_q == LAST_INDEX) & taken_q & write_q
-                     & (write_response == RESPONSE_DONE);
+  // request_q alone takes the asynchronous hold into a write. A fall at
+  // the decision edge reaches each flop on its own path delay, so the
+  // select, the value and the copy's valid flag follow request_q rather
+  // than the hold, and a write is taken or dropped whole.
+  assign response       = write_q ? write_response : read_response_q;
+  assign write_decision = frame_valid & (index_q == LAST_INDEX) & taken_q & write_q
+                        & (write_response == RESPONSE_DONE);
+  assign write_start    = write_decision & hold_n;
 
   // ----------------------------------------------------------------
   // Frame handling
@@ -212,7 +219,8 @@ module bfd_ring_master
     end
   end
 
-  assign entry_valid = ring_in_valid & framing_q & hold_n;
+  assign frame_valid = ring_in_valid & framing_q;
+  assign entry_valid = frame_valid & hold_n;
 
   // A cycle without valid cuts the frame: the index starts over and
   // the write, which acts only on the last byte, never happens.
@@ -285,8 +293,10 @@ module bfd_ring_master
     end
   end
 
+  // Loaded at every decision, also one dropped by the hold, while the
+  // handshake is idle and the core ignores them
   always_ff @(posedge ring_clk) begin
-    if (write_start) begin
+    if (write_decision) begin
       request_select_q <= address_q[1:0];
       request_data_q   <= write_value_q;
     end
@@ -301,14 +311,16 @@ module bfd_ring_master
   // ----------------------------------------------------------------
 
   // The copy and its valid flag are cleared by a core reset, seen
-  // through the synchronizer, and by each accepted write, but not by a
+  // through the synchronizer, and by each write request, but not by a
   // ring reset: the core values stay as they were, so node 0 can serve
   // them from the first frame after a ring reset alone. The core bus is
-  // copied only once the handshake is idle, when it cannot change.
+  // copied only once the handshake is idle, when it cannot change. The
+  // flag drops one edge after the request rises, while the busy request
+  // already refuses every access to the copy.
   assign copy_load = ~copy_valid_q & handshake_idle & ~write_acknowledge_sync & core_ready_sync;
 
   always_ff @(posedge ring_clk) begin
-    copy_valid_q <= core_ready_sync & ~write_start & (copy_valid_q | copy_load);
+    copy_valid_q <= core_ready_sync & ~request_q & (copy_valid_q | copy_load);
     if (copy_load) begin
       copy_value_q      <= config_value;
       copy_generation_q <= config_generation;

@@ -27,7 +27,9 @@ module bfd_top_reset (
 
   // Both outputs fall as soon as their pin falls, so in_ready,
   // out_valid and ring_out_valid are low from the first edge of their
-  // clock at which the pin is low.
+  // clock at which the pin is low. A fall just before an edge reaches
+  // each flop on its own path delay, so among the flops whose state
+  // outlives the reset only one may take an output (node 0's request_q).
   //
   // Reopening. With R the first clk edge at which rst_n is high, the
   // synchronizer releases at R+1, the engine pins at R+4, and the

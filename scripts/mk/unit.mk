@@ -23,16 +23,19 @@ memory-activity:
 # Each check must fail on the surviving mutants that it is written
 # for, each applied to a copy of the RTL. The top_ mutants are the
 # survivors of the top's sign-off, which all sit in engine files.
+# ring_race brings back the ring master's reset race, which only the
+# delay model of its unit bench can show.
 ENGINE_MUTANTS := build/engine_mutants
 
-MUTANT_FILE_8      := rtl/engine/bfd_memory_select.sv
-MUTANT_FILE_10     := rtl/engine/bfd_engine_counters.sv
-MUTANT_FILE_13     := rtl/engine/bfd_engine.sv
-MUTANT_FILE_20     := rtl/engine/bfd_column_table.sv
-MUTANT_FILE_95     := rtl/engine/bfd_engine_counters.sv
-MUTANT_FILE_105    := rtl/engine/bfd_engine_counters.sv
-MUTANT_FILE_top_17 := rtl/engine/bfd_engine_ring_node.sv
-MUTANT_FILE_top_93 := rtl/engine/bfd_slot_manager.sv
+MUTANT_FILE_8         := rtl/engine/bfd_memory_select.sv
+MUTANT_FILE_10        := rtl/engine/bfd_engine_counters.sv
+MUTANT_FILE_13        := rtl/engine/bfd_engine.sv
+MUTANT_FILE_20        := rtl/engine/bfd_column_table.sv
+MUTANT_FILE_95        := rtl/engine/bfd_engine_counters.sv
+MUTANT_FILE_105       := rtl/engine/bfd_engine_counters.sv
+MUTANT_FILE_top_17    := rtl/engine/bfd_engine_ring_node.sv
+MUTANT_FILE_top_93    := rtl/engine/bfd_slot_manager.sv
+MUTANT_FILE_ring_race := rtl/top/bfd_ring_master.sv
 
 # mutant_run(name, check script, line): the check fails on the mutant,
 # with the line given among its findings
@@ -57,10 +60,12 @@ unit-fault:
 	$(call mutant_run,20,scripts/unit.sh,^UNIT ERROR bfd_column_table column 0: )
 	$(call mutant_run,top_17,scripts/unit.sh,^UNIT ERROR bfd_engine_ring_node .*: copy [0-9]+: CODEWORDS holds .* at the acknowledge edge)
 	$(call mutant_run,top_93,scripts/unit.sh,^UNIT ERROR bfd_slot_manager .*: entry [0-3] failed flag changed .* outside its own end)
+	$(call mutant_run,ring_race,scripts/unit.sh,^UNIT ERROR bfd_ring_master fall at D-[0-9]+ ps.* late copy to request_q: node 0 serves generation 1 THRESHOLDS 11111111 with Done)
 	grep -q "^unit bfd_column_table: " $(ENGINE_MUTANTS)/10/check.log
 	grep -q "^unit bfd_engine_counters: " $(ENGINE_MUTANTS)/20/check.log
 	grep -q "^unit bfd_slot_manager: " $(ENGINE_MUTANTS)/top_17/check.log
 	grep -q "^unit bfd_engine_ring_node: " $(ENGINE_MUTANTS)/top_93/check.log
+	grep -q "^unit bfd_slot_manager: " $(ENGINE_MUTANTS)/ring_race/check.log
 
 # Two builds of the whole bench, so this one stays out of CI
 memory-activity-fault:

@@ -601,7 +601,10 @@ run during every reset. The minimum lengths are listed below.
 
 A port is closed from the first edge of its clock at which its reset pin is
 low, called E0 below. No transfer at E0 or later has any effect, even where
-the handshake signals were both high at E0.
+the handshake signals were both high at E0. For a pin that falls within the
+setup window of an edge, either that edge or the next one can be E0, and a
+configuration write decided at that edge is then applied or lost whole
+(section 6.3).
 
 6.2 Core reset alone
 --------------------
@@ -646,6 +649,9 @@ statistics in the core domain go on untouched. Its effects are these.
 * A configuration write whose frame was inside the ring, or whose handshake
   was under way, may or may not be applied, and its order is free.
   CONFIG_GENERATION and the register, read after the ring reopens, tell which.
+  This holds also for a write whose decision edge is E0. Node 0 either takes
+  it whole, and the core applies it and toggles CONFIG_GENERATION, or drops
+  it whole, and after the ring reopens node 0 serves the core's values.
 * The engine counters read 0 until each engine's next codeword end, and then
   the full counts. A codeword that ends while the ring is still in reset is
   copied once the ring reopens, in time for the first frame that node 0 can
@@ -698,7 +704,9 @@ are correct and the ports show which one occurred.
    * - Write pending when the core reset asserts
      - Discarded. The configuration is the reset default afterwards.
    * - Write cut by a ring reset
-     - Applied or lost, order free. CONFIG_GENERATION tells which.
+     - Applied or lost whole, order free, also when the ring reset falls at
+       the write's decision edge. CONFIG_GENERATION and the register tell
+       which.
    * - Ring read of a sleeping engine
      - Done, with the copy from its last codeword end. The engine is not
        woken.

@@ -773,9 +773,15 @@ ring access does not open the gate.
 
 Core registers use synchronous reset, because no ASAP7 scan flop has an
 asynchronous reset. Only the reset synchronizers use asynchronous assertion,
-and they stay out of the scan chains. The reset unit at the south end of the
-spine synchronizes each pin to its clock and sends the reset down pipelines
-of equal depth, so that every node of a domain leaves reset on the same edge.
+and they stay out of the scan chains. Each synchronizer output falls with
+its pin, and a fall just before an edge reaches each flop on its own path
+delay. Among the flops whose state outlives the reset, only node 0's write
+request samples a synchronizer output, and the write's register select, its
+value and the valid flag of node 0's configuration copy follow that request,
+so a write cut at its decision edge is applied or lost whole. The reset
+unit at the south end of the spine synchronizes each pin to its clock and
+sends the reset down pipelines of equal depth, so that every node of a
+domain leaves reset on the same edge.
 The engine's ``rst_n`` also opens its root gate, so the synchronous reset is
 clocked in a sleeping engine.
 
@@ -1379,6 +1385,12 @@ the ports within its run time. They are listed below.
        the test cases. ``bfd_engine_ring_node`` is checked for the edge on
        which its four copies load (section 9), and ``bfd_slot_manager`` for
        its entries' results (section 7.1), each compared after every edge.
+       ``bfd_ring_master`` runs under Icarus with a ring reset falling from
+       12 ns before to 44 ns after a configuration write's decision edge. A
+       second instance that sees the fall 50 ps later supplies chosen flops'
+       values after the edge, and every outcome must be the write applied or
+       lost with node 0 and the core agreeing (Centaurus-BFD Interface,
+       section 6.3).
 
 16 Open items
 =============

@@ -451,8 +451,8 @@ ci:
 # top's layout, and the own checks beside the sign-off runs, four jobs
 # at most: the top's layout stages (ten threads) with two sessions of
 # four, or three sign-off runs of four with a check.
-OWN_CHECKS   := four-state unit memory-activity scan-shift flat-timing idle-power boundary \
-                port-latency floorplan-totals
+OWN_CHECKS   := four-state unit memory-activity rate-check scan-shift flat-timing idle-power \
+                boundary port-latency floorplan-totals
 SIGNOFF_JOBS := 4
 SIGNOFF_LOGS := bfd_engine bfd_top bfd_engine_eco bfd_top_eco
 

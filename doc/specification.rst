@@ -1119,8 +1119,9 @@ The way the rules meet the ECO is listed below.
        the state as it found it, so a following iteration with an equal
        threshold repeats it exactly. The sequencer runs it, as the frozen
        sequencer runs an iteration whose flips all raise the weight, and
-       the failure time stays within the bound of section 5.5 (2,526
-       cycles at MAX_ITERATIONS 15).
+       the failure time stays within the bound of section 5.5 (3,125
+       cycles from the first beat to the status beat at MAX_ITERATIONS 15
+       with a replay).
 
 The last case keeps the sequencer as frozen. Its reason in section 3.4, that
 the next iteration would end heavier again, stays exact with the ECO for a

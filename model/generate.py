@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import dataclasses
 import os
 import shutil
 import sys
@@ -30,6 +31,13 @@ CASES   = os.path.join(ROOT, "tests", "cases")
 
 WORKLOAD_CODEWORDS = 80
 COLUMN_TABLE       = os.path.join(CASES, "column_table")
+
+SLOW_FAILURE_CODEWORDS  = 40
+SLOW_FAILURE_POSITION   = 12
+LONG_WORKLOAD_CODEWORDS = 400
+
+# Reset thresholds and weights at MAX_ITERATIONS 8
+DEFAULT_EIGHT_ITERATIONS = dataclasses.replace(DEFAULT, max_iterations=8)
 
 # ------------------------------------------------------------------
 # Channels of the selected cases
@@ -258,16 +266,57 @@ def case_zero_change(code, code_encoder):
     return words, ZERO_CHANGE_CONFIGURATIONS
 
 
+def slow_failure_words(code, code_encoder):
+    """The stream with its slow failure, then a two-iteration spare."""
+    def two_iterations(o, i):
+        return o[0].corrected[i] and o[0].iterations[i] == 2 and o[0].rollbacks[i] == 0
+
+    def slow(o, i):
+        return failed(o[0], i) and o[0].iterations[i] == 8 and o[0].rollbacks[i] == 0
+
+    two = ("corrected in two iterations", two_iterations)
+    after = SLOW_FAILURE_CODEWORDS - SLOW_FAILURE_POSITION - 1
+    roles = ([two] * SLOW_FAILURE_POSITION
+             + [("fails at iteration 8 with no heavier iteration", slow)]
+             + [two] * after
+             + [("corrected in two iterations, in place of the failure", two_iterations)])
+    return selected(code_encoder, 11, WORKLOAD, views(code, DEFAULT_EIGHT_ITERATIONS), roles)
+
+
+def case_slow_failure(code, code_encoder):
+    words = slow_failure_words(code, code_encoder)
+    return words[:SLOW_FAILURE_CODEWORDS], [DEFAULT_EIGHT_ITERATIONS]
+
+
+def case_slow_failure_control(code, code_encoder):
+    words = slow_failure_words(code, code_encoder)
+    words[SLOW_FAILURE_POSITION] = words[SLOW_FAILURE_CODEWORDS]
+    return words[:SLOW_FAILURE_CODEWORDS], [DEFAULT_EIGHT_ITERATIONS]
+
+
+# Seed 13 is the first draw from 11 on with a failure that stalls ingress
+# on the frozen design. The draws of seeds 11 and 12 hold failures too,
+# but the slots absorb them.
+def case_long_workload(code, code_encoder):
+    indices = list(range(LONG_WORKLOAD_CODEWORDS))
+    hard, reliable, _ = vectors.draw(code_encoder, 13, indices, WORKLOAD)
+    words = [Word(hard[index], reliable[index], role="workload") for index in indices]
+    return words, [DEFAULT]
+
+
 CASE_BUILDERS = [
-    ("workload",       case_workload),
-    ("failures",       case_failures),
-    ("rollback",       case_rollback),
-    ("config",         case_config),
-    ("saturation",     case_saturation),
-    ("zero",           case_zero),
-    ("framing",        case_framing),
-    ("neighbour_undo", case_neighbour_undo),
-    ("zero_change",    case_zero_change),
+    ("workload",             case_workload),
+    ("failures",             case_failures),
+    ("rollback",             case_rollback),
+    ("config",               case_config),
+    ("saturation",           case_saturation),
+    ("zero",                 case_zero),
+    ("framing",              case_framing),
+    ("neighbour_undo",       case_neighbour_undo),
+    ("zero_change",          case_zero_change),
+    ("slow_failure",         case_slow_failure),
+    ("slow_failure_control", case_slow_failure_control),
+    ("long_workload",        case_long_workload),
 ]
 
 # Files of these cases open with a line that names their generator
@@ -334,6 +383,9 @@ def main():
               % (name, len(words), len(configurations)))
         if name == "workload":
             print_workload(code, words, configurations[0], undo_zero_change_from)
+        elif name == "long_workload":
+            print_workload(code, words, configurations[0], undo_zero_change_from)
+            print_failures(summary)
         else:
             for number, index, text, role in summary:
                 print("  K%d #%d %s (%s)" % (number, index, text, role))
@@ -352,6 +404,13 @@ def print_workload(code, words, configuration, undo_zero_change_from):
               " mean_cycles %.1f"
               % (label, outcome.iterations[part].mean(), outcome.rollbacks[part].mean(),
                  int((~outcome.corrected[part]).sum()), outcome.cycles()[part].mean()))
+
+
+def print_failures(summary):
+    failures = [(index, text) for _, index, text, _ in summary if text.startswith("failed")]
+    print("  failures %d" % len(failures))
+    for index, text in failures:
+        print("  #%d %s" % (index, text))
 
 
 if __name__ == "__main__":

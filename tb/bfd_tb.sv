@@ -2056,6 +2056,227 @@ module bfd_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Runs: sustained rate behind slow codewords
+  // ------------------------------------------------------------------
+
+  localparam int RATE_WINDOW = 64;
+
+  typedef struct {
+    int     codeword;
+    int     beat;
+    longint start;
+    int     length;
+  } stall_t;
+
+  int     stream_beats;
+  longint stream_first_beat [CODEWORD_SPACE];
+  longint stream_last_beat  [CODEWORD_SPACE];
+  stall_t stream_stalls [$];
+
+  // A stream's codewords all have 144 beats and are taken in order, so
+  // the beats taken so far give the codeword and beat of a stall
+  always @(posedge clk) begin : stream_monitor
+    int     codeword;
+    int     last;
+    stall_t stall;
+
+    if (rst_n && stall_watch && in_valid) begin
+      codeword = stream_beats / COLUMNS;
+      last     = stream_stalls.size() - 1;
+      if (in_ready) begin
+        if (stream_beats % COLUMNS == 0)
+          stream_first_beat[codeword] = cycle;
+        if (stream_beats % COLUMNS == COLUMNS - 1)
+          stream_last_beat[codeword] = cycle;
+        stream_beats++;
+      end else if (last >= 0 && stream_stalls[last].start + stream_stalls[last].length == cycle)
+        stream_stalls[last].length++;
+      else begin
+        stall.codeword = codeword;
+        stall.beat     = stream_beats % COLUMNS;
+        stall.start    = cycle;
+        stall.length   = 1;
+        stream_stalls.push_back(stall);
+      end
+    end
+  end
+
+  // Offer a whole case back to back with out_ready high, and wait until
+  // its last status beat has been checked
+  task automatic run_stream(int slot);
+    for (int index = 0; index < case_codewords[slot]; index++)
+      if (codeword_beat_count[case_first_codeword[slot] + index] != COLUMNS)
+        fail($sformatf("bench error: codeword %0d of case %s is not 144 beats long", index, case_name[slot]));
+    ingress_density = 100;
+    egress_density  = 100;
+    stream_beats    = 0;
+    stream_stalls.delete();
+    stall_cycles = 0;
+    stall_watch  = 1;
+    offer_case(slot);
+    wait_quiet(case_codewords[slot] * 400 + 4000);
+    stall_watch = 0;
+  endtask
+
+  function automatic int longest_stall();
+    int longest;
+    longest = -1;
+    foreach (stream_stalls[i])
+      if (longest < 0 || stream_stalls[i].length > stream_stalls[longest].length)
+        longest = i;
+    return longest;
+  endfunction
+
+  // Cycles count from the stream's first beat
+  function automatic string stall_text(stall_t stall);
+    return $sformatf("%0d cycles from cycle %0d at beat %0d of codeword %0d, first beat at cycle %0d",
+                     stall.length, stall.start - stream_first_beat[0], stall.beat, stall.codeword,
+                     stream_first_beat[stall.codeword] - stream_first_beat[0]);
+  endfunction
+
+  function automatic void report_stalls(string name);
+    int longest;
+
+    foreach (stream_stalls[i])
+      note($sformatf("%s: ingress stalled %s", name, stall_text(stream_stalls[i])));
+    longest = longest_stall();
+    $display("FIGURE %s_stall_cycles %0d", name, stall_cycles);
+    $display("FIGURE %s_stalls %0d", name, stream_stalls.size());
+    $display("FIGURE %s_longest_stall_cycles %0d", name, longest < 0 ? 0 : stream_stalls[longest].length);
+    $display("FIGURE %s_longest_stall_codeword %0d", name, longest < 0 ? -1 : stream_stalls[longest].codeword);
+  endfunction
+
+  // The slow failure's stream, then the same stream with a two-iteration
+  // codeword in its place, each from a quiet block. +stream=NAME offers
+  // only that case.
+  task automatic run_slow_failure();
+    string names [$];
+    string stream;
+    int    slots [$];
+    int    longest;
+    string faults;
+
+    if ($value$plusargs("stream=%s", stream))
+      names.push_back(stream);
+    else begin
+      names.push_back("slow_failure");
+      names.push_back("slow_failure_control");
+    end
+    foreach (names[i])
+      slots.push_back(load_case(names[i]));
+    watchdog_cycles = 20000;
+    foreach (slots[i])
+      watchdog_cycles += case_codewords[slots[i]] * 800;
+    start_block();
+
+    faults = "";
+    foreach (slots[i]) begin
+      apply_config(case_config[slots[i]][0]);
+      run_stream(slots[i]);
+      report_stalls(names[i]);
+      check_statistics(1);
+      longest = longest_stall();
+      if (stall_cycles != 0 && faults != "")
+        faults = {faults, "; "};
+      if (stall_cycles != 0)
+        faults = {faults, $sformatf("%s at %s: ingress stalled %0d cycles, the longest stall %s, expected none",
+                                    names[i], config_text(case_config[slots[i]][0]), stall_cycles,
+                                    stall_text(stream_stalls[longest]))};
+    end
+    if (faults != "")
+      fail(faults);
+  endtask
+
+  // The long workload with its failures, from the reset configuration.
+  // The rate window runs from the first beat of codeword 16 to the cycle
+  // after the last beat. +stream=NAME offers another case.
+  task automatic run_long_workload();
+    string  name;
+    int     slot;
+    int     count;
+    int     window;
+    longint stream_end;
+    longint span;
+    real    gbytes;
+    real    rate;
+    real    worst;
+    int     worst_first;
+    real    iterations;
+    real    rollbacks;
+    int     failed;
+    int     failed_window;
+    int     longest;
+    string  stall;
+
+    name = "long_workload";
+    stall = "";
+    void'($value$plusargs("stream=%s", name));
+    slot  = load_case(name);
+    count = case_codewords[slot];
+    if (count < WINDOW_START + RATE_WINDOW)
+      fail($sformatf("case %s holds %0d codewords, fewer than %0d", name, count, WINDOW_START + RATE_WINDOW));
+    watchdog_cycles = 20000 + count * 800;
+    start_block();
+    if (default_config != (case_config[slot][0] & CONFIG_MASK))
+      fail($sformatf("the reset defaults differ from configuration 0 of case %s: %s", name, config_text(case_config[slot][0])));
+    apply_config(case_config[slot][0]);
+    run_stream(slot);
+    report_stalls(name);
+    check_statistics(1);
+
+    // Rate to the end, and the worst window of 64 codewords within it
+    stream_end = stream_last_beat[count - 1] + 1;
+    window     = count - WINDOW_START;
+    gbytes     = 1024.0 * window / (stream_end - stream_first_beat[WINDOW_START]);
+    worst       = 0.0;
+    worst_first = -1;
+    for (int first = WINDOW_START; first + RATE_WINDOW <= count; first++) begin
+      span = (first + RATE_WINDOW < count ? stream_first_beat[first + RATE_WINDOW] : stream_end) - stream_first_beat[first];
+      rate = 1024.0 * RATE_WINDOW / span;
+      if (worst_first < 0 || rate < worst) begin
+        worst       = rate;
+        worst_first = first;
+      end
+    end
+
+    // Status fields, in order of the stream since the core reset
+    iterations    = 0;
+    rollbacks     = 0;
+    failed        = 0;
+    failed_window = 0;
+    for (int index = 0; index < count; index++) begin
+      if (!status_log[index][0]) begin
+        failed++;
+        failed_window += index >= WINDOW_START ? 1 : 0;
+        note($sformatf("%s: codeword %0d failed at iteration %0d with %0d rollbacks, first beat at cycle %0d", name,
+                       index, status_log[index][4:1], status_log[index][8:5], stream_first_beat[index] - stream_first_beat[0]));
+      end
+      if (index >= WINDOW_START) begin
+        iterations += status_log[index][4:1];
+        rollbacks  += status_log[index][8:5];
+      end
+    end
+    iterations /= window;
+    rollbacks  /= window;
+
+    $display("FIGURE gbytes_per_s %0.4f", gbytes);
+    $display("FIGURE worst_window_gbytes_per_s %0.4f", worst);
+    $display("FIGURE worst_window_first_codeword %0d", worst_first);
+    $display("FIGURE mean_iterations %0.4f", iterations);
+    $display("FIGURE rollbacks_per_codeword %0.4f", rollbacks);
+    $display("FIGURE failed_codewords %0d", failed);
+    $display("FIGURE failed_codewords_in_window %0d", failed_window);
+    $display("FIGURE cycles %0d", stream_end - stream_first_beat[0]);
+    note($sformatf("%s: window of %0d codewords over %0d cycles", name, window, stream_end - stream_first_beat[WINDOW_START]));
+    longest = longest_stall();
+    if (longest >= 0)
+      stall = {", the longest stall ", stall_text(stream_stalls[longest])};
+    if (gbytes < MINIMUM_GBYTES)
+      fail($sformatf("%0.4f GB/s over %s from codeword %0d to the end is under %0.1f (worst window of %0d codewords %0.4f GB/s from codeword %0d, failed codewords %0d, stall cycles %0d%s)",
+                     gbytes, name, WINDOW_START, MINIMUM_GBYTES, RATE_WINDOW, worst, worst_first, failed, stall_cycles, stall));
+  endtask
+
+  // ------------------------------------------------------------------
   // Ring timing, engine choice and status copies
   // ------------------------------------------------------------------
 
@@ -2406,6 +2627,8 @@ module bfd_tb;
     case (test_name)
       "workload":       run_workload();
       "failures":       run_failures();
+      "slow_failure":   run_slow_failure();
+      "long_workload":  run_long_workload();
       "config":         run_config();
       "ring":           run_ring();
       "random":         run_random();

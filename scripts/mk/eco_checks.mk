@@ -14,7 +14,7 @@
 # check. The unit benches are left out, because the patch changes none
 # of the units they test.
 ECO_CHECKS       := flat-timing boundary port-latency floorplan-totals idle-power scan-shift \
-                    four-state memory-activity
+                    four-state memory-activity rate-check
 ECO_CHECKS_DIR    = $(ECO)/checks
 ECO_CHECKS_LOG   := build/eco_checks.log
 ECO_ENGINE_ODB    = $(ECO_LAYOUT)/final/bfd_engine.odb
@@ -41,6 +41,7 @@ eco_check_four-state       = FOUR_STATE_DIR=$(ECO_CHECKS_DIR)/four_state \
                              FOUR_STATE_SOURCE=$(ECO_TREE)
 eco_check_memory-activity  = MEMORY_ACTIVITY_DIR=$(ECO_CHECKS_DIR)/memory_activity \
                              MEMORY_ACTIVITY_SOURCE=$(ECO_TREE) MEMORY_ACTIVITY_CASES=$(ECO_TREE)
+eco_check_rate-check       = RATE_CHECK_DIR=$(ECO_CHECKS_DIR)/rate_check RATE_CHECK_SOURCE=$(ECO_TREE)
 
 # The ECO's database and views are named by path and stamped by
 # content, never made. Their own rules date-check the route stage, so

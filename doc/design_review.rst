@@ -10,7 +10,9 @@ the first plan and rows 14 to 17 from the review of the plan as fixed. Rows
 zero-change undo ECO, and rows 23 to 29 hold the hazards of that change.
 Rows 30 to 41 come from the review of the signed-off frozen design. Rows 46
 to 50 come from the review of section 14 after the ECO lowered the reset
-value of MAX_ITERATIONS, and rows 51 and 52 from release-2. The specification carries every fix.
+value of MAX_ITERATIONS, and rows 51 and 52 from release-2. Rows 53 and 54
+come from the review of the signed-off design's rate behind failures and
+of its ring reset. The specification carries every fix.
 
 .. list-table::
    :header-rows: 1
@@ -509,3 +511,32 @@ value of MAX_ITERATIONS, and rows 51 and 52 from release-2. The specification ca
      - Low
      - Both logs are kept on a failed recipe (``.PRECIOUS``).
      - release-2 (the failure)
+   * - 53
+     - A failure at MAX_ITERATIONS 8 among two-iteration codewords of the
+       workload channel delays egress, which is in order and drains the
+       delay by only 15 cycles a codeword. The slots, which hold each
+       codeword for its whole stay and two of them while it decodes, fill,
+       and ingress stalls 171 cycles at codeword 28. At the reset
+       configuration a failure among codewords of three or four iterations
+       stalls ingress too, and 400 workload codewords with one failure run
+       at 7.067 GB/s.
+     - High
+     - None. Section 5.5 derives the bound of a mean stay under 1,832
+       cycles and states the miss, which stands in signoff/pending. Six
+       dispatch and slot release variants, tried with a decoder timing
+       stub, mended no case (runs record, section 22); a mend needs more
+       decision storage than the memory plan gives.
+     - ``test=slow_failure`` and ``test=long_workload`` (``make
+       rate-check``), both failing
+   * - 54
+     - A ring reset that falls just before a configuration write's
+       decision edge reaches node 0's write request, its select and value
+       and its copy's valid flag on different path delays. The core can
+       then apply the write while node 0 keeps serving the old value and
+       generation with Done, or apply the previous write again.
+     - High
+     - Only the write request samples the asynchronous hold. The select
+       and value load at every decision and the copy's flag follows the
+       request, so the write is applied or lost whole (section 10).
+     - ``make unit`` (``bfd_ring_master`` with a 50 ps spread of the
+       fall), ``make unit-fault`` (mutant ``ring_race``)

@@ -367,24 +367,43 @@ this pipeline.
 
 A corrected codeword takes 129 egress beats, which is 90% of the egress
 bandwidth at full rate (129 of 144 cycles). A failed one takes 289 beats,
-160 more. Egress keeps pace while 129 + 160 f <= 144, that is for a failed
-fraction f of at most 9%.
+160 more. The bandwidth keeps pace while 129 + 160 f <= 144, that is for a
+failed fraction f of at most 9%.
+
+Egress uses that bandwidth only while the codeword next in the return order
+has finished decoding. A failure at MAX_ITERATIONS = M decodes 158 (M - 2)
+cycles longer than a codeword of two iterations, and its decode can begin
+only once its engine has a free decision slot (section 6). Egress therefore
+idles behind a failure unless enough codewords ahead of it still wait to
+leave, and the slots bound how many can wait (section 5.5). The design keeps
+pace only up to a smaller failed fraction, which depends on how the failures
+fall among the engines. With failures at MAX_ITERATIONS 6 among
+two-iteration codewords, one in 25 keeps the full rate and one in 20 gives
+6.72 GB/s (Centaurus-BFD runs, section 22).
 
 5.5 Slots, return order and a slow codeword
 -------------------------------------------
 
-Codewords return in order, so a codeword that decodes for long holds back
-those behind it. An engine holds at most four codewords (section 6), and the
-tag FIFO holds 16 entries, which is every codeword that the block can hold.
-Dispatch stops when it is full. Codeword k + 16 can then start 2,304 cycles
-after codeword k.
+Codewords return in order. The codewords behind a slow one wait once they
+have decoded, and then leave back to back, a corrected one every 129
+cycles. The delay that the slow codeword put into egress therefore shrinks
+by only 144 - 129 = 15 cycles per codeword, and for tens of codewords each
+one stays longer in the block, from its first beat to its status beat.
 
-A slow failure holds its channel slot until its egress ends, and the next
-codeword loaded into the same engine waits for the decoder in the other
-channel slot. That engine then holds two codewords, so the block holds 14 and
-codeword k + 14 can start 2,016 cycles after codeword k. A failure at
-MAX_ITERATIONS = M takes at most the cycles below, from its first beat to the
-end of its egress.
+An engine has two channel slots and two decision slots (section 6). A
+codeword holds a channel slot from its first beat to its decode end, or to
+its egress end when it fails, and a decision slot from its init pass to its
+egress end. It holds both while it decodes, for 472 cycles at two
+iterations, and one that waits for its engine's decoder holds a channel
+slot. The 16 slots of the block therefore keep up with ingress only while
+the mean stay is under 16 x 144 - 472 = 1,832 cycles. The tag FIFO of 16
+entries is never the limit. The engine of a slow codeword also takes no
+load while that codeword and the next one hold both its channel slots, and
+dispatch gives its share to the other three engines, which then hold three
+codewords each with one decoding.
+
+A failure at MAX_ITERATIONS = M takes the cycles below on a quiet block,
+from its first beat to its status beat.
 
 .. list-table::
    :header-rows: 1
@@ -392,23 +411,35 @@ end of its egress.
 
    * - Part
      - Cycles
-   * - Load (144 beats and port latency)
-     - 149
+   * - Load (144 beats)
+     - 143
    * - Init pass and M iterations
      - 156 + 158 M
    * - One replay (the second-heavier rule allows no more)
      - 144
-   * - Egress (289 beats and the credit loop)
-     - 301
+   * - From decode end to the first egress beat
+     - 24
+   * - Egress to the status beat (289 beats)
+     - 288
    * - Total
-     - 750 + 158 M
+     - 611 + 158 M, or 755 + 158 M with the replay
 
-At the default of M = 6 this is 1,698 cycles, 318 under 2,016, so no single
-codeword stalls ingress at default settings. The bound holds up to M = 8
-(2,014 cycles). From M = 9 on a single failure can stall ingress, by 156
-cycles at M = 9 and by 158 more for every further iteration. Without the
-second-heavier rule, six iterations with five replays take 2,274 cycles and
-stall ingress by at least 258.
+At the default of M = 6 this is 1,559 cycles, or 1,703 with the replay.
+The codeword behind the failure leaves 129 cycles after it, 144 cycles
+after its own first beat, so it stays 596 + 158 M cycles when the failure
+has no replay. That is 1,544 cycles at M = 6 and 1,860 at M = 8, above the
+bound of 1,832. Among two-iteration codewords of the workload channel a
+failure at M = 8 stalls ingress by 171 cycles at codeword 28, about 2,300
+cycles after the failure's first beat (``test=slow_failure``). At M = 6 the
+stay is under the bound, but the share that the failure's engine gives away
+can still stall ingress when the codewords around the failure need three or
+four iterations. The 400 codewords of ``test=long_workload``, with one
+failure, lose 346 cycles at ingress and run at 7.067 GB/s, and six of
+fifteen such draws of the workload channel run under 7.1 GB/s. The design
+therefore misses the sustained rate of section 5.1 behind the failures of
+the workload channel, and the miss is listed in ``signoff/pending``. A mend
+needs storage for more decided codewords than the two decision slots of
+each engine, which the memory plan of section 6 does not give.
 
 5.6 Bench figures
 -----------------
@@ -444,8 +475,14 @@ checked.
 The throughput figure alone can hide an engine shortfall, because the block
 buffers it. At 0.9 rollbacks per codeword an engine needs 601 cycles per
 codeword, and the first stall comes near the 77th codeword, outside the
-window. The engine figure catches that case. The figures will come from the
-workload run, which has not been run yet.
+window. The engine figure catches that case.
+
+The sustained rate is required over a run of any length of the workload
+channel (Centaurus-BFD model, section 4), failures included, measured from
+the first beat of codeword 16 to the run's end. ``make rate-check`` runs ``test=long_workload``,
+400 codewords of that channel at the reset configuration, with this span,
+and ``test=slow_failure``, which requires that ingress never stalls behind
+one failure at MAX_ITERATIONS 8. Both miss on the design (section 5.5).
 
 6 Memories
 ==========
@@ -1396,7 +1433,8 @@ the ports within its run time. They are listed below.
 16 Open items
 =============
 
-No item of the frozen design is open. The zero-change undo ECO of section
-14 is laid out at both levels and passes the sign-off of both, but its
-flat hold at FF through both netlists is -0.0 ps on engine 1's egress
-into its return station, so it stays open until that margin is restored.
+The sustained rate is missed behind the failures of the workload channel,
+in the frozen design and with the zero-change undo ECO (section 5.5). A
+failure at MAX_ITERATIONS 8 among two-iteration codewords stalls ingress
+in both. The flat hold margins at FF through both netlists are those of
+the latest release run (Centaurus-BFD runs, section 22).

@@ -479,10 +479,11 @@ window. The engine figure catches that case.
 
 The sustained rate is required over a run of any length of the workload
 channel (Centaurus-BFD model, section 4), failures included, measured from
-the first beat of codeword 16 to the run's end. ``make rate-check`` runs ``test=long_workload``,
-400 codewords of that channel at the reset configuration, with this span,
-and ``test=slow_failure``, which requires that ingress never stalls behind
-one failure at MAX_ITERATIONS 8. Both miss on the design (section 5.5).
+the first beat of codeword 16 to the run's end. ``make rate-check`` runs
+``test=long_workload``, 400 codewords of that channel at the reset
+configuration, with this span, and ``test=slow_failure``, which requires
+that ingress never stalls behind one failure at MAX_ITERATIONS 8. Both
+miss on the design (section 5.5).
 
 6 Memories
 ==========
@@ -1397,8 +1398,8 @@ are kept in the Centaurus-BFD runs record, each with the run that made it.
 Timing, power and IR figures rest on the kit's typical-only SRAM models and
 are estimates.
 
-Two more of the project's own checks cover what the bench cannot observe at
-the ports within its run time. They are listed below.
+Three more of the project's own checks cover what the sign-off bench cannot
+observe at the ports within its run time. They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1413,6 +1414,13 @@ the ports within its run time. They are listed below.
        after 256 cycles, and the decision reads since the core reset must
        lie within the counts that section 6 gives for the status beats
        returned.
+   * - ``make rate-check``
+     - The bench's ``test=slow_failure`` (no ingress stall behind one
+       failure at MAX_ITERATIONS 8 among two-iteration codewords, and none
+       on the same stream without the failure) and ``test=long_workload``
+       (at least 7.1 GB/s from codeword 16 to the end of 400 workload
+       codewords with their failures), each with a control run that must
+       pass (section 5.6).
    * - ``make unit``
      - Unit benches. ``bfd_engine_counters`` is driven directly for about
        1.75 million cycles, past bit 23 of the iteration sum and bit 19 of

@@ -1436,7 +1436,10 @@ observe at the ports within its run time. They are listed below.
        second instance that sees the fall 50 ps later supplies chosen flops'
        values after the edge, and every outcome must be the write applied or
        lost with node 0 and the core agreeing (Centaurus-BFD Interface,
-       section 6.3).
+       section 6.3). A write followed at once by a second write and a read
+       must be applied alone, with its own register and value, at the func
+       clock ratio and with the core clock at half the ring clock, at which
+       a later frame reaches the write's select before the core takes it.
 
 16 Open items
 =============

@@ -22,7 +22,7 @@ memory-activity:
 
 # Each check must fail on the surviving mutants that it is written
 # for, each applied to a copy of the RTL. The top_ mutants are the
-# survivors of the top's sign-off, which all sit in engine files.
+# survivors of the top's sign-off.
 # ring_race brings back the ring master's reset race, which only the
 # delay model of its unit bench can show.
 ENGINE_MUTANTS := build/engine_mutants
@@ -36,6 +36,7 @@ MUTANT_FILE_105       := rtl/engine/bfd_engine_counters.sv
 MUTANT_FILE_top_17    := rtl/engine/bfd_engine_ring_node.sv
 MUTANT_FILE_top_93    := rtl/engine/bfd_slot_manager.sv
 MUTANT_FILE_ring_race := rtl/top/bfd_ring_master.sv
+MUTANT_FILE_top_108   := rtl/top/bfd_ring_master.sv
 
 # mutant_run(name, check script, line): the check fails on the mutant,
 # with the line given among its findings
@@ -61,6 +62,7 @@ unit-fault:
 	$(call mutant_run,top_17,scripts/unit.sh,^UNIT ERROR bfd_engine_ring_node .*: copy [0-9]+: CODEWORDS holds .* at the acknowledge edge)
 	$(call mutant_run,top_93,scripts/unit.sh,^UNIT ERROR bfd_slot_manager .*: entry [0-3] failed flag changed .* outside its own end)
 	$(call mutant_run,ring_race,scripts/unit.sh,^UNIT ERROR bfd_ring_master fall at D-[0-9]+ ps.* late copy to request_q: node 0 serves generation 1 THRESHOLDS 11111111 with Done)
+	$(call mutant_run,top_108,scripts/unit.sh,^UNIT ERROR bfd_ring_master pending write at clk period [0-9.]+ ns: the core holds generation [01] THRESHOLDS 11122223 WEIGHTS)
 	grep -q "^unit bfd_column_table: " $(ENGINE_MUTANTS)/10/check.log
 	grep -q "^unit bfd_engine_counters: " $(ENGINE_MUTANTS)/20/check.log
 	grep -q "^unit bfd_slot_manager: " $(ENGINE_MUTANTS)/top_17/check.log

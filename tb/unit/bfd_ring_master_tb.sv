@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// bfd_ring_master_tb.sv: ring reset at a configuration write decision
+// bfd_ring_master_tb.sv: configuration writes at a ring reset and while pending
 // ------------------------------------------------------------------
 
 // In a zero-delay simulation every flop sees the fall of the ring hold
@@ -20,26 +20,37 @@ module bfd_ring_master_tb;
   // Settings
   // ----------------------------------------------------------------
 
-  localparam real         SPREAD        = 0.050;
-  localparam int          FALLS         = 18;
-  localparam int          PATTERNS      = 16;
-  localparam int          RESET_CYCLES  = 10;
-  localparam int          HOLD_CYCLES   = 12;
-  localparam int          OPEN_EDGES    = 6;
-  localparam int          ANSWER_EDGES  = 12;
-  localparam int          ATTEMPTS      = 8;
-  localparam int          ERROR_LIMIT   = 10;
-  localparam real         TIME_LIMIT_NS = 1_000_000.0;
+  localparam real         SPREAD         = 0.050;
+  localparam int          FALLS          = 18;
+  localparam int          PATTERNS       = 16;
+  localparam int          RESET_CYCLES   = 10;
+  localparam int          HOLD_CYCLES    = 12;
+  localparam int          OPEN_EDGES     = 6;
+  localparam int          ANSWER_EDGES   = 12;
+  localparam int          ATTEMPTS       = 8;
+  localparam int          ERROR_LIMIT    = 10;
+  localparam real         TIME_LIMIT_NS  = 1_000_000.0;
 
-  localparam logic [7:0]  READ_HOP_0    = 8'h00;
-  localparam logic [7:0]  WRITE_HOP_0   = 8'h80;
-  localparam logic [7:0]  THRESHOLDS    = 8'h01;
-  localparam logic [7:0]  GENERATION    = 8'h04;
-  localparam logic [7:0]  DONE          = 8'h01;
-  localparam logic [7:0]  NO_ANSWER     = 8'hFF;
+  localparam real         RING_PERIOD    = 8.0;
+  localparam real         CORE_PERIOD    = 1.0;
+  localparam real         SLOW_PERIOD    = 16.0;
+  localparam int          CORE_RESET     = 32;
+  localparam int          BURST_FRAMES   = 3;
 
-  localparam logic [31:0] OLD_VALUE     = 32'h1111_1111;
-  localparam logic [31:0] NEW_VALUE     = 32'h3333_3333;
+  localparam logic [7:0]  READ_HOP_0     = 8'h00;
+  localparam logic [7:0]  WRITE_HOP_0    = 8'h80;
+  localparam logic [7:0]  THRESHOLDS     = 8'h01;
+  localparam logic [7:0]  WEIGHTS        = 8'h02;
+  localparam logic [7:0]  MAX_ITERATIONS = 8'h03;
+  localparam logic [7:0]  GENERATION     = 8'h04;
+  localparam logic [7:0]  DONE           = 8'h01;
+  localparam logic [7:0]  REFUSED        = 8'h02;
+  localparam logic [7:0]  NO_ANSWER      = 8'hFF;
+
+  localparam logic [31:0] OLD_VALUE      = 32'h1111_1111;
+  localparam logic [31:0] NEW_VALUE      = 32'h3333_3333;
+  localparam logic [31:0] PENDING_VALUE  = 32'h6655_4433;
+  localparam logic [31:0] LATER_VALUE    = 32'h0000_0075;
 
   // Fall of ring_rst_n in ps from the decision edge D, never on an edge
   int fall_offsets [FALLS] = '{-12000, -4000, -1000, -200, -75, -55, -45, -35, -25,
@@ -174,11 +185,14 @@ module bfd_ring_master_tb;
     .snapshot             ('0)
   );
 
-  always #0.5 clk = !clk;
+  // The pending write check slows the core clock below the ring clock
+  real                              core_period = CORE_PERIOD;
+
+  always #(core_period / 2.0) clk = !clk;
 
   initial begin
     #0.2;
-    forever #4 ring_clk = !ring_clk;
+    forever #(RING_PERIOD / 2.0) ring_clk = !ring_clk;
   end
 
   // ----------------------------------------------------------------
@@ -188,13 +202,14 @@ module bfd_ring_master_tb;
   longint      ring_edge;
   longint      command_edge;
   longint      decision_edge;
-  logic [7:0]  answer [7];
+  logic [7:0]  answer [BURST_FRAMES * 7];
   int          answer_count;
+  int          answer_limit;
   int          errors;
 
   always @(posedge ring_clk) begin
     ring_edge++;
-    if (ring_out_valid && answer_count < 7) begin
+    if (ring_out_valid && answer_count < answer_limit) begin
       answer[answer_count] = ring_out;
       answer_count++;
     end
@@ -219,6 +234,7 @@ module bfd_ring_master_tb;
     frame[4] = value[23:16];
     frame[5] = value[31:24];
     frame[6] = 8'h00;
+    answer_limit = 7;
     answer_count = 0;
 
     for (int index = 0; index < 7; index++) begin
@@ -276,13 +292,13 @@ module bfd_ring_master_tb;
     return name;
   endfunction
 
-  task reset_both();
+  task reset_both(int cycles);
     ring_in_valid   = 1'b0;
     ring_in         = 8'h00;
     rst_n           = 1'b0;
     ring_rst_n      = 1'b0;
     late_ring_rst_n = 1'b0;
-    repeat (RESET_CYCLES) @(posedge ring_clk);
+    repeat (cycles) @(posedge ring_clk);
     #2;
     rst_n           = 1'b1;
     ring_rst_n      = 1'b1;
@@ -338,7 +354,7 @@ module bfd_ring_master_tb;
     label = $sformatf("fall at D%s%0d ps, late copy to%s", (offset < 0) ? "-" : "+",
                       (offset < 0) ? -offset : offset, pattern_name(pattern));
     stage_late = pattern[3];
-    reset_both();
+    reset_both(RESET_CYCLES);
 
     // THRESHOLDS = OLD_VALUE, generation 1
     served(WRITE_HOP_0, THRESHOLDS, OLD_VALUE, data, done);
@@ -390,16 +406,169 @@ module bfd_ring_master_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Pending write under later frames
+  // ----------------------------------------------------------------
+
+  logic [7:0]  burst [BURST_FRAMES * 7];
+  longint      acknowledge_edge;
+  int          pending_checks;
+  int          pending_passed;
+
+  always @(posedge write_acknowledge)
+    if (acknowledge_edge < 0)
+      acknowledge_edge = ring_edge;
+
+  function void burst_frame(int frame, logic [7:0] command, logic [7:0] address, logic [31:0] value);
+    burst[7 * frame]     = command;
+    burst[7 * frame + 1] = address;
+    burst[7 * frame + 2] = value[7:0];
+    burst[7 * frame + 3] = value[15:8];
+    burst[7 * frame + 4] = value[23:16];
+    burst[7 * frame + 5] = value[31:24];
+    burst[7 * frame + 6] = 8'h00;
+  endfunction
+
+  task send_burst();
+    answer_limit = BURST_FRAMES * 7;
+    answer_count = 0;
+
+    for (int index = 0; index < BURST_FRAMES * 7; index++) begin
+      @(negedge ring_clk);
+      if (index == 0)
+        command_edge = ring_edge + 1;
+      ring_in_valid = 1'b1;
+      ring_in       = burst[index];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in       = 8'h00;
+
+    for (int edges = 0; edges < ANSWER_EDGES && answer_count < answer_limit; edges++)
+      @(negedge ring_clk);
+  endtask
+
+  // A THRESHOLDS write, followed with no gap by a WEIGHTS write and a
+  // MAX_ITERATIONS read, whose address and data bytes pass node 0 while
+  // the first write's handshake is pending. At the func clock ratio the
+  // core takes the write inside the ring cycle after D, before the next
+  // address byte reaches node 0, so a select or value that follows the
+  // later frames is only seen with the core clock slower than the ring
+  // clock. The outcome of a pending write does not depend on the ratio.
+  task pending_write(real period);
+    logic [CONFIG_GENERATION_BIT-1:0] start_value;
+    logic                             start_generation;
+    logic [CONFIG_GENERATION_BIT-1:0] expected;
+    logic [31:0]                      expected_weights;
+    logic [31:0]                      generation;
+    logic [31:0]                      thresholds;
+    logic [31:0]                      weights;
+    logic [31:0]                      iterations;
+    logic [31:0]                      read_data;
+    logic                             done;
+    int                               cycles;
+    int                               errors_before;
+
+    label = $sformatf("pending write at clk period %0.1f ns", period);
+    pending_checks++;
+    errors_before = errors;
+    core_period   = period;
+    stage_late    = 1'b0;
+    cycles        = RESET_CYCLES;
+    while (cycles * RING_PERIOD < (CORE_RESET + 2) * period)
+      cycles++;
+    reset_both(cycles);
+
+    served(READ_HOP_0, GENERATION, '0, generation, done);
+    if (!done) begin
+      error($sformatf("%s: node 0 refused %0d reads after the reset", label, ATTEMPTS));
+      return;
+    end
+    start_value      = config_value;
+    start_generation = config_generation;
+
+    // Decisions at D, D + 7 and D + 9
+    burst_frame(0, WRITE_HOP_0, THRESHOLDS, PENDING_VALUE);
+    burst_frame(1, WRITE_HOP_0, WEIGHTS, LATER_VALUE);
+    burst_frame(2, READ_HOP_0, MAX_ITERATIONS, '0);
+    command_edge     = -1;
+    acknowledge_edge = -1;
+    send_burst();
+    decision_edge = command_edge + 6;
+    read_data     = {answer[19], answer[18], answer[17], answer[16]};
+
+    if (answer_count < BURST_FRAMES * 7) begin
+      error($sformatf("%s: %0d of %0d bytes came back", label, answer_count, BURST_FRAMES * 7));
+      return;
+    end
+    if (acknowledge_edge < 0) begin
+      error($sformatf("%s: the core never acknowledged the write", label));
+      return;
+    end
+
+    // The slow run must let the next frame's address reach node 0 first
+    if (period > RING_PERIOD && acknowledge_edge < decision_edge + 3)
+      error($sformatf("%s: the core took the write at D+%0d, before the next frame's address could reach write_select",
+                      label, acknowledge_edge - decision_edge));
+
+    if (answer[6] !== DONE)
+      error($sformatf("%s: the write answered %h, not Done", label, answer[6]));
+    if (answer[13] !== REFUSED)
+      error($sformatf("%s: the WEIGHTS write decided at D+7 answered %h, not Refused", label, answer[13]));
+
+    // CONFIG_PENDING holds only at the func ratio
+    if (period <= CORE_PERIOD) begin
+      if (answer[20] !== DONE || read_data !== {28'd0, start_value[41:38]})
+        error($sformatf("%s: the MAX_ITERATIONS read decided at D+9 answered %h with data %h, not Done with %h",
+                        label, answer[20], read_data, {28'd0, start_value[41:38]}));
+    end else if (!(answer[20] === REFUSED && read_data === '0)
+                 && !(answer[20] === DONE && read_data === {28'd0, start_value[41:38]})) begin
+      error($sformatf("%s: the MAX_ITERATIONS read answered %h with data %h", label, answer[20], read_data));
+    end
+
+    // After the handshake
+    repeat (OPEN_EDGES) @(posedge ring_clk);
+    served(READ_HOP_0, GENERATION, '0, generation, done);
+    if (done)
+      served(READ_HOP_0, THRESHOLDS, '0, thresholds, done);
+    if (done)
+      served(READ_HOP_0, WEIGHTS, '0, weights, done);
+    if (done)
+      served(READ_HOP_0, MAX_ITERATIONS, '0, iterations, done);
+    if (!done) begin
+      error($sformatf("%s: node 0 refused %0d reads after the handshake", label, ATTEMPTS));
+      return;
+    end
+
+    expected         = {start_value[41:32], PENDING_VALUE};
+    expected_weights = {25'd0, expected[37:35], 1'b0, expected[34:32]};
+    if (config_generation !== !start_generation || config_value !== expected)
+      error($sformatf("%s: the core holds generation %0d THRESHOLDS %h WEIGHTS %h MAX_ITERATIONS %0d, the write gives generation %0d THRESHOLDS %h WEIGHTS %h MAX_ITERATIONS %0d",
+                      label, config_generation, config_value[31:0], {25'd0, config_value[37:35], 1'b0, config_value[34:32]},
+                      config_value[41:38], !start_generation, expected[31:0], expected_weights, expected[41:38]));
+    if (generation !== {31'd0, config_generation} || thresholds !== config_value[31:0]
+        || weights !== {25'd0, config_value[37:35], 1'b0, config_value[34:32]}
+        || iterations !== {28'd0, config_value[41:38]})
+      error($sformatf("%s: node 0 serves generation %0d THRESHOLDS %h WEIGHTS %h MAX_ITERATIONS %0d, unlike the core",
+                      label, generation, thresholds, weights, iterations));
+
+    if (errors == errors_before)
+      pending_passed++;
+  endtask
+
+  // ----------------------------------------------------------------
   // Run
   // ----------------------------------------------------------------
 
   initial begin
     ring_edge       = 0;
     answer_count    = 7;
+    answer_limit    = 0;
     errors          = 0;
     applied         = 0;
     lost            = 0;
     request_splits  = 0;
+    pending_checks  = 0;
+    pending_passed  = 0;
     stage_late      = 1'b0;
     rst_n           = 1'b0;
     ring_rst_n      = 1'b0;
@@ -417,11 +586,15 @@ module bfd_ring_master_tb;
     if (request_splits == 0)
       error("the spread never split request_q between the two copies");
 
+    pending_write(CORE_PERIOD);
+    pending_write(SLOW_PERIOD);
+
     if (errors > 0)
-      $display("UNIT FAIL bfd_ring_master %0d errors in %0d falls", errors, PATTERNS * FALLS);
+      $display("UNIT FAIL bfd_ring_master %0d errors in %0d falls and %0d pending writes, %0d pending writes passed",
+               errors, PATTERNS * FALLS, pending_checks, pending_passed);
     else
-      $display("UNIT PASS bfd_ring_master %0d falls (%0d times, %0d spread patterns), %0d applied, %0d lost, request_q split in %0d",
-               PATTERNS * FALLS, FALLS, PATTERNS, applied, lost, request_splits);
+      $display("UNIT PASS bfd_ring_master %0d falls (%0d times, %0d spread patterns), %0d applied, %0d lost, request_q split in %0d, %0d of %0d pending writes kept",
+               PATTERNS * FALLS, FALLS, PATTERNS, applied, lost, request_splits, pending_passed, pending_checks);
     $finish;
   end
 

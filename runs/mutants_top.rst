@@ -310,6 +310,20 @@ layout group beside the sign-off runs, and a whole ``make ci`` was not run.
 
 * Mutants 17 and 93 still survive the sign-off's mutant check, which runs
   the block bench alone (sections 3 and 4). ``make unit`` catches both.
+  After the ring master's reset race was mended (Centaurus-BFD runs,
+  section 22.2), the mutant check of CI at f7255e1 caught 29 of 30 and 18
+  of 20, with survivors 17, 93 and a new one in the changed lines:
+
+  .. code-block:: text
+
+     survivor 108 (control): rtl/top/bfd_ring_master.sv:299: u_ring_master.write_decision stuck at 1 as the condition of 'if (write_decision) begin', in the logic of u_ring_master.request_select_q
+
+  The core takes a write three ``clk`` edges after its decision edge,
+  before a later frame can reach ``address_q``, so no run at the func
+  clock ratio sees the mutant. The ring master's unit bench catches it
+  with the core clock at half the ring clock, where a write followed at
+  once by a second write lands in WEIGHTS with a shifted value (``make
+  unit-fault``, mutant top_108).
   The sign-off's mutant check was not run again for the unit benches,
   because the RTL and the block bench are unchanged.
 * CODEWORDS_IN and FRAMING_ERRORS are counted when dispatch passes the

@@ -123,8 +123,31 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpo
                       -slack_max $hold_limit] {
     lappend names [get_full_name [$path_end pin]]
 }
-set endpoints {}
+
+# Flat timing measures the mean clock arrival of the port budgets over
+# the registers of both levels, which came out about 7 ps earlier at FF
+# than over the top's registers and engine pins: in_data[12] into
+# u_dispatch.g_entry[1].data_q[12] had +6.3 ps of hold at sign-off and
+# -0.9 ps flat (release-3). Register inputs reached from an input port
+# therefore keep 10 ps more.
+set port_hold_limit 15.0
+set port_names {}
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
+                      -group_path_count 1000 -endpoint_path_count 1 -slack_max $port_hold_limit] {
+    lappend port_names [get_full_name [$path_end pin]]
+}
+set limits [dict create]
 foreach name $names {
+    dict set limits $name $hold_limit
+}
+foreach name $port_names {
+    dict set limits $name $port_hold_limit
+}
+puts "fix.tcl: [llength $names] register inputs under $hold_limit ps, [llength $port_names] reached from\
+      input ports under $port_hold_limit ps"
+
+set endpoints {}
+foreach name [dict keys $limits] {
     set pin [sta::find_pin $name]
     if {[catch {sta::sta_to_db_inst [$pin instance]} inst]} {
         set inst NULL
@@ -135,11 +158,12 @@ foreach name $names {
         continue
     }
     lappend endpoints [list $name [$inst findITerm [get_property $pin lib_pin_name]] \
-                           [get_property $pin slack_min] [get_property $pin slack_max]]
+                           [get_property $pin slack_min] [get_property $pin slack_max] \
+                           [dict get $limits $name]]
 }
 foreach endpoint $endpoints {
-    lassign $endpoint name iterm slack setup
-    set stages [expr {min(3, int(ceil(($hold_limit - $slack) / 10.0)))}]
+    lassign $endpoint name iterm slack setup limit
+    set stages [expr {min(3, int(ceil(($limit - $slack) / 10.0)))}]
     if {$setup < 40.0 * $stages} {
         puts "fix.tcl: $name hold $slack ps, setup $setup ps: no room for $stages pads"
         continue

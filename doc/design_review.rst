@@ -12,7 +12,8 @@ Rows 30 to 41 come from the review of the signed-off frozen design. Rows 46
 to 50 come from the review of section 14 after the ECO lowered the reset
 value of MAX_ITERATIONS, and rows 51 and 52 from release-2. Rows 53 and 54
 come from the review of the signed-off design's rate behind failures and
-of its ring reset. The specification carries every fix.
+of its ring reset, and row 55 from release-3. The specification carries
+every fix.
 
 .. list-table::
    :header-rows: 1
@@ -499,10 +500,10 @@ of its ring reset. The specification carries every fix.
        in the frozen design, fell to -0.0 ps, since the capture clock
        arrives 0.7 ps later.
      - Medium
-     - None yet. The miss stands in signoff/pending. A hold pad on that
-       path in the top's ECO stage, or routing the gate's nets with every
-       other wire held, would restore the margin.
-     - ``make eco-checks`` (flat timing) of release-2
+     - None in the ECO stage. On release-3's layouts the frozen top keeps
+       +2.4 ps of flat hold and the ECO +2.3 ps (row 55), so the row in
+       signoff/pending is removed.
+     - ``make eco-checks`` (flat timing) of release-2 and release-3
    * - 52
      - ``build/eco_checks.log`` and ``build/own_checks.log`` are the
        targets of recipes that fail when a check fails, so make deletes
@@ -540,3 +541,13 @@ of its ring reset. The specification carries every fix.
        request, so the write is applied or lost whole (section 10).
      - ``make unit`` (``bfd_ring_master`` with a 50 ps spread of the
        fall), ``make unit-fault`` (mutant ``ring_race``)
+   * - 55
+     - The top's sign-off and flat timing read the port budgets against
+       the mean clock arrival, but flat timing takes that mean over both
+       levels' registers, about 7 ps earlier at FF. Three dispatch inputs,
+       clocked 43 ps after the mean, had +6.3 ps of hold at the top's
+       sign-off and -0.9 ps flat (top-final-12).
+     - Medium
+     - The top's fix stage pads register inputs reached from an input port
+       under 15 ps, 10 ps more than other register inputs.
+     - ``make flat-timing`` of release-3 (+2.4 ps on top-final-13)

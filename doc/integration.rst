@@ -12,14 +12,13 @@ and reset behaviour are specified in the Centaurus-BFD Interface, and its
 design in the Centaurus-BFD Specification. Every port enters at the south end
 of the spine, beside the flash channel datapath.
 
-The hand-off is release 1.0: the frozen design, signed off at both levels,
-and the zero-change undo ECO with the reset value of MAX_ITERATIONS
-lowered to 4, which passes the sign-off at both levels but not yet the
-project's flat timing check (section 10). The databases come from
-release-2 (Centaurus-BFD runs, section 21), whose frozen layouts equal
-release-1's and engine-final-8 and top-final-9 before them, so the
-figures below that name those databases hold for release 1.0. The frozen
-databases are listed below.
+The hand-off is release 1.1: the frozen design, signed off at both
+levels, and the zero-change undo ECO with the reset value of
+MAX_ITERATIONS lowered to 4. Neither is signed off as a whole, because
+both miss the sustained rate behind the failures of the workload channel
+(Centaurus-BFD Specification, section 5.5). The databases come from
+release-3 (Centaurus-BFD runs, section 22.3). The frozen databases are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -30,13 +29,14 @@ databases are listed below.
      - Outline
      - Sign-off
    * - ``bfd_engine``
-     - engine-final-10 (release-2; the layout of engine-final-8 built again)
+     - engine-final-11 (release-3; the layout of engine-final-10 built
+       again)
      - 112.32 um by 172.8 um
-     - release-2, SIGNOFF PASS with ``--release``
+     - release-3, SIGNOFF PASS with ``--release``
    * - ``bfd_top``
-     - top-final-11 (release-2; the layout of top-final-9 built again)
+     - top-final-13 (release-3)
      - 271.296 um by 371.52 um
-     - release-2, SIGNOFF PASS with ``--release``
+     - release-3, SIGNOFF PASS with ``--release``
 
 The zero-change undo ECO of the Centaurus-BFD Specification, section 14,
 changes the engine in all four placements and the reset value of
@@ -57,14 +57,14 @@ databases are given below.
      - Outline
      - Sign-off
    * - ``bfd_engine``
-     - engine-zero-change-final-3 (release-2)
+     - engine-zero-change-final-4 (release-3)
      - 112.32 um by 172.8 um
-     - release-2, SIGNOFF PASS with ``--release``
+     - release-3, SIGNOFF PASS with ``--release``
    * - ``bfd_top``
-     - top-zero-change-3 (top-final-11 with the reset value gate and the
-       changed engine's GDS, release-2)
+     - top-zero-change-4 (top-final-13 with the reset value gate and the
+       changed engine's GDS, release-3)
      - 271.296 um by 371.52 um
-     - release-2, SIGNOFF PASS with ``--release``
+     - release-3, SIGNOFF PASS with ``--release``
 
 2 Hand-off views
 ================
@@ -250,8 +250,8 @@ own registers, from ``make handoff`` on top-final-9.
 
 The top's tree is balanced to the engines' latency. The skew between the
 engines' port registers and the top's registers at the engine pins, over SS
-and FF and all four engines, is given below (``make boundary`` on top-final-9
-with engine-final-8).
+and FF and all four engines, is given below (``make boundary`` on
+top-final-13 with engine-final-11).
 
 .. list-table::
    :header-rows: 1
@@ -261,10 +261,10 @@ with engine-final-8).
      - Skew
      - Limit
    * - ``clk``
-     - -12.5 ps to +27.8 ps
+     - -22.2 ps to +10.2 ps
      - 30 ps
    * - ``ring_clk``
-     - -17.8 ps to +17.8 ps
+     - -5.0 ps to +21.5 ps
      - 30 ps
 
 4 Resets
@@ -427,7 +427,8 @@ The block has 80 chains, each with its own ``scan_in`` and ``scan_out`` pin.
 Every chain holds flops of one clock domain and one partition, at most 320 of
 them, and the reset synchronizers are in no chain. The chain map is in the
 Centaurus-BFD Interface, section 8. The chains as built are summarized below
-(``make scan-shift`` on engine-final-8 and top-final-9, every chain shifted).
+(``make scan-shift`` on engine-final-11 and top-final-13, every chain
+shifted).
 
 .. list-table::
    :header-rows: 1
@@ -472,17 +473,17 @@ pins comes on top and is the chip's own budget. The figures are given below.
      - Run
    * - ``bfd_engine``
      - 1.8%
-     - 0.59% (4.15 mV in release-1b)
-     - signoff-engine-13, release-1b
+     - 0.59% (4.15 mV)
+     - engine sign-off of release-3
    * - ``bfd_top``
      - 1.2%
      - 0.94% (6.61 mV), with the engines' power at their pins
-     - signoff-top-12, release-1b
+     - top sign-off of release-3
 
 Standard-cell idle power, with the engines empty and the top's control
-clocked, is 3.93% of full load (2.37 mW against 60.37 mW at TT, with
+clocked, is 3.97% of full load (2.40 mW against 60.36 mW at TT, with
 extracted parasitics) against a limit of 15%, from ``make idle-power`` on
-engine-final-8 and top-final-9. The SRAMs add an estimated 92 mW at full
+engine-final-11 and top-final-13. The SRAMs add an estimated 92 mW at full
 load (Centaurus-BFD Specification, section 13).
 
 9 Estimates
@@ -496,10 +497,13 @@ and every SRAM power figure, is an estimate.
 10 Open items
 =============
 
-The ECO of the Centaurus-BFD Specification, section 14, is not signed off.
-Both of its sign-off runs pass, but the project's flat timing through both
-netlists gives a hold of -0.0 ps at FF on engine 1's egress into its
-return station, where the frozen design has +0.6 ps, since the capture
-clock arrives 0.7 ps later after the route of the top's gate. The ECO's
-power is 56.15 mW per engine and 229.77 mW for the top, its idle power
-3.91% of full load (release-2).
+Neither the frozen design nor the ECO is signed off as a whole. Both
+miss the sustained rate behind the failures of the workload channel: a
+failure at MAX_ITERATIONS 8 among two-iteration codewords stalls ingress
+for 171 cycles, and the in-order egress behind a failure at the reset
+configuration can stall ingress for a few hundred cycles (Centaurus-BFD
+Specification, section 5.5). ``in_ready`` is then low, so the flash
+channel side must hold the beats that it cannot hand over: the 400
+workload codewords of ``test=long_workload``, with one failure, lost 346
+cycles at ingress. Every sign-off run of both designs passes. The ECO's power is 56.15 mW per engine and 229.78 mW
+for the top, its idle power 3.95% of full load (release-3).

@@ -1447,5 +1447,5 @@ observe at the ports within its run time. They are listed below.
 The sustained rate is missed behind the failures of the workload channel,
 in the frozen design and with the zero-change undo ECO (section 5.5). A
 failure at MAX_ITERATIONS 8 among two-iteration codewords stalls ingress
-in both. The flat hold margins at FF through both netlists are those of
-the latest release run (Centaurus-BFD runs, section 22).
+in both. Every sign-off run of both designs passes, as does every other
+own check (Centaurus-BFD runs, section 22.3).

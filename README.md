@@ -10,67 +10,71 @@ macros, 28 in the design.
 
 ![bfd_top routed](runs/pictures/bfd_top_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the frozen design of both levels, signed off, and the
-zero-change undo ECO (Centaurus-BFD Specification, section 14), laid out
-on the signed-off databases in all four engine placements. The ECO also
-lowers the reset value of MAX_ITERATIONS from 6 to 4 (section 14.5),
-which restores the sustained rate that the rule had cost. Its figures
-come from release-2 (Centaurus-BFD runs, section 21): a `make signoff`
-begun from a fresh clone of d831268 with an empty build folder and,
-after the engine's layout, continued in the same build folder at the
-later commits, with every stage kept or made by its content stamps, and
-ended by `make signoff` at 39a4d5b, which ran the four sign-off runs with
-`--release` and every own check. The ECO top's run was stopped there on
-open fill supply pins, which its final stage now ties, and ran again at
-e6cc9f7. The frozen layouts came out equal to release-1's (byte-equal
-layout pictures).
+Release 1.1 is the frozen design of both levels, with node 0's
+configuration write mended against a ring reset that falls at its
+decision edge (Centaurus-BFD Specification, section 10), laid out again
+and signed off, and the zero-change undo ECO (section 14) on the new
+databases in all four engine placements. The ECO also lowers the reset
+value of MAX_ITERATIONS from 6 to 4 (section 14.5). Its figures come from
+release-3 (Centaurus-BFD runs, section 22.3): the engine's stages from a
+fresh clone of 73285d9 with an empty build folder, then `make signoff` in
+the same build folder at 114f258 and, after a change of the top's fix
+stage, at 3dccb7b, with every stage kept or made by its content stamps.
+The engine's layouts came out equal to release-2's (byte-equal layout
+pictures).
 
 - The engine ends in SIGNOFF PASS with `--release`, 29 checks passed,
   setup +6.9 ps and hold +4.8 ps among them.
 - The top with the four engines ends in SIGNOFF PASS with `--release`,
-  30 checks passed, among them setup (+37.9 ps), hold (+4.2 ps), static
+  30 checks passed, among them setup (+25.5 ps), hold (+5.7 ps), static
   IR drop (0.94%), gate-level simulation (16 of 16), DRC, LVS, routing,
   power, bench, coverage and mutants.
-- The project's own checks pass on the frozen design: flat timing through
-  both netlists (setup +6.8 ps at SS, hold +0.6 ps at FF), boundary skew
-  (27.8 ps at most, limit 30 ps), port latency, floorplan totals, idle
-  power (3.93%), scan shift, the four-state reset run, the unit benches
-  and the memory activity check.
+- The project's own checks pass on the frozen design, except the rate
+  check below: flat timing through both netlists (setup +6.8 ps at SS,
+  hold +2.4 ps at FF), boundary skew, port latency, floorplan totals,
+  idle power (3.97%), scan shift, the four-state reset run, the unit
+  benches and the memory activity check.
 - The ECO's engine ends in SIGNOFF PASS with `--release`, 29 checks
   passed: setup +5.9 ps, hold +4.8 ps, 7.111 GB/s on the workload, power
-  56.15 mW, IR drop 0.58%, coverage 99.1% of lines and 98.7% of branches,
-  mutants 26 of 30 and 18 of 20. Its frozen check shows outline, pins,
-  pin order and placement unchanged (14 cells added, 3 spare flops
-  renamed, 407 nets routed again).
+  56.15 mW, coverage and mutants. Its frozen check shows outline, pins,
+  pin order and placement unchanged.
 - The ECO's top ends in SIGNOFF PASS with `--release`, 30 checks
   passed: frozen (clock tree, placement, pins, pin order and outline
-  unchanged, 1 cell added, 144 nets routed again), equivalence against the
-  patched top's synthesis, setup +38.1 ps, hold +4.3 ps, bench (7.111
-  GB/s), power (229.77 mW), IR, gate-level simulation, coverage, mutants,
-  DRC and LVS.
-- The own checks on the ECO pass boundary skew, port latency, floorplan
-  totals, idle power (3.91%), scan shift, the four-state run and the
-  memory activity check. Flat timing fails by a hair: hold at FF is -0.0
-  ps on engine 1's egress into its return station, where the frozen
-  design has +0.6 ps, because the capture clock arrives 0.7 ps later
-  after the ECO's route at the top. It stands in `signoff/pending`, so
-  the ECO is not signed off.
+  unchanged, 1 cell added, 302 nets routed again), equivalence against the
+  patched top's synthesis, setup +26.2 ps, hold +5.2 ps, bench (7.111
+  GB/s), power (229.78 mW), IR (0.93%), gate-level simulation, coverage,
+  mutants, DRC and LVS.
+- The own checks on the ECO pass flat timing (setup +5.8 ps at SS, hold
+  +2.3 ps at FF), boundary skew, port latency, floorplan totals, idle
+  power (3.95%), scan shift, the four-state run and the memory activity
+  check; its rate check fails as listed below.
+
+The sustained rate is not held behind the failures of the workload
+channel, in the frozen design or with the ECO (Centaurus-BFD
+Specification, section 5.5). A failure at MAX_ITERATIONS 8 among
+two-iteration codewords stalls ingress for 171 cycles, and 400 codewords
+of the workload channel with one failure run at 7.067 GB/s on the frozen
+design. Egress is in order, and the slots, which hold each codeword for
+its whole stay and two of them while it decodes, cannot hold the backlog
+that a slow failure leaves. Six dispatch and slot release variants mended
+no case (Centaurus-BFD runs, section 22.1); a mend needs more decision
+storage than the memory plan gives. `make rate-check` fails on both
+designs, and the miss stands in `signoff/pending`, so neither design is
+signed off.
 
 The engine's six sign-off mutant survivors, which the sign-off bench
 cannot reach, are each caught by the unit benches or the memory activity
-check (Centaurus-BFD engine mutant survivors). The top's two survivors, which no port
-test of the block reaches, are caught by the unit benches of the engine's ring
-node and slot manager (Top mutant survivors and the ring timing values). The
-worst paths of both levels are in the Centaurus-BFD worst signed-off paths record.
+check (Centaurus-BFD engine mutant survivors). The top's three
+survivors, which no port test of the block reaches, are caught by the
+unit benches of the engine's ring node, the slot manager and the ring
+master (Top mutant survivors and the ring timing values). The worst
+paths of both levels are in the Centaurus-BFD worst signed-off paths
+record, from release-2's databases.
 
-The RTL is frozen. From here an RTL change needs a reason from a report, a
-review or a failing test; the one since, which arms the engine's
-assertions once the reset has acted, came from gate-level simulation at
-the top. The frozen engine outline is 112.32 um by
-172.8 um (19,409 um2, 50% utilization at synthesis), and the die is
-271.296 um by 371.52 um (100,792 um2).
+The engine outline is 112.32 um by 172.8 um (19,409 um2, 50% utilization
+at synthesis), and the die is 271.296 um by 371.52 um (100,792 um2).
 
 The zero-change undo ECO is an RTL patch in `eco/` that make applies to a
 copy (Centaurus-BFD zero-change undo RTL), laid out on the final engine
@@ -79,59 +83,54 @@ placements (Centaurus-BFD zero-change undo at the top); `make
 handoff-eco` writes its hand-off views (Centaurus-BFD Integration Notes,
 section 2). With the frozen reset defaults the rule fails codewords that
 hold their slots for six iterations, and the workload ran at 6.938 GB/s.
-A reset value of 4 for MAX_ITERATIONS gives 7.111 GB/s at a failure rate
-of 3.66% in the model (3.61% at 6, 0.48% for the frozen design), and it
-holds the rate only while MAX_ITERATIONS stays at 4 or less. At the top
-it is one AND gate before the register of MAX_ITERATIONS bit 1, placed
-in free space on the frozen top's final database with its nets routed
-again (`flow/bfd_top/eco_reset_default.tcl`).
+A reset value of 4 for MAX_ITERATIONS gives 7.111 GB/s on the bench's
+workload at a failure rate of 3.66% in the model (3.61% at 6, 0.48% for
+the frozen design). At the top it is one AND gate before the register of
+MAX_ITERATIONS bit 1, placed in free space on the frozen top's final
+database with its nets routed again
+(`flow/bfd_top/eco_reset_default.tcl`).
 
-Open in release 1.0: the ECO's flat hold at FF (-0.0 ps, listed in
-`signoff/pending`) and the frozen design's thin flat hold margin of 0.6
-ps on the same path (engine 1's egress into its return station); no
-uninterrupted `make signoff` from a fresh clone has been run at the
-final commit; the ECO's bench no longer reaches the saturating branch of
-the Flipped bits count (coverage passes at 98.7% of branches); and every
-timing, power and IR figure rests on the kit's typical-only SRAM models,
-so they are estimates.
+Open in release 1.1: the sustained rate behind failures (above); the
+ECO's bench no longer reaches the saturating branch of the Flipped bits
+count (coverage passes); no single uninterrupted `make signoff` from a
+fresh clone has been run at the final commit; and every timing, power
+and IR figure rests on the kit's typical-only SRAM models, so they are
+estimates.
 
 ## Targets and results
 
 The table holds each target of the requirements against the figure of
-release-1b (from commit aa9f40d, on release-1's layouts from a fresh clone
-of 03dc9d3), whose frozen layouts release-2 built again unchanged, and
-the ECO's figures of release-2 (39a4d5b and e6cc9f7), with the check
-that gave each. Runs are recorded in
-`runs/README.rst`. Every SRAM timing figure rests on the kit's
-typical-only models, so those figures are estimates.
+release-3 (Centaurus-BFD runs, section 22.3), with the check that gave
+each. Runs are recorded in `runs/README.rst`. Every SRAM timing figure
+rests on the kit's typical-only models, so those figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate | 7.1 GB/s | 7.111 GB/s | bench test=workload |
-| Mean iterations of the workload | at least 2.0 | 2.28 | bench test=workload |
-| Engine cycles per codeword | at most 576 | 516.4 | bench test=workload |
-| Sustained rate and engine cycles with the ECO | 7.1 GB/s, at most 576 | 7.111 GB/s, 518.9 (MAX_ITERATIONS reset value 4; 6.938 GB/s and 538.7 at 6) | release-2 ECO sign-off of the engine, make eco-bench |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +37.9 ps, engine +6.9 ps (estimates); flat through both netlists +6.8 ps | release-1b sign-off of both levels, make flat-timing (release-1b) |
-| Core clock and hold with the ECO | as above | engine setup +5.9 ps, hold +4.8 ps; top +38.1 ps, +4.3 ps; flat through both netlists +5.8 ps at SS, hold -0.0 ps at FF (missed, listed in signoff/pending) (estimates) | release-2 ECO sign-off, make eco-checks (release-2) |
-| Hold at FF, 8 ps | met | top +4.2 ps, engine +4.8 ps; flat through both netlists +0.6 ps at FF and +6.7 ps at SS (estimates) | release-1b sign-off of both levels, make flat-timing (release-1b) |
-| Port register skew at SS (sign-off) | 50 ps | top 22.4 ps, engine 20.6 ps | release-1b sign-off of both levels |
-| Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels | release-1b sign-off of both levels |
+| Sustained rate, workload case | 7.1 GB/s | 7.111 GB/s (ECO 7.111 GB/s at the MAX_ITERATIONS reset value 4) | bench test=workload (release-3 sign-off of both levels and of the ECO) |
+| Sustained rate behind failures | 7.1 GB/s, no stall behind one failure up to MAX_ITERATIONS 8 | missed: 7.067 GB/s over 400 workload codewords with one failure, and a 171-cycle stall behind a failure at MAX_ITERATIONS 8 (ECO: 7.111 GB/s and the same stall); listed in signoff/pending | make rate-check (release-3) |
+| Mean iterations of the workload | at least 2.0 | 2.28 (ECO 2.30) | bench test=workload |
+| Engine cycles per codeword | at most 576 | 516.4 (ECO 518.9) | bench test=workload |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +25.5 ps, engine +6.9 ps; flat through both netlists +6.8 ps (estimates) | release-3 sign-off of both levels, make flat-timing |
+| Hold at FF, 8 ps | met | top +5.7 ps, engine +4.8 ps; flat through both netlists +2.4 ps at FF and +13.0 ps at SS (estimates) | release-3 sign-off of both levels, make flat-timing |
+| Core clock and hold with the ECO | as above | engine setup +5.9 ps, hold +4.8 ps; top +26.2 ps, +5.2 ps; flat through both netlists +5.8 ps at SS, hold +2.3 ps at FF (estimates) | release-3 ECO sign-off, make eco-checks |
+| Port register skew at SS (sign-off) | 50 ps | top 26.0 ps, engine 20.6 ps | release-3 sign-off of both levels |
+| Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels | release-3 sign-off of both levels |
 | Flips visible to the read | two cycles later | two cycles (pipeline, bench matches the model) | bench, all runs |
 | Commit or undo after the read | within six cycles | four cycles | bench, all runs |
-| Top port to any engine and back | five cycles each way | 1 to 5 register stages on every port and engine | make port-latency (release-1b) |
-| Boundary skew (specification, section 13) | 30 ps | clk -12.5 to +27.8 ps, ring_clk -17.8 to +17.8 ps, over both corners, between the engines' registers and the top's registers at their pins | make boundary (release-1b) |
-| Engine utilization and aspect | 50%, near 1.5:1 | 51.7%, 1.53 | make floorplan-totals (release-1b) |
-| Channel between engines | at most 10 um | 8.64 um | make floorplan-totals (release-1b) |
-| SLVT share | at most 25% of cells | 0.4% over all levels (693 of 163,924 cells) | make floorplan-totals (release-1b) |
-| Standard-cell idle power | at most 15% of full load | 3.93% (2.37 against 60.37 mW at TT, extracted parasitics) | make idle-power (release-1b) |
-| Static IR drop | engine 1.8%, top 1.2% | engine 0.59% (VDD, 4.1 mV); top 0.94% (VDD, 6.61 mV, with the engines' power at their pins) | release-1b sign-off of both levels |
-| Engine cells | 72,000 (48,000 planned) | 34,515 synthesized, 30,434 without buffers and ties | release-1b engine sign-off |
-| Top cells | 33,000 (22,000 planned) | 11,812 synthesized, 11,046 without buffers and ties | release-1b top sign-off |
-| Scan chains | every chain shifts | 16 engine chains (3,885 flops); 80 top chains with the engines (19,365 flops) | make scan-shift (release-1b) |
+| Top port to any engine and back | five cycles each way | 1 to 5 register stages on every port and engine | make port-latency (release-3) |
+| Boundary skew (specification, section 13) | 30 ps | clk -22.2 to +10.2 ps, ring_clk -5.0 to +21.5 ps, over both corners, between the engines' registers and the top's registers at their pins | make boundary (release-3) |
+| Engine utilization and aspect | 50%, near 1.5:1 | 51.7%, 1.53 | make floorplan-totals (release-3) |
+| Channel between engines | at most 10 um | 8.64 um | make floorplan-totals (release-3) |
+| SLVT share | at most 25% of cells | 0.4% over all levels (692 of 164,354 cells) | make floorplan-totals (release-3) |
+| Standard-cell idle power | at most 15% of full load | 3.97% (2.40 against 60.36 mW at TT, extracted parasitics) | make idle-power (release-3) |
+| Static IR drop | engine 1.8%, top 1.2% | engine 0.59% (VDD, 4.1 mV); top 0.94% (VDD, 6.61 mV, with the engines' power at their pins) | release-3 sign-off of both levels |
+| Engine cells | 72,000 (48,000 planned) | 34,515 synthesized, 30,434 without buffers and ties | release-3 engine sign-off |
+| Top cells | 33,000 (22,000 planned) | 11,821 synthesized, 11,056 without buffers and ties | release-3 top sign-off |
+| Scan chains | every chain shifts | 16 engine chains (3,885 flops); 80 top chains with the engines (19,365 flops) | make scan-shift (release-3) |
 | Reset | no unknown control output | pass | make four-state |
-| Mutants | at least 85% of all, 70% of control logic | engine 26 of 30 and 18 of 20, its six survivors caught by make unit and make memory-activity; top 29 of 30 and 19 of 20, its two survivors caught by make unit | release-1b sign-off of both levels |
-| Coverage | 90% of lines and branches | top 99.5% and 99.5%, engine 99.1% and 99.1% | release-1b sign-off of both levels |
-| CI | about 20 minutes | 993 s on a clean clone of a8a67da beside two sign-off runs of four threads; 824 s on a clean clone of c67b54a beside a sign-off run of four threads; 731 s on a clean clone of d6e8bd7 beside the engine stages of a make signoff; 687 s on a clean clone of 3b94068 with no other run on the machine | .ci/run |
+| Mutants | at least 85% of all, 70% of control logic | engine 26 of 30 and 18 of 20, its six survivors caught by make unit and make memory-activity; top 29 of 30 and 18 of 20, its three survivors caught by make unit | release-3 sign-off of both levels |
+| Coverage | 90% of lines and branches | top 99.5% and 99.5%, engine 99.1% and 99.1% | release-3 sign-off of both levels |
+| CI | about 20 minutes | 1,342 s on a clean clone of f7255e1 beside the engine's layout stages; 687 s on a clean clone of 3b94068 with no other run on the machine | .ci/run |
 
 ## Building
 
@@ -157,8 +156,9 @@ KLayout, with the cells, macros and wires of each unit listed by
 | `make scan-shift`, `four-state`, `flat-timing`, `idle-power`, `boundary`, `port-latency`, `floorplan-totals` | the project's own checks, each with a `-fault` target that must fail on a damaged input |
 | `make eco-tree`, `eco-bench`, `eco-synth` | the zero-change undo ECO: a copy under `build/eco/tree` with `eco/zero_change_undo.patch` applied, every bench run of the patched design with the workload figures (and the frozen design on the zero-change run, which must pass on the frozen cases and fail on the ECO's), and the patched engine's synthesis as the ECO's equivalence reference |
 | `make eco-top-place`, `eco-top-route`, `eco-top`, `eco-top-synth`, `eco-top-signoff` | the ECO at the top: one gate before the register of MAX_ITERATIONS bit 1 on the frozen top's final database, its nets routed again and the sites filled, the GDS with the changed engine's layout merged, the patched top's synthesis as equivalence reference, and the top's ECO sign-off (`signoff/bfd_top_eco.toml`) in the patched copy |
-| `make eco-checks` | flat timing, boundary skew, port latency, floorplan totals, idle power, scan shift, the four-state run and the memory activity check on the ECO's final engine in the ECO's top (the RTL and bench runs on the patched copy), each into `build/eco/checks/`, with one verdict line per check in `build/eco_checks.log`. The ECO's database and views are read and never made. |
-| `make unit`, `make memory-activity` | the project's own checks for the sign-off mutant survivors of both levels: unit benches of the engine counters, the column table, the ring node and the slot manager, and the bench's runs with a watcher on the engine memories; each `-fault` target runs its check on copies of the RTL with those mutants applied and must fail |
+| `make eco-checks` | flat timing, boundary skew, port latency, floorplan totals, idle power, scan shift, the four-state run, the memory activity check and the rate check on the ECO's final engine in the ECO's top (the RTL and bench runs on the patched copy), each into `build/eco/checks/`, with one verdict line per check in `build/eco_checks.log`. The ECO's database and views are read and never made. |
+| `make unit`, `make memory-activity` | the project's own checks for the sign-off mutant survivors of both levels: unit benches of the engine counters, the column table, the ring node, the slot manager and the ring master (with a delay model of a ring reset at a write's decision edge), and the bench's runs with a watcher on the engine memories; each `-fault` target runs its check on copies of the RTL with those mutants applied and must fail |
+| `make rate-check` | the bench's runs of the rate behind slow failures (`test=slow_failure`, `test=long_workload`) with their control runs; it fails on the design, as listed in `signoff/pending` |
 | `make worst-paths` | the ten worst setup paths at SS and hold paths at FF in func mode of each level's final database with extracted parasitics, and the worst of each group, in `build/worst_paths/` |
 | `make handoff` | GDS, LEF, Liberty per corner (one session each), netlist, SPEF and SDC of both levels in `build/handoff/frozen/` with a checked manifest; `make handoff-eco` (`HANDOFF_VARIANT=eco`) the same from the ECO's databases into `build/handoff/eco/`; `handoff-fault` must fail on a missing database and an empty view |
 
@@ -167,18 +167,12 @@ run starts the top again from its floorplan. Thread counts are fixed
 (fourteen for the engine's stages and ECO rounds, ten for the top's
 stages, eight for the top's ECO round, four for the zero-change undo
 ECO's layout and for every sign-off run), so that a run repeats exactly:
-release-1 rebuilt engine-final-8, top-final-9 and the four layout
-pictures with equal timing figures and byte-equal pictures. The figures in the
-table come from engine-final-9 and top-final-10 of release-1 (Centaurus-BFD
-runs, section 20). `make signoff` took 13,547 s (3 h 46 min) in release-1
-from an empty build folder, frozen design and ECO, on a machine with no
-other run but CI's first 12 minutes. The ECO's layout and sign-off ran
-beside the frozen top's stages and sign-off; its own checks, which stopped
-at their first step in release-1, took 1,281 s in release-1b beside the
-engine's sign-off runs, and in a whole run they start with the top's
-sign-off, which takes 2,809 s. The same stages took about 4.8 hours in
-clean-1 and clean-1c on a machine shared with other runs, so the four-hour
-aim holds only on an unshared machine.
+release-3 rebuilt engine-final-10 and engine-zero-change-final-3 with
+equal sign-off figures and byte-equal layout pictures. In release-3 the
+engine's stages took about two hours from an empty build folder, and
+`make signoff` from the top's fix stage to the end took 5,665 s, on a
+machine with only CI beside the first half hour (Centaurus-BFD runs,
+section 22.3).
 
 ## Repository
 

@@ -154,26 +154,20 @@ of ``make engine-abstract`` that the top was laid out and signed off against.
 
 ``MANIFEST`` lists the sha256 and size of both source databases and of every
 view, and the commit of the checkout. It is written afresh on every run and
-only when every view is present and not empty. The frozen hand-off was made
-by ``make handoff`` on engine-final-8 and top-final-9 at commit 1271f9c in
-181 s (20 views, manifest checked). The ECO's hand-off was made by
-``make handoff-eco`` (the target of commit d07a1f3) on
-engine-zero-change-final-1 and top-zero-change-1 in 173 s (20 views, manifest checked).
-For release 1.0 both were made again at aa9f40d on release-1's databases:
-``make handoff`` in 174 s and ``make handoff-eco`` in 192 s, 20 views each,
-manifests checked. The ECO's hand-off was made once more at e6cc9f7 on
-release-2's ECO databases, with the top's reset value gate, by ``make
-handoff-eco`` in 260 s (20 views, manifest checked). The frozen hand-off
-was not made again, since release-2's frozen layouts equal release-1's. The views
-were not read back into a chip-level flow, and the top's models were
-not compared with flat timing of its netlist.
+only when every view is present and not empty. For release 1.1 both were
+made on release-3's databases at 1f0a126: ``make handoff`` on
+engine-final-11 and top-final-13 in 146 s and ``make handoff-eco`` on
+engine-zero-change-final-4 and top-zero-change-4 in 149 s, 20 views each,
+manifests checked. The views were not read back into a chip-level flow,
+and the top's models were not compared with flat timing of its netlist.
 
-The ECO's LEF abstracts hold the same lines as the frozen ones at both
-levels, in a different order (in release 1.0's hand-off too), so the chip's floorplan and routing need no
-change. The top's LEF of e6cc9f7, with the reset value gate, was not
-compared. Its Liberty models differ inside the engine's arcs. The engine's
-``ring_clk`` latency is 0.6 ps longer at every corner (92.9, 59.4 and 71.3 ps
-at SS, FF and TT), and its ``clk`` latency is unchanged within 0.1 ps.
+The ECO's engine LEF holds the same lines as the frozen one in a
+different order, and the ECO's top LEF equals the frozen top's, so the
+chip's floorplan and routing need no change. The Liberty models differ
+inside the engine's arcs. The engine's ``ring_clk`` latency is 0.6 ps
+longer at every corner (92.9, 59.4 and 71.3 ps at SS, FF and TT), its
+``clk`` latency is unchanged within 0.1 ps, and the top's latencies are
+unchanged within 0.1 ps.
 
 3 Clocks
 ========
@@ -212,8 +206,8 @@ pin, and capture ``ring_out`` with it.
 The mean register latency from each clock pin is given below in ps. It is
 also carried in the Liberty models' arcs, and the chip balances its own tree
 against the top's figures. The engine's figures come from ``make
-engine-abstract`` on engine-final-8 and the top's, which count only the top's
-own registers, from ``make handoff`` on top-final-9.
+engine-abstract`` on engine-final-11 and the top's, which count only the
+top's own registers, from ``make handoff`` on top-final-13.
 
 .. list-table::
    :header-rows: 1
@@ -236,14 +230,14 @@ own registers, from ``make handoff`` on top-final-9.
      - 70.7
    * - ``bfd_top``
      - ``clk``
-     - 479.2
-     - 287.8
-     - 357.9
+     - 473.6
+     - 286.1
+     - 354.8
    * - ``bfd_top``
      - ``ring_clk``
-     - 304.4
-     - 169.5
-     - 218.7
+     - 300.3
+     - 169.6
+     - 217.0
 
 3.3 Boundary skew
 -----------------

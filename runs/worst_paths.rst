@@ -13,8 +13,8 @@ timed alone. The top is timed flat with its four engines, and the paths
 that stay inside one engine are left out, since they are the engine's. The
 tables list the ten worst paths of each check and then the worst path of
 each group, found by a search of its own. The tables in runs/worst_paths/
-are copies of build/worst_paths/ from the layouts of clean-1 (section 19 of
-the runs record). Every figure rests on the kit's typical-only SRAM models
+are copies of build/worst_paths/ from the layouts of release-3 (section
+22.3 of the runs record), whose engine tables equal those of clean-1. Every figure rests on the kit's typical-only SRAM models
 and is an estimate.
 
 The groups are told apart by the path's ends: ``read`` starts at a memory,
@@ -106,29 +106,27 @@ own logic.
      - Hold (ps)
      - Worst path
    * - Ports
-     - +49.4
+     - +37.6
      - +4.9
-     - ``out_ready`` to the statistics capture gate's enable (setup),
-       ``scan_in[70]`` to a dispatch entry (hold)
+     - ``out_ready`` to the return unit's buffer count (setup),
+       ``scan_in[23]`` to a scan input of engine 1's counters (hold)
    * - Boundary
-     - +245.6
-     - +0.6
-     - engine 1's ``ret_data[59]`` register to its return station
+     - +407.4
+     - +2.4
+     - engine 0's ``ret_last`` register to its return station
 
-Ports. The top's setup is set by its inputs: ``out_ready`` reaches the
-return unit's credit registers and the statistics clock gate, and
-``in_valid`` the dispatch wake registers, each after the input delay of
-its interface in the specification. These paths have 49 ps and more to spare.
+Ports. The top's setup is set by ``out_ready``, which reaches the return
+unit's buffer count and reservation registers after the input delay of
+its interface in the specification, with 37.6 ps and more to spare.
 Margin would come from registering ``out_ready`` once more ahead of the
 credit logic, which the five-cycle port latency allows. Hold at the ports
 is +4.9 ps at a scan input in func mode.
 
-Boundary. Every one of the ten worst hold paths crosses an engine pin,
-eight of them from engine 1's egress registers into its return station.
-The station's registers are clocked 48 ps after the engine's at FF, and
-the path holds only the engine's output buffer, a hold pad and 34 ps of
-clock-to-output, so it ends 0.6 ps above the limit. Flat timing finds the
-same figure (make flat-timing of clean-1c). Setup across the boundary has
-245 ps to spare. Margin would come from a second hold pad on the return
-station's inputs of engine 1, or from a tree that clocks that station
-earlier, which the boundary skew (at most 27.8 ps, make boundary) allows.
+Boundary. Nine of the ten worst hold paths cross an engine pin, most of
+them from the egress registers of engines 0 and 1 into their return
+stations. The worst, engine 0's ``ret_last`` register into its station,
+ends 2.4 ps above the limit, which flat timing finds too (make
+flat-timing of release-3). Setup across the boundary has 407 ps to
+spare. Margin would come from a second hold pad on the return stations'
+inputs, or from a tree that clocks those stations earlier, which the
+boundary skew (-22.2 to +10.2 ps on ``clk``, make boundary) allows.

@@ -71,7 +71,7 @@ survivors, which no port test of the block reaches, are caught by the
 unit benches of the engine's ring node, the slot manager and the ring
 master (Top mutant survivors and the ring timing values). The worst
 paths of both levels are in the Centaurus-BFD worst signed-off paths
-record, from release-2's databases.
+record, from release-3's databases.
 
 The engine outline is 112.32 um by 172.8 um (19,409 um2, 50% utilization
 at synthesis), and the die is 271.296 um by 371.52 um (100,792 um2).

@@ -130,7 +130,7 @@ rests on the kit's typical-only models, so those figures are estimates.
 | Reset | no unknown control output | pass | make four-state |
 | Mutants | at least 85% of all, 70% of control logic | engine 26 of 30 and 18 of 20, its six survivors caught by make unit and make memory-activity; top 29 of 30 and 18 of 20, its three survivors caught by make unit | release-3 sign-off of both levels |
 | Coverage | 90% of lines and branches | top 99.5% and 99.5%, engine 99.1% and 99.1% | release-3 sign-off of both levels |
-| CI | about 20 minutes | 1,342 s on a clean clone of f7255e1 beside the engine's layout stages; 687 s on a clean clone of 3b94068 with no other run on the machine | .ci/run |
+| CI | about 20 minutes | 924 s on a clean clone of d84a651 with no other run on the machine; 1,342 s on a clean clone of f7255e1 beside the engine's layout stages | .ci/run |
 
 ## Building
 

@@ -17,7 +17,14 @@ module bfd_egress_pipeline
   input  logic                      head_failed,
   input  logic                      head_channel_slot,
   input  logic                      head_decision_slot,
+  input  logic                      head_decision_half,
+  input  logic [2:0]                head_entry,
   output logic                      egress_end,
+  output logic                      egress_early,
+
+  // Status word of an entry
+  output logic [2:0]                status_entry,
+  input  logic [STATUS_WIDTH-1:0]   status_word,
 
   // Memory read
   output logic                      read,
@@ -47,7 +54,7 @@ module bfd_egress_pipeline
   localparam int BEAT_WIDTH     = 9;
   localparam int CORRECTED_LAST = 128;
   localparam int FAILED_LAST    = 288;
-  localparam int STATUS_COLUMN  = 144;
+  localparam int EARLY_BEATS    = 48;
 
   logic                      credit_q;
   logic [BEAT_WIDTH-1:0]     beat_q;
@@ -60,16 +67,18 @@ module bfd_egress_pipeline
   logic [COLUMN_WIDTH-1:0]   read_address_q;
   logic                      read_half_q;
   logic                      read_last_q;
+  logic [2:0]                read_entry_q;
 
   logic                      fetch_q;
-  logic [7:0]                fetch_select_q;
+  logic [8:0]                fetch_select_q;
   logic                      fetch_last_q;
-  logic [2:0]                source;
+  logic [2:0]                fetch_entry_q;
+  logic [3:0]                source;
 
   logic                      data_valid_q;
   logic                      data_last_q;
   logic [DECISION_WIDTH-1:0] data_q;
-  logic [DECISION_WIDTH-1:0] sources [8];
+  logic [DECISION_WIDTH-1:0] sources [9];
   logic [DECISION_WIDTH-1:0] selected;
 
   // The return latency is fixed at four edges from the credit pin:
@@ -97,6 +106,10 @@ module bfd_egress_pipeline
                                   : beat_q == BEAT_WIDTH'(CORRECTED_LAST);
   assign egress_end = credit_q && last_beat;
 
+  // A codeword behind the head can reach the head no sooner than
+  // EARLY_BEATS cycles from now
+  assign egress_early = beat_q < BEAT_WIDTH'(EARLY_BEATS);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_q <= '0;
@@ -110,8 +123,8 @@ module bfd_egress_pipeline
   // ----------------------------------------------------------------
 
   // Failed: hard then reliability half of each channel word.
-  // Corrected: one decision column per beat. Both end with the status
-  // word behind the last decision column.
+  // Corrected: one decision column per beat from the codeword's half
+  // of its decision slot. Both end with the entry's status word.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_q <= 1'b0;
@@ -128,17 +141,16 @@ module bfd_egress_pipeline
       read_slot_q    <= from_channel ? head_channel_slot : head_decision_slot;
       read_half_q    <= head_failed && beat_q[0];
       read_last_q    <= last_beat;
-      if (last_beat) begin
-        read_address_q <= COLUMN_WIDTH'(STATUS_COLUMN);
-      end else if (head_failed) begin
+      read_entry_q   <= head_entry;
+      if (head_failed) begin
         read_address_q <= beat_q[BEAT_WIDTH-1:1];
       end else begin
-        read_address_q <= beat_q[COLUMN_WIDTH-1:0];
+        read_address_q <= {head_decision_half, beat_q[COLUMN_WIDTH-2:0]};
       end
     end
   end
 
-  assign read         = read_q;
+  assign read         = read_q && !read_last_q;
   assign read_channel = read_channel_q;
   assign read_slot    = read_slot_q;
   assign read_address = read_address_q;
@@ -156,16 +168,26 @@ module bfd_egress_pipeline
   end
 
   // Sources 0 to 3 are the channel halves (slot, half), 4 to 7 the
-  // decision memories (slot, parity)
-  assign source = read_channel_q ? {1'b0, read_slot_q, read_half_q}
-                                 : {1'b1, read_slot_q, read_address_q[0]};
+  // decision memories (slot, parity) and 8 the status word
+  always_comb begin
+    if (read_last_q) begin
+      source = 4'd8;
+    end else if (read_channel_q) begin
+      source = {2'b00, read_slot_q, read_half_q};
+    end else begin
+      source = {2'b01, read_slot_q, read_address_q[0]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (read_q) begin
-      fetch_select_q <= 8'(1) << source;
+      fetch_select_q <= 9'(1) << source;
       fetch_last_q   <= read_last_q;
+      fetch_entry_q  <= read_entry_q;
     end
   end
+
+  assign status_entry = fetch_entry_q;
 
   // ----------------------------------------------------------------
   // Data register
@@ -178,9 +200,11 @@ module bfd_egress_pipeline
     assign sources[4 + 2 * slot + 1] = decision_data[2 * slot + 1];
   end
 
+  assign sources[8] = status_word;
+
   always_comb begin
     selected = '0;
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < 9; index++) begin
       selected |= sources[index] & {DECISION_WIDTH{fetch_select_q[index]}};
     end
   end

@@ -104,15 +104,25 @@ module bfd_engine
   logic                       head_failed;
   logic                       head_channel_slot;
   logic                       head_decision_slot;
+  logic                       head_decision_half;
+  logic [2:0]                 head_entry;
+  logic                       egress_early;
   logic                       egress_read;
   logic                       egress_channel;
   logic                       egress_slot;
   logic [COLUMN_WIDTH-1:0]    egress_address;
 
-  // Status word
-  logic                       status_write;
-  logic                       status_slot;
-  logic [STATUS_WIDTH-1:0]    status_data;
+  // Status words
+  logic [2:0]                 status_entry;
+  logic [STATUS_WIDTH-1:0]    status_word;
+  // Copy between decision slots
+  logic                       copy_read;
+  logic                       copy_write;
+  logic                       copy_source_slot;
+  logic                       copy_source_half;
+  logic                       copy_target_half;
+  logic [5:0]                 copy_read_word;
+  logic [5:0]                 copy_write_word;
 
   // Counters
   logic                       codeword_end;
@@ -223,9 +233,18 @@ module bfd_engine
     .head_failed           (head_failed),
     .head_channel_slot     (head_channel_slot),
     .head_decision_slot    (head_decision_slot),
-    .status_write          (status_write),
-    .status_slot           (status_slot),
-    .status_data           (status_data),
+    .head_decision_half    (head_decision_half),
+    .head_entry            (head_entry),
+    .egress_early          (egress_early),
+    .status_entry          (status_entry),
+    .status_word           (status_word),
+    .copy_read             (copy_read),
+    .copy_write            (copy_write),
+    .copy_source_slot      (copy_source_slot),
+    .copy_source_half      (copy_source_half),
+    .copy_target_half      (copy_target_half),
+    .copy_read_word        (copy_read_word),
+    .copy_write_word       (copy_write_word),
     .codeword_end          (codeword_end),
     .codeword_failed       (codeword_failed),
     .codeword_iterations   (codeword_iterations),
@@ -279,7 +298,12 @@ module bfd_engine
     .head_failed        (head_failed),
     .head_channel_slot  (head_channel_slot),
     .head_decision_slot (head_decision_slot),
+    .head_decision_half (head_decision_half),
+    .head_entry         (head_entry),
     .egress_end         (egress_end),
+    .egress_early       (egress_early),
+    .status_entry       (status_entry),
+    .status_word        (status_word),
     .read               (egress_read),
     .read_channel       (egress_channel),
     .read_slot          (egress_slot),
@@ -319,9 +343,13 @@ module bfd_engine
     .egress_channel         (egress_channel),
     .egress_slot            (egress_slot),
     .egress_address         (egress_address),
-    .status_write           (status_write),
-    .status_slot            (status_slot),
-    .status_data            (status_data),
+    .copy_read              (copy_read),
+    .copy_write             (copy_write),
+    .copy_source_slot       (copy_source_slot),
+    .copy_source_half       (copy_source_half),
+    .copy_target_half       (copy_target_half),
+    .copy_read_word         (copy_read_word),
+    .copy_write_word        (copy_write_word),
     .channel_enable         (channel_enable),
     .channel_write          (channel_write),
     .channel_address        (channel_address),

@@ -34,10 +34,14 @@ module bfd_memory_select
   input  logic                      egress_slot,
   input  logic [COLUMN_WIDTH-1:0]   egress_address,
 
-  // Status word
-  input  logic                      status_write,
-  input  logic                      status_slot,
-  input  logic [STATUS_WIDTH-1:0]   status_data,
+  // Copy between decision slots
+  input  logic                      copy_read,
+  input  logic                      copy_write,
+  input  logic                      copy_source_slot,
+  input  logic                      copy_source_half,
+  input  logic                      copy_target_half,
+  input  logic [5:0]                copy_read_word,
+  input  logic [5:0]                copy_write_word,
 
   // Channel memories
   output logic                      channel_enable         [2],
@@ -64,8 +68,6 @@ module bfd_memory_select
     .armed (checks_armed)
   );
 
-  localparam int STATUS_COLUMN = 144;
-
   logic [1:0] channel_owned;
   logic [1:0] decision_owned;
   logic [1:0] load_hit;
@@ -74,8 +76,10 @@ module bfd_memory_select
   logic [3:0] read_select_q;
 
   logic [COLUMN_WIDTH-2:0]   slot_read_address [2];
-  logic [COLUMN_WIDTH-2:0]   write_address;
-  logic [DECISION_WIDTH-1:0] write_word;
+  logic [COLUMN_WIDTH-2:0]   slot_write_address [2];
+  logic                      copy_hit [2];
+  logic                      copy_capture_q;
+  logic [DECISION_WIDTH-1:0] copy_data_q [2];
 
   // ----------------------------------------------------------------
   // Channel memories
@@ -117,17 +121,25 @@ module bfd_memory_select
   // Decision memories
   // ----------------------------------------------------------------
 
-  // Decoder writes and status writes never meet, because a status
-  // word is written only while no codeword is decoding. One write word
-  // and address therefore serve all four memories.
-  assign write_word    = status_write ? status_data : decision_write_data;
-  assign write_address = status_write ? (COLUMN_WIDTH-1)'(STATUS_COLUMN / 2)
-                                      : decision_write_column[COLUMN_WIDTH-1:1];
-
+  // The decoder owns a whole slot while it decodes. A copy reads the
+  // other slot and writes the free half of the decoder's slot only
+  // while no codeword decodes, and egress never reads a copy's source.
   for (genvar slot = 0; slot < 2; slot++) begin : g_decision_slot
-    assign decision_owned[slot]    = decoding && decoder_decision_slot == slot[0];
-    assign slot_read_address[slot] = decision_owned[slot] ? decision_read_column[COLUMN_WIDTH-1:1]
-                                                          : egress_address[COLUMN_WIDTH-1:1];
+    assign decision_owned[slot] = decoding && decoder_decision_slot == slot[0];
+    assign copy_hit[slot]       = copy_read && copy_source_slot == slot[0];
+
+    always_comb begin
+      if (decision_owned[slot]) begin
+        slot_read_address[slot] = decision_read_column[COLUMN_WIDTH-1:1];
+      end else if (copy_hit[slot]) begin
+        slot_read_address[slot] = {copy_source_half, copy_read_word};
+      end else begin
+        slot_read_address[slot] = egress_address[COLUMN_WIDTH-1:1];
+      end
+    end
+
+    assign slot_write_address[slot] = decision_owned[slot] ? decision_write_column[COLUMN_WIDTH-1:1]
+                                                           : {copy_target_half, copy_write_word};
   end
 
   for (genvar memory = 0; memory < 4; memory++) begin : g_decision
@@ -138,23 +150,40 @@ module bfd_memory_select
       if (decision_owned[SLOT]) begin
         decision_read_enable[memory]  = decision_read && decision_read_column[0] == PARITY;
         decision_write_enable[memory] = decision_write && decision_write_column[0] == PARITY;
+        decision_write_word[memory]   = decision_write_data;
       end else begin
-        decision_read_enable[memory]  = egress_read && !egress_channel
-                                     && egress_slot == SLOT
-                                     && egress_address[0] == PARITY;
-        decision_write_enable[memory] = status_write && status_slot == SLOT
-                                     && PARITY == 1'b0;
+        decision_read_enable[memory]  = copy_hit[SLOT]
+                                     || (egress_read && !egress_channel
+                                         && egress_slot == SLOT
+                                         && egress_address[0] == PARITY);
+        decision_write_enable[memory] = copy_write && copy_source_slot != SLOT;
+        decision_write_word[memory]   = copy_data_q[PARITY];
       end
     end
 
     assign decision_read_address[memory]  = slot_read_address[SLOT];
-    assign decision_write_address[memory] = write_address;
-    assign decision_write_word[memory]    = write_word;
+    assign decision_write_address[memory] = slot_write_address[SLOT];
 
     // The macro returns an undefined word for this case
     assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !(decision_read_enable[memory] && decision_write_enable[memory]
         && decision_read_address[memory] == decision_write_address[memory]));
+  end
+
+  // Copy data, one even and one odd column a cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_capture_q <= 1'b0;
+    end else begin
+      copy_capture_q <= copy_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_capture_q) begin
+      copy_data_q[0] <= decision_data[{copy_source_slot, 1'b0}];
+      copy_data_q[1] <= decision_data[{copy_source_slot, 1'b1}];
+    end
   end
 
   // Read data to the decoder, selected by a registered one-hot code
@@ -183,10 +212,10 @@ module bfd_memory_select
     !(channel_read || decision_read || decision_write) || decoding);
 
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    !(decision_write && status_write));
+    !decoding || (!(egress_read && !egress_channel && egress_slot == decoder_decision_slot)
+               && !copy_read && !copy_write));
 
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    !decoding || (!(egress_read && !egress_channel && egress_slot == decoder_decision_slot)
-               && !(status_write && status_slot == decoder_decision_slot)));
+    !(copy_read && egress_read && !egress_channel && egress_slot == copy_source_slot));
 
 endmodule

@@ -35,8 +35,8 @@ module bfd_return
   // A credit decided in one cycle brings its beat into the egress
   // register twelve edges later, so twelve entries cover every beat in
   // flight and egress streams without a gap.
-  localparam int         TAG_DEPTH      = 16;
-  localparam int         REPORT_DEPTH   = 4;
+  localparam int         TAG_DEPTH      = 20;
+  localparam int         REPORT_DEPTH   = 8;
   localparam int         RETURN_DEPTH   = 12;
   localparam logic [8:0] CORRECTED_LAST = 9'd128;
   localparam logic [8:0] FAILED_LAST    = 9'd288;
@@ -47,8 +47,8 @@ module bfd_return
 
   logic                                        tag_clk;
   logic [TAG_DEPTH-1:0][1:0]                   tag_q;
-  logic [3:0]                                  tag_write_q;
-  logic [3:0]                                  tag_read_q;
+  logic [4:0]                                  tag_write_q;
+  logic [4:0]                                  tag_read_q;
   logic [4:0]                                  tag_count_q;
   logic                                        tag_pop;
 
@@ -110,10 +110,10 @@ module bfd_return
     end else begin
       tag_count_q <= tag_count_q + {4'd0, tag_push} - {4'd0, tag_pop};
       if (tag_push) begin
-        tag_write_q <= tag_write_q + 4'd1;
+        tag_write_q <= (tag_write_q == 5'(TAG_DEPTH - 1)) ? 5'd0 : tag_write_q + 5'd1;
       end
       if (tag_pop) begin
-        tag_read_q <= tag_read_q + 4'd1;
+        tag_read_q <= (tag_read_q == 5'(TAG_DEPTH - 1)) ? 5'd0 : tag_read_q + 5'd1;
       end
     end
   end
@@ -128,9 +128,9 @@ module bfd_return
 
   for (genvar e = 0; e < 4; e++) begin : g_report
     logic [REPORT_DEPTH-1:0] failed_q;
-    logic [1:0]              write_q;
-    logic [1:0]              read_q;
-    logic [2:0]              count_q;
+    logic [2:0]              write_q;
+    logic [2:0]              read_q;
+    logic [3:0]              count_q;
     logic                    pop;
 
     assign pop = tag_pop & (head_engine == 2'(e));
@@ -142,18 +142,18 @@ module bfd_return
         read_q   <= '0;
         count_q  <= '0;
       end else begin
-        count_q <= count_q + {2'd0, engine_done[e]} - {2'd0, pop};
+        count_q <= count_q + {3'd0, engine_done[e]} - {3'd0, pop};
         if (engine_done[e]) begin
           failed_q[write_q] <= engine_failed[e];
-          write_q           <= write_q + 2'd1;
+          write_q           <= write_q + 3'd1;
         end
         if (pop) begin
-          read_q <= read_q + 2'd1;
+          read_q <= read_q + 3'd1;
         end
       end
     end
 
-    assign report_ready[e]       = count_q != 3'd0;
+    assign report_ready[e]       = count_q != 4'd0;
     assign report_head_failed[e] = failed_q[read_q];
   end
 

@@ -138,9 +138,9 @@ for plusargs in "${RUNS[@]}"; do
         echo "memory_activity $name: ${verdict#MEMORY_ACTIVITY }"
         failed=1
     else
-        read -r _ _ rests _ codewords _ reads _ edges _ <<< "$verdict"
-        printf "memory_activity %-16s %4d rests  %4d codewords  %6d decision reads  %8d edges\n" \
-            "$name" "$rests" "$codewords" "$reads" "$edges"
+        read -r _ _ rests _ codewords _ copies _ reads _ edges _ <<< "$verdict"
+        printf "memory_activity %-16s %4d rests  %4d codewords  %3d copies  %6d decision reads  %8d edges\n" \
+            "$name" "$rests" "$codewords" "$copies" "$reads" "$edges"
     fi
 done
 

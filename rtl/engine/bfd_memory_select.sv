@@ -122,17 +122,18 @@ module bfd_memory_select
   // ----------------------------------------------------------------
 
   // The decoder owns a whole slot while it decodes. A copy reads the
-  // other slot and writes the free half of the decoder's slot only
-  // while no codeword decodes, and egress never reads a copy's source.
+  // slot of a decode that has just started, whose init pass writes but
+  // never reads, and writes a free half of the other slot. Egress never
+  // reads a copy's source.
   for (genvar slot = 0; slot < 2; slot++) begin : g_decision_slot
     assign decision_owned[slot] = decoding && decoder_decision_slot == slot[0];
     assign copy_hit[slot]       = copy_read && copy_source_slot == slot[0];
 
     always_comb begin
-      if (decision_owned[slot]) begin
-        slot_read_address[slot] = decision_read_column[COLUMN_WIDTH-1:1];
-      end else if (copy_hit[slot]) begin
+      if (copy_hit[slot]) begin
         slot_read_address[slot] = {copy_source_half, copy_read_word};
+      end else if (decision_owned[slot]) begin
+        slot_read_address[slot] = decision_read_column[COLUMN_WIDTH-1:1];
       end else begin
         slot_read_address[slot] = egress_address[COLUMN_WIDTH-1:1];
       end
@@ -148,14 +149,14 @@ module bfd_memory_select
 
     always_comb begin
       if (decision_owned[SLOT]) begin
-        decision_read_enable[memory]  = decision_read && decision_read_column[0] == PARITY;
+        decision_read_enable[memory]  = copy_hit[SLOT]
+                                     || (decision_read && decision_read_column[0] == PARITY);
         decision_write_enable[memory] = decision_write && decision_write_column[0] == PARITY;
         decision_write_word[memory]   = decision_write_data;
       end else begin
-        decision_read_enable[memory]  = copy_hit[SLOT]
-                                     || (egress_read && !egress_channel
-                                         && egress_slot == SLOT
-                                         && egress_address[0] == PARITY);
+        decision_read_enable[memory]  = egress_read && !egress_channel
+                                     && egress_slot == SLOT
+                                     && egress_address[0] == PARITY;
         decision_write_enable[memory] = copy_write && copy_source_slot != SLOT;
         decision_write_word[memory]   = copy_data_q[PARITY];
       end
@@ -212,8 +213,15 @@ module bfd_memory_select
     !(channel_read || decision_read || decision_write) || decoding);
 
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    !decoding || (!(egress_read && !egress_channel && egress_slot == decoder_decision_slot)
-               && !copy_read && !copy_write));
+    !decoding || !(egress_read && !egress_channel && egress_slot == decoder_decision_slot));
+
+  // A copy reads only the slot of the decode that started with it, and
+  // only while that decode reads nothing
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !copy_read || (decoding && copy_source_slot == decoder_decision_slot && !decision_read));
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !copy_write || (decoding && copy_source_slot == decoder_decision_slot));
 
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(copy_read && egress_read && !egress_channel && egress_slot == copy_source_slot));

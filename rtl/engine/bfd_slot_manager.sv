@@ -174,13 +174,15 @@ module bfd_slot_manager
   end
 
   // A codeword with a framing error is never decoded and takes no
-  // decision slot
-  assign free_decision = !slot_free[0];
+  // decision slot. A decode that needs a copy starts with it, in the
+  // slot that the copy leaves.
+  assign free_decision = copy_start ? youngest_slot_q : !slot_free[0];
   assign framing_end   = finish_waiting && entry_error[finish_index];
-  assign start_now     = finish_waiting
-                      && !entry_error[finish_index]
-                      && decoder_idle
-                      && slot_free != 2'b00;
+  assign start_now     = (finish_waiting
+                          && !entry_error[finish_index]
+                          && decoder_idle
+                          && slot_free != 2'b00)
+                      || copy_start;
   assign decode_end    = decoding_q && decoder_done;
 
   // ----------------------------------------------------------------
@@ -299,7 +301,8 @@ module bfd_slot_manager
   // the upper half. A corrected codeword keeps the lower half until its
   // egress ends, and a failed one frees the slot at decode end. The
   // half is freed one cycle after egress end, while the last read is
-  // still on the macro pins.
+  // still on the macro pins. The half that a copy leaves passes to the
+  // decode that started with the copy.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       egress_ended_q <= 1'b0;
@@ -325,8 +328,7 @@ module bfd_slot_manager
       assign half_clear[slot][half] =
           (decode_end && decision_slot_q == slot[0] && (decoder_failed || half == 1))
        || (egress_ended_q && ended_corrected_q
-           && ended_decision_slot_q == slot[0] && ended_decision_half_q == half[0])
-       || (copy_end && copy_source_slot_q == slot[0] && copy_source_half_q == half[0]);
+           && ended_decision_slot_q == slot[0] && ended_decision_half_q == half[0]);
     end
 
     always_ff @(posedge clk) begin
@@ -365,9 +367,13 @@ module bfd_slot_manager
 
   // When a loaded codeword waits and each decision slot holds one
   // codeword, the younger moves into the free half of the older one's
-  // slot, which frees its own slot for the decode. It must not reach
-  // the egress head while its slot is still read, so the codeword
-  // ahead of it must have more beats left than the copy has reads.
+  // slot, and the decode starts at once in the slot that it leaves. Its
+  // init pass reads nothing and writes address k from column 2k on,
+  // after the copy has read k in its cycle k + 1, so the two share the
+  // slot's regfiles. The copied codeword must
+  // not reach the egress head while its slot is still read, so the
+  // codeword ahead of it must have more beats left than the copy has
+  // reads.
   assign copy_source_half_now = half_busy[youngest_slot_q][1];
   assign copy_target_half_now = half_busy[!youngest_slot_q][0];
   assign copy_source_entry    = half_entry[youngest_slot_q][copy_source_half_now];
@@ -376,6 +382,7 @@ module bfd_slot_manager
   assign copy_start = !copy_q
                    && finish_waiting
                    && !entry_error[finish_index]
+                   && decoder_idle
                    && slot_single == 2'b11
                    && copy_source_entry != head_index
                    && (copy_occupant_entry != head_index || egress_early);
@@ -503,10 +510,13 @@ module bfd_slot_manager
     !decode_end || (half_busy[decision_slot_q] == 2'b11 && channel_busy[channel_slot_q]));
 
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    (half_set & half_busy) == '0 && (half_set & half_clear) == '0);
+    (half_set & half_clear) == '0
+    && (copy_start || (half_set & half_busy) == '0));
 
-  // A codeword never leaves a slot that is being copied from
+  // A codeword never leaves a slot that is being copied from, and the
+  // decode that starts with a copy owns that slot
   assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    !copy_q || (copy_entry_q != head_index && !decoding_q));
+    !copy_q || (copy_entry_q != head_index && decoding_q
+                && decision_slot_q == copy_source_slot_q));
 
 endmodule

@@ -6,6 +6,7 @@ package bfd_memory_activity_pkg;
 
   longint memory_edges   = 0;
   longint decision_reads = 0;
+  longint copies         = 0;
 
 endpackage
 
@@ -22,6 +23,25 @@ module bfd_memory_watch (
     bfd_memory_activity_pkg::memory_edges++;
     if (read === 1'b1)
       bfd_memory_activity_pkg::decision_reads++;
+  end
+
+endmodule
+
+// ------------------------------------------------------------------
+// Copy watch
+// ------------------------------------------------------------------
+
+// A copy between decision slots is not seen at the ports, so its start
+// is counted at the slot manager
+module bfd_copy_watch (
+  input logic       clock,
+  input logic       copy_read,
+  input logic [5:0] copy_read_word
+);
+
+  always @(posedge clock) begin
+    if (copy_read === 1'b1 && copy_read_word === 6'd0)
+      bfd_memory_activity_pkg::copies++;
   end
 
 endmodule
@@ -48,7 +68,7 @@ module bfd_memory_activity
   localparam int SETTLE_CYCLES = 256;
   localparam int COLUMNS       = 144;
   localparam int DATA_COLUMNS  = 128;
-  localparam int STATUS_READS  = 1;
+  localparam int COPY_READS    = 2 * 64;
   localparam int ERROR_LIMIT   = 10;
 
   longint cycle          = 0;
@@ -56,6 +76,7 @@ module bfd_memory_activity
   longint rest_cycles    = 0;
   longint edges_at_rest  = 0;
   longint reads_at_reset = 0;
+  longint copies_at_reset = 0;
   longint fewest_due     = 0;
   longint most_due       = 0;
   longint rests_judged   = 0;
@@ -86,7 +107,7 @@ module bfd_memory_activity
       fewest_replays = rollbacks > 0 ? rollbacks - 1 : 0;
       most_replays   = rollbacks > 1 ? rollbacks - 1 : rollbacks;
     end
-    egress = status[0] ? DATA_COLUMNS + STATUS_READS : STATUS_READS;
+    egress = status[0] ? DATA_COLUMNS : 0;
     fewest_due += COLUMNS * (iterations + fewest_replays) + egress;
     most_due   += COLUMNS * (iterations + most_replays) + egress;
     codewords++;
@@ -101,6 +122,7 @@ module bfd_memory_activity
     if (!rst_n) begin
       outstanding    = 0;
       reads_at_reset = decision_reads;
+      copies_at_reset = copies;
       fewest_due     = 0;
       most_due       = 0;
     end else begin
@@ -126,13 +148,15 @@ module bfd_memory_activity
       edges_at_rest = memory_edges;
     end
 
-    // Decision reads against the status beats
+    // Decision reads against the status beats and the copies
     if (rest_cycles == SETTLE_CYCLES + 1) begin
-      reads = decision_reads - reads_at_reset;
+      longint copy_reads;
+      reads      = decision_reads - reads_at_reset;
+      copy_reads = COPY_READS * (copies - copies_at_reset);
       rests_judged++;
-      if (reads < fewest_due || reads > most_due)
-        error($sformatf("decision memories read %0d times since the core reset, expected %0d to %0d",
-                        reads, fewest_due, most_due));
+      if (reads < fewest_due + copy_reads || reads > most_due + copy_reads)
+        error($sformatf("decision memories read %0d times since the core reset, expected %0d to %0d with %0d copies",
+                        reads, fewest_due + copy_reads, most_due + copy_reads, copies - copies_at_reset));
     end
   end
 
@@ -142,8 +166,8 @@ module bfd_memory_activity
     else if (rests_judged == 0)
       $display("MEMORY_ACTIVITY FAIL the block never rested for %0d cycles", SETTLE_CYCLES);
     else
-      $display("MEMORY_ACTIVITY PASS %0d rests %0d codewords %0d reads %0d edges",
-               rests_judged, codewords, decision_reads, memory_edges);
+      $display("MEMORY_ACTIVITY PASS %0d rests %0d codewords %0d copies %0d reads %0d edges",
+               rests_judged, codewords, copies, decision_reads, memory_edges);
   end
 
 endmodule
@@ -155,6 +179,8 @@ endmodule
 bind fakeram_256x128    bfd_memory_watch u_memory_watch (.clock(clk),  .read(1'b0));
 bind fakeram_256x64     bfd_memory_watch u_memory_watch (.clock(clk),  .read(1'b0));
 bind fakeregfile_128x64 bfd_memory_watch u_memory_watch (.clock(rclk), .read(ren_in));
+bind bfd_slot_manager   bfd_copy_watch   u_copy_watch   (.clock(clk),  .copy_read(copy_read),
+                                                         .copy_read_word(copy_read_word));
 
 bind bfd_tb bfd_memory_activity u_memory_activity (
   .clk        (clk),

@@ -34,7 +34,8 @@ for file in "$DESIGN" "${CELLS[@]}"; do
     [ -f "$file" ] || fail "missing $file"
 done
 
-CASES=(slow_failure slow_failure_control long_workload workload)
+CASES=(slow_failure slow_failure_control long_workload workload low_error_workload two_failures
+       failure_every_twelve)
 for name in "${CASES[@]}"; do
     [ -f "$SOURCE/tests/cases/$name/count.hex" ] || fail "missing case $SOURCE/tests/cases/$name"
 done
@@ -78,12 +79,16 @@ echo "rate_check: built in $(( $(date +%s) - start )) s"
 # Runs
 # ------------------------------------------------------------------
 
-# Each test runs on its own stream and on a control stream that must
-# pass, which shows that the test can pass
+# The first two tests also run on a control stream that must pass, which
+# shows that the test can pass. The other three have no stall allowed
+# from codeword 16 on.
 RUNS=("slow_failure"
       "slow_failure stream=slow_failure_control"
       "long_workload"
-      "long_workload stream=workload")
+      "long_workload stream=workload"
+      "low_error_workload"
+      "two_failures"
+      "failure_every_twelve")
 
 figure() {
     awk -v name="$2" '$1 == "FIGURE" && $2 == name { value = $3 } END { print value == "" ? "-" : value }' "$1"
@@ -106,10 +111,11 @@ for run in "${RUNS[@]}"; do
 
     name=${stream#stream=}
     name=${name:-$test}
-    if [ "$test" = long_workload ]; then
+    if [ "$test" != slow_failure ]; then
         summary="$(figure "$log" gbytes_per_s) GB/s, worst 64 codewords $(figure "$log" worst_window_gbytes_per_s) GB/s,"
-        summary+=" mean iterations $(figure "$log" mean_iterations), failed $(figure "$log" failed_codewords),"
-        summary+=" stall cycles $(figure "$log" "${name}_stall_cycles")"
+        summary+=" mean iterations $(figure "$log" mean_iterations), failed $(figure "$log" failed_codewords)"
+        summary+=" (at $(figure "$log" failed_positions)), stall cycles $(figure "$log" "${name}_stall_cycles")"
+        summary+=" ($(figure "$log" window_stall_cycles) from codeword 16)"
     elif [ -z "$stream" ]; then
         summary="stall cycles slow_failure $(figure "$log" slow_failure_stall_cycles)"
         summary+=" (longest $(figure "$log" slow_failure_longest_stall_cycles)"

@@ -73,7 +73,7 @@ module bfd_tb;
   localparam real MINIMUM_GBYTES    = 7.1;
   localparam int WINDOW_START       = 16;
   localparam int WINDOW_CODEWORDS   = 48;
-  localparam int TAG_ENTRIES        = 16;
+  localparam int TAG_ENTRIES        = 20;
 
   // ------------------------------------------------------------------
   // Vector store
@@ -2027,8 +2027,9 @@ module bfd_tb;
     check_engine_spread(zero, 2);
     check_copy_after_ring_reset(zero);
 
-    // Tag FIFO full: with out_ready low the block takes 16 whole codewords
-    // and then stops, at most part of the next one inside, losing nothing
+    // Tag FIFO full: with out_ready low the block takes 20 whole codewords,
+    // five per engine, and then stops with at most part of the next one
+    // inside, losing nothing
     egress_density = 0;
     wait_cycles(4);
     for (int i = 0; i < TAG_ENTRIES + 4; i++)
@@ -2059,7 +2060,8 @@ module bfd_tb;
   // Runs: sustained rate behind slow codewords
   // ------------------------------------------------------------------
 
-  localparam int RATE_WINDOW = 64;
+  localparam int RATE_WINDOW       = 64;
+  localparam int TWO_FAILURES_LAST = 80;
 
   typedef struct {
     int     codeword;
@@ -2187,15 +2189,20 @@ module bfd_tb;
       fail(faults);
   endtask
 
-  // The long workload with its failures, from the reset configuration.
-  // The rate window runs from the first beat of codeword 16 to the cycle
-  // after the last beat. +stream=NAME offers another case.
-  task automatic run_long_workload();
+  // A stream from the reset configuration, judged on its rate from the
+  // first beat of codeword 16 to the end of the run, or to the first beat
+  // of codeword 80 in test=two_failures. Every run but test=long_workload
+  // also fails on any ingress stall in that window. +stream=NAME offers
+  // another case.
+  task automatic run_rate_stream();
     string  name;
+    int     last;
+    bit     stall_free;
     int     slot;
     int     count;
     int     window;
-    longint stream_end;
+    longint window_first;
+    longint window_end;
     longint span;
     real    gbytes;
     real    rate;
@@ -2205,16 +2212,25 @@ module bfd_tb;
     real    rollbacks;
     int     failed;
     int     failed_window;
+    string  positions;
+    longint overlap;
+    int     window_stalls;
     int     longest;
     string  stall;
+    string  reason;
 
-    name = "long_workload";
-    stall = "";
+    name       = test_name;
+    last       = test_name == "two_failures" ? TWO_FAILURES_LAST : 0;
+    stall_free = test_name != "long_workload";
+    stall      = "";
     void'($value$plusargs("stream=%s", name));
     slot  = load_case(name);
     count = case_codewords[slot];
-    if (count < WINDOW_START + RATE_WINDOW)
-      fail($sformatf("case %s holds %0d codewords, fewer than %0d", name, count, WINDOW_START + RATE_WINDOW));
+    if (last == 0)
+      last = count;
+    if (last > count || last < WINDOW_START + RATE_WINDOW)
+      fail($sformatf("case %s holds %0d codewords, a window from codeword %0d to %0d needs at least %0d and %0d of them",
+                     name, count, WINDOW_START, last, WINDOW_START + RATE_WINDOW, last));
     watchdog_cycles = 20000 + count * 800;
     start_block();
     if (default_config != (case_config[slot][0] & CONFIG_MASK))
@@ -2224,14 +2240,15 @@ module bfd_tb;
     report_stalls(name);
     check_statistics(1);
 
-    // Rate to the end, and the worst window of 64 codewords within it
-    stream_end = stream_last_beat[count - 1] + 1;
-    window     = count - WINDOW_START;
-    gbytes     = 1024.0 * window / (stream_end - stream_first_beat[WINDOW_START]);
-    worst       = 0.0;
-    worst_first = -1;
-    for (int first = WINDOW_START; first + RATE_WINDOW <= count; first++) begin
-      span = (first + RATE_WINDOW < count ? stream_first_beat[first + RATE_WINDOW] : stream_end) - stream_first_beat[first];
+    // Rate over the window, and the worst 64 codewords within it
+    window       = last - WINDOW_START;
+    window_first = stream_first_beat[WINDOW_START];
+    window_end   = last < count ? stream_first_beat[last] : stream_last_beat[count - 1] + 1;
+    gbytes       = 1024.0 * window / (window_end - window_first);
+    worst        = 0.0;
+    worst_first  = -1;
+    for (int first = WINDOW_START; first + RATE_WINDOW <= last; first++) begin
+      span = (first + RATE_WINDOW < last ? stream_first_beat[first + RATE_WINDOW] : window_end) - stream_first_beat[first];
       rate = 1024.0 * RATE_WINDOW / span;
       if (worst_first < 0 || rate < worst) begin
         worst       = rate;
@@ -2239,19 +2256,32 @@ module bfd_tb;
       end
     end
 
+    // Stall cycles after the window's first beat and before its end
+    window_stalls = 0;
+    foreach (stream_stalls[i]) begin
+      overlap = stream_stalls[i].start + stream_stalls[i].length;
+      if (overlap > window_end)
+        overlap = window_end;
+      overlap -= stream_stalls[i].start > window_first ? stream_stalls[i].start : window_first + 1;
+      if (overlap > 0)
+        window_stalls += int'(overlap);
+    end
+
     // Status fields, in order of the stream since the core reset
     iterations    = 0;
     rollbacks     = 0;
     failed        = 0;
     failed_window = 0;
+    positions     = "";
     for (int index = 0; index < count; index++) begin
       if (!status_log[index][0]) begin
         failed++;
-        failed_window += index >= WINDOW_START ? 1 : 0;
+        failed_window += index >= WINDOW_START && index < last ? 1 : 0;
+        positions = {positions, positions == "" ? "" : ",", $sformatf("%0d", index)};
         note($sformatf("%s: codeword %0d failed at iteration %0d with %0d rollbacks, first beat at cycle %0d", name,
                        index, status_log[index][4:1], status_log[index][8:5], stream_first_beat[index] - stream_first_beat[0]));
       end
-      if (index >= WINDOW_START) begin
+      if (index >= WINDOW_START && index < last) begin
         iterations += status_log[index][4:1];
         rollbacks  += status_log[index][8:5];
       end
@@ -2262,18 +2292,27 @@ module bfd_tb;
     $display("FIGURE gbytes_per_s %0.4f", gbytes);
     $display("FIGURE worst_window_gbytes_per_s %0.4f", worst);
     $display("FIGURE worst_window_first_codeword %0d", worst_first);
+    $display("FIGURE window_stall_cycles %0d", window_stalls);
     $display("FIGURE mean_iterations %0.4f", iterations);
     $display("FIGURE rollbacks_per_codeword %0.4f", rollbacks);
     $display("FIGURE failed_codewords %0d", failed);
     $display("FIGURE failed_codewords_in_window %0d", failed_window);
-    $display("FIGURE cycles %0d", stream_end - stream_first_beat[0]);
-    note($sformatf("%s: window of %0d codewords over %0d cycles", name, window, stream_end - stream_first_beat[WINDOW_START]));
+    $display("FIGURE failed_positions %s", positions == "" ? "-" : positions);
+    $display("FIGURE cycles %0d", stream_last_beat[count - 1] + 1 - stream_first_beat[0]);
+    note($sformatf("%s: window of %0d codewords, %0d to %0d, over %0d cycles", name, window, WINDOW_START, last - 1,
+                   window_end - window_first));
     longest = longest_stall();
     if (longest >= 0)
       stall = {", the longest stall ", stall_text(stream_stalls[longest])};
+    reason = "";
     if (gbytes < MINIMUM_GBYTES)
-      fail($sformatf("%0.4f GB/s over %s from codeword %0d to the end is under %0.1f (worst window of %0d codewords %0.4f GB/s from codeword %0d, failed codewords %0d, stall cycles %0d%s)",
-                     gbytes, name, WINDOW_START, MINIMUM_GBYTES, RATE_WINDOW, worst, worst_first, failed, stall_cycles, stall));
+      reason = $sformatf("%0.4f GB/s is under %0.1f", gbytes, MINIMUM_GBYTES);
+    if (stall_free && window_stalls != 0)
+      reason = {reason, reason == "" ? "" : " and ", $sformatf("ingress stalled %0d cycles, expected none", window_stalls)};
+    if (reason != "")
+      fail($sformatf("%s over %s from codeword %0d to %0d (worst window of %0d codewords %0.4f GB/s from codeword %0d, failed codewords %0d at %s, stall cycles %0d%s)",
+                     reason, name, WINDOW_START, last - 1, RATE_WINDOW, worst, worst_first, failed,
+                     positions == "" ? "none" : positions, window_stalls, stall));
   endtask
 
   // ------------------------------------------------------------------
@@ -2628,7 +2667,8 @@ module bfd_tb;
       "workload":       run_workload();
       "failures":       run_failures();
       "slow_failure":   run_slow_failure();
-      "long_workload":  run_long_workload();
+      "long_workload", "low_error_workload", "two_failures", "failure_every_twelve":
+                        run_rate_stream();
       "config":         run_config();
       "ring":           run_ring();
       "random":         run_random();

@@ -147,4 +147,4 @@ done
 if [ "$failed" -ne 0 ]; then
     fail "see ${BUILD#$ROOT/}/run.*.log"
 fi
-echo "PASS memory_activity: ${#RUNS[@]} bench runs, no engine memory clocked at rest and decision reads as the status beats give"
+echo "PASS memory_activity: ${#RUNS[@]} bench runs, no engine memory clocked at rest and decision reads as the status beats and the copies give"

@@ -29,6 +29,7 @@ for file in "$ROOT/tb/unit/bfd_engine_counters_tb.sv" "$ROOT/tb/unit/bfd_column_
             "$SOURCE/rtl/engine/bfd_engine_counters.sv" "$SOURCE/rtl/engine/bfd_column_table.sv" \
             "$SOURCE/rtl/engine/bfd_engine_ring_node.sv" "$SOURCE/rtl/engine/bfd_slot_manager.sv" \
             "$SOURCE/rtl/engine/bfd_check_arm.sv" \
+            "$ROOT/tb/unit/bfd_egress_pipeline_tb.sv" "$SOURCE/rtl/engine/bfd_egress_pipeline.sv" \
             "$ROOT/tb/unit/bfd_ring_master_tb.sv" "$ROOT/scripts/four_state/ICGx1_ASAP7_75t_L.sv" \
             "$SOURCE/rtl/common/bfd_reset_sync.sv" "$SOURCE/rtl/common/bfd_clock_gate.sv" \
             "$SOURCE/rtl/top/bfd_config.sv" "$SOURCE/rtl/top/bfd_ring_master.sv" \
@@ -140,6 +141,26 @@ else
 fi
 
 # ------------------------------------------------------------------
+# Egress pipeline, on Verilator, which keeps the module's assertion
+# ------------------------------------------------------------------
+
+start=$(date +%s)
+timeout "$STEP_SECONDS" verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$JOBS" \
+    --top-module bfd_egress_pipeline_tb --Mdir "$BUILD/egress_pipeline" -o bench \
+    "$SOURCE/rtl/common/bfd_pkg.sv" "$ROOT/tb/unit/bfd_egress_pipeline_tb.sv" \
+    "$SOURCE/rtl/engine/bfd_check_arm.sv" "$SOURCE/rtl/engine/bfd_egress_pipeline.sv" \
+    > "$BUILD/egress_pipeline_build.log" 2>&1
+status=$?
+if [ "$status" -ne 0 ] || [ ! -x "$BUILD/egress_pipeline/bench" ]; then
+    grep -m 10 "%Error" "$BUILD/egress_pipeline_build.log"
+    echo "unit bfd_egress_pipeline: build failed (status $status)"
+    failed=1
+else
+    timeout "$STEP_SECONDS" "$BUILD/egress_pipeline/bench" > "$BUILD/egress_pipeline.log" 2>&1
+    judge bfd_egress_pipeline "$BUILD/egress_pipeline.log" $?
+fi
+
+# ------------------------------------------------------------------
 # Ring master, on Icarus, whose release keeps a forced value
 # ------------------------------------------------------------------
 
@@ -161,4 +182,4 @@ else
 fi
 
 [ "$failed" -eq 0 ] || fail "see ${BUILD#$ROOT/}/*.log"
-echo "PASS unit: engine counters, column table, ring node, slot manager and ring master"
+echo "PASS unit: engine counters, column table, ring node, slot manager, egress pipeline and ring master"

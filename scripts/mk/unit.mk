@@ -27,16 +27,16 @@ memory-activity:
 # delay model of its unit bench can show.
 ENGINE_MUTANTS := build/engine_mutants
 
-MUTANT_FILE_8         := rtl/engine/bfd_memory_select.sv
-MUTANT_FILE_10        := rtl/engine/bfd_engine_counters.sv
+MUTANT_FILE_9         := rtl/engine/bfd_engine_counters.sv
 MUTANT_FILE_13        := rtl/engine/bfd_engine.sv
 MUTANT_FILE_20        := rtl/engine/bfd_column_table.sv
-MUTANT_FILE_95        := rtl/engine/bfd_engine_counters.sv
-MUTANT_FILE_105       := rtl/engine/bfd_engine_counters.sv
+MUTANT_FILE_92        := rtl/engine/bfd_egress_pipeline.sv
+MUTANT_FILE_94        := rtl/engine/bfd_egress_pipeline.sv
+MUTANT_FILE_98        := rtl/engine/bfd_engine_counters.sv
 MUTANT_FILE_top_17    := rtl/engine/bfd_engine_ring_node.sv
-MUTANT_FILE_top_93    := rtl/engine/bfd_slot_manager.sv
+MUTANT_FILE_top_4     := rtl/engine/bfd_slot_manager.sv
 MUTANT_FILE_ring_race := rtl/top/bfd_ring_master.sv
-MUTANT_FILE_top_108   := rtl/top/bfd_ring_master.sv
+MUTANT_FILE_top_109   := rtl/top/bfd_ring_master.sv
 
 # mutant_run(name, check script, line): the check fails on the mutant,
 # with the line given among its findings
@@ -55,21 +55,23 @@ define mutant_run
 endef
 
 unit-fault:
-	$(call mutant_run,10,scripts/unit.sh,^UNIT ERROR bfd_engine_counters .*: copy [0-9]+ holds .* iterations)
-	$(call mutant_run,95,scripts/unit.sh,^UNIT ERROR bfd_engine_counters .*: copy changed between copies)
-	$(call mutant_run,105,scripts/unit.sh,^UNIT ERROR bfd_engine_counters .*: copy [0-9]+ holds .* failed)
+	$(call mutant_run,9,scripts/unit.sh,^UNIT ERROR bfd_engine_counters .*: copy [0-9]+ holds .* iterations)
+	$(call mutant_run,98,scripts/unit.sh,^UNIT ERROR bfd_engine_counters .*: copy changed between copies)
 	$(call mutant_run,20,scripts/unit.sh,^UNIT ERROR bfd_column_table column 0: )
+	$(call mutant_run,92,scripts/unit.sh,^UNIT ERROR bfd_egress_pipeline .*: egress_early 1 at beat count 48)
+	$(call mutant_run,94,scripts/unit.sh,^UNIT ERROR bfd_egress_pipeline .*: memory read .* for the status beat)
 	$(call mutant_run,top_17,scripts/unit.sh,^UNIT ERROR bfd_engine_ring_node .*: copy [0-9]+: CODEWORDS holds .* at the acknowledge edge)
-	$(call mutant_run,top_93,scripts/unit.sh,^UNIT ERROR bfd_slot_manager .*: entry [0-3] failed flag changed .* outside its own end)
+	$(call mutant_run,top_4,scripts/unit.sh,%Error: bfd_slot_manager.sv:[0-9]+: Assertion failed in bfd_slot_manager_tb.dut)
 	$(call mutant_run,ring_race,scripts/unit.sh,^UNIT ERROR bfd_ring_master fall at D-[0-9]+ ps.* late copy to request_q: node 0 serves generation 1 THRESHOLDS 11111111 with Done)
-	$(call mutant_run,top_108,scripts/unit.sh,^UNIT ERROR bfd_ring_master pending write at clk period [0-9.]+ ns: the core holds generation [01] THRESHOLDS 11122223 WEIGHTS)
-	grep -q "^unit bfd_column_table: " $(ENGINE_MUTANTS)/10/check.log
+	$(call mutant_run,top_109,scripts/unit.sh,^UNIT ERROR bfd_ring_master pending write at clk period [0-9.]+ ns: the core holds generation [01] THRESHOLDS 11122223 WEIGHTS)
+	grep -q "^unit bfd_column_table: " $(ENGINE_MUTANTS)/9/check.log
 	grep -q "^unit bfd_engine_counters: " $(ENGINE_MUTANTS)/20/check.log
 	grep -q "^unit bfd_slot_manager: " $(ENGINE_MUTANTS)/top_17/check.log
-	grep -q "^unit bfd_engine_ring_node: " $(ENGINE_MUTANTS)/top_93/check.log
+	grep -q "^unit bfd_engine_ring_node: " $(ENGINE_MUTANTS)/top_4/check.log
 	grep -q "^unit bfd_slot_manager: " $(ENGINE_MUTANTS)/ring_race/check.log
+	grep -q "^unit bfd_egress_pipeline: " $(ENGINE_MUTANTS)/98/check.log
 
 # Two builds of the whole bench, so this one stays out of CI
 memory-activity-fault:
-	$(call mutant_run,8,scripts/memory_activity.sh,^MEMORY_ACTIVITY ERROR decision memories read)
+	$(call mutant_run,94,scripts/memory_activity.sh,^MEMORY_ACTIVITY ERROR decision memories read)
 	$(call mutant_run,13,scripts/memory_activity.sh,^MEMORY_ACTIVITY ERROR engine memories clocked)

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# mutant_10.sed: engine mutant 10, a deliberate fault
+# mutant_9.sed: engine mutant 9, a deliberate fault
 # ------------------------------------------------------------------
 
 # Applied to rtl/engine/bfd_engine_counters.sv: bit 22 of the copy_iterations load value stuck at 0

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# mutant_95.sed: engine mutant 95, a deliberate fault
+# mutant_98.sed: engine mutant 98, a deliberate fault
 # ------------------------------------------------------------------
 
 # Applied to rtl/engine/bfd_engine_counters.sv: copy_start stuck at 1 for copy_rollbacks

@@ -12,8 +12,9 @@ Rows 30 to 41 come from the review of the signed-off frozen design. Rows 46
 to 50 come from the review of section 14 after the ECO lowered the reset
 value of MAX_ITERATIONS, and rows 51 and 52 from release-2. Rows 53 and 54
 come from the review of the signed-off design's rate behind failures and
-of its ring reset, and row 55 from release-3. The specification carries
-every fix.
+of its ring reset, and row 55 from release-3. Rows 56 to 58 come from the
+review of the decision slot halves that mend row 53. The specification
+carries every fix.
 
 .. list-table::
    :header-rows: 1
@@ -522,13 +523,15 @@ every fix.
        stalls ingress too, and 400 workload codewords with one failure run
        at 7.067 GB/s.
      - High
-     - None. Section 5.5 derives the bound of a mean stay under 1,832
-       cycles and states the miss, which stands in signoff/pending. Six
-       dispatch and slot release variants, tried with a decoder timing
-       stub, mended no case (runs record, section 22); a mend needs more
-       decision storage than the memory plan gives.
-     - ``test=slow_failure`` and ``test=long_workload`` (``make
-       rate-check``), both failing
+     - A corrected codeword keeps only the half of a decision slot that
+       holds its data columns, two decided codewords share a slot, and the
+       younger of two single ones is copied into the other slot's free half
+       when a decode needs a slot. Status words move into the slot
+       manager's entries, and a failure frees its decision slot at decode
+       end. An engine holds five codewords and the tag FIFO 20, so the
+       bound of the mean stay rises to 2,408 cycles (sections 5.5 and 6).
+     - ``test=slow_failure``, ``test=long_workload`` and
+       ``test=low_error_workload`` (``make rate-check``)
    * - 54
      - A ring reset that falls just before a configuration write's
        decision edge reaches node 0's write request, its select and value
@@ -551,3 +554,42 @@ every fix.
      - The top's fix stage pads register inputs reached from an input port
        under 15 ps, 10 ps more than other register inputs.
      - ``make flat-timing`` of release-3 (+2.4 ps on top-final-13)
+   * - 56
+     - The eight channel slots still bound the codewords that wait for a
+       decoder. In a cycle model of the plan's rules, a failure at
+       MAX_ITERATIONS 6 among codewords of three and
+       four iterations keeps its engine's decoder for its whole decode and
+       its channel slot through its egress. The other engines each hold one
+       codeword decoding and one waiting, all eight channel slots are full
+       with 11 codewords in the block, and ingress stalls 36 cycles. Two
+       failures four codewords apart on one engine stall 313 cycles (248
+       with row 57's fix), and a single failure among two-iteration
+       codewords stalls from MAX_ITERATIONS 10 on (129 cycles, 64 with row
+       57's fix).
+     - High
+     - None within the memory plan. A loaded codeword needs 144 channel
+       words and a failure keeps its 288 data beats in its channel memory,
+       more than a free decision slot holds, and dispatch cannot tell a slow
+       decode from a short one when it chooses. Section 5.5 states the
+       limit and signoff/pending keeps the miss.
+     - ``test=two_failures`` (``make rate-check``), failing
+   * - 57
+     - Behind a slow codeword an engine holds three decided codewords, and
+       every decode that follows waits 66 cycles for a copy. A
+       two-iteration codeword then takes 538 engine cycles instead of 472,
+       and the replay margin while the backlog drains falls from 0.72 to
+       0.08 per codeword.
+     - Medium
+     - The decode starts with the copy in the slot that the copy leaves.
+       Its init pass reads no decision and writes address k only from
+       column 2k on, after the copy has read it (section 6).
+     - ``make unit`` (``bfd_slot_manager``), the RTL's assertions in every
+       bench run, ``make rate-check``
+   * - 58
+     - Whether a codeword was copied depends on timing and its status beat
+       does not show it, so its decision reads no longer follow from the
+       status beat alone.
+     - Low
+     - Section 6 gives 128 reads for each copy, and the memory activity
+       check counts the copies at the slot manager.
+     - ``make memory-activity``

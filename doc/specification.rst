@@ -31,7 +31,7 @@ The main figures are listed below.
    * - Engines
      - 4, each decoding one block column (64 bits) per cycle
    * - Codewords held
-     - At most 16, four per engine
+     - At most 20, five per engine
    * - Memories
      - 28 macros, seven per engine
    * - Cells
@@ -375,11 +375,12 @@ has finished decoding. A failure at MAX_ITERATIONS = M decodes 158 (M - 2)
 cycles longer than a codeword of two iterations, and its decode can begin
 only once its engine has a free decision slot (section 6). Egress therefore
 idles behind a failure unless enough codewords ahead of it still wait to
-leave, and the slots bound how many can wait (section 5.5). The design keeps
-pace only up to a smaller failed fraction, which depends on how the failures
-fall among the engines. With failures at MAX_ITERATIONS 6 among
-two-iteration codewords, one in 25 keeps the full rate and one in 20 gives
-6.72 GB/s (Centaurus-BFD runs, section 22).
+leave, and the slots bound how many can wait (section 5.5). With one
+failure at MAX_ITERATIONS 6 in every twelve codewords among codewords of
+W0 = 0 (``test=failure_every_twelve``), a failed fraction of 8.3% that
+uses 98.8% of the egress bandwidth, the design keeps the full rate. Two
+failures that decode at the same time can still stall ingress (section
+5.5).
 
 5.5 Slots, return order and a slow codeword
 -------------------------------------------
@@ -390,17 +391,29 @@ cycles. The delay that the slow codeword put into egress therefore shrinks
 by only 144 - 129 = 15 cycles per codeword, and for tens of codewords each
 one stays longer in the block, from its first beat to its status beat.
 
-An engine has two channel slots and two decision slots (section 6). A
-codeword holds a channel slot from its first beat to its decode end, or to
-its egress end when it fails, and a decision slot from its init pass to its
-egress end. It holds both while it decodes, for 472 cycles at two
-iterations, and one that waits for its engine's decoder holds a channel
-slot. The 16 slots of the block therefore keep up with ingress only while
-the mean stay is under 16 x 144 - 472 = 1,832 cycles. The tag FIFO of 16
-entries is never the limit. The engine of a slow codeword also takes no
-load while that codeword and the next one hold both its channel slots, and
-dispatch gives its share to the other three engines, which then hold three
-codewords each with one decoding.
+A codeword holds a channel slot from its first beat to its decode end, or
+to its egress end when it fails, and a whole decision slot while it
+decodes. A corrected codeword then waits for its turn in one half of a
+decision slot, and two of them share a slot (section 6). An engine
+therefore holds up to five codewords, three of them decided, and the block
+up to 20, which the tag FIFO of 20 entries matches. Decided codewords fill
+the halves behind a slow codeword, and the block keeps up with ingress
+while the mean stay is under 20 x 144 - 472 = 2,408 cycles.
+
+The channel slots set a second and tighter limit. The engine of a slow
+codeword decodes nothing else until it ends, and a codeword that it has
+taken meanwhile waits in its other channel slot. The three other engines
+then take the whole ingress rate, one codeword every 432 cycles each, and
+decode a two-iteration codeword in 472. A failure also keeps its channel
+slot through its egress. Behind a failure at MAX_ITERATIONS 6 among
+codewords of three or more iterations, or behind two failures that decode
+at the same time, the codewords that wait for a decoder can fill all eight
+channel slots, and ingress then stalls until a decode ends. Decision
+storage does not help there, because a loaded codeword needs 144 channel
+words and a failed one keeps its 288 data beats in its channel memory, more
+than a free decision slot holds. Dispatch cannot avoid the engine of a slow
+codeword either, since it cannot tell a slow decode from a short one when
+it chooses.
 
 A failure at MAX_ITERATIONS = M takes the cycles below on a quiet block,
 from its first beat to its status beat.
@@ -427,19 +440,56 @@ from its first beat to its status beat.
 At the default of M = 6 this is 1,559 cycles, or 1,703 with the replay.
 The codeword behind the failure leaves 129 cycles after it, 144 cycles
 after its own first beat, so it stays 596 + 158 M cycles when the failure
-has no replay. That is 1,544 cycles at M = 6 and 1,860 at M = 8, above the
-bound of 1,832. Among two-iteration codewords of the workload channel a
-failure at M = 8 stalls ingress by 171 cycles at codeword 28, about 2,300
-cycles after the failure's first beat (``test=slow_failure``). At M = 6 the
-stay is under the bound, but the share that the failure's engine gives away
-can still stall ingress when the codewords around the failure need three or
-four iterations. The 400 codewords of ``test=long_workload``, with one
-failure, lose 346 cycles at ingress and run at 7.067 GB/s, and six of
-fifteen such draws of the workload channel run under 7.1 GB/s. The design
-therefore misses the sustained rate of section 5.1 behind the failures of
-the workload channel, and the miss is listed in ``signoff/pending``. A mend
-needs storage for more decided codewords than the two decision slots of
-each engine, which the memory plan of section 6 does not give.
+has no replay, 1,860 at M = 8. That is under the bound of 2,408, and among
+two-iteration codewords a failure at M = 8 no longer stalls ingress
+(``test=slow_failure``).
+
+The bench's rate runs give the figures below on the design and with the
+zero-change undo ECO at its reset configuration (section 14), each from the
+first beat of codeword 16 to the run's end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 15 15
+
+   * - Run
+     - Stream
+     - Design (GB/s, stall cycles)
+     - ECO (GB/s, stall cycles)
+   * - ``test=slow_failure``
+     - One failure at MAX_ITERATIONS 8 among two-iteration codewords
+     - no stall
+     - no stall
+   * - ``test=long_workload``
+     - 400 codewords of the workload channel, seed 13
+     - 7.111, 0
+     - 7.111, 0
+   * - ``test=low_error_workload``
+     - 700 codewords of the workload channel at a hard-bit error rate of
+       0.0016, seed 46, failures at 449, 662 and 675
+     - 7.111, 0
+     - 7.111, 0
+   * - ``test=failure_every_twelve``
+     - Every twelfth codeword fails at iteration 6 without a replay, the
+       others have W0 = 0
+     - 7.111, 0
+     - 7.111, 0
+   * - ``test=two_failures``
+     - Two-iteration codewords with failures at 14 and 15 at iteration 6
+       without a replay
+     - 7.073, 50
+     - 7.111, 0
+
+The design therefore still misses the sustained rate behind two failures
+that decode at the same time, as in ``test=two_failures``, where ingress
+stalls 50 cycles at codeword 24 while the waiting codewords fill the
+channel slots. Such a pair also occurs in long runs of the workload
+channel. Of 299 draws of 700 codewords at a hard-bit error rate of 0.0016
+(seeds 1 to 299), the 13 that hold two failures within 16 codewords were
+run, and two of them (seeds 76 and 85) stall ingress by 50 cycles and keep
+7.108 GB/s over the run. The miss is listed in ``signoff/pending``. With
+the ECO the failures end at MAX_ITERATIONS 4 and every run keeps the full
+rate.
 
 5.6 Bench figures
 -----------------
@@ -479,11 +529,10 @@ window. The engine figure catches that case.
 
 The sustained rate is required over a run of any length of the workload
 channel (Centaurus-BFD model, section 4), failures included, measured from
-the first beat of codeword 16 to the run's end. ``make rate-check`` runs
-``test=long_workload``, 400 codewords of that channel at the reset
-configuration, with this span, and ``test=slow_failure``, which requires
-that ingress never stalls behind one failure at MAX_ITERATIONS 8. Both
-miss on the design (section 5.5).
+the first beat of codeword 16 to the run's end. ``make rate-check`` runs the
+five rate runs of section 5.5 with this span, each of which requires at
+least 7.1 GB/s and no ingress stall, and ``test=slow_failure``'s control
+stream. ``test=two_failures`` misses on the design (section 5.5).
 
 6 Memories
 ==========
@@ -508,20 +557,45 @@ below.
      - ``fakeregfile_128x64`` (1R1W)
      - 4
      - Slot s uses regfile 2s for the even columns and 2s + 1 for the odd
-       ones, at address c >> 1, because 144 columns do not fit 128 words.
-       Ping-pong between decode and egress.
+       ones, because 144 columns do not fit 128 words. A decode writes
+       column c at address c >> 1. A decided codeword keeps its 128 data
+       columns in one half of a slot (addresses 0 to 63 or 64 to 127), so
+       two decided codewords share a slot.
    * - Flip log
      - ``fakeram_256x64``
      - 1
      - Word c holds the committed flips of column c in the current iteration
 
 A codeword keeps its channel slot until its decode ends, or until its egress
-ends when it fails. It keeps its decision slot from the init pass until its
-egress ends. An engine accepts a load whenever a channel slot is free, and
-so holds at most four codewords. It is busy while it holds any codeword.
+ends when it fails. A decode takes a whole free decision slot, because its
+parity columns reach address 71. At decode end a failed codeword frees the
+slot, since it leaves from its channel bits, and a corrected one keeps the
+lower half, which holds its data columns, until its egress ends. A codeword
+with a framing error takes no decision slot. The status word of every
+codeword is kept in its entry of the slot manager (section 7.1).
+
+When a loaded codeword waits for its decode, no decision slot is free and
+each slot holds one decided codeword, the younger of the two is copied into
+the free half of the other slot, and the decode starts in the same cycle in
+the slot that the copy leaves. The copy reads both regfiles of its slot at
+addresses 0 to 63 of its half, one address a cycle, and writes each word
+two cycles later into the other slot, 66 cycles in all. The init pass reads
+no decision and writes address k only from column 2k on, after the copy has
+read it, so the two share the slot's regfiles and the copy costs the decode
+no time. A codeword can reach the egress head only once the codeword ahead
+of it has left, so a copy starts only when its codeword is not at the head
+and either the codeword in the other slot is not at the head or it has
+fewer than 48 of its beats out. The copy's reads then end before egress can
+read the codeword. A codeword is copied at most once, because the codeword
+that moves is always the last one placed.
+
+An engine accepts a load whenever a channel slot is free. It holds at most
+five codewords: two in its channel slots and at most three decided ones in
+the halves of its decision slots, since a decode needs a whole slot. It is
+busy while it holds any codeword.
 
 A decision memory is read only for a word that is used, so the reads of a
-codeword follow from its status beat. The init pass writes the decisions
+codeword follow from its status beat and from whether it was copied. The init pass writes the decisions
 without reading them. The reads of one codeword are listed below.
 
 .. list-table::
@@ -538,14 +612,17 @@ without reading them. The reads of one codeword are listed below.
      - 144
      - Every column once, beside the flip log read
    * - Egress of a corrected codeword
-     - 129
-     - The 128 data columns and the status word
+     - 128
+     - The 128 data columns
    * - Egress of a failed codeword or a framing error
-     - 1
-     - The status word, because the data beats come from the channel memory
+     - 0
+     - None, because the data beats come from the channel memory
+   * - Copy into the other slot
+     - 128
+     - 64 addresses of each regfile of the slot
 
 A codeword is therefore read 144 times for each iteration and each replay,
-and 129 or 1 times at egress. A corrected codeword has replayed each of its
+128 or 0 times at egress, and 128 times more if it was copied. A corrected codeword has replayed each of its
 rollbacks and a failure with two rollbacks has replayed one (section 3.4).
 A failure with one rollback has replayed it or not, and its status beat does
 not tell which, so its reads are known to within 144.
@@ -577,13 +654,16 @@ codeword's configuration, issues memory reads and writes by column, and ends
 with a one-cycle ``done`` and its status. The shell maps the column to the
 slot's macros, and read data returns one cycle after the request.
 
-The slot manager keeps the engine's codewords in a queue of four entries in
+The slot manager keeps the engine's codewords in a queue of five entries in
 load order. A codeword ends at its decode end, or, with a framing error, once
-it is next in turn and a decision slot is free. Codewords end and leave in
-load order. Each entry holds its codeword's result, written only at that
-codeword's own end: the decoder's failed flag at a decode end, and failed at
-a framing end. The result then holds until the entry's next codeword ends,
-so egress reads the result of the codeword that it returns.
+it is next in turn. Codewords end and leave in load order. Each entry holds
+its codeword's result and status word, written only at that codeword's own
+end: the decoder's failed flag at a decode end and its status word in the
+next cycle, and failed with a framing status word at a framing end. The
+result then holds until the entry's next codeword ends, so egress reads the
+result and status word of the codeword that it returns. The entry also
+records the decision slot and half that hold a corrected codeword's data
+columns (section 6).
 
 7.2 Ports
 ---------
@@ -702,7 +782,7 @@ The top contains the units below.
      - One pipeline register per bus at the south end and one at the middle
        of the spine, gated while the bus is idle
    * - Return
-     - Tag FIFO of 16 engine numbers in dispatch order, credits to the
+     - Tag FIFO of 20 engine numbers in dispatch order, credits to the
        engine at its head, return buffer and egress register
    * - Statistics
      - The counters of node 0, readable on the ring
@@ -1413,14 +1493,15 @@ observe at the ports within its run time. They are listed below.
        memories' reads. At each rest of section 9 no memory may be clocked
        after 256 cycles, and the decision reads since the core reset must
        lie within the counts that section 6 gives for the status beats
-       returned.
+       returned and the copies counted at the slot managers.
    * - ``make rate-check``
-     - The bench's ``test=slow_failure`` (no ingress stall behind one
-       failure at MAX_ITERATIONS 8 among two-iteration codewords, and none
-       on the same stream without the failure) and ``test=long_workload``
-       (at least 7.1 GB/s from codeword 16 to the end of 400 workload
-       codewords with their failures), each with a control run that must
-       pass (section 5.6).
+     - The bench's rate runs of section 5.5, each requiring at least
+       7.1 GB/s and no ingress stall from the first beat of codeword 16 to
+       the run's end: ``test=slow_failure`` (with a control run on the same
+       stream without the failure), ``test=long_workload`` (with a control
+       run on the workload case), ``test=low_error_workload``,
+       ``test=two_failures`` and ``test=failure_every_twelve`` (section
+       5.6).
    * - ``make unit``
      - Unit benches. ``bfd_engine_counters`` is driven directly for about
        1.75 million cycles, past bit 23 of the iteration sum and bit 19 of
@@ -1430,7 +1511,9 @@ observe at the ports within its run time. They are listed below.
        outside the table, against the base matrix that the model writes to
        the test cases. ``bfd_engine_ring_node`` is checked for the edge on
        which its four copies load (section 9), and ``bfd_slot_manager`` for
-       its entries' results (section 7.1), each compared after every edge.
+       its entries' results and status words, its channel slots and
+       decision halves, and when its copies and decodes start (sections 6
+       and 7.1), each compared after every edge against the bench's model.
        ``bfd_ring_master`` runs under Icarus with a ring reset falling from
        12 ns before to 44 ns after a configuration write's decision edge. A
        second instance that sees the fall 50 ps later supplies chosen flops'
@@ -1444,8 +1527,7 @@ observe at the ports within its run time. They are listed below.
 16 Open items
 =============
 
-The sustained rate is missed behind the failures of the workload channel,
-in the frozen design and with the zero-change undo ECO (section 5.5). A
-failure at MAX_ITERATIONS 8 among two-iteration codewords stalls ingress
-in both. Every sign-off run of both designs passes, as does every other
-own check (Centaurus-BFD runs, section 22.3).
+The design still misses the sustained rate behind two failures that decode
+at the same time, because the codewords that wait for a decoder fill the
+eight channel slots (section 5.5, ``test=two_failures``). With the
+zero-change undo ECO at its reset configuration every rate run passes.

@@ -1353,7 +1353,7 @@ failures that come close together leave their engines without a free slot
 while their egress waits in order. On the bench's workload the rule fails
 three of five consecutive codewords that the frozen engine corrects, and
 with the frozen reset defaults the patched design's workload run measures
-6.94 GB/s against 7.1, with 539 engine cycles per codeword.
+6.99 GB/s against 7.1, with 538.7 engine cycles per codeword.
 
 14.5 Reset value of MAX_ITERATIONS
 ----------------------------------
@@ -1377,8 +1377,9 @@ the first 16 of 80 (section 5.6). The rule fails 4 of them (6.3%), against
 3.66% of the model's 10,000 codewords, so the bench's engine cycles lie
 above the model's.
 
-The reset values that were measured on the patched design's workload run
-are listed below.
+The reset values that were measured on the patched design's workload run,
+with the decision slot halves of section 6 (Centaurus-BFD runs, section
+23.1), are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1388,7 +1389,7 @@ are listed below.
      - Rate (GB/s)
      - Engine cycles
    * - MAX_ITERATIONS 6 (frozen)
-     - 6.94
+     - 6.99
      - 538.7
    * - MAX_ITERATIONS 5
      - 7.06

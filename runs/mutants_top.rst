@@ -5,12 +5,24 @@ Top mutant survivors and the ring timing values
 1 Runs
 ======
 
-Both runs are ``signoff run signoff/bfd_top.toml --only
-lock,design,bench,mutants -j 3`` (signoff 1.6d) with their own output
-folders. The first ran on the frozen RTL and the bench of commit cd92572,
-the second on the bench of commit 4caa49f. The draw is the same in both
-(the tool numbers three mutants in another order), so the figures compare
-directly.
+Four runs of the top's mutant check are recorded here, each with its own
+output folder. The first three were ``signoff run signoff/bfd_top.toml
+--only lock,design,bench,mutants -j 3`` (signoff 1.6d): on the frozen RTL
+and bench of commit cd92572, on the bench of commit 4caa49f, and in CI on
+commit f7255e1 after the ring master's reset race was mended
+(Centaurus-BFD runs, section 22.2). The fourth ran on the RTL of commit
+4fa675f, which brings the decision slot halves, the copy between decision
+slots and the status words in the slot manager's entries, and changes the
+return unit to match (Centaurus-BFD Specification, sections 6 and 7.1).
+Its bench was that of the same commit with the tag FIFO depth set to 20,
+so that ``test=idle`` expects 20 codewords while egress is stopped. It used
+four cores beside other runs:
+
+.. code-block:: sh
+
+   signoff run signoff/bfd_top.toml -j 4 --only design,bench,coverage,mutants
+
+The figures of the four runs are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -27,39 +39,138 @@ directly.
      - 29 of 30
      - 19 of 20
      - 17, 93
+   * - f7255e1 (CI)
+     - 29 of 30
+     - 18 of 20
+     - 17, 93, 108
+   * - 4fa675f
+     - 28 of 30
+     - 19 of 20
+     - 4, 17, 109
 
-The tool's lines for the first run were these::
+The lines of the report on commit 4fa675f are these.
 
-    survivor 10 (all): rtl/top/bfd_return_station.sv:65: u_return_south.status_q[0] stuck at 0
-    survivor 17 (all): rtl/engine/bfd_engine_ring_node.sv:94: '!acknowledge_q' inverted in
-        'request_sync && !acknowledge_q', in the logic of u_engine3.u_ring_node.codewords_q
-    survivor 21 (all): rtl/top/bfd_return_merge.sv:83: u_return_middle.status_q[0] stuck at 0
-    survivor 93 (control): rtl/engine/bfd_slot_manager.sv:153: u_engine3.u_slot_manager.decode_end
-        stuck at 1 as the condition of 'entry_failed[finish_index] <= decoder_failed;'
+.. code-block:: text
 
-2 Return stations, status bit 0
-===============================
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        12 of 12 items passed, 143 s
+   PASS  coverage     3 of 3 items passed, 150 s
+   PASS  mutants      2 of 2 items passed, 746 s
+           note: all: set aside by rule, without proof, and redrawn: 29. ...
+           note: survivor 4 (all): rtl/engine/bfd_slot_manager.sv:330: 'egress_ended_q && ended_corrected_q' stuck at 1 in '|| (egress_ended_q && ended_corrected_q', in the logic of u_engine2.u_slot_manager.half_clear
+           note: survivor 17 (all): rtl/engine/bfd_engine_ring_node.sv:94: '!acknowledge_q' inverted in 'request_sync && !acknowledge_q', in the logic of u_engine3.u_ring_node.codewords_q
+           note: survivor 109 (control): rtl/top/bfd_ring_master.sv:299: u_ring_master.write_decision stuck at 1 as the condition of 'if (write_decision) begin', in the logic of u_ring_master.request_select_q
+   all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 1 set aside)
+   control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
 
-Bit 0 of the stations' status bus carries engine 0's status beats back to
-dispatch, where they empty engine 0's count of held codewords. Stuck at 0,
-engine 0 never counts as empty again after its first codeword, so dispatch
-passes it over whenever another engine is empty. Which engine takes a
-codeword is not visible at the data ports, but the engine nodes count
-them. The specification's choice rule (an empty engine first, then round
-robin) fixes one case, now written into the interface (section 5.5): a
-codeword offered to a quiet block finds every engine empty, so four such
-codewords in a row go one to each engine. ``test=idle`` offers eight of them
-and reads every engine's CODEWORDS before and after. Both mutants now fail
-there, for example::
+The eight bench runs take 7.8 s of simulation together (Verilator wall
+time, 0.31 s for ``test=failures`` to 2.41 s for ``test=reset``), and
+coverage reaches 99.5% of lines and 99.5% of branches.
 
-    ERROR engine 0 took 0 of 8 codewords offered one at a time to a quiet block
+The draw follows the RTL. Mutant 17 keeps its number and its change, and
+old mutant 108 is now 109 with the same change on the same line. The change
+of old mutant 93, the decode end as the condition of the failed flag's
+write, is not in the new draw. Mutant 4 is new. Survivors 10 and 21 of the
+first run (bit 0 of the return stations' status bus stuck at 0) have been
+caught since commit 4caa49f by ``test=idle``, which offers eight codewords
+one at a time to a quiet block and requires each engine to take two of
+them (Centaurus-BFD Interface, section 5.5).
+
+The table below gives each survivor of the run on commit 4fa675f with the
+section that treats it and the check that catches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 16 36
+
+   * - Mutant
+     - Change
+     - Section
+     - Caught by
+   * - 4
+     - Engine 2 frees the upper half of decision slot 1 in every cycle
+       while its last egress end was from that half, instead of once
+     - 2
+     - The slot manager bench of ``make unit``
+   * - 17
+     - Engine 3's CODEWORDS copy loads one ring cycle late
+     - 3
+     - The ring node bench of ``make unit``
+   * - 109
+     - The ring master's write select and value load at every frame
+       decision
+     - 4
+     - The ring master bench of ``make unit``
+
+The mutant simulation runs a netlist that Yosys builds from the RTL with
+the assertions left out (Centaurus-BFD engine mutant survivors, section 2),
+so only the bench's own checks at the ports count.
+
+2 Slot manager, decision half clear
+===================================
+
+A corrected codeword keeps one half of its decision slot until its egress
+ends. The slot manager frees that half one cycle after the end, from three
+registers loaded at every egress end with the codeword's slot, its half
+and whether it was corrected (``ended_decision_slot_q``,
+``ended_decision_half_q`` and ``ended_corrected_q``). Mutant 4 sets the
+term ``egress_ended_q && ended_corrected_q`` of that clear to 1, so a half
+is freed in every cycle in which the registers name it, and not only in the
+cycle after a corrected codeword has left it.
+
+The term stands once for each of the four halves. The mutated netlist shows
+that the drawn mutant replaces only the one for the upper half of decision
+slot 1 in engine 2 (``half_clear[1][1]``). The registers name that half
+after a codeword that a copy had moved there has left, after a framing
+error whose entry last held such a codeword, and from power-up until the
+engine's first egress end, because they have no reset. A decode holds both
+halves of its slot, frees the upper one at its end in any case, and lets no
+other decode or copy start before then. The ports can therefore show the
+mutant only if a decided codeword sits in that half while the registers
+name it, and a later decode or copy writes the half before the codeword has
+left.
+
+The eight bench runs were repeated on the RTL with the change in that term
+of engine 2 alone, with the sign-off's seed and random initial values. In
+six runs the registers named the half, each time while a decode held slot
+1, for 156 to 630 cycles, and the half was freed at the decode end as in
+the design. No decided codeword sat in the half then, and every run
+passed. The same
+change in all four terms of engine 2 also frees the lower half that a
+corrected codeword keeps, so that a later decode starts in a slot that
+still holds a decided codeword. Every run then fails at the data ports, for
+example::
+
+    ERROR codeword 10 of case workload (sequence 10): data beat 0 is b268fee4c4f47bb9,
+        expected 18ef06874a4631d4 (cycle 3424, ring edge 428)
+
+With the RTL's assertions on, the drawn mutant stops six of the eight runs
+on the slot manager's assertion that no half is set and cleared in the
+same cycle.
+
+The unit bench ``tb/unit/bfd_slot_manager_tb.sv`` of ``make unit``
+catches it. It drives the slot manager alone on Verilator, with the
+module's assertions on, through loads, decodes that pass and fail, framing
+errors, copies, egress and resets in mid-traffic, and judges the ports
+against its own model of the slots. ``tests/cases/engine_mutants/mutant_top_4.sed``
+makes the change in all four terms, and ``make unit-fault`` gives::
+
+    mutant top_4: [66000] %Error: bfd_slot_manager.sv:512: Assertion failed in bfd_slot_manager_tb.dut: 'assert' failed.
+
+A copy of the RTL with the change in the term of slot 1's upper half alone
+also fails the bench, on the same assertion in cycle 6,587. With the
+assertions switched off at run time the bench's model catches it in cycle
+80,368::
+
+    UNIT ERROR bfd_slot_manager cycle 80368: decoder started on entry 2 in decision slot 1,
+        which was not wholly free
 
 3 Engine ring node, copy load
 =============================
 
 Mutant 17 loads engine 3's CODEWORDS copy while the acknowledge is already
 high, one ring cycle later than the other three registers, with the same
-value. The interface now fixes the copy time after a ring reset: with Q the
+value. The interface fixes the copy time after a ring reset: with Q the
 first ``ring_clk`` edge at which ``ring_rst_n`` is high, every engine node
 serves the copy from decision edge Q + 6. ``test=idle`` ends one codeword in
 each engine while the ring is in reset and reads engine 0 in the first frame
@@ -76,7 +187,8 @@ the copy follows the engine's decode end, which the ports show only through
 the credit loop before the first egress beat. The interface leaves that
 delay free, so no port test of the block can tell the late copy from a
 longer credit loop. It changes a register's load cycle, so it is not a case
-for an equivalence proof either.
+for an equivalence proof either. The ring node has not changed since the
+run on commit cd92572, and the mutant has the same number in every run.
 
 The unit bench ``tb/unit/bfd_engine_ring_node_tb.sv`` of ``make unit``
 catches it. The bench drives the node's copy handshake from the core side
@@ -99,42 +211,24 @@ example::
     UNIT ERROR bfd_engine_ring_node ring edge 61: read of CODEWORDS decided at
         acknowledge edge + 1 returned 2fac205f, expected 33254c66
 
-The sign-off's own figures (29 of 30 over all modules, 19 of 20 in control
-logic) do not change, because its mutant run uses the block bench alone.
-The mutant still survives there and is caught by ``make unit``, one of the
-project's own checks, which runs in ``make ci`` and ``make signoff``.
+4 Ring master, write select load
+================================
 
-4 Slot manager, failed flag
-===========================
+Mutant 109 loads the ring master's write select and value
+(``request_select_q`` and ``request_data_q``) at every frame decision
+instead of only at a write's decision. It appeared as mutant 108 in CI's
+run on commit f7255e1, in the lines that mended the ring reset race, and
+keeps its change under the new number. The core takes a write three
+``clk`` edges after its decision edge, before a later frame can reach
+``address_q``, so no run at the func clock ratio sees the mutant. The ring
+master's unit bench catches it with the core clock at half the ring clock,
+where a write followed at once by a second write lands in WEIGHTS with a
+shifted value. ``tests/cases/engine_mutants/mutant_top_109.sed`` applies
+it, and ``make unit-fault`` gives::
 
-Mutant 93 writes the decoder's failed flag into the entry under the finish
-pointer in every cycle instead of only at decode end. That entry is always
-written again, by its own decode end or framing end, before the finish
-pointer passes it. The egress pipeline reads ``head_failed`` only under a
-credit, and a credit comes only while the head is ready, when the head and
-finish pointers differ. At most two finished codewords wait in an engine,
-one per decision slot, so the finish entry is never the head entry while the
-head is ready. The entry register itself changes, so this is not an
-equivalence case either, and no proof was run.
-
-The unit bench ``tb/unit/bfd_slot_manager_tb.sv`` of ``make unit`` catches
-it. It drives the slot manager alone on Verilator, with the module's
-assertions on, through loads, decodes that pass and fail, framing errors,
-egress and four resets in mid-traffic. Each of these lasts only a few cycles,
-so decode ends, framing ends and egress ends meet in many orders. After every
-edge the bench compares each entry's failed flag with a reference of the
-rule in the Centaurus-BFD Specification, section 7.1: a flag changes only at
-its own codeword's end, to the decoder's result at a decode end and to 1 at
-a framing end. The flags are read by hierarchical reference. With
-``tests/cases/engine_mutants/mutant_top_93.sed`` applied, ``make
-unit-fault`` gives::
-
-    mutant top_93: UNIT ERROR bfd_slot_manager cycle 73: entry 0 failed flag changed
-        from 1 to 0 outside its own end (finish entry 0, head entry 3)
-
-The flag of an earlier failure is overwritten by the idle decoder's 0 as
-soon as the finish pointer comes back to its entry. As for mutant 17, the
-sign-off's figures do not change and the mutant is caught by ``make unit``.
+    mutant top_109: UNIT ERROR bfd_ring_master pending write at clk period 16.0 ns: the core holds
+        generation 1 THRESHOLDS 11122223 WEIGHTS 00000055 MAX_ITERATIONS 6, the write gives
+        generation 1 THRESHOLDS 66554433 WEIGHTS 00000012 MAX_ITERATIONS 6
 
 5 Ring timing values
 ====================
@@ -256,85 +350,62 @@ time, the shortest of three runs on a shared, loaded machine.
      - 7.91
      - 5.95
 
+Before is the bench of commit cd92572 and after that of commit 4caa49f. On
+commit 4fa675f, with ``test=idle`` expecting 20 codewords, the eight runs
+simulate 594,474 cycles (30,083 in ``test=failures``, 58,604 in
+``test=framing`` and 83,882 in ``test=idle``, the others as after) and take
+7.8 s in the sign-off's bench check.
+
 7 Unit benches
 ==============
 
-``make unit`` on the branch with both benches passes on the frozen RTL::
+``make unit`` passes on the tree of commit 3b618f7, whose RTL is that of
+4fa675f. The benches of the top's survivors give these lines:
 
-    unit bfd_engine_counters: 7 s, 1752162 cycles 1459051 codewords 729853 failed 16780956 iterations 112836 copies
-    unit bfd_column_table: 0 s, 144 columns, rows and shifts as in the model
-    unit bfd_engine_ring_node: 1 s, 4274 ring edges 400 copies 400 reads at and after the load
-    unit bfd_slot_manager: 5 s, 103436 cycles 2219 corrected 2288 failed 1494 framing ends 4 resets,
-        flags rise 344 and fall 344 times in each entry at least
-    PASS unit: engine counters, column table, ring node and slot manager
+.. code-block:: text
 
-``make unit-fault`` passes as well, with mutants 10, 95, 105 and 20 of the
-engine still failing on their lines (Centaurus-BFD engine mutant survivors,
-section 6) and the two new mutants on theirs. Both benches also passed with
-seeds 2 to 9. A copy of the slot manager bench that ends egress with no
-ready head stopped on the module's assertion at cycle 29 with no verdict,
-which ``unit.sh`` counts as a failure. The bench fails unless it reaches
-each of its cases at least 20 times, and with seed 1 it reached framing ends
-behind a waiting codeword 1,336 times, framing ends right after a decode end
-581 times, ends in the same cycle as an egress end 223 times and two
-finished codewords waiting 2,743 times.
+   unit bfd_engine_ring_node: 0 s, 4274 ring edges 400 copies 400 reads at and after the load
+   unit bfd_slot_manager: 9 s, 722732 cycles, 2777 corrected, 1945 failed, 1278 framing ends,
+       647 ends with an egress end, 1040 copies (322 into a lower half, 718 into an upper half,
+       550 beside the early head), 1040 decodes started with a copy (327 failed), copies refused
+       545 times at the head and 753 times late, five held 271 times, 142 double releases,
+       1073 failures beside a decided codeword, 609887 status reads, 45 resets (19 in a copy,
+       33 in a decode), flags rise 249 and fall 249 times in each entry at least
+   unit bfd_ring_master: 2 s, 288 falls (18 times, 16 spread patterns), 144 applied, 144 lost,
+       request_q split in 96, 2 of 2 pending writes kept
+   PASS unit: engine counters, column table, ring node, slot manager, egress pipeline and ring master
 
-The times below are the shortest wall times of the targets on three cores
-at ``nice -n 10`` (at least three runs of ``make unit`` and two of ``make
-unit-fault`` each), on the shared machine with other runs going on. Before is an export
-of commit 052a224, after is this branch.
+``make unit-fault`` on the same tree applies engine mutants 9, 98, 20, 92
+and 94 (Centaurus-BFD engine mutant survivors, section 4), the three top
+mutants of section 1 and ``ring_race``, and every check fails on its line.
+The line of ``ring_race``, the ring master's reset race that only the
+bench's delay model shows, is this::
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
+    mutant ring_race: UNIT ERROR bfd_ring_master fall at D-45 ps, late copy to request_q: node 0
+        serves generation 1 THRESHOLDS 11111111 with Done, the core holds generation 0
+        THRESHOLDS 11111111
 
-   * - Target
-     - Before
-     - After
-     - Change
-   * - ``make unit``
-     - 5.9 s
-     - 11.0 s
-     - +5.1 s
-   * - ``make unit-fault``
-     - 23.7 s
-     - 67.2 s
-     - +43.5 s
-
-Each mutant run of ``unit-fault`` runs all four benches, so it now builds
-the Verilator bench of the slot manager six times. Both targets run in CI's
-layout group beside the sign-off runs, and a whole ``make ci`` was not run.
+The times of both targets were last measured on commit 6190028, at 11.0 s
+for ``make unit`` and 67.2 s for ``make unit-fault`` on three cores. They
+were not measured again after the egress pipeline and ring master benches
+were added. Both targets run in CI's layout group beside the sign-off
+runs.
 
 8 Open and unchecked
 ====================
 
-* Mutants 17 and 93 still survive the sign-off's mutant check, which runs
-  the block bench alone (sections 3 and 4). ``make unit`` catches both.
-  After the ring master's reset race was mended (Centaurus-BFD runs,
-  section 22.2), the mutant check of CI at f7255e1 caught 29 of 30 and 18
-  of 20, with survivors 17, 93 and a new one in the changed lines:
-
-  .. code-block:: text
-
-     survivor 108 (control): rtl/top/bfd_ring_master.sv:299: u_ring_master.write_decision stuck at 1 as the condition of 'if (write_decision) begin', in the logic of u_ring_master.request_select_q
-
-  The core takes a write three ``clk`` edges after its decision edge,
-  before a later frame can reach ``address_q``, so no run at the func
-  clock ratio sees the mutant. The ring master's unit bench catches it
-  with the core clock at half the ring clock, where a write followed at
-  once by a second write lands in WEIGHTS with a shifted value (``make
-  unit-fault``, mutant top_108).
-  The sign-off's mutant check was not run again for the unit benches,
-  because the RTL and the block bench are unchanged.
+* The figures of section 1 come from the run on commit 4fa675f with the
+  bench change given there. The release sign-off has not yet been run on
+  the new RTL, and its mutant figures are to be checked against these when
+  it is.
+* Mutants 4, 17 and 109 still survive the sign-off's mutant check, which
+  runs the block bench alone. ``make unit`` catches all three.
 * CODEWORDS_IN and FRAMING_ERRORS are counted when dispatch passes the
   beat on to an engine, not at the ingress transfer. While no engine has a
   free channel slot a first beat can wait in the ingress buffer for
   hundreds of cycles, so the statistics window does not bound these two
-  against the ports. The interface now says so (section 5.4). It was found
+  against the ports. The interface says so (section 5.4). It was found
   by reading the dispatch RTL, and no bench run shows it.
 * The ring timing values hold for the func-mode clocks and for any clock
   ratio above six. Shift mode was not derived or run.
-* ``signoff run signoff/bfd_top.toml --only coverage -j 3`` on commit
-  522b827 passes with 99.5% of lines and 99.5% of branches, as before.
-  Gate-level simulation and the rest of the sign-off were not run. Commit
-  e6ed285 changes only a comment of the bench after these runs.
+* Gate-level simulation was not run.

@@ -147,6 +147,8 @@ module bfd_slot_manager
   logic [2:0]         copy_entry_q;
   logic               copy_start;
   logic               copy_end;
+  logic [1:0]         source_busy;
+  logic [1:0]         target_busy;
   logic               copy_source_half_now;
   logic               copy_target_half_now;
   logic [2:0]         copy_source_entry;
@@ -374,8 +376,10 @@ module bfd_slot_manager
   // not reach the egress head while its slot is still read, so the
   // codeword ahead of it must have more beats left than the copy has
   // reads.
-  assign copy_source_half_now = half_busy[youngest_slot_q][1];
-  assign copy_target_half_now = half_busy[!youngest_slot_q][0];
+  assign source_busy          = youngest_slot_q ? half_busy[1] : half_busy[0];
+  assign target_busy          = youngest_slot_q ? half_busy[0] : half_busy[1];
+  assign copy_source_half_now = source_busy[1];
+  assign copy_target_half_now = target_busy[0];
   assign copy_source_entry    = half_entry[youngest_slot_q][copy_source_half_now];
   assign copy_occupant_entry  = half_entry[!youngest_slot_q][!copy_target_half_now];
 

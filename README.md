@@ -157,7 +157,7 @@ KLayout, with the cells, macros and wires of each unit listed by
 | `make eco-tree`, `eco-bench`, `eco-synth` | the zero-change undo ECO: a copy under `build/eco/tree` with `eco/zero_change_undo.patch` applied, every bench run of the patched design with the workload figures (and the frozen design on the zero-change run, which must pass on the frozen cases and fail on the ECO's), and the patched engine's synthesis as the ECO's equivalence reference |
 | `make eco-top-place`, `eco-top-route`, `eco-top`, `eco-top-synth`, `eco-top-signoff` | the ECO at the top: one gate before the register of MAX_ITERATIONS bit 1 on the frozen top's final database, its nets routed again and the sites filled, the GDS with the changed engine's layout merged, the patched top's synthesis as equivalence reference, and the top's ECO sign-off (`signoff/bfd_top_eco.toml`) in the patched copy |
 | `make eco-checks` | flat timing, boundary skew, port latency, floorplan totals, idle power, scan shift, the four-state run, the memory activity check and the rate check on the ECO's final engine in the ECO's top (the RTL and bench runs on the patched copy), each into `build/eco/checks/`, with one verdict line per check in `build/eco_checks.log`. The ECO's database and views are read and never made. |
-| `make unit`, `make memory-activity` | the project's own checks for the sign-off mutant survivors of both levels: unit benches of the engine counters, the column table, the ring node, the slot manager and the ring master (with a delay model of a ring reset at a write's decision edge), and the bench's runs with a watcher on the engine memories; each `-fault` target runs its check on copies of the RTL with those mutants applied and must fail |
+| `make unit`, `make memory-activity` | the project's own checks for the sign-off mutant survivors of both levels: unit benches of the engine counters, the column table, the ring node, the slot manager, the egress pipeline and the ring master (with a delay model of a ring reset at a write's decision edge), and the bench's runs with a watcher on the engine memories; each `-fault` target runs its check on copies of the RTL with those mutants applied and must fail |
 | `make rate-check` | the bench's runs of the rate behind slow failures (`test=slow_failure`, `test=long_workload`) with their control runs; it fails on the design, as listed in `signoff/pending` |
 | `make worst-paths` | the ten worst setup paths at SS and hold paths at FF in func mode of each level's final database with extracted parasitics, and the worst of each group, in `build/worst_paths/` |
 | `make handoff` | GDS, LEF, Liberty per corner (one session each), netlist, SPEF and SDC of both levels in `build/handoff/frozen/` with a checked manifest; `make handoff-eco` (`HANDOFF_VARIANT=eco`) the same from the ECO's databases into `build/handoff/eco/`; `handoff-fault` must fail on a missing database and an empty view |

@@ -158,27 +158,34 @@ bfd_top_FINAL_IN    := build/bfd_top/fix/bfd_top.odb
 # The engine's rounds leave a slow net alone when its driver is already
 # the largest buffer or its sinks form no far group, so its last slew
 # fixes and hold pads go on the routed ECO in a stage of its own too
-# (flow/bfd_engine/fix.tcl). A routed ECO with nothing to fix passes
-# through.
+# (flow/bfd_engine/fix.tcl). A pass with nothing to fix passes its
+# database through.
 .PHONY: engine-fix
 engine-fix: build/bfd_engine/fix/bfd_engine.odb
 
 build/bfd_engine/fix/inputs.sha: build/bfd_engine/eco/bfd_engine.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) build/bfd_engine/eco/bfd_engine.spef build/bfd_engine/cts/bfd_engine.sdc \
-	    flow/bfd_engine/fix.tcl $(STAGE_COMMON) -t "$(DONT_USE) $(ENGINE_CORES) $(strip $(bfd_engine_SETTINGS))"
+	    flow/bfd_engine/fix.tcl $(STAGE_COMMON) -t "$(DONT_USE) $(ENGINE_CORES) $(ENGINE_FIX_CLOCK_LIMITS) $(strip $(bfd_engine_SETTINGS))"
+
+# Two passes, each in a session of its own on the last one's routes and
+# extraction, with the clock slew limits (ps at SS) below
+ENGINE_FIX_CLOCK_LIMITS := 55 70
 
 build/bfd_engine/fix/bfd_engine.odb: build/bfd_engine/fix/inputs.sha
 	mkdir -p $(@D)
-	rm -f $(@D)/stuck.txt $(@D)/stage_attempt_*.log
-	start=$$(date +%s); for attempt in 1 2 3 4 5 6 7; do status=0; \
-	    $(call stage_env,bfd_engine) BFD_ODB_IN=build/bfd_engine/eco/bfd_engine.odb \
-	    BFD_SPEF=build/bfd_engine/eco/bfd_engine.spef BFD_ODB_OUT=$@.tmp BFD_REPORTS=$(@D) BFD_STAGE_LOG=$(@D)/stage.log \
-	    $(OPENROAD) -no_init -threads $(ENGINE_CORES) -exit flow/bfd_engine/fix.tcl > $(@D)/stage.log 2>&1 || status=$$?; \
-	    [ $$status -eq 3 ] || break; cp $(@D)/stage.log $(@D)/stage_attempt_$$attempt.log; done; \
-	    [ $$status -eq 0 ] || { tail -30 $(@D)/stage.log; exit 1; }; \
-	    echo "run time $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt
-	mv $@.tmp $@
-	grep "^fix.tcl" $(@D)/stage.log
+	start=$$(date +%s); odb=build/bfd_engine/eco/bfd_engine.odb; spef=build/bfd_engine/eco/bfd_engine.spef; \
+	pass=0; for limit in $(ENGINE_FIX_CLOCK_LIMITS); do pass=$$((pass + 1)); dir=$(@D)/pass_$$pass; \
+	    rm -rf $$dir; mkdir -p $$dir; \
+	    for attempt in 1 2 3 4 5 6 7; do status=0; \
+	        $(call stage_env,bfd_engine) BFD_ODB_IN=$$odb BFD_SPEF=$$spef BFD_FIX_CLOCK_LIMIT=$$limit \
+	        BFD_ODB_OUT=$$dir/bfd_engine.odb BFD_REPORTS=$$dir BFD_STAGE_LOG=$$dir/stage.log \
+	        $(OPENROAD) -no_init -threads $(ENGINE_CORES) -exit flow/bfd_engine/fix.tcl > $$dir/stage.log 2>&1 || status=$$?; \
+	        [ $$status -eq 3 ] || break; cp $$dir/stage.log $$dir/stage_attempt_$$attempt.log; done; \
+	    [ $$status -eq 0 ] || { tail -30 $$dir/stage.log; exit 1; }; \
+	    grep "^fix.tcl" $$dir/stage.log | sed "s/^/pass $$pass: /"; \
+	    odb=$$dir/bfd_engine.odb; spef=$$dir/bfd_engine.spef; done; \
+	echo "run time $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt; \
+	cp $$odb $@
 
 .PHONY: top-fix
 top-fix: build/bfd_top/fix/bfd_top.odb

@@ -44,8 +44,11 @@ proc place_new {inst x y} {
 # the outer column, behind the channel memories, saw 249 ps of clock
 # slew at TT from a leaf whose sinks stand on both sides of the column.
 # The slow sinks of such a leaf get a repeater of the driver's size at
-# their own centre, which adds one stage to them only.
-set slew_limit 55.0
+# their own centre, which adds one stage to them only. The stage runs
+# twice, and its second pass takes only the slowest leaves, since every
+# repeater delays its registers' clock and can cost hold on the paths
+# into them (a pass at 55 ps left -5.5 ps of hold at FF behind it).
+set slew_limit $::env(BFD_FIX_CLOCK_LIMIT)
 set leaves [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
     if {[get_property $pin slew_max] <= $slew_limit} continue
@@ -196,6 +199,7 @@ puts "fix.tcl: $repeaters clock repeaters, $data_buffers slew buffers, $pads hol
 if {[llength $added] == 0} {
     puts "fix.tcl: nothing to fix"
     write_db $::env(BFD_ODB_OUT)
+    file copy -force $::env(BFD_SPEF) $reports/bfd_engine.spef
     exit
 }
 

@@ -177,7 +177,7 @@ build/bfd_engine/fix/bfd_engine.odb: build/bfd_engine/fix/inputs.sha
 	pass=0; for limit in $(ENGINE_FIX_CLOCK_LIMITS); do pass=$$((pass + 1)); dir=$(@D)/pass_$$pass; \
 	    rm -rf $$dir; mkdir -p $$dir; \
 	    for attempt in 1 2 3 4 5 6 7; do status=0; \
-	        $(call stage_env,bfd_engine) BFD_ODB_IN=$$odb BFD_SPEF=$$spef BFD_FIX_CLOCK_LIMIT=$$limit \
+	        $(call stage_env,bfd_engine) BFD_ODB_IN=$$odb BFD_SPEF=$$spef BFD_FIX_CLOCK_LIMIT=$$limit BFD_FIX_PASS=$$pass \
 	        BFD_ODB_OUT=$$dir/bfd_engine.odb BFD_REPORTS=$$dir BFD_STAGE_LOG=$$dir/stage.log \
 	        $(OPENROAD) -no_init -threads $(ENGINE_CORES) -exit flow/bfd_engine/fix.tcl > $$dir/stage.log 2>&1 || status=$$?; \
 	        [ $$status -eq 3 ] || break; cp $$dir/stage.log $$dir/stage_attempt_$$attempt.log; done; \

@@ -25,6 +25,10 @@ read_spef -corner fast $::env(BFD_SPEF)
 report_corner_slacks before stdout
 
 set block [ord::get_db_block]
+
+# New cells and nets carry the pass number, since the second pass
+# starts from the first's database
+set pass $::env(BFD_FIX_PASS)
 set db    [ord::get_db]
 set added {}
 
@@ -74,8 +78,8 @@ dict for {name sinks} $leaves {
         incr sum_y $y
     }
     incr repeaters
-    set repeater [odb::dbInst_create $block [$driver getMaster] "clock_repeater_$repeaters"]
-    set leaf     [odb::dbNet_create $block "clock_repeater_net_$repeaters"]
+    set repeater [odb::dbInst_create $block [$driver getMaster] "clock_repeater_${pass}_$repeaters"]
+    set leaf     [odb::dbNet_create $block "clock_repeater_net_${pass}_$repeaters"]
     $leaf setSigType CLOCK
     foreach iterm $sinks {
         $iterm disconnect
@@ -119,8 +123,8 @@ dict for {name loads} $nets {
         incr sum_y $y
     }
     incr data_buffers
-    set buffer [odb::dbInst_create $block $data_master "slew_fix_$data_buffers"]
-    set branch [odb::dbNet_create $block "slew_fix_net_$data_buffers"]
+    set buffer [odb::dbInst_create $block $data_master "slew_fix_${pass}_$data_buffers"]
+    set branch [odb::dbNet_create $block "slew_fix_net_${pass}_$data_buffers"]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $branch
@@ -186,8 +190,8 @@ foreach endpoint $endpoints {
     for {set stage 0} {$stage < $stages} {incr stage} {
         incr pads
         set net  [$iterm getNet]
-        set pad  [odb::dbInst_create $block $pad_master "hold_fix_$pads"]
-        set load [odb::dbNet_create $block "hold_fix_net_$pads"]
+        set pad  [odb::dbInst_create $block $pad_master "hold_fix_${pass}_$pads"]
+        set load [odb::dbNet_create $block "hold_fix_net_${pass}_$pads"]
         $iterm disconnect
         $iterm connect $load
         [$pad findITerm A] connect $net

@@ -15,10 +15,13 @@ of the spine, beside the flash channel datapath.
 The hand-off is release 1.1: the frozen design, signed off at both
 levels, and the zero-change undo ECO with the reset value of
 MAX_ITERATIONS lowered to 4. Neither is signed off as a whole, because
-both miss the sustained rate behind the failures of the workload channel
-(Centaurus-BFD Specification, section 5.5). The databases come from
-release-3 (Centaurus-BFD runs, section 22.3). The frozen databases are
-listed below.
+both miss the sustained rate behind the failures of the workload channel.
+The databases come from release-3 (Centaurus-BFD runs, section 22.3) and
+hold the RTL of ef5abde. Release 1.2 mends the rate in the RTL with
+decision slot halves (Centaurus-BFD Specification, sections 5.5 and 6),
+but its layout is not complete (Centaurus-BFD runs, section 23.3), so
+its databases are not handed off yet. The frozen databases of release 1.1
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -491,13 +494,19 @@ and every SRAM power figure, is an estimate.
 10 Open items
 =============
 
-Neither the frozen design nor the ECO is signed off as a whole. Both
-miss the sustained rate behind the failures of the workload channel: a
-failure at MAX_ITERATIONS 8 among two-iteration codewords stalls ingress
-for 171 cycles, and the in-order egress behind a failure at the reset
-configuration can stall ingress for a few hundred cycles (Centaurus-BFD
-Specification, section 5.5). ``in_ready`` is then low, so the flash
-channel side must hold the beats that it cannot hand over: the 400
-workload codewords of ``test=long_workload``, with one failure, lost 346
-cycles at ingress. Every sign-off run of both designs passes. The ECO's power is 56.15 mW per engine and 229.78 mW
+Neither the frozen design nor the ECO of release 1.1 is signed off as a
+whole. Both miss the sustained rate behind the failures of the workload
+channel: a failure at MAX_ITERATIONS 8 among two-iteration codewords
+stalls ingress for 171 cycles, and the in-order egress behind a failure
+at the reset configuration can stall ingress for a few hundred cycles.
+``in_ready`` is then low, so the flash channel side must hold the beats
+that it cannot hand over: the 400 workload codewords of
+``test=long_workload``, with one failure, lost 346 cycles at ingress.
+
+Release 1.2's RTL keeps the full rate in every rate run of the bench but
+one: two adjacent failures at the reset MAX_ITERATIONS 6 stall ingress 50
+cycles (``test=two_failures``, Centaurus-BFD Specification, section
+5.5). With the ECO at its reset MAX_ITERATIONS 4 every rate run passes.
+Release 1.2's engine and top have still to be laid out and signed off,
+and its ECO with them. Every sign-off run of both designs passes. The ECO's power is 56.15 mW per engine and 229.78 mW
 for the top, its idle power 3.95% of full load (release-3).

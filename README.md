@@ -10,68 +10,62 @@ macros, 28 in the design.
 
 ![bfd_top routed](runs/pictures/bfd_top_routed.png)
 
-## Release 1.1
+## Release 1.2, RTL
 
-Release 1.1 is the frozen design of both levels, with node 0's
-configuration write mended against a ring reset that falls at its
-decision edge (Centaurus-BFD Specification, section 10), laid out again
-and signed off, and the zero-change undo ECO (section 14) on the new
-databases in all four engine placements. The ECO also lowers the reset
-value of MAX_ITERATIONS from 6 to 4 (section 14.5). Its figures come from
-release-3 (Centaurus-BFD runs, section 22.3): the engine's stages from a
-fresh clone of 73285d9 with an empty build folder, then `make signoff` in
-the same build folder at 114f258 and, after a change of the top's fix
-stage, at 3dccb7b, with every stage kept or made by its content stamps.
-The engine's layouts came out equal to release-2's (byte-equal layout
-pictures).
+Release 1.2 mends the sustained rate behind failures in the RTL. A
+corrected codeword keeps only the half of a decision slot that holds its
+data columns, two decided codewords share a slot, and the younger of two
+single ones is copied into the other slot's free half when a decode needs
+a slot, while that decode starts in the slot that the copy leaves. Status
+words live in the slot manager's entries, a failure frees its decision
+slot at decode end, an engine holds five codewords and the tag FIFO 20
+(Centaurus-BFD Specification, sections 5.5, 6 and 7.1; Centaurus-BFD
+Design Review, rows 53 and 56 to 58).
 
-- The engine ends in SIGNOFF PASS with `--release`, 29 checks passed,
-  setup +6.9 ps and hold +4.8 ps among them.
-- The top with the four engines ends in SIGNOFF PASS with `--release`,
-  30 checks passed, among them setup (+25.5 ps), hold (+5.7 ps), static
-  IR drop (0.94%), gate-level simulation (16 of 16), DRC, LVS, routing,
-  power, bench, coverage and mutants.
-- The project's own checks pass on the frozen design, except the rate
-  check below: flat timing through both netlists (setup +6.8 ps at SS,
-  hold +2.4 ps at FF), boundary skew, port latency, floorplan totals,
-  idle power (3.97%), scan shift, the four-state reset run, the unit
-  benches and the memory activity check.
-- The ECO's engine ends in SIGNOFF PASS with `--release`, 29 checks
-  passed: setup +5.9 ps, hold +4.8 ps, 7.111 GB/s on the workload, power
-  56.15 mW, coverage and mutants. Its frozen check shows outline, pins,
-  pin order and placement unchanged.
-- The ECO's top ends in SIGNOFF PASS with `--release`, 30 checks
-  passed: frozen (clock tree, placement, pins, pin order and outline
-  unchanged, 1 cell added, 302 nets routed again), equivalence against the
-  patched top's synthesis, setup +26.2 ps, hold +5.2 ps, bench (7.111
-  GB/s), power (229.78 mW), IR (0.93%), gate-level simulation, coverage,
-  mutants, DRC and LVS.
-- The own checks on the ECO pass flat timing (setup +5.8 ps at SS, hold
-  +2.3 ps at FF), boundary skew, port latency, floorplan totals, idle
-  power (3.95%), scan shift, the four-state run and the memory activity
-  check; its rate check fails as listed below.
+- Every bench run passes, and the rate runs of `make rate-check` pass on
+  the design except `test=two_failures`: a failure at MAX_ITERATIONS 8
+  among two-iteration codewords no longer stalls ingress (171 cycles
+  before), 400 workload codewords with one failure run at 7.111 GB/s
+  (7.067 before), 700 workload codewords at a hard-bit error rate of
+  0.0016 with three failures at 7.111 GB/s (7.095 before), and one
+  failure in twelve among W0 = 0 codewords at 7.111 GB/s (5.918 before).
+- `test=two_failures`, two adjacent failures at the reset MAX_ITERATIONS
+  6 among two-iteration codewords, still stalls ingress 50 cycles and
+  runs at 7.073 GB/s over its 64 codewords. The codewords that wait for
+  a decoder fill the eight channel slots, which no decision storage can
+  relieve, so the miss stands in `signoff/pending` (section 5.5). With
+  the ECO at its reset MAX_ITERATIONS 4 every rate run passes.
+- The unit benches, the memory activity check and the four-state run
+  pass, and CI's sign-off runs of both levels (lock, design, bench,
+  coverage, mutants) pass on the new RTL (Centaurus-BFD runs, section
+  23).
 
-The sustained rate is not held behind the failures of the workload
-channel, in the frozen design or with the ECO (Centaurus-BFD
-Specification, section 5.5). A failure at MAX_ITERATIONS 8 among
-two-iteration codewords stalls ingress for 171 cycles, and 400 codewords
-of the workload channel with one failure run at 7.067 GB/s on the frozen
-design. Egress is in order, and the slots, which hold each codeword for
-its whole stay and two of them while it decodes, cannot hold the backlog
-that a slow failure leaves. Six dispatch and slot release variants mended
-no case (Centaurus-BFD runs, section 22.1); a mend needs more decision
-storage than the memory plan gives. `make rate-check` fails on both
-designs, and the miss stands in `signoff/pending`, so neither design is
+## Release 1.2, layout
+
+The layout of release 1.2 (release-4, Centaurus-BFD runs, section 23.3)
+is not complete. The engine was laid out from an empty build folder at
+03aa10d (engine-final-12): setup +5.8 ps and hold +2.4 ps, but its
+sign-off failed the clocks and electrical checks, with eight syndrome
+registers at 249 ps of clock slew at TT and ten rotator inputs at
+0.364 ns, which the ECO rounds leave alone. The engine's new fix stage
+(`flow/bfd_engine/fix.tcl`) repairs them on the routed ECO.
+Its two passes on engine-final-12's ECO (e0063d8) were still running
+when this release was written, so engine-final-13 has no sign-off yet.
+The top and the zero-change undo ECO have not been laid out
+again with the new RTL, so the top-level figures below are release-3's,
+of the release 1.1 RTL at ef5abde (Centaurus-BFD runs, section 22.3),
+which misses the rate behind failures. Neither level of release 1.2 is
 signed off.
 
-The engine's six sign-off mutant survivors, which the sign-off bench
-cannot reach, are each caught by the unit benches or the memory activity
-check (Centaurus-BFD engine mutant survivors). The top's three
-survivors, which no port test of the block reaches, are caught by the
-unit benches of the engine's ring node, the slot manager and the ring
-master (Top mutant survivors and the ring timing values). The worst
-paths of both levels are in the Centaurus-BFD worst signed-off paths
-record, from release-3's databases.
+On the new RTL the engine's six sign-off mutant survivors (9, 13, 20, 92,
+94 and 98), which the sign-off bench cannot reach, are each caught by the
+unit benches, among them the new one of the egress pipeline, or by the
+memory activity check (Centaurus-BFD engine mutant survivors). The top's
+three survivors (4, 17 and 109), which no port test of the block
+reaches, are caught by the unit benches of the slot manager, the
+engine's ring node and the ring master (Top mutant survivors and the
+ring timing values). The worst paths of both levels are in the
+Centaurus-BFD worst signed-off paths record, from release-3's databases.
 
 The engine outline is 112.32 um by 172.8 um (19,409 um2, 50% utilization
 at synthesis), and the die is 271.296 um by 371.52 um (100,792 um2).
@@ -82,7 +76,8 @@ copy (Centaurus-BFD zero-change undo RTL), laid out on the final engine
 placements (Centaurus-BFD zero-change undo at the top); `make
 handoff-eco` writes its hand-off views (Centaurus-BFD Integration Notes,
 section 2). With the frozen reset defaults the rule fails codewords that
-hold their slots for six iterations, and the workload ran at 6.938 GB/s.
+hold their slots for six iterations, and the workload runs at 6.987 GB/s
+on the new RTL (6.938 on release 1.1's).
 A reset value of 4 for MAX_ITERATIONS gives 7.111 GB/s on the bench's
 workload at a failure rate of 3.66% in the model (3.61% at 6, 0.48% for
 the frozen design). At the top it is one AND gate before the register of
@@ -90,24 +85,26 @@ MAX_ITERATIONS bit 1, placed in free space on the frozen top's final
 database with its nets routed again
 (`flow/bfd_top/eco_reset_default.tcl`).
 
-Open in release 1.1: the sustained rate behind failures (above); the
-ECO's bench no longer reaches the saturating branch of the Flipped bits
-count (coverage passes); no single uninterrupted `make signoff` from a
-fresh clone has been run at the final commit; and every timing, power
-and IR figure rests on the kit's typical-only SRAM models, so they are
-estimates.
+Open in release 1.2: the layout and sign-off of both levels and of the
+ECO on the new RTL (above); the rate behind two failures that decode at
+the same time (`test=two_failures`); the ECO's bench no longer reaches
+the saturating branch of the Flipped bits count (coverage passes); no
+single uninterrupted `make signoff` from a fresh clone has been run at
+the final commit; and every timing, power and IR figure rests on the
+kit's typical-only SRAM models, so they are estimates.
 
 ## Targets and results
 
-The table holds each target of the requirements against the figure of
-release-3 (Centaurus-BFD runs, section 22.3), with the check that gave
-each. Runs are recorded in `runs/README.rst`. Every SRAM timing figure
+The table holds each target of the requirements against its figure, with
+the check that gave it. Rows whose run names release-3 come from release
+1.1's layouts and RTL (ef5abde, Centaurus-BFD runs, section 22.3), the
+others from release 1.2's RTL at 03aa10d or later. Runs are recorded in `runs/README.rst`. Every SRAM timing figure
 rests on the kit's typical-only models, so those figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, workload case | 7.1 GB/s | 7.111 GB/s (ECO 7.111 GB/s at the MAX_ITERATIONS reset value 4) | bench test=workload (release-3 sign-off of both levels and of the ECO) |
-| Sustained rate behind failures | 7.1 GB/s, no stall behind one failure up to MAX_ITERATIONS 8 | missed: 7.067 GB/s over 400 workload codewords with one failure, and a 171-cycle stall behind a failure at MAX_ITERATIONS 8 (ECO: 7.111 GB/s and the same stall); listed in signoff/pending | make rate-check (release-3) |
+| Sustained rate, workload case | 7.1 GB/s | 7.111 GB/s (ECO 7.111 GB/s at the MAX_ITERATIONS reset value 4) | bench test=workload (CI sign-off runs on 03aa10d) |
+| Sustained rate behind failures | 7.1 GB/s with no ingress stall over any run of the workload channel from codeword 16 | met by test=slow_failure, long_workload (7.111 GB/s), low_error_workload (7.111 GB/s) and failure_every_twelve (7.111 GB/s); missed by two_failures (7.073 GB/s, 50 stall cycles), listed in signoff/pending; the ECO passes all five | make rate-check on 03aa10d |
 | Mean iterations of the workload | at least 2.0 | 2.28 (ECO 2.30) | bench test=workload |
 | Engine cycles per codeword | at most 576 | 516.4 (ECO 518.9) | bench test=workload |
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +25.5 ps, engine +6.9 ps; flat through both netlists +6.8 ps (estimates) | release-3 sign-off of both levels, make flat-timing |
@@ -124,11 +121,11 @@ rests on the kit's typical-only models, so those figures are estimates.
 | SLVT share | at most 25% of cells | 0.4% over all levels (692 of 164,354 cells) | make floorplan-totals (release-3) |
 | Standard-cell idle power | at most 15% of full load | 3.97% (2.40 against 60.36 mW at TT, extracted parasitics) | make idle-power (release-3) |
 | Static IR drop | engine 1.8%, top 1.2% | engine 0.59% (VDD, 4.1 mV); top 0.94% (VDD, 6.61 mV, with the engines' power at their pins) | release-3 sign-off of both levels |
-| Engine cells | 72,000 (48,000 planned) | 34,515 synthesized, 30,434 without buffers and ties | release-3 engine sign-off |
-| Top cells | 33,000 (22,000 planned) | 11,821 synthesized, 11,056 without buffers and ties | release-3 top sign-off |
+| Engine cells | 72,000 (48,000 planned) | 37,180 synthesized (34,515 for release 1.1) | release-4 engine sign-off of engine-final-12 |
+| Top cells | 33,000 (22,000 planned) | 12,088 synthesized (11,821 for release 1.1) | release-4 top synthesis at 03aa10d |
 | Scan chains | every chain shifts | 16 engine chains (3,885 flops); 80 top chains with the engines (19,365 flops) | make scan-shift (release-3) |
 | Reset | no unknown control output | pass | make four-state |
-| Mutants | at least 85% of all, 70% of control logic | engine 26 of 30 and 18 of 20, its six survivors caught by make unit and make memory-activity; top 29 of 30 and 18 of 20, its three survivors caught by make unit | release-3 sign-off of both levels |
+| Mutants | at least 85% of all, 70% of control logic | engine 27 of 30 and 17 of 20, its six survivors caught by make unit and make memory-activity; top 28 of 30 and 19 of 20, its three survivors caught by make unit | sign-off mutant runs on 4fa675f, the engine's again in its release-4 sign-off (same survivors) |
 | Coverage | 90% of lines and branches | top 99.5% and 99.5%, engine 99.1% and 99.1% | release-3 sign-off of both levels |
 | CI | about 20 minutes | 924 s on a clean clone of d84a651 with no other run on the machine; 1,342 s on a clean clone of f7255e1 beside the engine's layout stages | .ci/run |
 
@@ -148,7 +145,7 @@ KLayout, with the cells, macros and wires of each unit listed by
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels, and beside it the model self-test, the four-state reset run, the unit benches with their fault run, the memory activity check (its fault run, two builds of the bench, stays outside CI), the engine flow to global placement with its constraint checks, the floorplan and scan check on the placed engine and on the top's settings and netlist, the SLVT count, the fault input of each of these checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist |
 | `make model` | base matrix package and bench vectors, from `model/generate.py` |
 | `make engine-place`, `make top-place` | placed databases under `build/` |
-| `make engine-cts`, `engine-groute`, `engine-route`, `engine-eco`, `engine-final` | the engine's clock tree, global and detailed route, timing ECO on the routed database, fill and GDS |
+| `make engine-cts`, `engine-groute`, `engine-route`, `engine-eco`, `engine-fix`, `engine-final` | the engine's clock tree, global and detailed route, timing ECO on the routed database, its last slew fixes and hold pads in two passes, fill and GDS |
 | `make engine-abstract` | LEF, Liberty per corner (one session each), netlist, SPEF, SDC and clock latency of the final engine, read by the top's layout, its ECO, sign-off and the boundary checks |
 | `make engine-layout-views` | with `ENGINE_LAYOUT_SOURCE=groute`, the same views from the globally routed engine, so that the top can be laid out beside the engine's detailed route; `ENGINE_LAYOUT_SOURCE=trial` writes them from the placed engine with a trial tree, as CI does |
 | `make top-cts`, `top-groute`, `top-route`, `top-eco`, `top-fix`, `top-final` | the same stages for the top, its tree balanced to the engines and balanced again on the routed ECO, with its last hold pads and clock repeaters and its M8 grid change on the routed database before fill |
@@ -158,7 +155,7 @@ KLayout, with the cells, macros and wires of each unit listed by
 | `make eco-top-place`, `eco-top-route`, `eco-top`, `eco-top-synth`, `eco-top-signoff` | the ECO at the top: one gate before the register of MAX_ITERATIONS bit 1 on the frozen top's final database, its nets routed again and the sites filled, the GDS with the changed engine's layout merged, the patched top's synthesis as equivalence reference, and the top's ECO sign-off (`signoff/bfd_top_eco.toml`) in the patched copy |
 | `make eco-checks` | flat timing, boundary skew, port latency, floorplan totals, idle power, scan shift, the four-state run, the memory activity check and the rate check on the ECO's final engine in the ECO's top (the RTL and bench runs on the patched copy), each into `build/eco/checks/`, with one verdict line per check in `build/eco_checks.log`. The ECO's database and views are read and never made. |
 | `make unit`, `make memory-activity` | the project's own checks for the sign-off mutant survivors of both levels: unit benches of the engine counters, the column table, the ring node, the slot manager, the egress pipeline and the ring master (with a delay model of a ring reset at a write's decision edge), and the bench's runs with a watcher on the engine memories; each `-fault` target runs its check on copies of the RTL with those mutants applied and must fail |
-| `make rate-check` | the bench's runs of the rate behind slow failures (`test=slow_failure`, `test=long_workload`) with their control runs; it fails on the design, as listed in `signoff/pending` |
+| `make rate-check` | the bench's runs of the rate behind slow failures (`test=slow_failure`, `test=long_workload`, `test=low_error_workload`, `test=two_failures`, `test=failure_every_twelve`) with two control runs; it fails on the design on `test=two_failures`, as listed in `signoff/pending` |
 | `make worst-paths` | the ten worst setup paths at SS and hold paths at FF in func mode of each level's final database with extracted parasitics, and the worst of each group, in `build/worst_paths/` |
 | `make handoff` | GDS, LEF, Liberty per corner (one session each), netlist, SPEF and SDC of both levels in `build/handoff/frozen/` with a checked manifest; `make handoff-eco` (`HANDOFF_VARIANT=eco`) the same from the ECO's databases into `build/handoff/eco/`; `handoff-fault` must fail on a missing database and an empty view |
 

@@ -4,19 +4,19 @@ bfd_engine,bench_engine_cycles_per_codeword,516.44
 bfd_engine,bench_gbytes_per_s,7.1111
 bfd_engine,bench_mean_iterations,2.2812
 bfd_engine,bench_rollbacks_per_codeword,0
-bfd_engine,cell_area_um2,5048.75
+bfd_engine,cell_area_um2,5618.34
 bfd_engine,core_area_um2,19018.9
 bfd_engine,die_area_um2,19408.9
 bfd_engine,excepted_endpoints,524
 bfd_engine,exceptions,12
-bfd_engine,hold_slack_ns,0.005472
+bfd_engine,hold_slack_ns,0.003384
 bfd_engine,max_delays_ns,1
 bfd_engine,period_ns,1
-bfd_engine,power_mw,56.9843
-bfd_engine,setup_slack_ns,0.015609
-bfd_engine,synth_cells,34515
-bfd_engine,timed_endpoints,17108
-bfd_engine,wire_length_um,395469
+bfd_engine,power_mw,58.3442
+bfd_engine,setup_slack_ns,0.00882
+bfd_engine,synth_cells,37180
+bfd_engine,timed_endpoints,19128
+bfd_engine,wire_length_um,432767
 bfd_engine_eco,bench_cycles,13691
 bfd_engine_eco,bench_engine_cycles_per_codeword,518.91
 bfd_engine_eco,bench_gbytes_per_s,7.1111

@@ -48,9 +48,13 @@ is not complete. The engine was laid out from an empty build folder at
 sign-off failed the clocks and electrical checks, with eight syndrome
 registers at 249 ps of clock slew at TT and ten rotator inputs at
 0.364 ns, which the ECO rounds leave alone. The engine's new fix stage
-(`flow/bfd_engine/fix.tcl`) repairs them on the routed ECO.
-Its two passes on engine-final-12's ECO (e0063d8) were still running
-when this release was written, so engine-final-13 has no sign-off yet.
+(`flow/bfd_engine/fix.tcl`) repairs them on the routed ECO in two
+passes. engine-final-13, made by it in the same build folder at e0063d8,
+passed every check of the engine's release sign-off but the record
+(setup +8.8 ps, hold +3.4 ps, clocks, electrical, DRC, LVS, routing, IR,
+power 58.34 mW, gate-level simulation, equivalence, bench, coverage and
+mutants); its new figures were then recorded in `runs/signoff.csv`, and
+the release run has still to be repeated for its verdict.
 The top and the zero-change undo ECO have not been laid out
 again with the new RTL, so the top-level figures below are release-3's,
 of the release 1.1 RTL at ef5abde (Centaurus-BFD runs, section 22.3),

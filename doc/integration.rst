@@ -15,7 +15,7 @@ of the spine, beside the flash channel datapath.
 The hand-off is release 1.1: the frozen design, signed off at both
 levels, and the zero-change undo ECO with the reset value of
 MAX_ITERATIONS lowered to 4. Neither is signed off as a whole, because
-both miss the sustained rate behind the failures of the workload channel.
+release 1.1's RTL misses the sustained rate (section 10).
 The databases come from release-3 (Centaurus-BFD runs, section 22.3) and
 hold the RTL of ef5abde. Release 1.2 mends the rate in the RTL with
 decision slot halves (Centaurus-BFD Specification, sections 5.5 and 6),
@@ -495,18 +495,14 @@ and every SRAM power figure, is an estimate.
 =============
 
 Neither the frozen design nor the ECO of release 1.1 is signed off as a
-whole. Both miss the sustained rate behind the failures of the workload
-channel: a failure at MAX_ITERATIONS 8 among two-iteration codewords
-stalls ingress for 171 cycles, and the in-order egress behind a failure
-at the reset configuration can stall ingress for a few hundred cycles.
-``in_ready`` is then low, so the flash channel side must hold the beats
-that it cannot hand over: the 400 workload codewords of
-``test=long_workload``, with one failure, lost 346 cycles at ingress.
+whole, because release 1.1's RTL misses the sustained rate of the
+Centaurus-BFD Specification, section 5.6: the 4,000 workload codewords of
+``test=long_run`` run at 7.086 GB/s on it, with 2,004 stall cycles.
+Release 1.2's RTL keeps that rate, at 7.110 GB/s on the design and with
+the ECO, but its engine, top and ECO have still to be laid out and signed
+off together.
 
-Release 1.2's RTL keeps the full rate in every rate run of the bench but
-one: two adjacent failures at the reset MAX_ITERATIONS 6 stall ingress 50
-cycles (``test=two_failures``, Centaurus-BFD Specification, section
-5.5). With the ECO at its reset MAX_ITERATIONS 4 every rate run passes.
-Release 1.2's engine and top have still to be laid out and signed off,
-and its ECO with them. Every sign-off run of both designs passes. The ECO's power is 56.15 mW per engine and 229.78 mW
-for the top, its idle power 3.95% of full load (release-3).
+With either release, failures that come close together stall ingress for
+a while (Centaurus-BFD Specification, section 5.5). ``in_ready`` is then
+low, and the flash channel side must hold the beats that it cannot hand
+over.

@@ -12,7 +12,13 @@ DESIGN="$SOURCE/designs/bfd_top.json"
 CELLS_DIR="$ROOT/scripts/four_state"
 BUILD_SECONDS="${RATE_CHECK_BUILD_SECONDS:-900}"
 RUN_SECONDS="${RATE_CHECK_RUN_SECONDS:-120}"
+MODEL_SECONDS="${RATE_CHECK_MODEL_SECONDS:-300}"
+# --eco when the source is the ECO's patched copy, whose expectations the
+# model writes with the zero-change undo rule and its reset defaults
+MODEL_ARGS="${RATE_CHECK_MODEL_ARGS:-}"
 JOBS=3
+# Beat store of the bench: 4,000 codewords of 144 beats
+BEAT_SPACE=$(( 1 << 20 ))
 
 fail() {
     echo "FAIL rate_check: $*"
@@ -39,6 +45,9 @@ CASES=(slow_failure slow_failure_control long_workload workload low_error_worklo
 for name in "${CASES[@]}"; do
     [ -f "$SOURCE/tests/cases/$name/count.hex" ] || fail "missing case $SOURCE/tests/cases/$name"
 done
+for file in "$ROOT/model/generate.py" "$ROOT/model/requirements.txt"; do
+    [ -f "$file" ] || fail "missing $file"
+done
 
 # RTL, macro models and bench as the design file lists them
 LIST=$(python3 -c 'import json, sys
@@ -55,6 +64,25 @@ rm -rf "$BUILD"
 mkdir -p "$BUILD" || fail "cannot create $BUILD"
 
 # ------------------------------------------------------------------
+# The case of test=long_run, too large for the repository
+# ------------------------------------------------------------------
+
+# The repository's own cases sit beside it, so that one folder serves
+# every run
+mkdir -p "$BUILD/cases" || fail "cannot create $BUILD/cases"
+for name in "${CASES[@]}"; do
+    cp -r "$SOURCE/tests/cases/$name" "$BUILD/cases/" || fail "cannot copy case $name"
+done
+start=$(date +%s)
+timeout "$MODEL_SECONDS" python3 "$ROOT/model/generate.py" $MODEL_ARGS --case long_run --out "$BUILD/cases/long_run" \
+    > "$BUILD/model.log" 2>&1
+status=$?
+[ "$status" -eq 124 ] && fail "model time-out after $MODEL_SECONDS s"
+[ "$status" -eq 0 ] || { tail -5 "$BUILD/model.log"; fail "model error ($BUILD/model.log)"; }
+[ "$(cat "$BUILD/cases/long_run/count.hex" 2>/dev/null)" = 00000fa0 ] || fail "the model wrote no case of 4,000 codewords"
+echo "rate_check: case long_run written in $(( $(date +%s) - start )) s ($(grep -m 1 'window' "$BUILD/model.log" | sed 's/^ *//'))"
+
+# ------------------------------------------------------------------
 # Build
 # ------------------------------------------------------------------
 
@@ -62,7 +90,7 @@ mkdir -p "$BUILD" || fail "cannot create $BUILD"
 # within seconds
 start=$(date +%s)
 nice -n 10 timeout "$BUILD_SECONDS" verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j "$JOBS" \
+    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j "$JOBS" -GBEAT_SPACE="$BEAT_SPACE" \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --top-module bfd_tb --Mdir "$BUILD/obj" -o bench \
     "${CELLS[@]}" "${SOURCES[@]}" \
@@ -79,10 +107,13 @@ echo "rate_check: built in $(( $(date +%s) - start )) s"
 # Runs
 # ------------------------------------------------------------------
 
-# The first two tests also run on a control stream that must pass, which
-# shows that the test can pass. The other three have no stall allowed
-# from codeword 16 on.
-RUNS=("slow_failure"
+# test=long_run holds the sustained rate of the specification's section
+# 5.6. slow_failure and long_workload also run on a control stream that
+# must pass, which shows that the test can pass. low_error_workload and
+# failure_every_twelve have no stall allowed from codeword 16 on, and
+# two_failures reports the stall of section 5.5.
+RUNS=("long_run"
+      "slow_failure"
       "slow_failure stream=slow_failure_control"
       "long_workload"
       "long_workload stream=workload"
@@ -94,14 +125,13 @@ figure() {
     awk -v name="$2" '$1 == "FIGURE" && $2 == name { value = $3 } END { print value == "" ? "-" : value }' "$1"
 }
 
-# The bench reads its cases from the folder that holds them
-cd "$SOURCE" || fail "cannot enter $SOURCE"
+cd "$BUILD" || fail "cannot enter $BUILD"
 
 failed=()
 for run in "${RUNS[@]}"; do
     read -r test stream <<< "$run"
     log="$BUILD/$(echo "$run" | tr ' =' '._').log"
-    plusargs=(+test="$test" +period_ns=1.0)
+    plusargs=(+test="$test" +period_ns=1.0 +cases="$BUILD/cases/")
     [ -n "$stream" ] && plusargs+=(+"$stream")
 
     start=$(date +%s)

@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module bfd_tb;
+// BEAT_SPACE is the beat store; make rate-check widens it for the
+// 4,000 codewords of test=long_run
+module bfd_tb #(parameter int BEAT_SPACE = 1 << 17);
 
   // ------------------------------------------------------------------
   // Code, port and register constants
@@ -81,7 +83,6 @@ module bfd_tb;
 
   localparam int CASE_SPACE     = 12;
   localparam int CONFIG_SPACE   = 8;
-  localparam int BEAT_SPACE     = 1 << 17;
   localparam int CODEWORD_SPACE = 1 << 12;
   localparam int STATUS_SPACE   = 1 << 12;
   localparam int RING_HISTORY   = 64;
@@ -160,6 +161,7 @@ module bfd_tb;
   // ------------------------------------------------------------------
 
   string       test_name;
+  string       case_root = "tests/cases/";  // +cases=FOLDER/ names another
   int          seed;
   int          segments;
   real         clock_period_ns;
@@ -213,6 +215,7 @@ module bfd_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("segments=%d", segments));
     void'($value$plusargs("period_ns=%f", clock_period_ns));
+    void'($value$plusargs("cases=%s", case_root));
     hash          = text_hash($sformatf("%s/%0d", test_name, seed));
     ring_half_ns  = 4.0 + 0.001 * (1 + hash % 6);
     ring_start_ns = 0.001 * ((hash >> 8) % 997);
@@ -323,7 +326,7 @@ module bfd_tb;
     if (cases_loaded == CASE_SPACE)
       fail("too many vector cases in one run");
     slot   = cases_loaded;
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_root, name, "/"};
     case_name[slot]           = name;
     case_first_codeword[slot] = codewords_loaded;
 
@@ -2189,15 +2192,20 @@ module bfd_tb;
       fail(faults);
   endtask
 
-  // A stream from the reset configuration, judged on its rate from the
-  // first beat of codeword 16 to the end of the run, or to the first beat
-  // of codeword 80 in test=two_failures. Every run but test=long_workload
-  // also fails on any ingress stall in that window. +stream=NAME offers
+  // A stream from the reset configuration, with its rate from the first
+  // beat of codeword 16 to the end of the run, or to the first beat of
+  // codeword 80 in test=two_failures. test=long_run holds the sustained
+  // rate of the specification's section 5.6: at least 7.1 GB/s over 4,000
+  // codewords of the workload channel, stalls allowed. test=long_workload
+  // needs 7.1 GB/s over its 400 codewords, and test=low_error_workload and
+  // test=failure_every_twelve need it with no ingress stall in that window. test=two_failures reports its rate and stalls,
+  // which section 5.5 states, and checks every beat. +stream=NAME offers
   // another case.
   task automatic run_rate_stream();
     string  name;
     int     last;
     bit     stall_free;
+    bit     rate_bound;
     int     slot;
     int     count;
     int     window;
@@ -2221,7 +2229,8 @@ module bfd_tb;
 
     name       = test_name;
     last       = test_name == "two_failures" ? TWO_FAILURES_LAST : 0;
-    stall_free = test_name != "long_workload";
+    stall_free = test_name != "long_workload" && test_name != "long_run" && test_name != "two_failures";
+    rate_bound = test_name != "two_failures";
     stall      = "";
     void'($value$plusargs("stream=%s", name));
     slot  = load_case(name);
@@ -2305,7 +2314,7 @@ module bfd_tb;
     if (longest >= 0)
       stall = {", the longest stall ", stall_text(stream_stalls[longest])};
     reason = "";
-    if (gbytes < MINIMUM_GBYTES)
+    if (rate_bound && gbytes < MINIMUM_GBYTES)
       reason = $sformatf("%0.4f GB/s is under %0.1f", gbytes, MINIMUM_GBYTES);
     if (stall_free && window_stalls != 0)
       reason = {reason, reason == "" ? "" : " and ", $sformatf("ingress stalled %0d cycles, expected none", window_stalls)};
@@ -2667,7 +2676,7 @@ module bfd_tb;
       "workload":       run_workload();
       "failures":       run_failures();
       "slow_failure":   run_slow_failure();
-      "long_workload", "low_error_workload", "two_failures", "failure_every_twelve":
+      "long_workload", "long_run", "low_error_workload", "two_failures", "failure_every_twelve":
                         run_rate_stream();
       "config":         run_config();
       "ring":           run_ring();

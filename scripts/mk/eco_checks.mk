@@ -41,7 +41,8 @@ eco_check_four-state       = FOUR_STATE_DIR=$(ECO_CHECKS_DIR)/four_state \
                              FOUR_STATE_SOURCE=$(ECO_TREE)
 eco_check_memory-activity  = MEMORY_ACTIVITY_DIR=$(ECO_CHECKS_DIR)/memory_activity \
                              MEMORY_ACTIVITY_SOURCE=$(ECO_TREE) MEMORY_ACTIVITY_CASES=$(ECO_TREE)
-eco_check_rate-check       = RATE_CHECK_DIR=$(ECO_CHECKS_DIR)/rate_check RATE_CHECK_SOURCE=$(ECO_TREE)
+eco_check_rate-check       = RATE_CHECK_DIR=$(ECO_CHECKS_DIR)/rate_check RATE_CHECK_SOURCE=$(ECO_TREE) \
+                             RATE_CHECK_MODEL_ARGS=--eco
 
 # The ECO's database and views are named by path and stamped by
 # content, never made. Their own rules date-check the route stage, so

@@ -35,7 +35,7 @@ The main figures are listed below.
    * - Memories
      - 28 macros, seven per engine
    * - Cells
-     - 34,500 per engine and 11,800 at the top after synthesis (30,000 per
+     - 37,200 per engine and 12,100 at the top after synthesis (32,900 per
        engine without the synthesis buffers that placement removes)
 
 The sizing parameter is BITS_PER_CYCLE, the bits that one engine scores in a
@@ -971,14 +971,14 @@ below is derived from the first synthesis.
      - 2 x 1,404.5 + 702.2 + 4 x 280.9 = 4,635 um2 (16.72 x 84, 16.72 x 42
        and 8.36 x 33.6 um outlines)
    * - Cells at the first synthesis
-     - About 34,500 (30,000 logic cells and 4,500 synthesis buffers),
-       4,425 um2
+     - About 37,200 (32,900 logic cells and 4,300 synthesis buffers),
+       4,730 um2
    * - Scan flop growth
      - 280 um2
    * - Hold buffers
      - About 1,200 after the tree and routing, inside the 50% margin
    * - Core area at 50%
-     - (4,635 + 4,425 + 280) / 0.5, about 18,700 um2
+     - (4,635 + 4,730 + 280) / 0.5, about 19,300 um2
    * - Outline at RTL freeze
      - 112.32 um wide by 172.8 um high (19,409 um2), with the height
        rounded up to the 8.64 um grid
@@ -1024,8 +1024,7 @@ The die is derived below from the engine outline at RTL freeze.
        spine is 43.2 um wide, so that it also holds the top's cells and
        takes the 382 top ports on its south edge.
    * - Top cells
-     - 11,800 at synthesis, about 2,040 um2 after scan, near 13% of the
-       spine
+     - 12,100 at synthesis, 1,800 um2 before scan, 11% of the spine
    * - Die width
      - 2 x 112.32 + 43.2 + 2 x 1.728 (sides) = 271.296 um
    * - Die height
@@ -1093,8 +1092,8 @@ The budgets below are shared out between the levels.
      - 23 mW per engine, 92 mW in all
      - 2 x 5 + 3 + 4 x 2.5 mW, the specification's figures
    * - Cells
-     - 34,500 per engine (30,000 logic cells and 4,500 synthesis buffers)
-       and 11,800 at the top
+     - 37,200 per engine (32,900 logic cells and 4,300 synthesis buffers)
+       and 12,100 at the top
      - Counted at synthesis, before about 1,200 hold buffers per engine and
        the clock trees
 

@@ -45,24 +45,18 @@ Design Review, rows 53 and 56 to 58).
 
 ## Release 1.2, layout
 
-The layout of release 1.2 (release-4, Centaurus-BFD runs, section 23.3)
-is not complete. The engine was laid out from an empty build folder at
-03aa10d (engine-final-12): setup +5.8 ps and hold +2.4 ps, but its
-sign-off failed the clocks and electrical checks, with eight syndrome
-registers at 249 ps of clock slew at TT and ten rotator inputs at
-0.364 ns, which the ECO rounds leave alone. The engine's new fix stage
-(`flow/bfd_engine/fix.tcl`) repairs them on the routed ECO in two
-passes. engine-final-13, made by it in the same build folder at e0063d8,
-passed every check of the engine's release sign-off but the record
-(setup +8.8 ps, hold +3.4 ps, clocks, electrical, DRC, LVS, routing, IR,
-power 58.34 mW, gate-level simulation, equivalence, bench, coverage and
-mutants); its new figures were then recorded in `runs/signoff.csv`, and
-the release run has still to be repeated for its verdict.
-The top and the zero-change undo ECO have not been laid out
-again with the new RTL, so the top-level figures below are release-3's,
-of the release 1.1 RTL at ef5abde (Centaurus-BFD runs, section 22.3),
-which misses the rate behind failures. Neither level of release 1.2 is
-signed off.
+release-4's layouts of release 1.2 (make signoff at fde7454, excerpts in
+`runs/excerpts/release-4-top.txt`): engine-final-13 passes the engine's
+release sign-off (SIGNOFF PASS, setup +8.8 ps, hold +3.4 ps, 58.34 mW)
+and top-final-14 the top's (SIGNOFF PASS, setup +24.4 ps, hold +2.9 ps,
+238.5 mW, IR drop 0.96%). Open: the own flat timing check through both
+netlists misses hold at SS by 3.1 ps on three paths from engine 2's
+egress registers into `g_station[2].u_station.beat_data_q` (ECO -3.0 ps),
+which the top's view gives more than the 5 ps at which the top's fix
+stage pads; the ECO engine's sign-off stopped with SIGNOFF ERROR on a
+foreign file in its output folder, so the ECO top's levels and record
+checks fail. Every other own check passes on both designs. Release 1.2
+is therefore not handed off yet.
 
 On the new RTL the engine's six sign-off mutant survivors (9, 13, 20, 92,
 94 and 98), which the sign-off bench cannot reach, are each caught by the

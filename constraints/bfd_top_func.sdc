@@ -32,6 +32,20 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
+# An engine's timing view holds one arc for each output pin, from the
+# engine's late analysis. The early analysis inside the engine reads
+# about 5% less at the same corner, since it takes the cells' smallest
+# input capacitances: on engine-final-13 at the slow corner, 360.1 ps
+# early against 377.4 ps late from the clock input through
+# u_egress.ret_data[1]_reg to ret_data[1] at 12.3 fF. The views' early
+# delays are therefore derated by 0.90 in place of 0.95, which brings
+# the top's hold on the engines' outputs to that of flat timing. Flat
+# timing reads no view and skips this.
+set engine_views [get_lib_cells -quiet */bfd_engine]
+if {[llength $engine_views]} {
+    set_timing_derate -early -cell_delay 0.90 $engine_views
+}
+
 # ------------------------------------------------------------------
 # Ports: drivers and loads
 # ------------------------------------------------------------------

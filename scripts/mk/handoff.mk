@@ -47,12 +47,12 @@ define handoff_level
 
 $(HANDOFF_WORK)/$(1).sha: $(foreach block,$(5),$(foreach corner,$(HANDOFF_CORNERS),$(block)_$(corner).lib)) FORCE
 	@$$(STAMP) $$@ $(2) $(3) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
-	    scripts/handoff/views.tcl $$(filter %.lib,$$^) -t "$(4) $(HANDOFF_THREADS)"
+	    scripts/handoff/views.tcl $$(filter %.lib,$$^) -t "$(4) $(HANDOFF_THREADS) $$(VIEW_SDC_DROP)"
 
 $(addprefix $(HANDOFF_DIR)/,$(call handoff_views,$(1))) &: $(HANDOFF_WORK)/$(1).sha
 	rm -f $(addprefix $(HANDOFF_DIR)/,$(call handoff_views,$(1)))
 	mkdir -p $(HANDOFF_DIR)/$(1)
-	$$(call derive_sdc,constraints/$(1)_func.sdc,$(HANDOFF_WORK)/$(1)_model.sdc,set_driving_cell)
+	$$(call derive_sdc,constraints/$(1)_func.sdc,$(HANDOFF_WORK)/$(1)_model.sdc,$$(VIEW_SDC_DROP))
 	for step in layout $(HANDOFF_CORNERS); do \
 	    start=$$$$(date +%s); \
 	    env FLOW_HOME=$$(FLOW_HOME) HANDOFF_DESIGN=$(1) HANDOFF_STEP=$$$$step HANDOFF_ODB=$(2) \

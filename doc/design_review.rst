@@ -13,8 +13,8 @@ to 50 come from the review of section 14 after the ECO lowered the reset
 value of MAX_ITERATIONS, and rows 51 and 52 from release-2. Rows 53 and 54
 come from the review of the signed-off design's rate behind failures and
 of its ring reset, and row 55 from release-3. Rows 56 to 58 come from the
-review of the decision slot halves that mend row 53. The specification
-carries every fix.
+review of the decision slot halves that mend row 53, and rows 59 and 60
+from release-4. The specification carries every fix.
 
 .. list-table::
    :header-rows: 1
@@ -596,3 +596,30 @@ carries every fix.
      - Section 6 gives 128 reads for each copy, and the memory activity
        check counts the copies at the slot manager.
      - ``make memory-activity``
+   * - 59
+     - The engine's timing views carried the 10 fF output load of its
+       constraints in every clock-to-output arc, and their single arc,
+       from the late analysis, served the early analysis too. The top
+       read hold from engine 2's egress registers into
+       ``g_station[2].u_station.beat_data_q`` at +31.8 ps at SS, flat
+       timing at -3.1 ps (top-final-14).
+     - Medium
+     - The views are written without the output load, and the top's
+       constraints derate the views' early delays by 0.90 in place of
+       0.95, since the engine's early analysis reads about 5% less than
+       its late one (the cells' smallest input capacitances). The top's
+       view then reads -7.7 ps on that path before repair, 4.6 ps under
+       flat timing.
+     - ``make flat-timing`` of release-5 (hold +5.5 ps at SS, +3.4 ps at
+       FF)
+   * - 60
+     - The ECO joins spares where they stand to the frozen nets that it
+       reads: ``spare_commit_gate_16`` hangs 55 um from
+       ``u_decoder.sequencer.iteration[1]_reg``, whose input saw 0.323 ns
+       of slew at SS against 0.32 ns (engine-zero-change-final of
+       release-5, sign-off's electrical check).
+     - Low
+     - A slew stage on the routed ECO (``flow/bfd_engine/eco_fix.tcl``)
+       puts a BUFx4f beside the driver of each net with an input over
+       0.30 ns.
+     - The ECO engine's sign-off (electrical)

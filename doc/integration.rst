@@ -131,9 +131,16 @@ Each level's folder holds the files below (``LEVEL`` is ``bfd_engine`` or
        that corner's libraries, the extracted SPEF and propagated clocks. With
        several corners loaded, the fast model takes the slow clock-to-output,
        which hides hold at the next level. The constraints are the func SDC
-       without case analysis or driving cell, because the model would
-       otherwise carry the clock port's driving cell in every arc. Without
-       case analysis the models hold the arcs of both modes.
+       without case analysis, driving cell or output load, because the model
+       would otherwise carry the clock port's driving cell and the 10 fF
+       output load in every arc. Without case analysis the models hold the
+       arcs of both modes. Each model holds one arc for each output, from
+       the level's late analysis, and serves the early analysis too. Inside
+       the level the early analysis reads about 5% less at the same corner,
+       since it takes the cells' smallest input capacitances, so a reader of
+       the model derates its early delays by 0.90 in place of the 0.95 of
+       the constraints, as the top's constraints do for the engine's
+       models.
    * - ``LEVEL_latency.txt``
      - Mean register latency of each clock at each corner (section 3.2)
    * - ``LEVEL.v``

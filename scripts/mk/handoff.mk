@@ -39,9 +39,10 @@ HANDOFF_VIEWS := $(call handoff_views,bfd_engine) $(call handoff_views,bfd_top)
 
 # The databases are stamped by content and never made here, so that
 # this target cannot start the flow. The timing models are written
-# from the func constraints without case analysis or driving cell,
-# as for the engine's own views, because write_timing_model would
-# count the clock port's driving cell into every arc.
+# from the func constraints without case analysis, driving cell or
+# output load (VIEW_SDC_DROP), as for the engine's own views, because
+# write_timing_model would count the clock port's driving cell and the
+# output load into every arc.
 # handoff_level(level, database, GDS, memory libraries, block views)
 define handoff_level
 

@@ -596,4 +596,4 @@ help:
 	@echo "four-state unit memory-activity scan-shift flat-timing idle-power boundary port-latency floorplan-totals (each with -fault)"
 	@echo "ci-flow ci-flow-fault check-floorplan check-floorplan-fault vt-share vt-share-fault"
 	@echo "signoff-ci ci"
-	@echo "eco-tree eco-bench eco-synth eco-place eco-route eco-fix eco-final eco-abstract eco-signoff eco-checks"
+	@echo "eco-tree eco-bench eco-synth eco-place eco-route eco-final eco-abstract eco-signoff eco-checks"

@@ -619,7 +619,9 @@ from release-4. The specification carries every fix.
        of slew at SS against 0.32 ns (engine-zero-change-final of
        release-5, sign-off's electrical check).
      - Low
-     - A slew stage on the routed ECO (``flow/bfd_engine/eco_fix.tcl``)
-       puts a BUFx4f beside the driver of each net with an input over
-       0.30 ns.
-     - The ECO engine's sign-off (electrical)
+     - None yet. A slew stage on the routed ECO that put a BUFx4f beside
+       the driver of each net with an input over 0.30 ns routed clean,
+       but one buffer's ground pin read as unconnected in the final
+       report's grid check (PSM-0069), so the stage is not in the flow.
+       The spare choice of the ECO's place step is where a mend belongs.
+     - The ECO engine's sign-off (electrical), open

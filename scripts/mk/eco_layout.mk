@@ -32,10 +32,9 @@ eco_orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
            OPENROAD_EXE=$(OPENROAD) OPENSTA_EXE=$(STA) YOSYS_EXE=$(YOSYS)
 ECO_RESULTS := $(ECO_LAYOUT)/orfs/results/asap7/bfd_engine/base
 
-.PHONY: eco-place eco-route eco-fix eco-final eco-abstract eco-layout
+.PHONY: eco-place eco-route eco-final eco-abstract eco-layout
 eco-place:    $(ECO_LAYOUT)/place/bfd_engine.odb
 eco-route:    $(ECO_LAYOUT)/route/bfd_engine.odb
-eco-fix:      $(ECO_LAYOUT)/fix/bfd_engine.odb
 eco-final:    $(ECO_LAYOUT)/final/bfd_engine.gds
 eco-abstract: $(call view_files,$(ECO_LAYOUT)/abstract)
 eco-layout:   eco-final eco-abstract
@@ -80,34 +79,6 @@ $(ECO_LAYOUT)/route/bfd_engine.odb: $(ECO_LAYOUT)/place/bfd_engine.odb
 	grep -E "^func " $(@D)/timing.rpt
 
 # ------------------------------------------------------------------
-# Slew fixes on the routed ECO
-# ------------------------------------------------------------------
-
-# A spare far from the frozen net that it reads can leave its input
-# over the slew limit; flow/bfd_engine/eco_fix.tcl buffers such nets
-# beside their drivers and passes a database with nothing to fix
-# through. A session that stops on a pin without access (status 3) has
-# listed the cell, and the stage starts again, at most six times.
-ECO_FIX_SCRIPT := flow/bfd_engine/eco_fix.tcl
-
-$(ECO_LAYOUT)/fix/inputs.sha: $(ECO_LAYOUT)/route/bfd_engine.odb FORCE
-	@$(STAMP) $@ $< $(ECO_LAYOUT)/route/bfd_engine.spef $(ECO_FROZEN_SDC) $(ECO_FIX_SCRIPT) $(STAGE_COMMON) \
-	    -t "$(DONT_USE) $(ECO_LAYOUT_CORES) $(ECO_FILL_REACH) $(bfd_engine_LAYERS) $(bfd_engine_CLOCK_LAYERS)"
-
-$(ECO_LAYOUT)/fix/bfd_engine.odb: $(ECO_LAYOUT)/fix/inputs.sha
-	mkdir -p $(@D)
-	rm -f $(@D)/stuck.txt $(@D)/stage_attempt_*.log
-	start=$$(date +%s); for attempt in 1 2 3 4 5 6 7; do status=0; \
-	    $(eco_layout_env) BFD_ODB_IN=$(ECO_LAYOUT)/route/bfd_engine.odb BFD_SPEF=$(ECO_LAYOUT)/route/bfd_engine.spef \
-	    BFD_ODB_OUT=$@.tmp BFD_REPORTS=$(@D) BFD_STAGE_LOG=$(@D)/stage.log \
-	    $(OPENROAD) -no_init -threads $(ECO_LAYOUT_CORES) -exit $(ECO_FIX_SCRIPT) > $(@D)/stage.log 2>&1 || status=$$?; \
-	    [ $$status -eq 3 ] || break; cp $(@D)/stage.log $(@D)/stage_attempt_$$attempt.log; done; \
-	    [ $$status -eq 0 ] || { tail -30 $(@D)/stage.log; exit 1; }; \
-	    echo "run time $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt
-	mv $@.tmp $@
-	grep "^eco_fix.tcl" $(@D)/stage.log
-
-# ------------------------------------------------------------------
 # Fill, final report and GDS
 # ------------------------------------------------------------------
 
@@ -123,12 +94,12 @@ ECO_REBUILD_SCRIPT := flow/bfd_engine/eco_rebuild.tcl
 
 eco_rebuild_env = $(eco_layout_env) BFD_DEF=$(ECO_LAYOUT)/final/route.def BFD_DONT_TOUCH=$(ECO_LAYOUT)/final/dont_touch.txt
 
-$(ECO_LAYOUT)/final/inputs.sha: $(ECO_LAYOUT)/fix/bfd_engine.odb FORCE
+$(ECO_LAYOUT)/final/inputs.sha: $(ECO_LAYOUT)/route/bfd_engine.odb FORCE
 	@$(STAMP) $@ $< $(ECO_REBUILD_SCRIPT) $(ECO_FROZEN_SDC) flow/bfd_engine/config.mk -t "$(DONT_USE) $(ECO_LAYOUT_CORES) $(GDS_SETTINGS)"
 
 $(ECO_LAYOUT)/final/bfd_engine.odb $(ECO_LAYOUT)/final/bfd_engine.gds &: $(ECO_LAYOUT)/final/inputs.sha
 	mkdir -p $(ECO_LAYOUT)/final $(ECO_RESULTS)
-	$(eco_rebuild_env) BFD_REBUILD_STEP=def BFD_ODB_IN=$(ECO_LAYOUT)/fix/bfd_engine.odb \
+	$(eco_rebuild_env) BFD_REBUILD_STEP=def BFD_ODB_IN=$(ECO_LAYOUT)/route/bfd_engine.odb \
 	    $(OPENROAD) -no_init -exit $(ECO_REBUILD_SCRIPT) > $(ECO_LAYOUT)/final/rebuild.log 2>&1 \
 	    || { tail -30 $(ECO_LAYOUT)/final/rebuild.log; exit 1; }
 	$(eco_rebuild_env) BFD_REBUILD_STEP=odb BFD_ODB_OUT=$(ECO_RESULTS)/5_2_route.odb \

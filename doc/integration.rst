@@ -12,16 +12,14 @@ and reset behaviour are specified in the Centaurus-BFD Interface, and its
 design in the Centaurus-BFD Specification. Every port enters at the south end
 of the spine, beside the flash channel datapath.
 
-The hand-off is release 1.1: the frozen design, signed off at both
-levels, and the zero-change undo ECO with the reset value of
-MAX_ITERATIONS lowered to 4. Neither is signed off as a whole, because
-release 1.1's RTL misses the sustained rate (section 10).
-The databases come from release-3 (Centaurus-BFD runs, section 22.3) and
-hold the RTL of ef5abde. Release 1.2 mends the rate in the RTL with
-decision slot halves (Centaurus-BFD Specification, sections 5.5 and 6),
-but its layout is not complete (Centaurus-BFD runs, section 23.3), so
-its databases are not handed off yet. The frozen databases of release 1.1
-are listed below.
+Release 1.2 mends the sustained rate of release 1.1 with decision slot
+halves (Centaurus-BFD Specification, sections 5.5 and 6). Its frozen
+design is laid out and signed off at both levels in release-5
+(Centaurus-BFD runs, section 25), but the zero-change undo ECO's engine
+fails one check of its sign-off (section 10), so release 1.2 is not
+handed off yet. Release 1.1 (release-3, RTL of ef5abde) misses the
+sustained rate and is not handed off either. The databases of release
+1.2 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -32,14 +30,13 @@ are listed below.
      - Outline
      - Sign-off
    * - ``bfd_engine``
-     - engine-final-11 (release-3; the layout of engine-final-10 built
-       again)
+     - engine-final-13 (release-4, kept in release-5)
      - 112.32 um by 172.8 um
-     - release-3, SIGNOFF PASS with ``--release``
+     - release-5, SIGNOFF PASS with ``--release``
    * - ``bfd_top``
-     - top-final-13 (release-3)
+     - top-final-15 (release-5)
      - 271.296 um by 371.52 um
-     - release-3, SIGNOFF PASS with ``--release``
+     - release-5, SIGNOFF PASS with ``--release``
 
 The zero-change undo ECO of the Centaurus-BFD Specification, section 14,
 changes the engine in all four placements and the reset value of
@@ -60,14 +57,17 @@ databases are given below.
      - Outline
      - Sign-off
    * - ``bfd_engine``
-     - engine-zero-change-final-4 (release-3)
+     - engine-zero-change-final-5 (release-4, its route repeated
+       exactly in release-5)
      - 112.32 um by 172.8 um
-     - release-3, SIGNOFF PASS with ``--release``
+     - release-5, SIGNOFF FAIL: electrical (one input at 0.323 ns of
+       slew at SS against 0.32 ns)
    * - ``bfd_top``
-     - top-zero-change-4 (top-final-13 with the reset value gate and the
-       changed engine's GDS, release-3)
+     - top-zero-change-6 (top-final-15 with the reset value gate and the
+       changed engine's GDS, release-5)
      - 271.296 um by 371.52 um
-     - release-3, SIGNOFF PASS with ``--release``
+     - release-5, SIGNOFF FAIL: levels, on its engine's verdict, and
+       record (power)
 
 2 Hand-off views
 ================
@@ -216,8 +216,9 @@ pin, and capture ``ring_out`` with it.
 The mean register latency from each clock pin is given below in ps. It is
 also carried in the Liberty models' arcs, and the chip balances its own tree
 against the top's figures. The engine's figures come from ``make
-engine-abstract`` on engine-final-11 and the top's, which count only the
-top's own registers, from ``make handoff`` on top-final-13.
+engine-abstract`` on engine-final-13 (release-5) and the top's, which
+count only the top's own registers, from ``make handoff`` on top-final-13
+(release-3).
 
 .. list-table::
    :header-rows: 1
@@ -230,14 +231,14 @@ top's own registers, from ``make handoff`` on top-final-13.
      - TT
    * - ``bfd_engine``
      - ``clk``
-     - 245.3
-     - 149.7
-     - 184.3
+     - 243.7
+     - 149.0
+     - 183.4
    * - ``bfd_engine``
      - ``ring_clk``
-     - 92.3
-     - 58.8
-     - 70.7
+     - 76.0
+     - 48.1
+     - 58.0
    * - ``bfd_top``
      - ``clk``
      - 473.6
@@ -477,17 +478,17 @@ pins comes on top and is the chip's own budget. The figures are given below.
      - Run
    * - ``bfd_engine``
      - 1.8%
-     - 0.59% (4.15 mV)
-     - engine sign-off of release-3
+     - 0.56% (3.92 mV)
+     - engine sign-off of release-5
    * - ``bfd_top``
      - 1.2%
-     - 0.94% (6.61 mV), with the engines' power at their pins
-     - top sign-off of release-3
+     - 0.96% (6.75 mV), with the engines' power at their pins
+     - top sign-off of release-5
 
 Standard-cell idle power, with the engines empty and the top's control
-clocked, is 3.97% of full load (2.40 mW against 60.36 mW at TT, with
+clocked, is 3.88% of full load (2.57 mW against 66.39 mW at TT, with
 extracted parasitics) against a limit of 15%, from ``make idle-power`` on
-engine-final-11 and top-final-13. The SRAMs add an estimated 92 mW at full
+engine-final-13 and top-final-15. The SRAMs add an estimated 92 mW at full
 load (Centaurus-BFD Specification, section 13).
 
 9 Estimates
@@ -501,13 +502,16 @@ and every SRAM power figure, is an estimate.
 10 Open items
 =============
 
-Neither the frozen design nor the ECO of release 1.1 is signed off as a
-whole, because release 1.1's RTL misses the sustained rate of the
-Centaurus-BFD Specification, section 5.6: the 4,000 workload codewords of
-``test=long_run`` run at 7.086 GB/s on it, with 2,004 stall cycles.
-Release 1.2's RTL keeps that rate, at 7.110 GB/s on the design and with
-the ECO, but its engine, top and ECO have still to be laid out and signed
-off together.
+The zero-change undo ECO's engine of release 1.2 (engine-zero-change-
+final-5) fails the electrical check of its sign-off on one pin: the ECO
+joins ``spare_commit_gate_16`` 55 um from
+``u_decoder.sequencer.iteration[1]_reg`` to that register's net, and its
+input sees 0.323 ns of slew at SS against the limit of 0.32 ns
+(Centaurus-BFD Design Review, row 60). The ECO is therefore not signed
+off, and release 1.2 is not handed off. Release 1.1 misses the sustained
+rate of the Centaurus-BFD Specification, section 5.6 (7.086 GB/s over the
+4,000 workload codewords of ``test=long_run``, with 2,004 stall cycles);
+release 1.2 keeps it, at 7.110 GB/s on the design and with the ECO.
 
 With either release, failures that come close together stall ingress for
 a while (Centaurus-BFD Specification, section 5.5). ``in_ready`` is then

@@ -45,18 +45,23 @@ Design Review, rows 53 and 56 to 58).
 
 ## Release 1.2, layout
 
-release-4's layouts of release 1.2 (make signoff at fde7454, excerpts in
-`runs/excerpts/release-4-top.txt`): engine-final-13 passes the engine's
-release sign-off (SIGNOFF PASS, setup +8.8 ps, hold +3.4 ps, 58.34 mW)
-and top-final-14 the top's (SIGNOFF PASS, setup +24.4 ps, hold +2.9 ps,
-238.5 mW, IR drop 0.96%). Open: the own flat timing check through both
-netlists misses hold at SS by 3.1 ps on three paths from engine 2's
-egress registers into `g_station[2].u_station.beat_data_q` (ECO -3.0 ps),
-which the top's view gives more than the 5 ps at which the top's fix
-stage pads; the ECO engine's sign-off stopped with SIGNOFF ERROR on a
-foreign file in its output folder, so the ECO top's levels and record
-checks fail. Every other own check passes on both designs. Release 1.2
-is therefore not handed off yet.
+release-5's layouts of release 1.2 (make signoff at 10a05ce, and for the
+ECO at 1fc917f, in one build folder; excerpts in
+`runs/excerpts/release-5.txt`; Centaurus-BFD runs, section 25):
+engine-final-13 passes the engine's release sign-off
+(SIGNOFF PASS, setup +8.8 ps, hold +3.4 ps, 58.34 mW) and top-final-15 the
+top's (SIGNOFF PASS, setup +13.5 ps, hold +5.3 ps, 238.6 mW, IR drop
+0.96%). Flat timing through both netlists passes (setup +8.8 ps, hold
++5.5 ps at SS and +3.4 ps at FF), as do boundary skew, port latency,
+floorplan totals, idle power and scan shift. The engine's timing views
+are written without the output load of its constraints, and the top's
+constraints derate their early delays by 0.90, since a view's single arc
+comes from the late analysis (Centaurus-BFD Design Review, row 59).
+
+Open: the ECO engine's release sign-off fails its electrical check on
+one pin, `spare_commit_gate_16/A1`, at 0.323 ns of slew at SS against
+0.32 ns (design review row 60), so the ECO is not signed off
+(the ECO top, top-zero-change-6, fails its levels check on that verdict; setup +11.8 ps, hold +5.5 ps). Release 1.2 is therefore not handed off yet.
 
 On the new RTL the engine's six sign-off mutant survivors (9, 13, 20, 92,
 94 and 98), which the sign-off bench cannot reach, are each caught by the
@@ -86,8 +91,8 @@ MAX_ITERATIONS bit 1, placed in free space on the frozen top's final
 database with its nets routed again
 (`flow/bfd_top/eco_reset_default.tcl`).
 
-Open in release 1.2: the layout and sign-off of both levels and of the
-ECO on the new RTL (above); the ECO's bench no longer reaches
+Open in release 1.2: the ECO engine's slew miss and therefore the ECO's
+sign-off (above), and the hand-off of release 1.2; the ECO's bench no longer reaches
 the saturating branch of the Flipped bits count (coverage passes); no
 single uninterrupted `make signoff` from a fresh clone has been run at
 the final commit; and every timing, power and IR figure rests on the
@@ -96,9 +101,9 @@ kit's typical-only SRAM models, so they are estimates.
 ## Targets and results
 
 The table holds each target of the requirements against its figure, with
-the check that gave it. Rows whose run names release-3 come from release
-1.1's layouts and RTL (ef5abde, Centaurus-BFD runs, section 22.3), the
-others from release 1.2's RTL at 03aa10d or later. Runs are recorded in `runs/README.rst`. Every SRAM timing figure
+the check that gave it. Every row comes from release 1.2's RTL (03aa10d or
+later); rows that name release-5 come from its layouts (Centaurus-BFD
+runs, section 25). Runs are recorded in `runs/README.rst`. Every SRAM timing figure
 rests on the kit's typical-only models, so those figures are estimates.
 
 | Target | Limit | Measured | Run |
@@ -107,26 +112,26 @@ rests on the kit's typical-only models, so those figures are estimates.
 | Sustained rate behind failures | 7.1 GB/s over a run of 4,000 workload codewords, failures included, from codeword 16 | 7.110 GB/s with 50 stall cycles (ECO 7.110 GB/s, 64 stall cycles) | make rate-check, test=long_run (RTL of 03aa10d) |
 | Mean iterations of the workload | at least 2.0 | 2.28 (ECO 2.30) | bench test=workload |
 | Engine cycles per codeword | at most 576 | 516.4 (ECO 518.9) | bench test=workload |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +25.5 ps, engine +6.9 ps; flat through both netlists +6.8 ps (estimates) | release-3 sign-off of both levels, make flat-timing |
-| Hold at FF, 8 ps | met | top +5.7 ps, engine +4.8 ps; flat through both netlists +2.4 ps at FF and +13.0 ps at SS (estimates) | release-3 sign-off of both levels, make flat-timing |
-| Core clock and hold with the ECO | as above | engine setup +5.9 ps, hold +4.8 ps; top +26.2 ps, +5.2 ps; flat through both netlists +5.8 ps at SS, hold +2.3 ps at FF (estimates) | release-3 ECO sign-off, make eco-checks |
-| Port register skew at SS (sign-off) | 50 ps | top 26.0 ps, engine 20.6 ps | release-3 sign-off of both levels |
-| Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels | release-3 sign-off of both levels |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +13.5 ps, engine +8.8 ps; flat through both netlists +8.8 ps (estimates) | release-5 sign-off of both levels, make flat-timing |
+| Hold at FF, 8 ps | met | top +5.3 ps, engine +3.4 ps; flat through both netlists +3.4 ps at FF and +5.5 ps at SS (estimates) | release-5 sign-off of both levels, make flat-timing |
+| Core clock and hold with the ECO | as above | engine setup +8.5 ps, hold +3.4 ps, electrical check failed (one input at 0.323 ns of slew against 0.32); top setup +11.8 ps, hold +5.5 ps; flat through both netlists +8.5 ps at SS, hold +3.4 ps at FF and +4.6 ps at SS (estimates) | release-5 ECO sign-off, make eco-checks |
+| Port register skew at SS (sign-off) | 50 ps | top 27.8 ps, engine 28.6 ps | release-5 sign-off of both levels |
+| Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels | release-5 sign-off of both levels |
 | Flips visible to the read | two cycles later | two cycles (pipeline, bench matches the model) | bench, all runs |
 | Commit or undo after the read | within six cycles | four cycles | bench, all runs |
-| Top port to any engine and back | five cycles each way | 1 to 5 register stages on every port and engine | make port-latency (release-3) |
-| Boundary skew (specification, section 13) | 30 ps | clk -22.2 to +10.2 ps, ring_clk -5.0 to +21.5 ps, over both corners, between the engines' registers and the top's registers at their pins | make boundary (release-3) |
-| Engine utilization and aspect | 50%, near 1.5:1 | 51.7%, 1.53 | make floorplan-totals (release-3) |
-| Channel between engines | at most 10 um | 8.64 um | make floorplan-totals (release-3) |
-| SLVT share | at most 25% of cells | 0.4% over all levels (692 of 164,354 cells) | make floorplan-totals (release-3) |
-| Standard-cell idle power | at most 15% of full load | 3.97% (2.40 against 60.36 mW at TT, extracted parasitics) | make idle-power (release-3) |
-| Static IR drop | engine 1.8%, top 1.2% | engine 0.59% (VDD, 4.1 mV); top 0.94% (VDD, 6.61 mV, with the engines' power at their pins) | release-3 sign-off of both levels |
-| Engine cells | 72,000 (48,000 planned) | 37,180 synthesized (34,515 for release 1.1) | release-4 engine sign-off of engine-final-12 |
-| Top cells | 33,000 (22,000 planned) | 12,088 synthesized (11,821 for release 1.1) | release-4 top synthesis at 03aa10d |
-| Scan chains | every chain shifts | 16 engine chains (3,885 flops); 80 top chains with the engines (19,365 flops) | make scan-shift (release-3) |
+| Top port to any engine and back | five cycles each way | 1 to 5 register stages on every port and engine | make port-latency (release-5) |
+| Boundary skew (specification, section 13) | 30 ps | clk -8.8 to +9.0 ps, ring_clk -25.1 to +13.4 ps, over both corners, between the engines' registers and the top's registers at their pins | make boundary (release-5) |
+| Engine utilization and aspect | 50%, near 1.5:1 | 54.6%, 1.53 | make floorplan-totals (release-5) |
+| Channel between engines | at most 10 um | 8.64 um | make floorplan-totals (release-5) |
+| SLVT share | at most 25% of cells | 2.3% over all levels (4,265 of 182,132 cells) | make floorplan-totals (release-5) |
+| Standard-cell idle power | at most 15% of full load | 3.88% (2.57 against 66.39 mW at TT, extracted parasitics) | make idle-power (release-5) |
+| Static IR drop | engine 1.8%, top 1.2% | engine 0.56% (VDD, 3.92 mV); top 0.96% (VDD, 6.75 mV, with the engines' power at their pins) | release-5 sign-off of both levels |
+| Engine cells | 72,000 (48,000 planned) | 37,180 synthesized (34,515 for release 1.1) | release-5 engine sign-off of engine-final-13 |
+| Top cells | 33,000 (22,000 planned) | 12,084 synthesized (11,821 for release 1.1) | release-5 top sign-off of top-final-15 |
+| Scan chains | every chain shifts | 80 top chains with the engines (21,423 flops) | make scan-shift (release-5) |
 | Reset | no unknown control output | pass | make four-state |
-| Mutants | at least 85% of all, 70% of control logic | engine 27 of 30 and 17 of 20, its six survivors caught by make unit and make memory-activity; top 28 of 30 and 19 of 20, its three survivors caught by make unit | sign-off mutant runs on 4fa675f, the engine's again in its release-4 sign-off (same survivors) |
-| Coverage | 90% of lines and branches | top 99.5% and 99.5%, engine 99.1% and 99.1% | release-3 sign-off of both levels |
+| Mutants | at least 85% of all, 70% of control logic | engine 27 of 30 and 17 of 20, its six survivors caught by make unit and make memory-activity; top 28 of 30 and 19 of 20, its three survivors caught by make unit | sign-off mutant runs on 4fa675f; the mutants check passed again in the release-5 sign-offs of both levels |
+| Coverage | 90% of lines and branches | top 99.5% and 99.6%, engine 99.2% and 99.2% | release-5 sign-off of both levels |
 | CI | about 20 minutes | 1,115 s on a clean clone of 03aa10d beside the engine's layout stages; 924 s on a clean clone of d84a651 (release 1.1) with no other run on the machine | .ci/run |
 
 ## Building

@@ -66,7 +66,7 @@ bfd_top_eco,exceptions,16
 bfd_top_eco,hold_slack_ns,0.00277
 bfd_top_eco,max_delays_ns,1
 bfd_top_eco,period_ns,1
-bfd_top_eco,power_mw,229.77
+bfd_top_eco,power_mw,234.456
 bfd_top_eco,setup_slack_ns,0.024681
 bfd_top_eco,synth_cells,12047
 bfd_top_eco,timed_endpoints,17584

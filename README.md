@@ -92,7 +92,12 @@ database with its nets routed again
 (`flow/bfd_top/eco_reset_default.tcl`).
 
 Open in release 1.2: the ECO engine's slew miss and therefore the ECO's
-sign-off (above), and the hand-off of release 1.2; the ECO's bench no longer reaches
+sign-off (above), and the hand-off of release 1.2 (`make handoff` and
+`make handoff-eco` were not run on release-5's databases); the worst path
+record still holds release-3's paths; `runs/signoff.csv` keeps the top's
+figures of top-final-14, which top-final-15's record check accepted
+within its tolerance; the engine's worst register clock slew, 59.7 ps at
+TT, is 0.3 ps under the limit of 60 ps; the ECO's bench no longer reaches
 the saturating branch of the Flipped bits count (coverage passes); no
 single uninterrupted `make signoff` from a fresh clone has been run at
 the final commit; and every timing, power and IR figure rests on the

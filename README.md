@@ -137,7 +137,7 @@ rests on the kit's typical-only models, so those figures are estimates.
 | Reset | no unknown control output | pass | make four-state |
 | Mutants | at least 85% of all, 70% of control logic | engine 27 of 30 and 17 of 20, its six survivors caught by make unit and make memory-activity; top 28 of 30 and 19 of 20, its three survivors caught by make unit | sign-off mutant runs on 4fa675f; the mutants check passed again in the release-5 sign-offs of both levels |
 | Coverage | 90% of lines and branches | top 99.5% and 99.6%, engine 99.2% and 99.2% | release-5 sign-off of both levels |
-| CI | about 20 minutes | 1,115 s on a clean clone of 03aa10d beside the engine's layout stages; 924 s on a clean clone of d84a651 (release 1.1) with no other run on the machine | .ci/run |
+| CI | about 20 minutes | 1,175 s on a clean clone of 3ca7922 and 1,545 s on one of 81eff0c, each beside layout and sign-off runs; 924 s on a clean clone of d84a651 (release 1.1) with no other run on the machine | .ci/run |
 
 ## Building
 

@@ -482,7 +482,7 @@ if {$step eq "place"} {
 
     # Timing of the new logic on placement estimates. A miss swaps the
     # new cells on the path to their SLVT twins, which keep footprint
-    # and pins; no frozen cell changes.
+    # and pins.
     read_parasitics $::env(BFD_SPEF)
     set setup [report_undo placed]
     set swapped 0
@@ -501,8 +501,83 @@ if {$step eq "place"} {
     }
     puts "eco_zero_change.tcl: $swapped new cells swapped to SLVT"
 
-    set handle [open $reports/cells.txt w]
+    # Drivers of far inputs
+    # The spares stand at the commit site, and the frozen registers whose
+    # nets they read stand with the sequencer, tens of microns away. A
+    # weak scan flop that drives its own loads and such a wire is near
+    # the slew limit at SS, so a frozen cell that drives an input of
+    # this ECO from farther than the reach goes to its SLVT twin, which
+    # keeps footprint, pins and wires and has a stronger output. A swap
+    # that leaves a hold path through the driver's output under the
+    # margin at either corner is taken back, and the stage says so.
+    set reach [expr {$::env(BFD_ECO_DRIVER_REACH) * [$block getDbUnitsPerMicron]}]
+    set hold_margin $::env(BFD_ECO_HOLD_MARGIN)
+    set far_drivers [dict create]
     foreach cell [concat $used $created] {
+        lassign [$cell getLocation] cell_x cell_y
+        foreach iterm [$cell getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+                || [string match "${prefix}_*" [$net getName]]} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $cell_x) + abs($y - $cell_y)}]
+            if {$distance <= $reach} continue
+            set name [$inst getName]
+            if {![dict exists $far_drivers $name] || [lindex [dict get $far_drivers $name] 1] < $distance} {
+                dict set far_drivers $name [list $driver $distance [$cell getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    proc output_hold {driver} {
+        set pin [driver_pin [$driver getNet]]
+        set worst ""
+        foreach scene {fast slow} {
+            foreach path [find_timing_paths -through $pin -path_delay min -scenes $scene] {
+                set slack [expr {[$path slack] * 1e12}]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+        }
+        return $worst
+    }
+    set driver_swaps {}
+    dict for {name entry} $far_drivers {
+        lassign $entry driver distance load
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set um     [expr {$distance / double([$block getDbUnitsPerMicron])}]
+        if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || [$db findMaster ${base}_ASAP7_75t_SL] eq "NULL"} {
+            puts [format "eco_zero_change.tcl: far driver %s (%s) of %s at %.1f um has no SLVT twin" $name $master $load $um]
+            continue
+        }
+        set before [output_hold $driver]
+        $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
+        set after [output_hold $driver]
+        if {$after ne "" && $after < $hold_margin} {
+            $inst swapMaster [$db findMaster $master]
+            puts [format "eco_zero_change.tcl: far driver %s of %s at %.1f um kept %s, since its output's hold would fall from %s to %.1f ps" \
+                      $name $load $um $master [expr {$before eq "" ? "none" : [format %.1f $before]}] $after]
+            continue
+        }
+        lappend driver_swaps $inst
+        puts [format "eco_zero_change.tcl: far driver %s of %s at %.1f um swapped to %s_ASAP7_75t_SL, hold through its output %s to %s ps" \
+                  $name $load $um $base [expr {$before eq "" ? "none" : [format %.1f $before]}] \
+                  [expr {$after eq "" ? "none" : [format %.1f $after]}]]
+    }
+    puts "eco_zero_change.tcl: [llength $driver_swaps] far drivers swapped to SLVT"
+    set handle [open $reports/driver_swaps.txt w]
+    foreach inst $driver_swaps {
+        puts $handle "[$inst getName] [[$inst getMaster] getName]"
+    }
+    close $handle
+
+    set handle [open $reports/cells.txt w]
+    foreach cell [concat $used $created $driver_swaps] {
         lassign [$cell getLocation] x y
         puts $handle [format "%-36s %-24s %9.3f %9.3f" [$cell getName] [[$cell getMaster] getName] \
             [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]

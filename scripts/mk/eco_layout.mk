@@ -23,8 +23,14 @@ ECO_LAYOUT_CORES  := 4
 # commit registers without moving a frozen cell
 ECO_FILL_REACH := 2
 
+# A frozen cell that drives an input of the ECO from farther than this
+# reach (um, along x and y) goes to its SLVT twin, unless a hold path
+# through its output would then fall under the ECO's hold margin (ps)
+ECO_DRIVER_REACH := 25
+
 eco_layout_env = $(call stage_env,bfd_engine) BFD_SDC=$(ECO_FROZEN_SDC) \
-                 BFD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) BFD_ECO_FILL_REACH=$(ECO_FILL_REACH)
+                 BFD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) BFD_ECO_FILL_REACH=$(ECO_FILL_REACH) \
+                 BFD_ECO_DRIVER_REACH=$(ECO_DRIVER_REACH) BFD_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 eco_orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=flow/bfd_engine/config.mk WORK_HOME=$(ECO_LAYOUT)/orfs \
@@ -45,7 +51,7 @@ eco-layout:   eco-final eco-abstract
 
 $(ECO_LAYOUT)/place/inputs.sha: $(ECO_FROZEN_DEPS) FORCE
 	@$(STAMP) $@ $(ECO_FROZEN_ODB) $(ECO_FROZEN_SPEF) $(ECO_FROZEN_SDC) $(ECO_LAYOUT_SCRIPT) $(STAGE_COMMON) \
-	    -t "$(DONT_USE) $(ECO_LAYOUT_CORES) $(ECO_SETUP_MARGIN) $(ECO_FILL_REACH) $(bfd_engine_LAYERS) $(bfd_engine_CLOCK_LAYERS)"
+	    -t "$(DONT_USE) $(ECO_LAYOUT_CORES) $(ECO_SETUP_MARGIN) $(ECO_FILL_REACH) $(ECO_DRIVER_REACH) $(ECO_HOLD_MARGIN) $(bfd_engine_LAYERS) $(bfd_engine_CLOCK_LAYERS)"
 
 $(ECO_LAYOUT)/place/bfd_engine.odb: $(ECO_LAYOUT)/place/inputs.sha
 	mkdir -p $(@D)

@@ -619,9 +619,13 @@ from release-4. The specification carries every fix.
        of slew at SS against 0.32 ns (engine-zero-change-final of
        release-5, sign-off's electrical check).
      - Low
-     - None yet. A slew stage on the routed ECO that put a BUFx4f beside
-       the driver of each net with an input over 0.30 ns routed clean,
-       but one buffer's ground pin read as unconnected in the final
-       report's grid check (PSM-0069), so the stage is not in the flow.
-       The spare choice of the ECO's place step is where a mend belongs.
-     - The ECO engine's sign-off (electrical), open
+     - The ECO's place step swaps each frozen cell that drives an input
+       of the ECO from more than 25 um to its SLVT twin, which keeps
+       footprint, pins and wires; the twin of SDFHx1 gives about 14%
+       less rise transition at SS at that load (the kit's Liberty). A
+       swap that would leave a hold path through the cell's output
+       under the ECO's hold margin of 5 ps, at SS or FF, is taken back
+       and reported. A buffer beside the driver would add cells beyond
+       the ECO's goal of 14.
+     - The ECO engine's release sign-off (electrical); not yet run on
+       the mended place step, so open

@@ -40,8 +40,9 @@ sustained rate and is not handed off either. The databases of release
 
 The zero-change undo ECO of the Centaurus-BFD Specification, section 14,
 changes the engine in all four placements and the reset value of
-MAX_ITERATIONS at the top. Its engine keeps the frozen outline, pins and
-abstract. The top keeps every frozen cell, its clock tree, pins and
+MAX_ITERATIONS at the top. Its engine keeps the frozen outline, pins,
+abstract and cell places; the frozen cells that drive its inputs from
+more than 25 um take their SLVT twins. The top keeps every frozen cell, its clock tree, pins and
 outline, and gains one AND gate before the register of MAX_ITERATIONS bit
 1, so that register resets to 0 and MAX_ITERATIONS reads 4 after a core
 reset. Software that restores the frozen value 6 loses the sustained
@@ -61,7 +62,8 @@ databases are given below.
        exactly in release-5)
      - 112.32 um by 172.8 um
      - release-5, SIGNOFF FAIL: electrical (one input at 0.323 ns of
-       slew at SS against 0.32 ns)
+       slew at SS against 0.32 ns); laid out before the place step's
+       SLVT swaps, and the current place step's layout is not made yet
    * - ``bfd_top``
      - top-zero-change-6 (top-final-15 with the reset value gate and the
        changed engine's GDS, release-5)
@@ -507,8 +509,12 @@ final-5) fails the electrical check of its sign-off on one pin: the ECO
 joins ``spare_commit_gate_16`` 55 um from
 ``u_decoder.sequencer.iteration[1]_reg`` to that register's net, and its
 input sees 0.323 ns of slew at SS against the limit of 0.32 ns
-(Centaurus-BFD Design Review, row 60). The ECO is therefore not signed
-off, and release 1.2 is not handed off. Release 1.1 misses the sustained
+(Centaurus-BFD Design Review, row 60). The ECO's place step now swaps
+each frozen cell that drives an input of the ECO from more than 25 um to
+its SLVT twin, that register among them, unless hold through its output
+would fall under 5 ps; the ECO has not been laid out and signed off with
+it yet. The ECO is therefore not signed off, and release 1.2 is not
+handed off. Release 1.1 misses the sustained
 rate of the Centaurus-BFD Specification, section 5.6 (7.086 GB/s over the
 4,000 workload codewords of ``test=long_run``, with 2,004 stall cycles);
 release 1.2 keeps it, at 7.110 GB/s on the design and with the ECO.

@@ -121,6 +121,13 @@ in 3,092 s on four threads:
    eco_zero_change.tcl: detailed route in 3092 s
    eco_zero_change.tcl: 0 router violations
 
+The place step now also swaps each frozen cell that drives an input of
+the change from more than 25 um to its SLVT twin, which keeps footprint,
+pins and wires, unless a hold path through the cell's output would fall
+under the ECO's hold margin of 5 ps at SS or FF; it lists the swaps in
+``driver_swaps.txt`` beside ``cells.txt``. The runs in this record were
+made before that step existed, and none of their figures include it.
+
 3 Timing
 ========
 

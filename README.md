@@ -62,6 +62,12 @@ Open: the ECO engine's release sign-off fails its electrical check on
 one pin, `spare_commit_gate_16/A1`, at 0.323 ns of slew at SS against
 0.32 ns (design review row 60), so the ECO is not signed off
 (the ECO top, top-zero-change-6, fails its levels check on that verdict; setup +11.8 ps, hold +5.5 ps). Release 1.2 is therefore not handed off yet.
+The ECO's place step (`flow/bfd_engine/eco_zero_change.tcl`) now swaps
+each frozen cell that drives an input of the ECO from more than 25 um to
+its SLVT twin, which keeps footprint, pins and wires, unless hold through
+its output would fall under the ECO's margin of 5 ps; that register
+stands 55 um from its spare, so the rule takes it. The ECO has not been laid out and signed off with
+this step yet, so the miss stays open.
 
 On the new RTL the engine's six sign-off mutant survivors (9, 13, 20, 92,
 94 and 98), which the sign-off bench cannot reach, are each caught by the
@@ -92,7 +98,7 @@ database with its nets routed again
 (`flow/bfd_top/eco_reset_default.tcl`).
 
 Open in release 1.2: the ECO engine's slew miss and therefore the ECO's
-sign-off (above), and the hand-off of release 1.2 (`make handoff` and
+sign-off (above; the place step's SLVT swaps are not yet laid out), and the hand-off of release 1.2 (`make handoff` and
 `make handoff-eco` were not run on release-5's databases); the worst path
 record still holds release-3's paths; `runs/signoff.csv` keeps the top's
 figures of top-final-14, which top-final-15's record check accepted
@@ -137,7 +143,7 @@ rests on the kit's typical-only models, so those figures are estimates.
 | Reset | no unknown control output | pass | make four-state |
 | Mutants | at least 85% of all, 70% of control logic | engine 27 of 30 and 17 of 20, its six survivors caught by make unit and make memory-activity; top 28 of 30 and 19 of 20, its three survivors caught by make unit | sign-off mutant runs on 4fa675f; the mutants check passed again in the release-5 sign-offs of both levels |
 | Coverage | 90% of lines and branches | top 99.5% and 99.6%, engine 99.2% and 99.2% | release-5 sign-off of both levels |
-| CI | about 20 minutes | 1,175 s on a clean clone of 3ca7922 and 1,545 s on one of 81eff0c, each beside layout and sign-off runs; 924 s on a clean clone of d84a651 (release 1.1) with no other run on the machine | .ci/run |
+| CI | about 20 minutes | 1,692 s on a clean clone of b1c3aa3 beside the engine's layout run; 1,175 s on a clean clone of 3ca7922 and 1,545 s on one of 81eff0c, each beside layout and sign-off runs; 924 s on a clean clone of d84a651 (release 1.1) with no other run on the machine | .ci/run |
 
 ## Building
 

@@ -627,5 +627,6 @@ from release-4. The specification carries every fix.
        under the ECO's hold margin of 5 ps, at SS or FF, is taken back
        and reported. A buffer beside the driver would add cells beyond
        the ECO's goal of 14.
-     - The ECO engine's release sign-off (electrical); not yet run on
-       the mended place step, so open
+     - The ECO engine's release sign-off on engine-zero-change-final-6
+       of release-6: electrical passes, worst slew at SS 0.296 ns
+       against 0.32 ns; SIGNOFF PASS

@@ -58,18 +58,16 @@ databases are given below.
      - Outline
      - Sign-off
    * - ``bfd_engine``
-     - engine-zero-change-final-5 (release-4, its route repeated
-       exactly in release-5)
+     - engine-zero-change-final-6 (release-6)
      - 112.32 um by 172.8 um
-     - release-5, SIGNOFF FAIL: electrical (one input at 0.323 ns of
-       slew at SS against 0.32 ns); laid out before the place step's
-       SLVT swaps, and the current place step's layout is not made yet
+     - release-6, SIGNOFF PASS with ``--release``
    * - ``bfd_top``
      - top-zero-change-6 (top-final-15 with the reset value gate and the
        changed engine's GDS, release-5)
      - 271.296 um by 371.52 um
-     - release-5, SIGNOFF FAIL: levels, on its engine's verdict, and
-       record (power)
+     - release-5, SIGNOFF FAIL: levels, on the verdict of its engine
+       (engine-zero-change-final-5), and record (power); not yet laid
+       out against engine-zero-change-final-6
 
 2 Hand-off views
 ================
@@ -505,16 +503,11 @@ and every SRAM power figure, is an estimate.
 =============
 
 The zero-change undo ECO's engine of release 1.2 (engine-zero-change-
-final-5) fails the electrical check of its sign-off on one pin: the ECO
-joins ``spare_commit_gate_16`` 55 um from
-``u_decoder.sequencer.iteration[1]_reg`` to that register's net, and its
-input sees 0.323 ns of slew at SS against the limit of 0.32 ns
-(Centaurus-BFD Design Review, row 60). The ECO's place step now swaps
-each frozen cell that drives an input of the ECO from more than 25 um to
-its SLVT twin, that register among them, unless hold through its output
-would fall under 5 ps; the ECO has not been laid out and signed off with
-it yet. The ECO is therefore not signed off, and release 1.2 is not
-handed off. Release 1.1 misses the sustained
+final-6 of release-6) is signed off. Its place step swaps each frozen cell
+that drives an input of the ECO from more than 25 um to its SLVT twin,
+unless hold through its output would fall under 5 ps (Centaurus-BFD
+Design Review, row 60). The ECO top has not been laid out and signed off
+against that engine yet, so release 1.2 is not handed off. Release 1.1 misses the sustained
 rate of the Centaurus-BFD Specification, section 5.6 (7.086 GB/s over the
 4,000 workload codewords of ``test=long_run``, with 2,004 stall cycles);
 release 1.2 keeps it, at 7.110 GB/s on the design and with the ECO.

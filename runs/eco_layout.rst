@@ -126,7 +126,9 @@ the change from more than 25 um to its SLVT twin, which keeps footprint,
 pins and wires, unless a hold path through the cell's output would fall
 under the ECO's hold margin of 5 ps at SS or FF; it lists the swaps in
 ``driver_swaps.txt`` beside ``cells.txt``. The runs in this record were
-made before that step existed, and none of their figures include it.
+made before that step existed, and none of their figures include it; its
+first layout, engine-zero-change-final-6, is in Centaurus-BFD runs,
+section 26.
 
 3 Timing
 ========

@@ -58,16 +58,23 @@ are written without the output load of its constraints, and the top's
 constraints derate their early delays by 0.90, since a view's single arc
 comes from the late analysis (Centaurus-BFD Design Review, row 59).
 
-Open: the ECO engine's release sign-off fails its electrical check on
-one pin, `spare_commit_gate_16/A1`, at 0.323 ns of slew at SS against
-0.32 ns (design review row 60), so the ECO is not signed off
-(the ECO top, top-zero-change-6, fails its levels check on that verdict; setup +11.8 ps, hold +5.5 ps). Release 1.2 is therefore not handed off yet.
-The ECO's place step (`flow/bfd_engine/eco_zero_change.tcl`) now swaps
-each frozen cell that drives an input of the ECO from more than 25 um to
-its SLVT twin, which keeps footprint, pins and wires, unless hold through
-its output would fall under the ECO's margin of 5 ps; that register
-stands 55 um from its spare, so the rule takes it. The ECO has not been laid out and signed off with
-this step yet, so the miss stays open.
+The ECO engine is signed off on release-6's layout (`make eco-signoff`
+at bb5167b in a build folder laid out from empty; excerpts in
+`runs/excerpts/release-6.txt`; Centaurus-BFD runs, section 26):
+engine-zero-change-final-6 passes its release sign-off (SIGNOFF PASS,
+29 checks: setup +8.5 ps, hold +3.4 ps, 57.29 mW, worst slew at SS
+0.296 ns against 0.32 ns). The ECO's place step
+(`flow/bfd_engine/eco_zero_change.tcl`) swaps each frozen cell that
+drives an input of the ECO from more than 25 um to its SLVT twin, which
+keeps footprint, pins and wires, unless hold through its output would
+fall under the ECO's margin of 5 ps (design review row 60); on release-6
+it swapped `u_decoder.sequencer.iteration[1]_reg`, whose net had read
+0.323 ns of slew at SS at `spare_commit_gate_16/A1` on release-5,
+and `u_decoder.second_operation[0]` to `[2]_reg`. The ECO top has not
+yet been laid out and signed off against this engine (release-5's
+top-zero-change-6 failed its levels check on the earlier ECO engine's
+verdict; setup +11.8 ps, hold +5.5 ps), so release 1.2 is not handed off
+yet.
 
 On the new RTL the engine's six sign-off mutant survivors (9, 13, 20, 92,
 94 and 98), which the sign-off bench cannot reach, are each caught by the
@@ -97,8 +104,8 @@ MAX_ITERATIONS bit 1, placed in free space on the frozen top's final
 database with its nets routed again
 (`flow/bfd_top/eco_reset_default.tcl`).
 
-Open in release 1.2: the ECO engine's slew miss and therefore the ECO's
-sign-off (above; the place step's SLVT swaps are not yet laid out), and the hand-off of release 1.2 (`make handoff` and
+Open in release 1.2: the ECO top's sign-off against release-6's ECO
+engine (above), and the hand-off of release 1.2 (`make handoff` and
 `make handoff-eco` were not run on release-5's databases); the worst path
 record still holds release-3's paths; `runs/signoff.csv` keeps the top's
 figures of top-final-14, which top-final-15's record check accepted
@@ -125,7 +132,7 @@ rests on the kit's typical-only models, so those figures are estimates.
 | Engine cycles per codeword | at most 576 | 516.4 (ECO 518.9) | bench test=workload |
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +13.5 ps, engine +8.8 ps; flat through both netlists +8.8 ps (estimates) | release-5 sign-off of both levels, make flat-timing |
 | Hold at FF, 8 ps | met | top +5.3 ps, engine +3.4 ps; flat through both netlists +3.4 ps at FF and +5.5 ps at SS (estimates) | release-5 sign-off of both levels, make flat-timing |
-| Core clock and hold with the ECO | as above | engine setup +8.5 ps, hold +3.4 ps, electrical check failed (one input at 0.323 ns of slew against 0.32); top setup +11.8 ps, hold +5.5 ps; flat through both netlists +8.5 ps at SS, hold +3.4 ps at FF and +4.6 ps at SS (estimates) | release-5 ECO sign-off, make eco-checks |
+| Core clock and hold with the ECO | as above | engine setup +8.5 ps, hold +3.4 ps, SIGNOFF PASS (release-6); top setup +11.8 ps, hold +5.5 ps, against release-5's ECO engine; flat through both netlists +8.5 ps at SS, hold +3.4 ps at FF and +4.6 ps at SS (release-5) (estimates) | release-6 ECO engine sign-off, release-5 ECO top sign-off, make eco-checks |
 | Port register skew at SS (sign-off) | 50 ps | top 27.8 ps, engine 28.6 ps | release-5 sign-off of both levels |
 | Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels | release-5 sign-off of both levels |
 | Flips visible to the read | two cycles later | two cycles (pipeline, bench matches the model) | bench, all runs |

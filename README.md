@@ -58,23 +58,26 @@ are written without the output load of its constraints, and the top's
 constraints derate their early delays by 0.90, since a view's single arc
 comes from the late analysis (Centaurus-BFD Design Review, row 59).
 
-The ECO engine is signed off on release-6's layout (`make eco-signoff`
-at bb5167b in a build folder laid out from empty; excerpts in
-`runs/excerpts/release-6.txt`; Centaurus-BFD runs, section 26):
-engine-zero-change-final-6 passes its release sign-off (SIGNOFF PASS,
-29 checks: setup +8.5 ps, hold +3.4 ps, 57.29 mW, worst slew at SS
-0.296 ns against 0.32 ns). The ECO's place step
+release-6 laid both levels and the ECO out again from an empty build
+folder (`make eco-signoff` at bb5167b, then `make signoff` at 91225e4;
+excerpts in `runs/excerpts/release-6.txt`; Centaurus-BFD runs, section
+26). engine-final-14 and top-final-16 repeat engine-final-13 and
+top-final-15: the same sign-off figures and layout pictures. The ECO
+engine, engine-zero-change-final-6, passes its release sign-off (SIGNOFF
+PASS, 29 checks: setup +8.5 ps, hold +3.4 ps, 57.29 mW, worst slew at SS
+0.296 ns against 0.32 ns), as does engine-final-14 (28 checks), and the
+own checks and the ECO's checks all pass. The ECO's place step
 (`flow/bfd_engine/eco_zero_change.tcl`) swaps each frozen cell that
 drives an input of the ECO from more than 25 um to its SLVT twin, which
 keeps footprint, pins and wires, unless hold through its output would
 fall under the ECO's margin of 5 ps (design review row 60); on release-6
 it swapped `u_decoder.sequencer.iteration[1]_reg`, whose net had read
-0.323 ns of slew at SS at `spare_commit_gate_16/A1` on release-5,
-and `u_decoder.second_operation[0]` to `[2]_reg`. The ECO top has not
-yet been laid out and signed off against this engine (release-5's
-top-zero-change-6 failed its levels check on the earlier ECO engine's
-verdict; setup +11.8 ps, hold +5.5 ps), so release 1.2 is not handed off
-yet.
+0.323 ns of slew at SS at `spare_commit_gate_16/A1` on release-5, and
+`u_decoder.second_operation[0]` to `[2]_reg`. The top's two release
+sign-offs of release-6 (top-final-16 and the ECO top, top-zero-change-7)
+had passed every check up to mutants and were still in drc at this
+commit, so their verdicts are not recorded; release 1.2 is not handed
+off yet.
 
 On the new RTL the engine's six sign-off mutant survivors (9, 13, 20, 92,
 94 and 98), which the sign-off bench cannot reach, are each caught by the
@@ -104,8 +107,8 @@ MAX_ITERATIONS bit 1, placed in free space on the frozen top's final
 database with its nets routed again
 (`flow/bfd_top/eco_reset_default.tcl`).
 
-Open in release 1.2: the ECO top's sign-off against release-6's ECO
-engine (above), and the hand-off of release 1.2 (`make handoff` and
+Open in release 1.2: the verdicts of release-6's top sign-offs (above),
+and the hand-off of release 1.2 (`make handoff` and
 `make handoff-eco` were not run on release-5's databases); the worst path
 record still holds release-3's paths; `runs/signoff.csv` keeps the top's
 figures of top-final-14, which top-final-15's record check accepted
@@ -150,7 +153,7 @@ rests on the kit's typical-only models, so those figures are estimates.
 | Reset | no unknown control output | pass | make four-state |
 | Mutants | at least 85% of all, 70% of control logic | engine 27 of 30 and 17 of 20, its six survivors caught by make unit and make memory-activity; top 28 of 30 and 19 of 20, its three survivors caught by make unit | sign-off mutant runs on 4fa675f; the mutants check passed again in the release-5 sign-offs of both levels |
 | Coverage | 90% of lines and branches | top 99.5% and 99.6%, engine 99.2% and 99.2% | release-5 sign-off of both levels |
-| CI | about 20 minutes | 1,692 s on a clean clone of b1c3aa3 beside the engine's layout run; 1,175 s on a clean clone of 3ca7922 and 1,545 s on one of 81eff0c, each beside layout and sign-off runs; 924 s on a clean clone of d84a651 (release 1.1) with no other run on the machine | .ci/run |
+| CI | about 20 minutes | 1,363 s on a clean clone of 91225e4 beside the top's layout run; 1,692 s on a clean clone of b1c3aa3 beside the engine's layout run; 1,175 s on a clean clone of 3ca7922 and 1,545 s on one of 81eff0c, each beside layout and sign-off runs; 924 s on a clean clone of d84a651 (release 1.1) with no other run on the machine | .ci/run |
 
 ## Building
 

@@ -62,12 +62,10 @@ databases are given below.
      - 112.32 um by 172.8 um
      - release-6, SIGNOFF PASS with ``--release``
    * - ``bfd_top``
-     - top-zero-change-6 (top-final-15 with the reset value gate and the
-       changed engine's GDS, release-5)
+     - top-zero-change-7 (top-final-16 with the reset value gate and the
+       changed engine's GDS, release-6)
      - 271.296 um by 371.52 um
-     - release-5, SIGNOFF FAIL: levels, on the verdict of its engine
-       (engine-zero-change-final-5), and record (power); not yet laid
-       out against engine-zero-change-final-6
+     - release-6, SIGNOFF PASS with ``--release``
 
 2 Hand-off views
 ================
@@ -506,8 +504,8 @@ The zero-change undo ECO's engine of release 1.2 (engine-zero-change-
 final-6 of release-6) is signed off. Its place step swaps each frozen cell
 that drives an input of the ECO from more than 25 um to its SLVT twin,
 unless hold through its output would fall under 5 ps (Centaurus-BFD
-Design Review, row 60). The ECO top has not been laid out and signed off
-against that engine yet, so release 1.2 is not handed off. Release 1.1 misses the sustained
+Design Review, row 60). Its top, top-zero-change-7, is signed off too;
+the hand-off views of release 1.2 have not been written. Release 1.1 misses the sustained
 rate of the Centaurus-BFD Specification, section 5.6 (7.086 GB/s over the
 4,000 workload codewords of ``test=long_run``, with 2,004 stall cycles);
 release 1.2 keeps it, at 7.110 GB/s on the design and with the ECO.

@@ -73,11 +73,11 @@ keeps footprint, pins and wires, unless hold through its output would
 fall under the ECO's margin of 5 ps (design review row 60); on release-6
 it swapped `u_decoder.sequencer.iteration[1]_reg`, whose net had read
 0.323 ns of slew at SS at `spare_commit_gate_16/A1` on release-5, and
-`u_decoder.second_operation[0]` to `[2]_reg`. The top's two release
-sign-offs of release-6 (top-final-16 and the ECO top, top-zero-change-7)
-had passed every check up to mutants and were still in drc at this
-commit, so their verdicts are not recorded; release 1.2 is not handed
-off yet.
+`u_decoder.second_operation[0]` to `[2]_reg`. Both top sign-offs
+of release-6 pass too (top-final-16: setup +13.5 ps, hold +5.3 ps;
+the ECO top, top-zero-change-7: setup +11.8 ps, hold +5.5 ps), and
+`make signoff` ended with every verdict PASS after 9,924 s. The
+hand-off views of release 1.2 have not been written.
 
 On the new RTL the engine's six sign-off mutant survivors (9, 13, 20, 92,
 94 and 98), which the sign-off bench cannot reach, are each caught by the
@@ -107,8 +107,7 @@ MAX_ITERATIONS bit 1, placed in free space on the frozen top's final
 database with its nets routed again
 (`flow/bfd_top/eco_reset_default.tcl`).
 
-Open in release 1.2: the verdicts of release-6's top sign-offs (above),
-and the hand-off of release 1.2 (`make handoff` and
+Open in release 1.2: the hand-off of release 1.2 (`make handoff` and
 `make handoff-eco` were not run on release-5's databases); the worst path
 record still holds release-3's paths; `runs/signoff.csv` keeps the top's
 figures of top-final-14, which top-final-15's record check accepted
@@ -135,7 +134,7 @@ rests on the kit's typical-only models, so those figures are estimates.
 | Engine cycles per codeword | at most 576 | 516.4 (ECO 518.9) | bench test=workload |
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | top +13.5 ps, engine +8.8 ps; flat through both netlists +8.8 ps (estimates) | release-5 sign-off of both levels, make flat-timing |
 | Hold at FF, 8 ps | met | top +5.3 ps, engine +3.4 ps; flat through both netlists +3.4 ps at FF and +5.5 ps at SS (estimates) | release-5 sign-off of both levels, make flat-timing |
-| Core clock and hold with the ECO | as above | engine setup +8.5 ps, hold +3.4 ps, SIGNOFF PASS (release-6); top setup +11.8 ps, hold +5.5 ps, against release-5's ECO engine; flat through both netlists +8.5 ps at SS, hold +3.4 ps at FF and +4.6 ps at SS (release-5) (estimates) | release-6 ECO engine sign-off, release-5 ECO top sign-off, make eco-checks |
+| Core clock and hold with the ECO | as above | engine setup +8.5 ps, hold +3.4 ps; top setup +11.8 ps, hold +5.5 ps; both SIGNOFF PASS (release-6); flat through both netlists +8.5 ps at SS, hold +3.4 ps at FF and +4.6 ps at SS (release-5) (estimates) | release-6 ECO sign-offs, make eco-checks |
 | Port register skew at SS (sign-off) | 50 ps | top 27.8 ps, engine 28.6 ps | release-5 sign-off of both levels |
 | Ring clock, scan shift | 125 MHz, 100 MHz | met in both modes at both levels | release-5 sign-off of both levels |
 | Flips visible to the read | two cycles later | two cycles (pipeline, bench matches the model) | bench, all runs |
